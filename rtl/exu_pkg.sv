@@ -136,6 +136,13 @@ package exu_pkg;
     logic [5:0] r63;
   } res_t;
 
+  // Register-file word: [31:0] data, [44:32] residue, [45] poison
+  typedef struct packed {
+    logic poison;
+    res_t res;
+    logic [31:0] data;
+  } rf_word_t;
+
   // 2^32 modulo 63 and 127
   localparam logic [5:0] R32_63 = 6'd4;
   localparam logic [6:0] R32_127 = 7'd16;
@@ -227,6 +234,20 @@ package exu_pkg;
   endfunction
 
   // Residue of 2^32, the wrap term of adds, subtracts and products
-  localparam res_t RES_2_32 = '{r127: R32_127, r63: R32_63};
+  localparam res_t RES_2_32 = res_t'({R32_127, R32_63});
+
+  // Residue times 2^k, a rotation because 2^6 = 1 mod 63 and 2^7 = 1 mod 127.
+  // The amounts are k mod 6 and k mod 7.
+  function automatic res_t res_rotate(input res_t x, input logic [2:0] k63, input logic [2:0] k127);
+    res_t r;
+    r.r63 = 6'(({x.r63, x.r63} << k63) >> 6);
+    r.r127 = 7'(({x.r127, x.r127} << k127) >> 7);
+    return r;
+  endfunction
+
+  // Residue times 2^n for a constant n, which may be negative
+  function automatic res_t res_shift(input res_t x, input int n);
+    return res_rotate(x, 3'(((n % 6) + 6) % 6), 3'(((n % 7) + 7) % 7));
+  endfunction
 
 endpackage
