@@ -1,0 +1,173 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before design work, and the plan was fixed for every
+finding (DR-01 to DR-23). A second reading of the fixed plan found R2-1 to R2-6. The table gives each failing case,
+its severity, what the design now does, and the test that covers it. A test named ``+test=NAME`` is a run of the
+top-level testbench in ``tb/``. Runs marked planned do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A long-latency write to ``v1`` lands after a later short-latency write to ``v1``
+     - serious
+     - Every unit and load writes at ``D + 8 + k``, so writes land in program order. A write to a register with a
+       divide pending waits for its write-back
+     - ``+test=directed``
+   * - DR-02
+     - A read in ``w + k + 1`` takes its address at the edge that writes the word and gets the old value
+     - serious
+     - Write-back data is held one more cycle and bypassed, so a source is readable from ``w``
+     - ``+test=directed``, the SRAM model's unit bench
+   * - DR-03
+     - Carry, borrow and sign wraps make correct results fail their residue check
+     - serious
+     - Carry, borrow and sign terms in every rule, divider check on magnitudes with the remainder's range and
+       sign, constants checked at division by zero and overflow
+     - ``+test=directed``, the unit benches
+   * - DR-04
+     - A sleep hint or the idle counter gates a unit with results still in flight
+     - serious
+     - Sleep only when drained, with no operation or wake hint at the head and no divide pending. The sequencer
+       sees the decision in the same cycle
+     - ``+test=sleep``
+   * - DR-05
+     - The kit's SRAM model does not compile, ORs writes and leaves words unknown
+     - serious
+     - The project's own model, used by every RTL and netlist simulation
+     - the SRAM model's unit bench, ``+test=directed``
+   * - DR-06
+     - The wake figure counts from an early hint or while the operation waits on other conditions
+     - serious
+     - Count from the later of the request and the cycle in which every other condition holds. A unit with an
+       operation at the head never sleeps
+     - ``+test=workload``, wake assertion in ``exu_cluster``
+   * - DR-07
+     - Figures defined on internal events cannot be measured by a port-level testbench
+     - serious
+     - Both figures are computed from port events with the specified offsets. Internal bounds are assertions
+     - ``+test=workload``
+   * - DR-08
+     - After a reset of one side, the credit counts of the two sides disagree, overflowing a buffer or hanging
+     - serious
+     - No credit exchange at reset, both sides reset to the agreed depth and wait for both link-ups
+     - ``+test=links``, ``+test=resets``
+   * - DR-09
+     - A transfer completes in the first reset cycle and is then dropped
+     - serious
+     - Handshake outputs are cleared from synchronizer stage 2, one cycle before the logic
+     - ``+test=resets``
+   * - DR-10
+     - Two ring writes during a crossing give the core a mix of both or lose one
+     - serious
+     - Frozen capture register with a pending flag, shadow loaded on the synchronized request, bounded delay
+     - ``+test=ring``, the ring node's unit bench
+   * - DR-11
+     - A wall of six SRAMs (100.8 um) leaves too little height for both bands
+     - serious
+     - One column a bank with its three copies stacked (50.4 um), columns paired around logic channels
+     - the floorplan script and the floorplan check (``make check-floorplan``)
+   * - DR-12
+     - A store that waits for credits after issue leaves the bank schedule
+     - serious
+     - A store is dispatched only with buffer room reserved for all its beats
+     - ``+test=directed``
+   * - DR-13
+     - At FF the SRAM clock's advance shrinks while the 50 ps hold stays, so about 700 inputs a lane fail hold
+     - minor
+     - Two hold buffers budgeted on each SRAM data input, useful skew sized at FF
+     - hold at FF in the lane's sign-off timing (planned)
+   * - DR-14
+     - Useful skew on a lane input register that also drives an SRAM puts a port register out of its window
+     - minor
+     - Lane ports are registered by registers that drive only lane logic
+     - the skew script at port registers (planned)
+   * - DR-15
+     - Fewer than 4 load credits deadlock a 16-element load, and 4 give half rate
+     - minor
+     - Buffer of two operations (8 beats). The derived loop is ``8 + P`` cycles, so 8 beats give 89% of a beat a
+       cycle at 4 lanes with a one-register peer. Full rate needs 10 beats, which is open
+     - ``+test=links``
+   * - DR-16
+     - Short throughput phases read low, and chain rates were not stated
+     - minor
+     - Phases of at least 100 independent operations. Dependent chains run at full rate because
+       ``RAW_DISTANCE`` (4) is not more than ``NB``
+     - ``+test=workload``
+   * - DR-17
+     - Divider and multiplier results want one write path in the same cycles
+     - minor
+     - The divider writes from its own result buffer in a cycle in which nothing else is dispatched
+     - ``+test=directed``
+   * - DR-18
+     - A mismatch found in write-back is lost through the bypass, and a poisoned element is stored as clean
+     - minor
+     - The registered mismatch joins the consumer's poison. Stores check poison and mark ``lsu_st_err``
+     - ``+test=faults``
+   * - DR-19
+     - A stuck comparator returns a wrong min or max with a correct residue
+     - minor
+     - Every decision comes from the borrow or sign of a residue-checked subtraction
+     - ``+test=faults``
+   * - DR-20
+     - Several lanes and writers fail in one cycle, and the ring sees one event per crossing
+     - minor
+     - Lane mask, first error, overflow bit, saturating count in ``core_clk``
+     - ``+test=faults``
+   * - DR-21
+     - Chains stitched by placement mix clock domains, and a reset bypass fails the crossing check
+     - minor
+     - One domain a chain, no reset bypass, ``scan_en`` free in the flow's constraints
+     - scan shift simulation through every chain (planned), crossing check at sign-off
+   * - DR-22
+     - Sizes break at 2 lanes
+     - minor
+     - Every size follows from ``NB = 16 / LANES``
+     - testbench and synthesis with ``LANES`` = 2 (planned)
+   * - DR-23
+     - Two operations are still in flight when ``iss_ready`` falls
+     - minor
+     - ``iss_ready`` falls with room for both
+     - ``+test=directed``
+   * - R2-1
+     - A reset of only the load-store unit leaves partial beats and credits in the cluster, corrupting or hanging
+       loads
+     - serious
+     - On a fall of ``lsu_peer_up`` the cluster discards unclaimed beats, restores its store credits, completes a
+       waiting load with poisoned zeros and raises ``lsu_link_up`` again only after the flush. The load-store
+       unit's side is specified in the integration notes
+     - ``+test=links``
+   * - R2-2
+     - A flipped bit in one multiply or divide operand passes the check when the other operand's residues are 0
+     - serious
+     - Multiply, multiply-add, FP multiply and divide re-encode both sources and compare with their stored
+       residues
+     - ``+test=faults``
+   * - R2-3
+     - Never-written SRAM words raise errors on their first read
+     - serious
+     - The register file is cleared after core reset, before ``iss_ready`` rises
+     - ``+test=directed``
+   * - R2-4
+     - Handshake outputs cleared from a synchronizer stage that may still be metastable
+     - serious
+     - Three-flop core reset synchronizer, handshake outputs from stage 2, everything else from stage 3
+     - ``+test=resets``, crossing check at sign-off
+   * - R2-5
+     - The top's IR-drop check sees no current for the lanes and passes falsely
+     - serious
+     - The top's sign-off configuration gives ``exu_lane`` a macro power from the lane's workload power, with its
+       SRAMs at 1.0 mW
+     - IR drop in the top's sign-off (planned)
+   * - R2-6
+     - After a wake the woken operation's write slot is taken, breaking the five-cycle bound
+     - serious
+     - One write-back offset for every unit and loads, divider writes in free cycles, so the slot is always free
+     - ``+test=sleep``, ``+test=workload``, wake and single-writer assertions
