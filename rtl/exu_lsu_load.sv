@@ -1,0 +1,239 @@
+// Load link: beat buffer, element stream to the lanes and load credits.
+// Beats from the load-store unit are written into an LD_BUF_BEATS deep buffer and counted as available until a
+// load claims them at dispatch. The claimed beats are read out one bank a cycle so that each lane's ld register
+// holds bank k in D+6+k, and every beat's credit is returned two cycles before its last read, which is the
+// earliest point at which the replacement beat cannot overwrite it.
+module exu_lsu_load
+  import exu_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               early_n,
+
+  input  logic               lsu_ld_valid,
+  input  logic [127:0]       lsu_ld_data,
+  output logic               lsu_ld_credit,
+
+  input  logic               accept_ok,
+  input  logic               link_ok,
+  input  logic               flush_start,
+
+  input  logic [2:0]         head_beats,
+  output logic               ld_have,
+  input  logic               ld_go,
+  input  logic               ld_poison,
+  input  logic [4:0]         ld_vd,
+  input  logic [4:0]         ld_length,
+
+  output logic [LANES*32-1:0] lane_data,
+  output logic [LANES-1:0]    lane_poison,
+
+  output logic               err_valid,
+  output logic [LANES-1:0]   err_lanes,
+  output logic [4:0]         err_reg,
+
+  output logic               empty
+);
+
+  localparam int DEPTH = LD_BUF_BEATS;
+  localparam int PTR_W = $clog2(DEPTH);
+  localparam int BANKS_PER_BEAT = 4 / LANES;
+  localparam int BANK_CW = (NB > 1) ? $clog2(NB) : 1;
+  // Read in D+5+k so that the top's ld register holds bank k in D+6+k
+  localparam int READ_DELAY = OFS_LD_LANE_IN - 2;
+  localparam int CREDIT_DELAY = READ_DELAY - 2;
+  localparam int STAGES = READ_DELAY - 1;
+
+  // Port register
+  logic         beat_seen;
+  logic [127:0] beat_data;
+  logic         accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_seen <= 1'b0;
+    end else begin
+      beat_seen <= lsu_ld_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= lsu_ld_data;
+  end
+
+  assign accept = beat_seen && accept_ok;
+
+  // Beat buffer
+  logic [127:0]     buffer [DEPTH];
+  logic [PTR_W-1:0] write_ptr;
+  logic [PTR_W-1:0] read_ptr;
+  logic [PTR_W:0]   held;
+  logic [PTR_W:0]   avail;
+  logic [PTR_W:0]   claim;
+  logic [PTR_W:0]   discard;
+  logic             pop;
+
+  assign ld_have = (avail + (PTR_W+1)'(accept)) >= (PTR_W+1)'(head_beats);
+  assign claim = (ld_go && !ld_poison) ? (PTR_W+1)'(head_beats) : '0;
+  assign discard = avail + (PTR_W+1)'(accept) - claim;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      buffer[write_ptr] <= beat_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      held <= '0;
+      avail <= '0;
+    end else begin
+      if (flush_start) begin
+        write_ptr <= write_ptr + PTR_W'(accept) - PTR_W'(discard);
+        held <= held + (PTR_W+1)'(accept) - (PTR_W+1)'(pop) - discard;
+        avail <= '0;
+      end else begin
+        write_ptr <= write_ptr + PTR_W'(accept);
+        held <= held + (PTR_W+1)'(accept) - (PTR_W+1)'(pop);
+        avail <= avail + (PTR_W+1)'(accept) - claim;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+    end
+  end
+
+  // Dispatch delay line
+  logic [STAGES-1:0] stage_valid;
+  logic [2:0]        stage_beats [STAGES];
+  logic [4:0]        stage_length [STAGES];
+  logic [4:0]        stage_vd [STAGES];
+  logic [STAGES-1:0] stage_poison;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:0], ld_go};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_beats[0] <= head_beats;
+    stage_length[0] <= ld_length;
+    stage_vd[0] <= ld_vd;
+    stage_poison[0] <= ld_poison;
+    for (int s = 1; s < STAGES; s++) begin
+      stage_beats[s] <= stage_beats[s-1];
+      stage_length[s] <= stage_length[s-1];
+      stage_vd[s] <= stage_vd[s-1];
+      stage_poison[s] <= stage_poison[s-1];
+    end
+  end
+
+  // Credit schedule, two cycles ahead of the reads
+  logic               credit_active;
+  logic [BANK_CW-1:0] credit_bank;
+  logic [2:0]         credit_beats;
+  logic               credit_poison;
+  logic               credit_due;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_active <= 1'b0;
+      credit_bank <= '0;
+    end else if (stage_valid[CREDIT_DELAY-2]) begin
+      credit_active <= 1'b1;
+      credit_bank <= '0;
+    end else if (credit_active) begin
+      credit_active <= (credit_bank != BANK_CW'(NB - 1));
+      credit_bank <= credit_bank + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[CREDIT_DELAY-2]) begin
+      credit_beats <= stage_beats[CREDIT_DELAY-2];
+      credit_poison <= stage_poison[CREDIT_DELAY-2];
+    end
+  end
+
+  assign credit_due = credit_active && !credit_poison
+                      && ((int'(credit_bank) % BANKS_PER_BEAT) == BANKS_PER_BEAT - 1)
+                      && ((int'(credit_bank) / BANKS_PER_BEAT) < int'(credit_beats));
+
+  always_ff @(posedge clk) begin
+    if (!early_n) begin
+      lsu_ld_credit <= 1'b0;
+    end else begin
+      lsu_ld_credit <= credit_due && link_ok;
+    end
+  end
+
+  // Element stream
+  logic               read_active;
+  logic [BANK_CW-1:0] read_bank;
+  logic [2:0]         read_beats;
+  logic [4:0]         read_length;
+  logic [4:0]         read_vd;
+  logic               read_poison;
+  logic [127:0]       read_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_active <= 1'b0;
+      read_bank <= '0;
+    end else if (stage_valid[STAGES-1]) begin
+      read_active <= 1'b1;
+      read_bank <= '0;
+    end else if (read_active) begin
+      read_active <= (read_bank != BANK_CW'(NB - 1));
+      read_bank <= read_bank + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[STAGES-1]) begin
+      read_beats <= stage_beats[STAGES-1];
+      read_length <= stage_length[STAGES-1];
+      read_vd <= stage_vd[STAGES-1];
+      read_poison <= stage_poison[STAGES-1];
+    end
+  end
+
+  assign read_beat = buffer[read_ptr];
+  assign pop = read_active && !read_poison
+               && ((int'(read_bank) % BANKS_PER_BEAT) == BANKS_PER_BEAT - 1)
+               && ((int'(read_bank) / BANKS_PER_BEAT) < int'(read_beats));
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_data[32*l +: 32] = read_beat[32 * ((int'(read_bank) % BANKS_PER_BEAT) * LANES + l) +: 32];
+      lane_poison[l] = read_active && read_poison;
+    end
+  end
+
+  // Poisoned completion is reported once, in the first read cycle
+  always_comb begin
+    err_valid = read_active && read_poison && (read_bank == '0) && (read_length != '0);
+    err_reg = read_vd;
+    for (int l = 0; l < LANES; l++) begin
+      err_lanes[l] = (5'(l) < read_length);
+    end
+  end
+
+  assign empty = (held == '0) && (stage_valid == '0) && !read_active;
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(accept && !pop && (held == (PTR_W+1)'(DEPTH))))
+        else $error("load beat arrived without a credit");
+      assert (!(ld_go && !ld_poison && !ld_have))
+        else $error("load dispatched without its beats");
+    end
+  end
+
+endmodule
