@@ -130,6 +130,19 @@ package exu_pkg;
   localparam logic [1:0] RING_READ_RESP = 2'd2;
   localparam logic [1:0] RING_WRITE_ACK = 2'd3;
 
+  // Ring register map and reset values
+  localparam logic [7:0] RING_ADDR_ID = 8'h00;
+  localparam logic [7:0] RING_ADDR_SLEEP_EN = 8'h01;
+  localparam logic [7:0] RING_ADDR_MISS_WEIGHT = 8'h02;
+  localparam logic [7:0] RING_ADDR_BREAK_EVEN = 8'h04;
+  localparam logic [7:0] RING_ADDR_RAMP = 8'h08;
+  localparam logic [7:0] RING_ADDR_ERR_COUNT = 8'h0C;
+  localparam logic [15:0] RING_ID_VALUE = 16'h0E11;
+  localparam logic [3:0] SLEEP_EN_RESET = 4'hF;
+  localparam logic [7:0] MISS_WEIGHT_RESET = 8'd16;
+  localparam logic [11:0] BREAK_EVEN_RESET = 12'd64;
+  localparam logic [3:0] RAMP_RESET = 4'd2;
+
   // Residue word: {mod 127, mod 63}, stored in SRAM bits [44:32]
   typedef struct packed {
     logic [6:0] r127;
