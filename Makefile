@@ -1,0 +1,162 @@
+# Creedite-EXU: synthesis to placement for exu_lane and exu_cluster
+
+include tools/tools.mk
+
+THREADS ?= 4
+BUILD ?= build
+RTL_DIR ?= rtl
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+KIT := $(BUILD)/kit
+RTL := $(RTL_DIR)/exu_pkg.sv $(filter-out $(RTL_DIR)/exu_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+FAKERAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+FAKERAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+CORNERS := SS TT FF
+STAGE_SCRIPT_1_floorplan := floorplan
+STAGE_SCRIPT_2_scan := scan_replace
+STAGE_SCRIPT_3_power := power
+STAGE_SCRIPT_4_global := place_global
+STAGE_SCRIPT_5_stitch := scan_stitch
+STAGE_SCRIPT_6_placed := place_detail
+
+LANE := $(BUILD)/exu_lane
+TOP := $(BUILD)/exu_cluster
+LANE_VIEWS := $(LANE)/views
+
+# Macros of each level
+MACRO_LEFS_exu_lane := $(FAKERAM_LEF)
+MACRO_LIBS_exu_lane := $(FAKERAM_LIB)
+MACRO_LEFS_exu_cluster := $(LANE_VIEWS)/exu_lane.lef
+MACRO_LIBS_exu_cluster := $(LANE_VIEWS)/exu_lane_SS.lib
+BOXES_exu_cluster := exu_lane
+
+# A stamp is rewritten only when the content of its inputs changes, so that a touched file starts nothing.
+define stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: all lane top place kit early check-floorplan test-check-floorplan clean FORCE
+all: place
+place: lane top
+lane: $(LANE)/reports/timing.txt $(foreach corner,$(CORNERS),$(LANE_VIEWS)/exu_lane_$(corner).lib)
+top: $(TOP)/reports/timing.txt
+FORCE:
+
+# Cell list
+kit: $(KIT)/views.tsv
+$(KIT)/views.tsv: scripts/celllist.py
+	$(PYTHON) scripts/celllist.py --platform $(PLATFORM_DIR) --out $(KIT)
+
+# One level: synthesis, constraints for the flow, stages and timing report
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+
+$$($(1)_DIR)/rtl.txt: FORCE
+	@mkdir -p $$(dir $$@)
+	@printf '%s\n' $(abspath $(RTL)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$$($(1)_DIR)/synth.stamp: $$($(1)_DIR)/rtl.txt $(KIT)/views.tsv $(MACRO_LIBS_$(1)) FORCE
+	$$(call stamp,$$@,$(RTL) $$($(1)_DIR)/rtl.txt $(SYNTH_SCRIPT) flow/settings.tcl flow/kit.tcl constraints/$(1)/func.sdc $(MACRO_LIBS_$(1)))
+
+$$($(1)_DIR)/synth/netlist.v: $$($(1)_DIR)/synth.stamp
+	@mkdir -p $$(dir $$@)
+	$(SYNTH) $(SYNTH_SCRIPT) $(1) $(1) $$@ constraints/$(1)/func.sdc $(THREADS) $$($(1)_DIR)/rtl.txt $(KIT) "$(MACRO_LIBS_$(1))" "$(BOXES_$(1))" > $$($(1)_DIR)/synth/log.txt 2>&1 || (tail -20 $$($(1)_DIR)/synth/log.txt; exit 1)
+	@grep -h 'FLOW-040' $$($(1)_DIR)/synth/log.txt
+	@test -f $$($(1)_DIR)/synth/first_count.txt || grep -h 'FLOW-040' $$($(1)_DIR)/synth/log.txt > $$($(1)_DIR)/synth/first_count.txt
+
+# The flow's copy leaves scan_en free, so that shift paths get hold repair. Its setup belongs to shift mode.
+$$($(1)_DIR)/flow.sdc: constraints/$(1)/func.sdc
+	@mkdir -p $$(dir $$@)
+	sed 's/^set_case_analysis 0 \[get_ports scan_en\]$$$$/set_false_path -setup -from [get_ports scan_en]/' $$< > $$@
+	@test "$$$$(diff $$< $$@ | grep -c '^>')" = 1 || (echo "flow.sdc: expected exactly one case analysis on scan_en"; rm $$@; exit 1)
+
+# Views are written without port drivers, which would count into every arc
+$$($(1)_DIR)/views.sdc: $$($(1)_DIR)/flow.sdc
+	grep -v '^set_driving_cell ' $$< > $$@
+	@test "$$$$(diff $$< $$@ | grep -c '^<')" = 1 || (echo "views.sdc: expected exactly one set_driving_cell"; rm $$@; exit 1)
+
+$(1)_ENV = LEVEL=$(1) LEVEL_DIR=$$($(1)_DIR) KIT_DIR=$(KIT) FLOW_SDC=$$($(1)_DIR)/flow.sdc \
+	NETLIST=$$($(1)_DIR)/synth/netlist.v THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS_SS="$(MACRO_LIBS_$(1))" \
+	MACRO_LIBS_TT="$(subst _SS,_TT,$(MACRO_LIBS_$(1)))" MACRO_LIBS_FF="$(subst _SS,_FF,$(MACRO_LIBS_$(1)))" \
+	LANE_FLOORPLAN=$(LANE)/reports/floorplan.tcl TOP_TRIAL_AREA=$(TOP)/trial/area.txt RTL_DIR=$(RTL_DIR)
+endef
+$(eval $(call level_rules,exu_lane))
+$(eval $(call level_rules,exu_cluster))
+
+# Stages: each depends on the one before and on the content of its own script and settings
+define stage_rule
+$$($(1)_DIR)/$(2).stamp: $(3) $$($(1)_DIR)/flow.sdc $(MACRO_LEFS_$(1)) FORCE
+	$$(call stamp,$$@,$(3) $$($(1)_DIR)/flow.sdc flow/$(STAGE_SCRIPT_$(2)).tcl flow/common.tcl flow/settings.tcl flow/kit.tcl $(MACRO_LEFS_$(1)))
+
+$$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
+	@echo "$(1): $(2)"
+	@$$($(1)_ENV) $(PNR) flow/$(STAGE_SCRIPT_$(2)).tcl > $$($(1)_DIR)/$(2).log 2>&1 || (tail -30 $$($(1)_DIR)/$(2).log; exit 1)
+	@grep -h '^floorplan:\|^scan_' $$($(1)_DIR)/$(2).log || true
+
+$(1)-$(2): $$($(1)_DIR)/$(2).odb
+.PHONY: $(1)-$(2)
+endef
+$(eval $(call stage_rule,exu_lane,1_floorplan,$$(exu_lane_DIR)/synth/netlist.v $(TOP)/trial/area.txt))
+$(eval $(call stage_rule,exu_cluster,1_floorplan,$$(exu_cluster_DIR)/synth/netlist.v))
+$(foreach level,exu_lane exu_cluster,$(eval $(call stage_rule,$(level),2_scan,$$($(level)_DIR)/1_floorplan.odb)))
+$(foreach level,exu_lane exu_cluster,$(eval $(call stage_rule,$(level),3_power,$$($(level)_DIR)/2_scan.odb)))
+$(foreach level,exu_lane exu_cluster,$(eval $(call stage_rule,$(level),4_global,$$($(level)_DIR)/3_power.odb)))
+$(foreach level,exu_lane exu_cluster,$(eval $(call stage_rule,$(level),5_stitch,$$($(level)_DIR)/4_global.odb)))
+$(foreach level,exu_lane exu_cluster,$(eval $(call stage_rule,$(level),6_placed,$$($(level)_DIR)/5_stitch.odb)))
+
+# The lane's outline is solved for with the top's cell area, from a trial synthesis with the lane as an empty box
+$(TOP)/trial.stamp: $(TOP)/rtl.txt $(KIT)/views.tsv FORCE
+	$(call stamp,$@,$(RTL) $(TOP)/rtl.txt $(SYNTH_SCRIPT) flow/settings.tcl flow/kit.tcl constraints/exu_cluster/func.sdc)
+
+$(TOP)/trial/area.txt: $(TOP)/trial.stamp
+	@mkdir -p $(dir $@)
+	$(SYNTH) $(SYNTH_SCRIPT) exu_cluster exu_cluster $(TOP)/trial/netlist.v constraints/exu_cluster/func.sdc $(THREADS) $(TOP)/rtl.txt $(KIT) "" exu_lane > $(TOP)/trial/log.txt 2>&1 || (tail -20 $(TOP)/trial/log.txt; exit 1)
+	@grep -h 'FLOW-040' $(TOP)/trial/log.txt
+
+# The top's floorplan reads the lane's record of its content
+$(exu_cluster_DIR)/1_floorplan.odb: $(LANE)/reports/floorplan.tcl
+$(LANE)/reports/floorplan.tcl: $(LANE)/1_floorplan.odb
+
+# Timing at placement
+$(LANE)/reports/timing.txt $(TOP)/reports/timing.txt: $(BUILD)/%/reports/timing.txt: $(BUILD)/%/6_placed.odb flow/report.tcl
+	@echo "$*: timing report"
+	@$($*_ENV) $(PNR) flow/report.tcl > $(BUILD)/$*/report.log 2>&1 || (tail -30 $(BUILD)/$*/report.log; exit 1)
+	@cat $(BUILD)/$*/reports/timing.txt
+
+# The lane's views, one corner a session
+$(LANE_VIEWS)/exu_lane_%.lib: $(LANE)/6_placed.odb $(LANE)/views.sdc flow/views.tcl
+	@echo "exu_lane: views at $*"
+	@$(exu_lane_ENV) CORNER=$* VIEWS_SDC=$(LANE)/views.sdc $(PNR) flow/views.tcl > $(LANE)/views_$*.log 2>&1 || (tail -30 $(LANE)/views_$*.log; exit 1)
+$(LANE_VIEWS)/exu_lane.lef: $(LANE_VIEWS)/exu_lane_SS.lib
+
+# Sign-off's early checks on each placed level
+early: $(LANE)/6_placed.odb $(TOP)/6_placed.odb
+	$(SIGNOFF) run signoff/exu_lane.toml --early $(LANE)/6_placed.def --out $(BUILD)/signoff/exu_lane.early
+	$(SIGNOFF) run signoff/exu_cluster.toml --early $(TOP)/6_placed.def --out $(BUILD)/signoff/exu_cluster.early
+
+# Floorplan and scan targets
+KIT_LEFS = $$(awk '$$2 == "lef" {print "--lef", $$3}' $(KIT)/views.tsv)
+
+check-floorplan: $(LANE)/6_placed.odb $(TOP)/6_placed.odb
+	$(PYTHON) scripts/check_floorplan.py --level exu_lane --floorplan $(LANE)/1_floorplan.def --placed $(LANE)/6_placed.def \
+		--record $(LANE)/reports/floorplan.tcl --settings flow/settings.tcl $(KIT_LEFS) --lef $(FAKERAM_LEF)
+	$(PYTHON) scripts/check_floorplan.py --level exu_cluster --floorplan $(TOP)/1_floorplan.def --placed $(TOP)/6_placed.def \
+		--record $(TOP)/reports/floorplan.tcl --settings flow/settings.tcl $(KIT_LEFS) --lef $(LANE_VIEWS)/exu_lane.lef
+
+# The check must reject a floorplan that breaks its targets
+BAD_FLOORPLAN := tests/cases/check_floorplan_bad
+test-check-floorplan: $(KIT)/views.tsv
+	@if $(PYTHON) scripts/check_floorplan.py --level exu_lane --floorplan $(BAD_FLOORPLAN)/placed.def \
+		--placed $(BAD_FLOORPLAN)/placed.def --record $(BAD_FLOORPLAN)/record.tcl \
+		--settings $(BAD_FLOORPLAN)/settings.tcl $(KIT_LEFS) --lef $(FAKERAM_LEF); then \
+		echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else echo "check_floorplan rejected the bad floorplan, as it must"; fi
+
+clean:
+	rm -rf $(LANE) $(TOP) $(KIT)

@@ -1,0 +1,288 @@
+# Floorplan: outline from the synthesized area, macros, taps and pins
+source flow/common.tcl
+
+read_views
+read_verilog $::env(NETLIST)
+link_design $level
+read_sdc $sdc_file
+
+# Synthesized area
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set site_object NULL
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $site] ne "NULL"} {
+    set site_object [$lib findSite $site]
+  }
+}
+set site_width [to_microns [$site_object getWidth]]
+set row_height [to_microns [$site_object getHeight]]
+set lanes [lane_count]
+
+proc snap {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+# Outline
+# The top is its lanes side by side between a north and a south band, and must come out at the aspect ratio
+# with its own cells at the target utilization. So the lane's width is solved for from both levels' areas:
+# lanes * die width + (lanes + 1) * channel = aspect * (die height + bands), where the bands hold the top's
+# cells from its trial synthesis, and never less than their set heights.
+if {$level eq "exu_lane"} {
+  set content_area [expr {$cell_area + $macro_area}]
+  set core_area [expr {$content_area / $utilization}]
+  set trial [open $::env(TOP_TRIAL_AREA)]
+  regexp {area\s+([0-9.]+)} [read $trial] -> top_cell_area
+  close $trial
+  set band_area [expr {$top_cell_area / $utilization}]
+  set band_least [expr {$top_band_north + $top_band_south}]
+  proc top_excess {width} {
+    set top_width [expr {$::lanes * ($width + 2 * $::core_margin) + ($::lanes + 1) * $::top_lane_channel}]
+    set bands [expr {max($::band_area / $top_width, $::band_least)}]
+    return [expr {$top_width - $::aspect * ($::core_area / $width + 2 * $::core_margin + $bands)}]
+  }
+  set low 1.0
+  set high [expr {$core_area / $sram_column_height}]
+  for {set step 0} {$step < 60} {incr step} {
+    set core_width [expr {($low + $high) / 2}]
+    if {[top_excess $core_width] > 0} {
+      set high $core_width
+    } else {
+      set low $core_width
+    }
+  }
+  set core_height [expr {$core_area / $core_width}]
+  set least_height [expr {$lane_band_north + $sram_column_height + 2 * $macro_halo}]
+  if {$core_height < $least_height} {
+    puts "floorplan: height [format %.2f $core_height] um too low for the SRAM columns, raised"
+    set core_height $least_height
+  }
+} else {
+  # The lanes set the width and the aspect ratio the height. The bands share what the lanes leave, the south
+  # band never below its set height, since the refill tracks need it.
+  set lane_master [[lindex $macros 0] getMaster]
+  set lane_width [to_microns [$lane_master getWidth]]
+  set lane_height [to_microns [$lane_master getHeight]]
+  set lane_record [open $::env(LANE_FLOORPLAN)]
+  set lane_content [dict get [read $lane_record] content_area]
+  close $lane_record
+  set content_area [expr {$cell_area + $lanes * $lane_content}]
+  set core_width [expr {$lanes * $lane_width + ($lanes + 1) * $top_lane_channel}]
+  set core_height [expr {($core_width + 2 * $core_margin) / $aspect - 2 * $core_margin}]
+  set core_height [expr {max($core_height, $lane_height + $top_band_north + $top_band_south)}]
+}
+set margin [snap $core_margin $row_height]
+set core_height [snap $core_height $row_height]
+set die_height [expr {$core_height + 2 * $margin}]
+if {$level eq "exu_lane"} {
+  set die_width [expr {[snap $core_width $site_width] + 2 * $margin}]
+} else {
+  set die_width [snap [expr {$aspect * $die_height}] $site_width]
+}
+set core_width [expr {$die_width - 2 * $margin}]
+set core_x $margin
+set core_y $margin
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+make_tracks
+
+# Macros
+set core_top [expr {$core_y + $core_height}]
+if {$level eq "exu_lane"} {
+  # One column per bank with its copies stacked. Columns pair up around a logic channel: the west column is
+  # mirrored so that both face the channel with their pins.
+  set banks 0
+  foreach inst $macros {
+    if {![regexp {g_bank\[(\d+)\]\.g_copy\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bank copy]} {
+      error "floorplan: macro [$inst getName] is not a register-file copy"
+    }
+    set banks [expr {max($banks, $bank + 1)}]
+  }
+  set sram_width [to_microns [[[lindex $macros 0] getMaster] getWidth]]
+  set sram_height [to_microns [[[lindex $macros 0] getMaster] getHeight]]
+  set pairs [expr {($banks + 1) / 2}]
+  set slot [expr {$core_width / $pairs}]
+  set pair_width [expr {2 * $sram_width + $sram_channel}]
+  set column_top [snap_down [expr {$core_top - $lane_band_north}] $row_height]
+  foreach inst $macros {
+    regexp {g_bank\[(\d+)\]\.g_copy\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bank copy
+    set pair [expr {$bank / 2}]
+    set pair_x [expr {$core_x + $pair * $slot + ($slot - $pair_width) / 2}]
+    if {$bank % 2 == 0} {
+      set x [snap_down $pair_x $site_width]
+      set orientation MY
+    } else {
+      set x [snap [expr {$pair_x + $sram_width + $sram_channel}] $site_width]
+      set orientation R0
+    }
+    set y [expr {$column_top - ($copy + 1) * $sram_height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  }
+} else {
+  # Lanes west to east, all R0, above the south band
+  set spare [expr {$core_height - $lane_height - $top_band_north - $top_band_south}]
+  set lane_y [snap [expr {$core_y + $top_band_south + $spare * $top_band_south / ($top_band_north + $top_band_south)}] $row_height]
+  set field_x [expr {$core_x + ($core_width - $lanes * $lane_width - ($lanes - 1) * $top_lane_channel) / 2}]
+  foreach inst $macros {
+    if {![regexp {g_lane\[(\d+)\]\.u_lane} [string map {\\ {}} [$inst getName]] -> index]} {
+      error "floorplan: macro [$inst getName] is not a lane"
+    }
+    set x [snap_down [expr {$field_x + $index * ($lane_width + $top_lane_channel)}] $site_width]
+    place_macro -macro_name [$inst getName] -location [list $x $lane_y] -orientation R0 -exact
+  }
+}
+foreach inst $macros {
+  $inst setPlacementStatus FIRM
+  set halo [to_dbu $macro_halo]
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# Refill stages
+# The pass-through crosses the whole die in three register stages, and the placer would gather them anywhere
+# between the two edges. Each stage gets a region in the south band: the first at the west end, the second in
+# the middle, the third at the east end, so that no hop is longer than a third of the die.
+proc registers_after {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "D"} {
+        lappend found $inst
+      } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
+      }
+    }
+  }
+  return $found
+}
+
+if {$level eq "exu_cluster"} {
+  set stage {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match "refill_in_*" [$bterm getName]]} {
+      lappend stage {*}[registers_after [$bterm getNet]]
+    }
+  }
+  set band_top [expr {$lane_y - $macro_halo}]
+  set width [expr {$core_width * $refill_region_share}]
+  foreach name {refill_west refill_middle refill_east} x0 [list $core_x [expr {$core_x + ($core_width - $width) / 2}] [expr {$core_x + $core_width - $width}]] {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    odb::dbBox_create $region [to_dbu $x0] [to_dbu $core_y] [to_dbu [expr {$x0 + $width}]] [to_dbu $band_top]
+    foreach inst $stage {
+      $region addInst $inst
+    }
+    puts "floorplan: [llength $stage] refill registers in $name"
+    set next {}
+    foreach inst $stage {
+      lappend next {*}[registers_after [[$inst findITerm QN] getNet]]
+    }
+    set stage [lsort -unique $next]
+  }
+}
+
+# Taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins
+proc edge_range {edge from to} {
+  return "$edge:[format %.3f $from]-[format %.3f $to]"
+}
+set middle [expr {$die_width / 2}]
+if {$level eq "exu_lane"} {
+  set_io_pin_constraint -pin_names {core_clk} -region [edge_range top [expr {$middle - 1}] [expr {$middle + 1}]]
+  set_io_pin_constraint -pin_names [get_ports {core_rst_n scan_* seq_* cg_en_*}] -region top:*
+  set_io_pin_constraint -pin_names [get_ports {ld_* st_* err_*}] -region bottom:*
+} else {
+  set quarter [expr {$die_width / 4}]
+  set_io_pin_constraint -pin_names {core_clk ring_clk} -region [edge_range top [expr {$middle - 2}] [expr {$middle + 2}]]
+  set_io_pin_constraint -pin_names [get_ports {core_rst_n ring_rst_n iss_* ring_in_* ring_out_* pm_pdn_req* scan_*}] \
+    -region [edge_range top $quarter [expr {3 * $quarter}]]
+  set slice [expr {128 / $lanes}]
+  foreach inst $macros {
+    regexp {g_lane\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> index
+    set box [$inst getBBox]
+    set bits {}
+    for {set bit [expr {$index * $slice}]} {$bit < ($index + 1) * $slice} {incr bit} {
+      lappend bits "lsu_ld_data\[$bit\]" "lsu_st_data\[$bit\]"
+    }
+    set_io_pin_constraint -pin_names [get_ports $bits] \
+      -region [edge_range bottom [to_microns [$box xMin]] [to_microns [$box xMax]]]
+  }
+  set_io_pin_constraint -pin_names [get_ports {lsu_ld_valid lsu_ld_miss lsu_st_credit lsu_peer_up lsu_ld_credit lsu_st_valid lsu_st_err lsu_link_up}] \
+    -region [edge_range bottom [expr {$middle - 10}] [expr {$middle + 10}]]
+
+  # The refill bus keeps its bit order on both edges, within the south band that carries it. Its pins take
+  # the same M4 and M6 tracks on both edges, spread evenly over the band.
+  set refill_in {}
+  set refill_out {}
+  foreach group {data ctrl} width {256 32} {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend refill_in "refill_in_${group}\[$bit\]"
+      lappend refill_out "refill_out_${group}\[$bit\]"
+    }
+  }
+  set band_top [expr {$lane_y - $macro_halo}]
+  set slots {}
+  foreach layer $pin_layers_h {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    foreach y [$grid getGridY] {
+      set y [to_microns $y]
+      if {$y > $core_y && $y < $band_top} {
+        lappend slots [list $y $layer]
+      }
+    }
+  }
+  set slots [lsort -real -index 0 $slots]
+  set count [llength $refill_in]
+  if {[llength $slots] < $count} {
+    error "floorplan: [llength $slots] tracks in the south band for $count refill pins"
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $slots [expr {$index * [llength $slots] / $count}]] y layer
+    place_pin -pin_name [lindex $refill_in $index] -layer $layer -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name [lindex $refill_out $index] -layer $layer -location [list $die_width $y] -force_to_die_boundary
+  }
+}
+# Pins may stand on neighbouring tracks, since the refill bus needs nearly every track of the south band.
+place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -corner_avoidance $core_margin \
+  -min_distance 1 -min_distance_in_tracks
+
+# Record
+set record [open $level_dir/reports/floorplan.tcl w]
+puts $record [list cell_area $cell_area macro_area $macro_area content_area $content_area \
+  core_area [expr {$core_width * $core_height}] core_width $core_width core_height $core_height \
+  die_width $die_width die_height $die_height \
+  utilization [expr {$content_area / ($core_width * $core_height)}] lanes $lanes \
+  south_band [expr {$level eq "exu_cluster" ? $lane_y - $core_y : 0}] \
+  north_band [expr {$level eq "exu_cluster" ? $core_top - $lane_y - $lane_height : $lane_band_north}] \
+  bands_at_least [expr {$level eq "exu_cluster" && $core_height - $lane_height < $top_band_north + $top_band_south + $row_height}]]
+close $record
+puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, utilization [format %.1f [expr {100 * $content_area / ($core_width * $core_height)}]]%"
+
+save_stage 1_floorplan

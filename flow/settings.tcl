@@ -1,0 +1,58 @@
+# Flow settings by stage, for both levels
+
+# Kit
+# Cells start in RVT and move to LVT where slack needs it. The cell list also holds the kit's SRAM flavour,
+# which synthesis would take for leakage wherever slack allows, so RVT would fall below its share.
+set vt_flavours {RVT LVT}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_layers M2-M7
+set clock_layers M4-M7
+set power_layers {M8 M9}
+
+# Synthesis and repair
+# The x1p and xp sizes crowd the pins of a row. DFFHQx4 and DFFLQx4 have no scan twin, and the scan flops,
+# the asynchronous flop and latches come only from the scan swap or the RTL's own instances.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* DHL* DLL*}
+
+# Floorplan
+set utilization 0.62
+set aspect 2.0
+set core_margin 1.08
+set macro_halo 1.0
+set sram_column_height 50.4
+set sram_channel 9.72
+set lane_band_north 8.64
+set top_band_north 10.8
+set top_band_south 14.04
+set top_lane_channel 4.32
+set refill_region_share 0.12
+set pin_layers_h {M4 M6}
+set pin_layers_v {M5 M7}
+
+# Scan
+# Chains are stitched by place, one clock domain each. A chain may not end on the first stage of a
+# synchronizer, so the stitcher must know the asynchronous inputs.
+set scan_flops SDFH
+set async_inputs {core_rst_n ring_rst_n}
+set main_clock core_clk
+
+# Power grid
+set rail_width 0.018
+set strap_width_m5 0.12
+set strap_pitch_m5 10.8
+set strap_width_m6 0.288
+set strap_pitch_m6 10.8
+set strap_width_m7 0.544
+set strap_pitch_m7 10.8
+set strap_width_top 1.6
+set strap_pitch_top 21.6
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# Placement
+set place_density 0.70
+
+# Reports
+set report_paths 10
