@@ -2,7 +2,7 @@
 package exu_pkg;
 
   // Sizes
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int ELEMS = 16;
   localparam int NB = ELEMS / LANES;
   localparam int BANK_W = (NB > 1) ? $clog2(NB) : 1;

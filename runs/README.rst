@@ -1,0 +1,60 @@
+Runs
+====
+
+One row a run that decided something. Times are in ps at the SS corner with 5% OCV and the specification's 28 ps
+setup uncertainty, clocks ideal until a tree is built. Overflow and DRC stay empty until a level is routed. Each
+run has a short record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `r01 <r01_trial_synthesis.rst>`__
+     - 4a43d69
+     - exu_lane (4 lanes)
+     - placement
+     - -9.2
+     - -10.2
+     - +24
+     -
+     -
+     - 69.0 x 123.9 die
+   * - `r01 <r01_trial_synthesis.rst>`__
+     - 4a43d69
+     - exu_cluster (4 lanes)
+     - placement
+     - -678
+     - -145,347
+     - +22
+     -
+     -
+     - 301.9 x 150.9 die
+   * - `r02 <r02_two_lanes.rst>`__
+     - see record
+     - exu_lane (2 lanes)
+     - placement
+     - -6.4
+     - -10.8
+     - +19.7
+     -
+     -
+     - 119.8 x 101.5 die
+   * - `r02 <r02_two_lanes.rst>`__
+     - see record
+     - exu_cluster (2 lanes)
+     - placement
+     - -93.6
+     - -1,843
+     - +22.7
+     -
+     -
+     - 257.0 x 128.5 die

@@ -1,0 +1,49 @@
+# Creedite-EXU top level
+include = "signoff/exu_cluster.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/exu_cluster/synth/netlist.v"
+def = "build/exu_cluster/6_placed.def"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["model/exu_fault_pkg.sv", "model/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "exu_lane"
+lef = "build/exu_lane/views/exu_lane.lef"
+lib = { slow = "build/exu_lane/views/exu_lane_SS.lib", typical = "build/exu_lane/views/exu_lane_TT.lib", fast = "build/exu_lane/views/exu_lane_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/exu_cluster/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/exu_cluster/shift.sdc"]
+
+# Port budgets that the limits leave to the specification
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# The power manager sits beside the issue port on the north edge and gets its budget.
+[[timing.port]]
+name = "pm_*"
+modes = ["func"]
+output_ns = [0.0, 0.375]
+
+# Drivers and loads of the ports, from the specification
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their chains are added by the flow after synthesis"
