@@ -72,7 +72,16 @@
       "tb"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=directed",
+      "+test=faults",
+      "+test=sleep",
+      "+test=ring",
+      "+test=resets",
+      "+test=links",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -61,7 +61,16 @@
     ],
     "instance": "dut.g_lane[0].u_lane",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=directed",
+      "+test=faults",
+      "+test=sleep",
+      "+test=ring",
+      "+test=resets",
+      "+test=links",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",
