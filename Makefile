@@ -1,6 +1,7 @@
 # Creedite-EXU: synthesis to placement for exu_lane and exu_cluster
 
 include tools/tools.mk
+include tools/sim.mk
 
 THREADS ?= 4
 BUILD ?= build
@@ -39,7 +40,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all lane top place kit early check-floorplan test-check-floorplan clean FORCE
+.PHONY: all lane top place kit early check-floorplan test-check-floorplan unit clean FORCE
 all: place
 place: lane top
 lane: $(LANE)/reports/timing.txt $(foreach corner,$(CORNERS),$(LANE_VIEWS)/exu_lane_$(corner).lib)
@@ -158,5 +159,35 @@ test-check-floorplan: $(KIT)/views.tsv
 		echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else echo "check_floorplan rejected the bad floorplan, as it must"; fi
 
+# Unit benches, each with the files it needs after the package
+UNIT_DIR := $(BUILD)/unit
+FP_RTL := $(sort $(wildcard $(RTL_DIR)/exu_fp_*.sv))
+UNIT_FILES_exu_ref_pkg_tb := model/exu_ref_pkg.sv
+UNIT_FILES_exu_alu_tb := $(RTL_DIR)/exu_alu.sv
+UNIT_FILES_exu_mul_tb := $(RTL_DIR)/exu_mul.sv
+UNIT_FILES_exu_div_tb := $(RTL_DIR)/exu_div.sv
+UNIT_FILES_exu_fadd_tb := $(FP_RTL) $(RTL_DIR)/exu_fadd.sv
+UNIT_FILES_exu_fmul_tb := $(FP_RTL) $(RTL_DIR)/exu_fmul.sv
+UNIT_FILES_exu_ring_tb := $(addprefix $(RTL_DIR)/,exu_sync.sv exu_reset_sync.sv exu_ring_node.sv exu_cfg_shadow.sv exu_ring.sv)
+UNIT_FILES_exu_refill_tb := $(RTL_DIR)/exu_refill.sv
+UNIT_FILES_fakeregfile_32x46_tb := model/exu_fault_pkg.sv model/fakeregfile_32x46.sv
+UNIT_BENCHES := exu_ref_pkg_tb exu_alu_tb exu_mul_tb exu_div_tb exu_fmul_tb exu_ring_tb exu_refill_tb fakeregfile_32x46_tb
+UNIT_BENCHES_ALT := exu_fadd_tb
+
+unit: $(addprefix $(UNIT_DIR)/,$(addsuffix .log,$(UNIT_BENCHES) $(UNIT_BENCHES_ALT)))
+	@grep -h -E '^[0-9]+ passed, [0-9]+ failed' $^
+
+$(addprefix $(UNIT_DIR)/,$(addsuffix .log,$(UNIT_BENCHES))): $(UNIT_DIR)/%.log: FORCE
+	@mkdir -p $(UNIT_DIR)
+	@echo "unit: $*"
+	@$(call sim_unit,$*,$(RTL_DIR)/exu_pkg.sv $(UNIT_FILES_$*) tb/unit/$*.sv,$@) || (tail -20 $@; exit 1)
+	@grep -q -E '^[0-9]+ passed, 0 failed' $@ || (tail -20 $@; echo "unit: $* did not report a clean summary"; exit 1)
+
+$(addprefix $(UNIT_DIR)/,$(addsuffix .log,$(UNIT_BENCHES_ALT))): $(UNIT_DIR)/%.log: FORCE
+	@mkdir -p $(UNIT_DIR)/$*
+	@echo "unit: $*"
+	@$(call sim_unit_alt,$*,$(RTL_DIR)/exu_pkg.sv $(UNIT_FILES_$*) tb/unit/$*.sv,$@,$(UNIT_DIR)/$*) || (tail -20 $@; exit 1)
+	@grep -q -E '^[0-9]+ passed, 0 failed' $@ || (tail -20 $@; echo "unit: $* did not report a clean summary"; exit 1)
+
 clean:
-	rm -rf $(LANE) $(TOP) $(KIT)
+	rm -rf $(LANE) $(TOP) $(KIT) $(UNIT_DIR)

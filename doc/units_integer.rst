@@ -195,7 +195,8 @@ X + ``DIV_WB_MIN`` + 2 + k, so every bank is ready when
 
     ``DIV_WB_MIN`` >= 33 NB + 2
 
-which is 134 cycles at four lanes (NB = 4) and 68 at two. The package value of 140 leaves six cycles. ``busy``
+which is 266 cycles at two lanes (NB = 8) and 134 at four (NB = 4). The package value, 34 NB + 4, is 276 at
+two lanes and leaves NB + 2 = 10 cycles. ``busy``
 is high from cycle X + 1 until the cycle in which the last ``rd_fault`` is written. Results stay in the buffer
 until bank 0 of the next divide overwrites the first of them, at the end of the cycle in which it arrives. A
 burst that arrives while ``busy`` is high is reported by an assertion.
@@ -227,6 +228,7 @@ arithmetic.
   divides, 160 flipped source bits, the b = 8001 case, and 480 forced faults in every element: the quotient
   and remainder negation, the division-by-zero selection, the setup's dividend sign, one quotient bit of the
   loop and one bit of the finished quotient. Every bank is read in every cycle from X + 33 NB + 4 + k until the
-  next divide, which starts two cycles after the last read, with the read distance alternating between 134
-  and ``DIV_WB_MIN``. The testbench measures the distance at which each bank becomes readable and requires it
-  to be exactly 33 NB + 2.
+  next divide, which starts two cycles after the last read, with the read distance alternating between
+  33 NB + 2 and ``DIV_WB_MIN``. The reads of one cycle are spaced 4/NB ns apart in the low half of the clock,
+  and the testbench fails a divide in which any cycle of that window was not read. It measures the distance
+  at which each bank becomes readable and requires it to be exactly 33 NB + 2.
