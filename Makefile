@@ -191,3 +191,13 @@ $(addprefix $(UNIT_DIR)/,$(addsuffix .log,$(UNIT_BENCHES_ALT))): $(UNIT_DIR)/%.l
 
 clean:
 	rm -rf $(LANE) $(TOP) $(KIT) $(UNIT_DIR)
+
+# Layout pictures of both placed levels, for the README
+PICTURES := doc/images/exu_cluster_placed.png doc/images/exu_lane_placed.png
+PICTURE_WIDTH_exu_cluster := 900
+PICTURE_WIDTH_exu_lane := 450
+pictures: $(PICTURES)
+doc/images/%_placed.png: $(BUILD)/%/6_placed.odb flow/picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) MACRO_LEFS="$(MACRO_LEFS_$*)" PICTURE_DEF=$(BUILD)/$*/6_placed.def \
+		PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$*) openroad -exit -no_init flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail -20 $(BUILD)/$*/picture.log; exit 1)

@@ -1,0 +1,68 @@
+# Creedite-EXU
+
+Creedite-EXU is the vector execution cluster of an automotive zone-controller processor. It takes decoded RV32
+vector operations over a 96-bit issue port, streams their 16 elements through identical lanes, and exchanges load and
+store data with the load-store unit over 128-bit credit links. Each lane holds its slice of the 32 x 512-bit vector
+register file in two-port SRAMs, an integer ALU, a multiplier with an iterative divider, an FP32 adder and an FP32
+multiplier. Every stored element carries a residue check (moduli 63 and 127), every unit predicts the residue of its
+result, and write-back compares the two. A sleep controller gates each unit type's clock. The block is built on ASAP7
+with RVT and LVT cells only (no SLVT) for 1,066 MHz (938 ps) at SS, 0.63 V, 100 C.
+
+The lane `exu_lane` is hardened once and placed `LANES` times under the top `exu_cluster`. `LANES` is 2: the first
+synthesis gave 29,243 cells a lane at four lanes, about 132,000 cells for the block, while two lanes come to 84,700,
+nearest the planned 84,000 (runs/r01_trial_synthesis.rst, runs/r02_two_lanes.rst). Each lane then holds 24 of the
+48 SRAMs.
+
+![exu_cluster placed, two lanes](doc/images/exu_cluster_placed.png)
+
+The top level at placement (run r02): two lane macros between the north band (sequencer, sleep controller, ring node)
+and the south band (load and store buffers, refill stages). The lane's own picture is doc/images/exu_lane_placed.png.
+
+## Targets and results
+
+Figures from the commit named in each row; runs are recorded in runs/.
+
+| Target | Specification | Measured | Where |
+|---|---|---|---|
+| Lane count and size | 2 to 4 lanes, about 84,000 instances plus 48 SRAMs | 2 lanes, 84,700 synthesized cells, 48 SRAMs | r02, d2923c6 |
+| Unit throughput | at least 95% | 98.7% | testbench workload, 642ae92 |
+| Wake overhead | at most 5 cycles | 5 cycles | testbench workload, 642ae92 |
+| Setup at placement, SS, 5% OCV, 28 ps uncertainty | WNS no worse than -47 ps | lane -6.4 ps, top -93.6 ps | r02 |
+| Hold at placement | not negative | lane +19.7 ps, top +22.7 ps | r02 |
+| No SLVT | none in any netlist or database | none in either placed level | r02 |
+| RVT share of standard cells | at least 30% | lane 59%, top 90% (taps excluded) | r02 |
+| Outline | 2:1, 62% starting utilization | top 257.0 x 128.5 um, 52.7% at the floorplan | r02 |
+| Sign-off | SIGNOFF PASS at both levels | not run past lock, design and bench | |
+
+## What is closed and what is open
+
+Closed: the specification and review table (doc/), the RTL of both levels at full size, the reference model, the
+top-level testbench (ten runs, passing in the sign-off's bench check at both levels), the unit benches, the flow to
+placement at both levels with scan, and the floorplan check.
+
+Open:
+- The top misses 938 ps by 93.6 ps at placement. The load and store buffers are driven across the south band by a
+  single pointer register; the fix (a copy of the pointer and enable registers for each lane's slice) is being made
+  in the RTL.
+- The top's outline starts at 52.7% utilization, below the specification's 62%, because the bands sit at their
+  minimum heights around the lane macros.
+- No clock tree, routing, GDS or full sign-off run exists yet, so the findings DR-13, DR-14 and DR-21 and the
+  scan, skew and Vt scripts are still open.
+- Mutants and equivalence are being brought into CI.
+
+## Using it
+
+The project needs the installed sign-off command `signoff` and the four tools named in tools/README.rst (synthesis,
+place and route, simulation, equivalence). Everything else is in this repository.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: sign-off's function checks at both levels, unit benches, the flow to placement, early sign-off, the floorplan check and equivalence |
+| `make unit` | the unit benches |
+| `make place` | both levels from RTL to placement (`make lane`, `make top` for one) |
+| `make early` | sign-off's early checks on both placed levels |
+| `make check-floorplan` | floorplan and scan targets on both placed levels |
+| `make pictures` | the layout pictures |
+| `signoff run signoff/exu_lane.toml --only lock,design,bench` | sign-off's function checks on the lane (the top likewise) |
+
+`build/` is a scratch folder; every result rebuilds from committed files.
