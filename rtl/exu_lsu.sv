@@ -60,6 +60,7 @@ module exu_lsu
   logic store_empty;
   logic accept_ok;
   logic link_ok;
+  logic link_up_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -74,6 +75,7 @@ module exu_lsu
   assign link_lost = flush_start || flushing;
   assign accept_ok = peer_up && link_up_before;
   assign link_ok = peer_up && lsu_link_up;
+  assign link_up_next = clear_done && !flushing_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -91,7 +93,7 @@ module exu_lsu
     if (!early_n) begin
       lsu_link_up <= 1'b0;
     end else begin
-      lsu_link_up <= clear_done && !flushing_next;
+      lsu_link_up <= link_up_next;
     end
   end
 
@@ -122,13 +124,16 @@ module exu_lsu
   exu_lsu_store u_store (
     .clk(clk),
     .rst_n(rst_n),
+    .early_n(early_n),
     .lsu_st_credit(lsu_st_credit),
+    .lsu_peer_up(lsu_peer_up),
     .lsu_st_valid(lsu_st_valid),
     .lsu_st_data(lsu_st_data),
     .lsu_st_err(lsu_st_err),
     .accept_ok(accept_ok),
     .link_ok(link_ok),
     .link_up(lsu_link_up),
+    .link_up_next(link_up_next),
     .flush_start(flush_start),
     .head_beats(head_beats),
     .st_room(st_room),

@@ -1,8 +1,8 @@
 // Load link: beat buffer, element stream to the lanes and load credits.
 // Beats from the load-store unit are written into an LD_BUF_BEATS deep buffer and counted as available until a
 // load claims them at dispatch. The claimed beats are read out one bank a cycle so that each lane's ld register
-// holds bank k in D+6+k, and every beat's credit is returned two cycles before its last read, which is the
-// earliest point at which the replacement beat cannot overwrite it.
+// holds bank k in D+6+k, and every beat's credit is returned two cycles before its last read. The buffer is cut
+// into one slice per lane, each with its own registered write enables and read selects.
 module exu_lsu_load
   import exu_pkg::*;
 (
@@ -63,8 +63,7 @@ module exu_lsu_load
 
   assign accept = beat_seen && accept_ok;
 
-  // Beat buffer
-  logic [127:0]     buffer [DEPTH];
+  // Beat bookkeeping
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] read_ptr;
   logic [PTR_W:0]   held;
@@ -76,12 +75,6 @@ module exu_lsu_load
   assign ld_have = (avail + (PTR_W+1)'(accept)) >= (PTR_W+1)'(head_beats);
   assign claim = (ld_go && !ld_poison) ? (PTR_W+1)'(head_beats) : '0;
   assign discard = avail + (PTR_W+1)'(accept) - claim;
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      buffer[write_ptr] <= beat_data;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,6 +96,15 @@ module exu_lsu_load
         read_ptr <= read_ptr + 1'b1;
       end
     end
+  end
+
+  // Write stage
+  // An accepted beat is written one cycle late from a copy of the port register, so that each slice's write
+  // select is a register of its own. The earliest read of the beat still comes four cycles after that write.
+  logic [127:0] write_beat;
+
+  always_ff @(posedge clk) begin
+    write_beat <= beat_data;
   end
 
   // Dispatch delay line
@@ -174,23 +176,34 @@ module exu_lsu_load
 
   // Element stream
   logic               read_active;
+  logic               read_active_next;
   logic [BANK_CW-1:0] read_bank;
+  logic [BANK_CW-1:0] read_bank_next;
+  logic [PTR_W-1:0]   read_ptr_next;
   logic [2:0]         read_beats;
   logic [4:0]         read_length;
   logic [4:0]         read_vd;
   logic               read_poison;
-  logic [127:0]       read_beat;
+
+  always_comb begin
+    read_active_next = read_active;
+    read_bank_next = read_bank;
+    if (stage_valid[STAGES-1]) begin
+      read_active_next = 1'b1;
+      read_bank_next = '0;
+    end else if (read_active) begin
+      read_active_next = (read_bank != BANK_CW'(NB - 1));
+      read_bank_next = read_bank + 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_active <= 1'b0;
       read_bank <= '0;
-    end else if (stage_valid[STAGES-1]) begin
-      read_active <= 1'b1;
-      read_bank <= '0;
-    end else if (read_active) begin
-      read_active <= (read_bank != BANK_CW'(NB - 1));
-      read_bank <= read_bank + 1'b1;
+    end else begin
+      read_active <= read_active_next;
+      read_bank <= read_bank_next;
     end
   end
 
@@ -203,16 +216,60 @@ module exu_lsu_load
     end
   end
 
-  assign read_beat = buffer[read_ptr];
   assign pop = read_active && !read_poison
                && ((int'(read_bank) % BANKS_PER_BEAT) == BANKS_PER_BEAT - 1)
                && ((int'(read_bank) / BANKS_PER_BEAT) < int'(read_beats));
+  assign read_ptr_next = read_ptr + PTR_W'(pop);
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      lane_data[32*l +: 32] = read_beat[32 * ((int'(read_bank) % BANKS_PER_BEAT) * LANES + l) +: 32];
-      lane_poison[l] = read_active && read_poison;
+  // Buffer slices
+  // Slice l holds the words that go to lane l, word s*LANES + l of every beat for slot s.
+  for (genvar l = 0; l < LANES; l++) begin : g_slice
+    logic [32*BANKS_PER_BEAT-1:0]     buffer [DEPTH];
+    logic [DEPTH-1:0]                 write_enable;
+    logic [DEPTH*BANKS_PER_BEAT-1:0]  read_select;
+    logic [31:0]                      word;
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        write_enable[i] <= accept && (write_ptr == PTR_W'(i));
+      end
     end
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (write_enable[i]) begin
+          for (int s = 0; s < BANKS_PER_BEAT; s++) begin
+            buffer[i][32*s +: 32] <= write_beat[32*(s*LANES + l) +: 32];
+          end
+        end
+      end
+    end
+
+    // Select of the next cycle's read, one-hot over entry and slot
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_select <= (DEPTH*BANKS_PER_BEAT)'(1);
+      end else begin
+        for (int i = 0; i < DEPTH; i++) begin
+          for (int s = 0; s < BANKS_PER_BEAT; s++) begin
+            read_select[i*BANKS_PER_BEAT + s] <= (read_ptr_next == PTR_W'(i))
+                                                 && ((int'(read_bank_next) % BANKS_PER_BEAT) == s);
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      word = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        for (int s = 0; s < BANKS_PER_BEAT; s++) begin
+          word = word | (read_select[i*BANKS_PER_BEAT + s] ? buffer[i][32*s +: 32] : 32'd0);
+        end
+      end
+    end
+
+    assign lane_data[32*l +: 32] = word;
+    assign lane_poison[l] = read_active && read_poison;
   end
 
   // Poisoned completion is reported once, in the first read cycle

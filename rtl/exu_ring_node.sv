@@ -235,8 +235,17 @@ module exu_ring_node
       send_miss_weight <= miss_weight;
       send_break_even <= break_even;
       send_ramp <= ramp;
-      send_clear <= clear_request;
       send_epoch <= clear_epoch ^ clear_request;
+    end
+  end
+
+  // The clear flag gets a reset so that the core's error count never chooses on an unknown after power-up.
+  // The core loads it only after a send, so the reset value is never used.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      send_clear <= 1'b0;
+    end else if (send) begin
+      send_clear <= clear_request;
     end
   end
 
