@@ -3,8 +3,9 @@ Design review
 
 The architecture plan was reviewed against the requirements before design work, and the plan was fixed for every
 finding (DR-01 to DR-23). A second reading of the fixed plan found R2-1 to R2-6. The table gives each failing case,
-its severity, what the design now does, and the test that covers it. A test named ``+test=NAME`` is a run of the
-top-level testbench in ``tb/``. Runs marked planned do not exist yet.
+its severity, what the design now does, and the test or run that covers it. A test named ``+test=NAME`` is a run of
+the top-level testbench in ``tb/``, and all of them pass at 2 lanes (``random`` with seeds 1 to 3). Flow runs are
+named as in ``runs/``. Entries marked open need a clock-tree, routing or sign-off run that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +49,8 @@ top-level testbench in ``tb/``. Runs marked planned do not exist yet.
      - serious
      - Count from the later of the request and the cycle in which every other condition holds. A unit with an
        operation at the head never sleeps
-     - ``+test=workload``, wake assertion in ``exu_cluster``
+     - ``+test=workload`` (early hint, behind a divide, racing the sleep decision), wake assertion in
+       ``exu_cluster``
    * - DR-07
      - Figures defined on internal events cannot be measured by a port-level testbench
      - serious
@@ -58,22 +60,24 @@ top-level testbench in ``tb/``. Runs marked planned do not exist yet.
      - After a reset of one side, the credit counts of the two sides disagree, overflowing a buffer or hanging
      - serious
      - No credit exchange at reset, both sides reset to the agreed depth and wait for both link-ups
-     - ``+test=links``, ``+test=resets``
+     - ``+test=links``, ``+test=resets`` (each reset alone and together, in each release order)
    * - DR-09
      - A transfer completes in the first reset cycle and is then dropped
      - serious
      - Handshake outputs are cleared from synchronizer stage 2, one cycle before the logic
-     - ``+test=resets``
+     - ``+test=resets`` (``iss_valid`` across the start of a reset)
    * - DR-10
      - Two ring writes during a crossing give the core a mix of both or lose one
      - serious
      - Frozen capture register with a pending flag, shadow loaded on the synchronized request, bounded delay
-     - ``+test=ring``, the ring node's unit bench
+     - ``+test=ring`` (second write in each ring cycle of a crossing, ring and core reset in each cycle of a
+       crossing), the ring node's unit bench
    * - DR-11
      - A wall of six SRAMs (100.8 um) leaves too little height for both bands
      - serious
      - One column a bank with its three copies stacked (50.4 um), columns paired around logic channels
-     - the floorplan script and the floorplan check (``make check-floorplan``)
+     - r01 and r02 (both levels placed with the stacked columns), the floorplan check
+       (``make check-floorplan``)
    * - DR-12
      - A store that waits for credits after issue leaves the bank schedule
      - serious
@@ -82,25 +86,26 @@ top-level testbench in ``tb/``. Runs marked planned do not exist yet.
    * - DR-13
      - At FF the SRAM clock's advance shrinks while the 50 ps hold stays, so about 700 inputs a lane fail hold
      - minor
-     - Two hold buffers budgeted on each SRAM data input, useful skew sized at FF
-     - hold at FF in the lane's sign-off timing (planned)
+     - Two hold buffers budgeted on each SRAM data input (about 1,400 inputs a lane at 2 lanes), useful skew sized
+       at FF
+     - open until clock-tree and routing runs exist, then hold at FF in the lane's sign-off timing
    * - DR-14
      - Useful skew on a lane input register that also drives an SRAM puts a port register out of its window
      - minor
      - Lane ports are registered by registers that drive only lane logic
-     - the skew script at port registers (planned)
+     - open until clock-tree and routing runs exist, then the skew script at port registers
    * - DR-15
      - Fewer than 4 load credits deadlock a 16-element load, and 4 give half rate
      - minor
-     - Buffer of two operations (8 beats). The derived loop is ``8 + P`` cycles, so 8 beats give 89% of a beat a
-       cycle at 4 lanes with a one-register peer. Full rate needs 10 beats, which is open
-     - ``+test=links``
+     - Buffer of two operations (8 beats). At 2 lanes a beat takes two cycles, and 8 credits keep one beat every
+       two cycles, the most at 2 lanes, for a peer that answers a credit within 4 cycles
+     - ``+test=links`` (a stream of 64 loads, 48.5% of the link, and a limit of 4 credits)
    * - DR-16
      - Short throughput phases read low, and chain rates were not stated
      - minor
      - Phases of at least 100 independent operations. Dependent chains run at full rate because
-       ``RAW_DISTANCE`` (4) is not more than ``NB``
-     - ``+test=workload``
+       ``RAW_DISTANCE`` (4) is not more than ``NB`` (8)
+     - ``+test=workload`` (128-operation phases at 98.7%, dependent chains at 97.5%)
    * - DR-17
      - Divider and multiplier results want one write path in the same cycles
      - minor
@@ -120,17 +125,18 @@ top-level testbench in ``tb/``. Runs marked planned do not exist yet.
      - Several lanes and writers fail in one cycle, and the ring sees one event per crossing
      - minor
      - Lane mask, first error, overflow bit, saturating count in ``core_clk``
-     - ``+test=faults``
+     - ``+test=faults`` (every lane for four cycles, then the ``ERR_COUNT`` readback)
    * - DR-21
      - Chains stitched by placement mix clock domains, and a reset bypass fails the crossing check
      - minor
      - One domain a chain, no reset bypass, ``scan_en`` free in the flow's constraints
-     - scan shift simulation through every chain (planned), crossing check at sign-off
+     - open until clock-tree and routing runs exist, then the scan shift simulation through every chain and the
+       crossing check at sign-off
    * - DR-22
      - Sizes break at 2 lanes
      - minor
-     - Every size follows from ``NB = 16 / LANES``
-     - testbench and synthesis with ``LANES`` = 2 (planned)
+     - Every size follows from ``NB = 16 / LANES``. ``LANES`` is now 2
+     - r02 (synthesis and placement at 2 lanes), every testbench run above at 2 lanes
    * - DR-23
      - Two operations are still in flight when ``iss_ready`` falls
      - minor
@@ -158,14 +164,15 @@ top-level testbench in ``tb/``. Runs marked planned do not exist yet.
    * - R2-4
      - Handshake outputs cleared from a synchronizer stage that may still be metastable
      - serious
-     - Three-flop core reset synchronizer, handshake outputs from stage 2, everything else from stage 3
-     - ``+test=resets``, crossing check at sign-off
+     - Fixed in the RTL: three-flop core reset synchronizer (``exu_reset_sync``), handshake outputs cleared from
+       stage 2, everything else from stage 3
+     - ``+test=resets``, crossing check at sign-off (not run yet)
    * - R2-5
      - The top's IR-drop check sees no current for the lanes and passes falsely
      - serious
      - The top's sign-off configuration gives ``exu_lane`` a macro power from the lane's workload power, with its
        SRAMs at 1.0 mW
-     - IR drop in the top's sign-off (planned)
+     - open until the top is routed, then IR drop in the top's sign-off
    * - R2-6
      - After a wake the woken operation's write slot is taken, breaking the five-cycle bound
      - serious

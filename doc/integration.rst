@@ -1,8 +1,9 @@
 Integration
 ===========
 
-``exu_cluster`` is a hard block with ``LANES`` (4) copies of the hard partition ``exu_lane`` inside it. It is a
-rectangle with a 2:1 outline, long edges north and south, and uses M1 to M7 for signals and M8 and M9 for power.
+``exu_cluster`` is a hard block with two copies of the hard partition ``exu_lane`` inside it (``LANES`` = 2). It is
+a rectangle with a 2:1 outline, long edges north and south, and uses M1 to M7 for signals and M8 and M9 for power.
+At placement (r02) the die is 257.0 x 128.5 um. That size will change until the block is routed.
 The signals, encodings and registers are specified in :doc:`interface`. This page lists what the chip needs around
 the block.
 
@@ -35,15 +36,16 @@ Signal     Requirement                                     Note
 ========== =============================================== ==================================================
 core_clk   938 ps in ``func``, 10 ns in ``shift``           must run during core reset
 ring_clk   10 ns in both modes, asynchronous to core_clk    must run during ring reset
-core_rst_n low for at least 4 ``core_clk`` cycles             asynchronous assertion and release
-ring_rst_n low for at least 3 ``ring_clk`` cycles             asynchronous assertion and release
+core_rst_n low for at least 33 ``core_clk`` cycles            asynchronous assertion and release
+ring_rst_n low for at least 5 ``ring_clk`` cycles             asynchronous assertion and release
 ========== =============================================== ==================================================
 
 Both resets are synchronized inside the block. Either may be asserted alone, in any order or together, at any
-time. After ``core_rst_n`` rises, the block clears its register file and keeps ``iss_ready`` and ``lsu_link_up``
-low for about 40 ``core_clk`` cycles. After ``ring_rst_n`` rises, packets are handled from the 4th ``ring_clk``
-cycle, and packets sent through the node while its reset is asserted are lost. The refill bus moves data through
-either reset.
+time. The minimum lengths cover the crossings between the two clocks, which a shorter pulse could leave half done
+(see :doc:`plan`). After ``core_rst_n`` rises, the block clears its register file and keeps ``iss_ready`` and
+``lsu_link_up`` low for about 40 ``core_clk`` cycles. After ``ring_rst_n`` rises, packets are handled from the 4th
+``ring_clk`` cycle, and packets sent through the node while its reset is asserted are lost. The refill bus moves
+data through either reset. The edge-by-edge timing is given in :doc:`interface`.
 
 In ``func`` mode ``scan_en`` is 0. In ``shift`` mode ``scan_en`` is 1, both clocks run at 10 ns, and the 9 chains
 (``scan_in[c]`` to ``scan_out[c]``) shift. Chains 0 to 7 are clocked by ``core_clk`` and chain 8 by ``ring_clk``.
@@ -96,15 +98,18 @@ The credit links work only if the load-store unit follows the same rules as the 
    that it has not received completely, and completes its own outstanding operations with an error.
 6. It lowers ``lsu_peer_up`` for that flush and keeps it low until the flush is done. Its flush must be done before
    it next sees ``lsu_link_up`` high with ``lsu_peer_up`` high, because the cluster does not wait for
-   ``lsu_peer_up`` to fall after its own reset. ``lsu_link_up`` stays low for at least 39 ``core_clk`` cycles after a
-   core reset.
+   ``lsu_peer_up`` to fall after its own reset. ``lsu_link_up`` stays low for at least 36 ``core_clk`` cycles after
+   a core reset is released.
 7. When it lowers ``lsu_peer_up`` on its own, it keeps it low until it has seen ``lsu_link_up`` low, and a fall of
    ``lsu_link_up`` while its own ``lsu_peer_up`` is low is not a new link-down. Without this rule the two sides can
    take each other's recovery for a new link-down, one after the other.
 
 Load beats that the cluster has already claimed for a dispatched load are still written to the register file after
 a link-down. A load that was waiting for beats completes with poisoned zeros and raises ``iss_err_valid`` with source
-``SRC_LOAD``. Loads stream at one beat a cycle only if the load-store unit sends a beat within one cycle of receiving
-a credit and ``LD_BUF_BEATS`` covers the loop, as derived in :doc:`plan`.
+``SRC_LOAD``. Store beats that were not yet sent are dropped without an error.
+
+At 2 lanes each link carries at most one beat every two cycles. Loads reach that rate if the load-store unit sends a
+beat within 4 cycles of receiving a credit, and stores reach it if the load-store unit returns each store credit
+within 13 cycles of the beat, as derived in :doc:`plan`.
 
 No view has been handed over yet.

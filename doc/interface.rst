@@ -1,10 +1,12 @@
 Interface
 =========
 
-This is what ``exu_cluster`` and ``exu_lane`` show at their ports and registers. Every input is sampled at the
-rising edge of its clock and every output is driven from a register clocked by that edge, except where a row says
-otherwise. "Reset" is the value while the synchronized reset of the port's domain is asserted. Cycle offsets count
-from dispatch in cycle D, as in :doc:`plan`.
+This is what ``exu_cluster`` and ``exu_lane`` show at their ports and registers, at ``LANES`` = 2. Every input is
+sampled at the rising edge of its clock and every output is driven from a register clocked by that edge. Inputs
+other than the static ``scan_en`` are registered before any logic, except ``ring_in_valid`` and ``ring_in_data``.
+Those pass an address compare and a 16-bit multiplexer into the ring node's output and register-image flops, so
+that a packet is forwarded in one ring cycle. "Reset" is the value while the synchronized reset of the port's
+domain is asserted. Cycle offsets count from dispatch in cycle D, as in :doc:`plan`.
 
 
 Ports of exu_cluster
@@ -15,8 +17,8 @@ Port                 Dir   Width   Clock   Edge    Reset  Meaning
 ==================== ===== ======= ======= ======= ====== ================================================================
 core_clk             in    1               north          core clock, 938 ps
 ring_clk             in    1               north          ring clock, 10 ns, asynchronous to ``core_clk``
-core_rst_n           in    1       async   north          core reset, active low, at least 4 ``core_clk`` cycles
-ring_rst_n           in    1       async   north          ring reset, active low, at least 3 ``ring_clk`` cycles
+core_rst_n           in    1       async   north          core reset, active low, at least 33 ``core_clk`` cycles
+ring_rst_n           in    1       async   north          ring reset, active low, at least 5 ``ring_clk`` cycles
 iss_valid            in    1       core    north          an operation is offered
 iss_op               in    96      core    north          the operation, encoded below
 iss_ready            out   1       core    north   0      an operation offered in this cycle is taken
@@ -52,19 +54,21 @@ for the ring ports (against ``ring_clk``), 515 ps for the refill inputs and 470 
 minimum of 0. ``lsu_st_data`` and ``lsu_st_err`` are meaningful only with ``lsu_st_valid``. Bits [95:74] of
 ``iss_op`` are ignored.
 
-``iss_idle`` is high when the port register, the queue and the head are empty, no divide is pending, the store path
-is empty and the last command went to the lanes in ``D`` with the current cycle at least
-``D + OFS_ERR_LANE_OUT + NB + 2`` (``D + 15`` at 4 lanes, ``D + 19`` at 2). It rises one cycle after the last error of
-the last operation can appear on ``iss_err_valid``. Load beats may still sit
-in the load buffer while it is high.
+``iss_idle`` is a register. It is high in cycle X+1 when, in X, the port register, the queue and the head are empty,
+no divide is pending, no store beat is reserved or still being captured, and the last lane command (a divide
+write-back included) went out in a cycle D with X at least ``D + OFS_ERR_LANE_OUT + NB + 1``. It therefore rises in
+``D + 19`` at the earliest, after any error of the last operation has appeared on ``iss_err_valid``. It is low in
+reset and during the register-file clear. Load beats may still sit in the load buffer while it is high.
 
 
 Issue handshake
 ---------------
 
 An operation is taken at the edge that ends a cycle in which ``iss_valid`` and ``iss_ready`` are both high. While
-``iss_ready`` is low, ``iss_valid`` and ``iss_op`` are ignored. ``iss_ready`` falls when 7 or more operations wait in
-the port register, the head register and the 8-entry queue, which leaves room for the two that can still arrive.
+``iss_ready`` is low, ``iss_valid`` and ``iss_op`` are ignored. ``iss_ready`` is a register. It is low in reset and
+during the register-file clear, and after that it is high in the next cycle whenever the port register, the head
+register and the 8-entry queue together hold at most 6 operations. That leaves room for the two that can still
+arrive after it falls.
 
 
 Issue word
@@ -161,10 +165,34 @@ Ring registers
    :end-before: .. ring-registers-end
 
 A packet is taken in a cycle with ``ring_in_valid`` high and leaves on ``ring_out`` in the next ``ring_clk`` cycle.
-A write takes effect at the edge that ends its cycle, and its acknowledge carries the new value. The values reach the
-sleep controller within 8 ``ring_clk`` cycles and 5 ``core_clk`` cycles of that edge, and within 1 ``ring_clk`` cycle
-and 5 ``core_clk`` cycles when no crossing is in progress. ``ERR_COUNT`` reads 0 while the core side has not loaded
-the configuration since its reset.
+A write takes effect at the edge that ends its cycle, and its acknowledge carries the new value. Once the core side
+has loaded since its reset, the new value is in use by the sleep controller within 6 ``ring_clk`` and 5
+``core_clk`` cycles of that edge (64.7 ns), and within 1 ``ring_clk`` and 5 ``core_clk`` cycles (14.7 ns) when no
+crossing is in flight. ``ERR_COUNT`` reads 0 while the core side has not loaded the configuration since its reset,
+and for about 10 ring cycles after a ring reset.
+
+
+Reset timing
+------------
+
+Edges are counted on the reset's own clock, from the first edge that samples the reset port low (for assertion) or
+high (for release) as edge 1. The edges are those seen in simulation. A synchronizer flop that goes metastable
+can move any row by one edge.
+
+==================================================== ==============================================
+Event                                                Edge
+==================================================== ==============================================
+``iss_ready``, ``lsu_ld_credit``, ``lsu_link_up`` 0  from edge 4 of ``core_rst_n`` low
+every other ``core_clk`` output at its reset value   from edge 5 of ``core_rst_n`` low
+``iss_ready`` and ``lsu_link_up`` stay low           edges 1 to 36 after release
+``iss_ready`` and ``lsu_link_up`` rise               within 4 edges after that (edge 40 in
+                                                     simulation)
+``ring_out_valid`` 0                                 from edge 5 of ``ring_rst_n`` low
+packets may be dropped                               ring cycles 1 to 3 after release
+packets handled                                      from ring cycle 4 after release
+==================================================== ==============================================
+
+The refill outputs have no reset and keep moving data through either reset.
 
 
 Ports of exu_lane
@@ -238,7 +266,11 @@ Ring write during a crossing
 
 ERR_COUNT clear and an error in the same cycle
   The core applies the clear when the image carrying it arrives. An error in that ``core_clk`` cycle is counted
-  after the clear.
+  after the clear. Counts captured before the clear was applied are dropped by the ring side.
+
+ERR_COUNT clear and a ring reset
+  A clear written but not yet sent when the ring reset arrives is dropped, and the core keeps its count. A ring
+  reset alone never clears the core's count.
 
 Ring packet during a ring reset
   The packet is lost and ``ring_out_valid`` is low.

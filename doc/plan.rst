@@ -2,12 +2,12 @@ Creedite-EXU specification
 ==========================
 
 Creedite-EXU is the vector execution cluster of the zone-controller processor. It takes decoded RV32 vector
-operations from the core's in-order front end, one a cycle, and runs them over identical 32-bit lanes. Each lane
-holds its slice of the 32-entry, 512-bit vector register file and one ALU, one multiplier with an iterative divider,
-one FP32 adder and one FP32 multiplier. Every stored element carries a residue check (moduli 63 and 127), every unit
-predicts the residue of its result, and write-back compares the two, so datapath errors are detected without a
-lockstep copy. The block is closed on ASAP7 with RVT and LVT cells only, at 938 ps (1,066 MHz) at SS, 0.63 V,
-100 C.
+operations from the core's in-order front end, one a cycle, and runs them over two identical 32-bit lanes. Each
+lane holds its slice of the 32-entry, 512-bit vector register file and one ALU, one multiplier with an iterative
+divider, one FP32 adder and one FP32 multiplier. Every stored element carries a residue check (moduli 63 and 127),
+every unit predicts the residue of its result, and write-back compares the two, so datapath errors are detected
+without a lockstep copy. The block is closed on ASAP7 with RVT and LVT cells only, at 938 ps (1,066 MHz) at SS,
+0.63 V, 100 C.
 
 Ports, encodings and ring registers are given in :doc:`interface`. The residue rule of every operation is given in
 :doc:`units_integer` and :doc:`units_fp`.
@@ -22,25 +22,36 @@ Level           Module         Contents
 top             exu_cluster    sequencer and issue queue, sleep controller, ring node and configuration
                                crossing, load and store links, error collection, refill pass-through,
                                ``LANES`` lane instances
-partition       exu_lane       12 register-file SRAMs (at 4 lanes), operand collection, ALU, multiplier and
-                               divider, FP adder, FP multiplier, write-back and checks
+partition       exu_lane       24 register-file SRAMs, operand collection, ALU, multiplier and divider,
+                               FP adder, FP multiplier, write-back and checks
 =============== ============== ===============================================================================
 
-``LANES`` is 4. The design also builds at 2 lanes, because 16 elements must split evenly over identical lanes.
-Every size follows from ``NB = 16 / LANES``, the number of elements of one register held by a lane. Element ``e``
-lives in lane ``e mod LANES`` and bank ``e div LANES``, so at 4 lanes element 9 is in lane 1, bank 2.
+``LANES`` is 2 (``exu_pkg::LANES``). Every size follows from ``NB = 16 / LANES = 8``, the number of elements of
+one register held by a lane. Element ``e`` lives in lane ``e mod LANES`` and bank ``e div LANES``, so element 9 is
+in lane 1, bank 4.
 
-========================================= ============ ============
-Size                                      4 lanes      2 lanes
-========================================= ============ ============
-banks per lane (``NB``)                   4            8
-SRAMs per lane (3 copies a bank)          12           24
-cycles a unit is held by one operation    4            8
-load and store elements per lane a beat   1            2
-scan chains per lane (``LANE_CHAINS``)    2            4
-========================================= ============ ============
+========================================= ============
+Size                                      2 lanes
+========================================= ============
+banks per lane (``NB``)                   8
+SRAMs per lane (3 copies a bank)          24, 48 in all
+bank select in front of an operand        8:1
+cycles a unit is held by one operation    8
+cycles a load or store beat takes         2
+scan chains per lane (``LANE_CHAINS``)    4
+========================================= ============
 
 The lanes never exchange data. All operations are element-wise, and compares write 0 or 1 into each element.
+
+Lane count
+~~~~~~~~~~
+
+The architecture planned 4 lanes and accepts 2 to 4. Only 2 and 4 split 16 elements evenly over identical lanes.
+The first synthesis at 4 lanes (r01) gave a lane of 29,243 cells, because the residue checks cost more than the
+architecture's estimate of 19,000, and a top of 15,025 cells with the lanes as empty boxes. Four lanes would have
+held about 132,000 cells, far above the planned 84,000. At 2 lanes (r02) the lane has 35,300 cells and the top
+14,103, which is 84,700 in all. We therefore build 2 lanes. The price is that a 16-element operation holds its
+unit for 8 cycles instead of 4.
 
 
 Pipeline
@@ -70,10 +81,10 @@ w+k+2           SRAM                            the read returns the new word
 =============== =============================== ============================================================
 
 Every unit has exactly three register boundaries from the operand register to the write-back register
-(``LAT_UNIT``). The ALU needs only one, and is padded to the same depth on purpose, so that every operation writes
-bank ``k`` at ``D + 8 + k``. The sequencer dispatches at most one command a cycle, so two dispatched commands never
-want the same bank in the same write-back cycle. No write-slot table is needed, and a woken unit never finds its slot
-taken (R2-6). The lane checks that each bank has at most one writer a cycle with an assertion.
+(``LAT_UNIT``). The ALU needs only one and is padded to the same depth, so that every operation writes bank ``k``
+at ``D + 8 + k``. The sequencer dispatches at most one command a cycle, so two dispatched commands never want the
+same bank in the same write-back cycle. No write-slot table is needed, and a woken unit never finds its slot taken
+(R2-6). The lane checks with an assertion that each bank has at most one writer a cycle.
 
 Loads follow the same slots. The top's lane register holds load element ``k`` in ``D + 6 + k``, the lane's input
 register in ``D + 7 + k`` (``OFS_LD_LANE_IN``) and the write-back register in ``D + 8 + k``. Stores read ``vs3``
@@ -84,67 +95,71 @@ Read after write
 ~~~~~~~~~~~~~~~~
 
 A result is readable from its write-back cycle on. In ``w + k`` it comes from the write-back register, in
-``w + k + 1`` from the held copy, and from ``w + k + 2`` from the SRAM. The held copy exists because a read whose
-address is taken at the edge that writes the word returns the old word. A consumer may therefore issue in the
-producer's write-back cycle, which puts dispatches at least ``RAW_DISTANCE = OFS_WB - OFS_ISSUE = 4`` cycles apart.
+``w + k + 1`` from the held copy, and from ``w + k + 2`` from the SRAM. The held copy is needed because a read
+whose address is taken at the edge that writes the word returns the old word. A consumer may therefore issue in
+the producer's write-back cycle, which puts dispatches at least ``RAW_DISTANCE = OFS_WB - OFS_ISSUE = 4`` cycles
+apart.
 
-For example, ``vadd v1`` dispatched in cycle 10 writes bank 0 in 18. A ``vmul v2, v1, v3`` can dispatch in 14, issue
-in 18 and take bank 0 of ``v1`` from the write-back register, bank 1 in 19 from the write-back register again (the
-add writes bank 1 in 19), and so on.
+For example, ``vadd v1`` dispatched in cycle 10 writes bank 0 in 18. A ``vmul v2, v1, v3`` can dispatch in 14,
+issue in 18 and take bank 0 of ``v1`` from the write-back register, bank 1 in 19 from the write-back register
+again (the add writes bank 1 in 19), and so on.
 
-A unit is held for ``NB`` cycles by every operation, whatever its vector length. A dependent chain therefore runs at
-one operation every ``max(NB, RAW_DISTANCE)`` cycles. At 4 lanes that is one every 4 cycles and at 2 lanes one every
-8, which is the unit's full rate at both lane counts. One more stage in any unit would make the distance 5 and cut
-the 4-lane chain rate to 80%.
+A unit is held for ``NB`` cycles by every operation, whatever its vector length. A dependent chain therefore runs
+at one operation every ``max(NB, RAW_DISTANCE) = 8`` cycles, which is the unit's full rate. A unit could grow by
+four stages before chains slow down.
 
-Throughput estimate
-~~~~~~~~~~~~~~~~~~~
+Throughput
+~~~~~~~~~~
 
-The workload's throughput figure counts from the first acceptance to the rise of ``iss_idle``. From the RTL's
-offsets, 100 independent 16-element operations on one unit type at 4 lanes dispatch over 397 cycles after the first
-acceptance, and ``iss_idle`` rises 15 cycles after the last dispatch. That is 1,600 elements in about 412 cycles of 4
-lanes, or 97%. At 2 lanes it is 1,600 elements in about 812 cycles of 2 lanes, or 98.5%. Both are estimates from the
-offsets, and the workload run measures the figure.
+The workload's throughput figure counts from the first acceptance to the rise of ``iss_idle``. An operation
+accepted in cycle A is dispatched in A+2 at the earliest, independent operations on one unit type dispatch every 8
+cycles, and ``iss_idle`` rises 19 cycles after the last dispatch. A phase of ``n`` 16-element operations thus takes
+about ``2 + 8 (n - 1) + 19`` cycles for ``16 n`` elements on 2 lanes. For the 128 operations of a workload phase
+that is 2,048 elements in 1,037 cycles, or 98.7%, and for a chain of 64 dependent operations 97.5%.
+``+test=workload`` measured 98.7% and 97.5%.
 
 
 Dispatch
 --------
 
-Operations enter through the port register into an eight-entry queue, whose front is a decoded head register. The
-head is dispatched in order, in a cycle in which every one of these holds:
+Operations enter through the port register into an eight-entry queue, whose front is a decoded head register.
+The head is dispatched in order, in a cycle D in which all of these hold:
 
-- its unit is free: the ALU, multiplier, FP adder, FP multiplier, load path and store path are each held for ``NB``
-  cycles by an operation, and a divide holds the multiplier's operand port for its ``NB`` read cycles
-- its unit type is usable, that is, neither asleep nor ramping after a wake (see `Sleep controller`_)
-- every source it reads (``vs2``, ``vs1`` unless the scalar form is used, ``vs3`` for stores and multiply-add) was
-  last written by a command dispatched at least 4 cycles earlier, and has no divide result pending
-- its destination has no divide result pending
-- a store has room in the store buffer for all its beats, and the load-store link is not being flushed
-- a load has all its beats in the load buffer, or it was overtaken by a link-down (it then writes poisoned zeros)
-- a divide finds the divider free: no divide pending, and at least ``DIV_REISSUE_GAP`` cycles since the last
-  divide write-back command.
+- the head register holds an operation
+- no source that it reads had a write dispatched in D-3 to D-1, and none has a divide pending. The sources are
+  ``vs2`` of every arithmetic operation, ``vs1`` unless the scalar form is used, and ``vs3`` for multiply-add and
+  stores. For a divide the producer is its write-back command
+- its ``vd`` is not the destination of a pending divide
+- its resource had no dispatch in D-7 to D-1 (``NB`` cycles). The resources are the ALU, the multiplier (multiply
+  and divide), the FP adder, the FP multiplier, the load path and the store path
+- its unit type is awake and its ramp is over (see `Sleep controller`_)
+- a load has all its ``ceil(vl / 4)`` beats present, counting a beat in the port register, unless it is marked
+  lost, in which case it dispatches without beats
+- a store finds the reserved beats plus its own at most ``ST_BUF_BEATS`` (8), and the link is not being flushed
+- a divide finds no divide outstanding and at least ``DIV_REISSUE_GAP`` (12) cycles since the last divide
+  write-back command.
 
-Because every write lands in program order at the same offset, a write after write needs no other rule than the
-divide's. Hints and operations with a reserved unit or function code dispatch without a unit and send nothing to the
-lanes, but their sleep and wake bits still act.
+Because every write lands in program order at the same offset, a write after write needs no rule other than the
+divide's. Hints and operations with a reserved unit or function code dispatch in the cycle they reach the head
+without a unit and send nothing to the lanes, but their sleep and wake bits still act. An operation with
+``vl = 0`` writes nothing and still holds its unit for ``NB`` cycles.
 
-The issue port's ``iss_ready`` is registered. It is low during reset and the register-file clear, and falls when 7 or
-more operations wait in the queue, the head register and the port register, because two more can arrive after the
-decision (the one in the port register and the one on the port). The queue holds 8 operations behind the
-head.
+The issue port's ``iss_ready`` is a register. It is high while the port register, the head and the queue together
+hold at most 6 operations, because two more can arrive after the decision (the one in the port register and the
+one on the port). The exact port rules of ``iss_ready`` and ``iss_idle`` are given in :doc:`interface`.
 
 Divider
 ~~~~~~~
 
-A divide (``CMD_DIV``) is dispatched like any other operation. It reads both sources in ``t + k`` into the divider's
-operand buffer and writes nothing at ``w``. The divider then divides the lane's ``NB`` elements one after another,
-``DIV_ELEM_CYCLES = 34`` cycles each, into its own result buffer. At least ``DIV_WB_MIN = NB * 34 + 4`` cycles after
-the divide (140 at 4 lanes, 276 at 2), the sequencer dispatches a divide write-back command (``CMD_DIVWB``) with the
-same destination and element mask, in the first cycle in which the head cannot dispatch. That command writes from the
-result buffer at ``D + 8 + k`` like any unit, and the slot is free because nothing else was dispatched in its cycle.
-If the head waits on the divide result it cannot dispatch, so the write-back always finds a free cycle. Readers of
-the destination wait 4 cycles after the write-back command, like after any producer. The lane asserts that the
-divider is idle when its write-back starts.
+A divide (``CMD_DIV``) is dispatched like any other operation. It reads both sources in ``t + k`` into the
+divider's operand buffer and writes nothing at ``w``. The divider then divides the lane's 8 elements one after
+another, ``DIV_ELEM_CYCLES = 34`` cycles each, into its own result buffer. At least
+``DIV_WB_MIN = NB * 34 + 4 = 276`` cycles after the divide, the sequencer sends a divide write-back command
+(``CMD_DIVWB``) with the same destination and element mask, in the first cycle in which the head does not dispatch.
+That command writes from the result buffer at ``D + 8 + k`` like any unit, and the slot is free because nothing
+else was dispatched in its cycle. If the head waits on the divide result it cannot dispatch, so the write-back
+always finds a free cycle. Readers of the destination wait 4 cycles after the write-back command, as after any
+producer. The lane asserts that the divider is idle when its write-back starts.
 
 
 Units
@@ -162,27 +177,27 @@ FP multiplier       fmul                                           :doc:`units_f
 =================== ============================================= ===================================
 
 Every pipelined unit takes one element a cycle in bank order and gives its result two internal stages later, with
-the predicted residue and a fault flag. The flag is set when an operand's re-encoded residue differs from its stored
-residue or an internal decision check fails, and write-back treats it as a mismatch. The unit types share one clock
-gate each. The divider sits behind the multiplier's gate and operand port.
+the predicted residue and a fault flag. The flag is set when an operand's re-encoded residue differs from its
+stored residue or an internal decision check fails, and write-back treats it as a mismatch. The unit types share
+one clock gate each. The divider sits behind the multiplier's gate and operand port.
 
 The code follows "Arithmetic Logic Units with High Error Detection Rates to Counteract Fault Attacks", sections II
 and III. A residue is that of the 32-bit word read as an unsigned number, and both moduli are carried. Neither
-modulus divides ``2^32 - 1`` (``2^32`` is 4 modulo 63 and 16 modulo 127), so every arithmetic rule carries the wrap
-term. An add subtracts carry-out times ``r(2^32)``, and a subtract adds borrow times ``r(2^32)``. Logic operations
-and shifts use an auxiliary encoder and also check one operand. Min, max and compares take their decision from the
-borrow or sign of a residue-checked subtraction, so a faulty decision shows as a mismatch. Multiply, multiply-add, FP
-multiply and divide re-encode both sources, because with one operand's residues at 0 the product's residue is 0
-whatever the other operand holds (R2-2). Division by zero and overflow give the RISC-V constants, checked as
-constants.
+modulus divides ``2^32 - 1`` (``2^32`` is 4 modulo 63 and 16 modulo 127), so every arithmetic rule carries the
+wrap term. An add subtracts carry-out times ``r(2^32)``, and a subtract adds borrow times ``r(2^32)``. Logic
+operations and shifts use an auxiliary encoder and also check one operand. Min, max and compares take their
+decision from the borrow or sign of a residue-checked subtraction, so a faulty decision shows as a mismatch.
+Multiply, multiply-add, FP multiply and divide re-encode both sources, because with one operand's residues at 0
+the product's residue is 0 whatever the other operand holds (R2-2). Division by zero and overflow give the RISC-V
+constants, checked as constants.
 
 
 Register file and bypass
 ------------------------
 
-Each lane holds ``NB`` banks of three copies of ``fakeregfile_32x46`` (one read port, one write port, 32 words of 46
-bits) behind the wrapper ``exu_rf_sram``. Bank ``k`` holds element ``k * LANES + lane`` of all 32 registers, and the
-address is the register number.
+Each lane holds 8 banks of three copies of ``fakeregfile_32x46`` (one read port, one write port, 32 words of 46
+bits) behind the wrapper ``exu_rf_sram``. Bank ``k`` holds element ``k * LANES + lane`` of all 32 registers, and
+the address is the register number.
 
 ====== ======================================================================================
 Copy   Read for
@@ -206,25 +221,16 @@ Bits      Field       Meaning
 ========= =========== ==================================================
 
 The read timing is fixed. The address register drives the macro in ``t + k - 1``, the macro takes the address at
-the edge that starts ``t + k``, and the read data passes only the bypass multiplexer and the bank select before the
-operand register loads at the end of ``t + k``. The bypass selects are registered in ``t + k - 1`` from the next
-write-back's address, so nothing but the multiplexer follows the macro. An assertion in ``exu_lane`` checks in every
-simulation that the address presented before ``t + k`` is the command's register, and that the operand register
-holds that bank's SRAM word, or the write-back or held copy where one matches.
+the edge that starts ``t + k``, and the read data passes only the bypass multiplexer and the 8:1 bank select
+before the operand register loads at the end of ``t + k``. The bypass selects are registered in ``t + k - 1`` from
+the next write-back's address, so nothing but the multiplexer follows the macro. An assertion in ``exu_lane``
+checks in every simulation that the address presented before ``t + k`` is the command's register, and that the
+operand register holds that bank's SRAM word, or the write-back or held copy where one matches.
 
-Write-back encodes the result, compares it with the predicted residue, and writes data, predicted residue and poison.
-Poison is set when a source was poisoned or the check failed. A mismatch found in ``w`` is not yet in the word that
-the bypass hands out in ``w``, so a consumer that took the word from the write-back register ORs the registered
-mismatch into its own poison one cycle later. Stores check every element on the way out (re-encode, compare,
-poison, and that same late mismatch) and mark the beat with ``lsu_st_err``.
-
-Clear after reset
-~~~~~~~~~~~~~~~~~
-
-The macros power up with unknown words, which would raise false errors on a first read (R2-3). For the first 32
-cycles after a lane leaves core reset it writes zero data, residue 0 and poison 0 to address 0 to 31 of every SRAM in
-parallel. The sequencer keeps ``iss_ready`` and ``lsu_link_up`` low until 36 cycles after its reset ends
-(``RF_CLEAR_CYCLES + 2``), which leaves a margin of 4 cycles. A core reset therefore sets every vector register to 0.
+Write-back encodes the result, compares it with the predicted residue, and writes data, predicted residue and
+poison. Poison is set when a source was poisoned or the check failed. A mismatch found in ``w`` is not yet in the
+word that the bypass forwards in ``w``, so the registered mismatch is joined to the consumer's poison in ``w + 1``
+(DR-18). After core reset each lane writes zero to all 32 words of every SRAM before the first command (R2-3).
 
 
 Errors
@@ -233,10 +239,12 @@ Errors
 A lane reports a mismatch of write-back cycle ``w + k`` on its ``err_*`` outputs in ``w + k + 1``, with the lowest
 failing bank's source, register and bank, and ``err_multi`` when more than one bank failed. The top registers the
 lane outputs and combines them with store check failures and poisoned load completions into ``iss_err_valid`` and
-``iss_err_info`` one cycle later. The lowest failing lane names the error, then the store, then the load. The overflow
-bit is set when more than one error event fell in that cycle. A write-back mismatch reaches ``iss_err_valid`` in
-``D + 11 + k``, a store failure in ``D + 8 + k`` and a poisoned load completion in ``D + 6``. A saturating 16-bit
-count of ``iss_err_valid`` cycles is kept in ``core_clk`` and read over the ring as ``ERR_COUNT``.
+``iss_err_info`` one cycle later. The lowest failing lane names the error, then the store, then the load. The
+overflow bit is set when more than one error event fell in that cycle. A write-back mismatch reaches
+``iss_err_valid`` in ``D + 11 + k``, a store failure in ``D + 8 + k`` and a poisoned load completion in ``D + 6``.
+Store failures are reported as one event per captured bank, so a 16-element store can raise up to 8 events. A
+saturating 16-bit count of ``iss_err_valid`` cycles is kept in ``core_clk`` and read over the ring as
+``ERR_COUNT``.
 
 
 Sleep controller
@@ -247,53 +255,61 @@ unit type's tree: ALU, multiplier and divider, FP adder, FP multiplier. The regi
 pipeline and write-back run on the ungated clock. The rails stay on, because the kit has no power switches, and
 ``pm_pdn_req[u]`` tells the chip's power manager that unit type ``u`` is asleep.
 
-For each unit type the controller keeps an idle counter (cycles since the last dispatch to it, saturating at 4095)
-and predicts the idle time as that count, plus ``MISS_WEIGHT`` while ``lsu_ld_miss`` is high. A sleep hint for the
-type sets the prediction to the break-even count until the next dispatch to the type. A unit type goes to sleep in a
-cycle in which all of these hold:
+For each unit type the controller keeps an idle counter (cycles since the last dispatch to it, saturating at
+4095) and predicts the idle time as that count, plus ``MISS_WEIGHT`` while ``lsu_ld_miss`` is high. A sleep hint
+for the type sets the prediction to the break-even count until the next dispatch to the type. A unit type goes to
+sleep in a cycle in which all of these hold:
 
 - sleep is enabled for it (``SLEEP_EN``) and the core has loaded the configuration since its reset
 - the prediction (registered one cycle earlier) is at least ``BREAK_EVEN[u]``
-- it is drained: nothing dispatched to it in the last ``OFS_WB + NB`` cycles (12 at 4 lanes), and for the multiplier
-  no divide pending
+- it is drained: nothing dispatched to it in the last ``OFS_WB + NB = 16`` cycles, and for the multiplier no
+  divide pending
 - the head of the queue holds no operation for it and no wake hint for it
 - it is awake and not ramping.
 
 The sequencer sees the decision in the same cycle. Since the head holds nothing for the unit, nothing can be
-dispatched to it in that cycle. A wake request is an operation for a sleeping type at the head of the queue, a wake
-hint for it at the head, or sleep being disabled for it. A wake request blocks a sleep decision in the same cycle,
-and a unit with an operation waiting at the head is never put to sleep.
+dispatched to it in that cycle. The drain count leaves 4 cycles of margin. The final bank of an operation
+dispatched in D leaves the unit at the end of D+14, and the gate passes its last edge at the end of S+1, where S is
+at least D+17.
+
+A wake request is an operation for a sleeping type in the head register, a wake hint for it in the head register,
+or sleep being disabled for it. A wake request blocks a sleep decision in the same cycle, and a unit with an
+operation waiting at the head is never put to sleep.
 
 Wake path
 ~~~~~~~~~
 
-Counted from the wake request in cycle R, for an operation that meets every other dispatch condition by then:
+Let W be the cycle in which the wake request is first seen, for an operation that meets every other dispatch
+condition by then.
 
 =============== =========================================================================================
 Cycle           Event
 =============== =========================================================================================
-R               wake request, the clock enable for the type rises at the controller output
-R+1             controller state awake, ramp counter loaded with ``RAMP[u]``, top's ``cg_en`` register high,
-                ``pm_pdn_req[u]`` low
-R+2             lane's ``cg_en`` register high, the gate opens for the edge that ends R+2
-R+1+RAMP        type usable, the head is dispatched (D)
-D+4             first issue on the woken unit, at most R + 5 + RAMP
-D+5             first gated edge that the unit needs (its input stage)
+W               the asleep state clears at the end of the cycle, the clock enable for the type rises at
+                the controller output
+W+1             top's ``cg_en`` register high, ``pm_pdn_req[u]`` low, ramp counter loaded with ``RAMP[u]``
+W+2             lane's ``cg_en`` register high, the gate passes every edge from the end of W+2
+D = W+1+RAMP    first cycle in which the unit may be dispatched to
+D+4             first issue on the woken unit, W + 5 + RAMP
+D+5             the unit's first register loads at the end of this cycle
 =============== =========================================================================================
 
-If the operation meets its other conditions only later, it is dispatched in the first cycle that it does, so
-the bound also holds when counted from that cycle. The unit's clock runs from the end of R+2, at least three cycles before the unit's first stage loads, even with a
-ramp of 0. The ramp count is programmed for the supply's current step and does not affect correctness. An assertion
-in ``exu_cluster`` checks the bound 5 + ``RAMP[u]`` in every simulation.
+If the operation meets its other conditions only in a later cycle W1, then D is at most ``max(W+1+RAMP, W1)``,
+which keeps issue within ``W1 + 5 + RAMP``. The bound of 5 + ``RAMP`` is met with no slack, and the unit's clock
+runs at least three cycles before its first register loads, even with a ramp of 0. The ramp count is programmed
+for the supply's current step and does not affect correctness. An assertion in ``exu_cluster`` checks the bound
+in every simulation.
 
-When a type goes to sleep in cycle S, ``pm_pdn_req[u]`` rises in S+1 and the lane's gate closes after the edge that
-ends S+1. A wake request in S+1 opens it again, so the unit misses one clock edge and the bound still holds from S+1.
+When a type goes to sleep in cycle S, ``pm_pdn_req[u]`` rises in S+1 and the last edge that the lane's gate passes
+is the one that ends S+1. A wake request in S+1 opens it again, so the unit misses one clock edge and the bound
+still holds from S+1.
 
 
 Ring node
 ---------
 
-The ring node sits in the ``ring_clk`` domain and holds the sleep controller's settings. Packets are one 32-bit word.
+The ring node sits in the ``ring_clk`` domain and holds the sleep controller's settings. Packets are one 32-bit
+word.
 
 ========= ========= ==========================================================================
 Bits      Field     Meaning
@@ -305,9 +321,15 @@ Bits      Field     Meaning
 ========= ========= ==========================================================================
 
 Every packet leaves ``ring_out`` one ``ring_clk`` cycle after it arrived on ``ring_in``. A write or read with node
-``0x11`` is answered in place: the packet leaves as a write acknowledge carrying the register's value after the write,
-or as a read response carrying its value. Unknown addresses read 0 and ignore writes, and are still answered. All
-other packets are forwarded unchanged.
+``0x11`` is answered in place: the packet leaves as a write acknowledge carrying the register's value after the
+write, or as a read response carrying its value. Unknown addresses read 0 and ignore writes, and are still
+answered. All other packets are forwarded unchanged.
+
+Every input of the block, apart from the static ``scan_en``, is registered before any logic, with the ring inputs
+as the one exception. They are registered by the node's output register and its register-image flops, with the
+packet decode in front of them, because a separate input register would make forwarding take two ring cycles
+instead of one. The logic in front of those flops is an address compare and a 16-bit multiplexer, well inside the
+5 ns input budget.
 
 .. ring-registers-start
 
@@ -323,8 +345,8 @@ Address     Name           Access     Reset   Meaning
                            clears
 =========== ============== ========== ======= =================================================================
 
-Unit types are 0 ALU, 1 multiplier and divider, 2 FP adder, 3 FP multiplier. Bits above a field's width are ignored
-on writes and read as 0.
+Unit types are 0 ALU, 1 multiplier and divider, 2 FP adder, 3 FP multiplier. Bits above a field's width are
+ignored on writes and read as 0.
 
 .. ring-registers-end
 
@@ -332,27 +354,45 @@ Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The ring side keeps the register image. A write updates it at once and sets a pending flag. When the handshake is
-idle (request low and the synchronized acknowledge low) and a write is pending, or the core side has not loaded since
-its reset, the whole image is copied into a capture register and the request rises. The core side synchronizes the
-request with two flops, loads its shadow register in the first cycle it sees the request high, and raises the
-acknowledge by following the synchronized request. The ring side drops the request on the synchronized acknowledge,
-and the core side drops the acknowledge when it sees the request low. The capture register does not change while a
-crossing is in progress, so the core always loads a whole image, and a write during a crossing only sets pending and
-is sent by the next crossing with every later write. The sleep controller registers the shadow once more before use.
+idle (request low and the synchronized acknowledge low) and a write is pending, or the core side has not loaded
+since its reset, the whole image is copied into a capture register and the request rises. The core side
+synchronizes the request with two flops, loads its shadow register in the first cycle it sees the request high,
+and raises the acknowledge by following the synchronized request. The ring side drops the request on the
+synchronized acknowledge, and the core side drops the acknowledge when it sees the request low. The capture
+register does not change while a crossing is in progress, so the core always loads a whole image, and a write
+during a crossing only sets pending and is sent by the next crossing with every later write. The sleep controller
+registers the shadow once more before use.
 
-The delay from a write to its use is bounded. Let the write be taken at ring edge E. With the handshake idle, the
-capture happens at E + 1 ring cycle, the core sees the request within 3 core edges, loads the shadow at the 4th and
-the sleep controller uses it after the 5th, about 15 ns after E. In the worst case a crossing started at E itself.
-Its acknowledge rises within 4 core edges (before E + 1 ring cycle), the ring side sees it and drops the request by
-E + 4, the core drops the acknowledge within 4 core edges, the ring side sees it low by E + 7 and captures the new
-image at E + 8. The new value is in use at most 8 ring cycles and 5 core cycles after E, about 85 ns.
+The delay from a write to its use is bounded, counted from the ring edge that samples the write, once the core
+side has loaded since its own reset. In the worst case a crossing started at that same edge, and the new image
+can only be captured after that crossing's acknowledge has risen and fallen again.
 
-The error count crosses the other way in the same manner. The core side captures its count whenever its own
-handshake is idle, and the ring side takes it on the synchronized request. A new count is visible on the ring about
-every 8 ring cycles, and an error shows in ``ERR_COUNT`` within 13 ring cycles (130 ns) of the ``iss_err_valid``
-cycle that counted it. A write to ``ERR_COUNT`` sets the ring's copy to 0 at once and sends a clear toggle with the
-next image. Counts that the core captured before it applied the clear carry the old toggle and are dropped, so a read
-after the clear never shows the old count again. An error in the cycle of the clear is counted after it.
+=========================================== ========================= =============================
+Step                                        No crossing in flight     Crossing in flight (worst)
+=========================================== ========================= =============================
+shadow register loaded                      1 ring + 4 core cycles    6 ring + 4 core cycles
+sleep controller uses the new value         1 ring + 5 core (14.7 ns) 6 ring + 5 core (64.7 ns)
+=========================================== ========================= =============================
+
+Error count
+~~~~~~~~~~~
+
+The error count crosses the other way on a second handshake of the same kind. The core side captures its count
+whenever that handshake is idle, so the count is sent continuously, one round about every 6 ring cycles, and an
+error shows in ``ERR_COUNT`` within about two rounds of the ``iss_err_valid`` cycle that counted it.
+
+A write to ``ERR_COUNT`` sets the ring's copy to 0 at once and sets a clear request, which makes the next image
+carry a one-shot clear bit and flip a one-bit clear epoch. The core clears its count when it loads that image,
+and an error in that same cycle is counted after the clear. The core returns the epoch with every count, and the
+ring side drops counts captured before the clear was applied, so a read after the clear never shows the old count
+again.
+
+Resets affect the count as follows:
+
+- a ring reset does not clear the core's count. ``ERR_COUNT`` reads 0 right after it and shows the core's count
+  again about 10 ring cycles later. A clear written but not yet sent when the ring reset arrives is dropped
+- a core reset clears the core's count. ``ERR_COUNT`` reads 0 from the time the ring side sees the core reset
+  until the core side has loaded the configuration again.
 
 
 Load and store links
@@ -364,162 +404,198 @@ The load-store unit sends 128-bit load beats, four elements each, one per credit
 Credits are never exchanged at reset. Each side resets its count to the agreed depth and sends nothing until both
 ``lsu_link_up`` and ``lsu_peer_up`` are high, so either side can be reset alone (DR-08).
 
+At 2 lanes a beat holds two banks of each lane, so a lane takes a beat's elements over two cycles. The load and
+store paths are each held 8 cycles by a 16-element operation of 4 beats, so one beat every two cycles is the most
+that either link carries at 2 lanes.
+
 Load credit loop
 ~~~~~~~~~~~~~~~~
 
 A load is dispatched when all its ``ceil(vl / 4)`` beats are present, counting a beat still in the port register.
-Its beats are then read out one bank a cycle and each beat's credit is returned one cycle before its last read, the
-earliest point at which the replacement beat cannot overwrite it. For a 16-element load at 4 lanes:
+An accepted beat is written into the buffer one cycle after the port register, with write enables that each
+lane's slice of the buffer registers for itself. After dispatch the beats are read out one bank a cycle, and each beat's credit
+is due two cycles before its last read. For a 16-element load:
 
 =============== =====================================================================================
 Cycle           Event
 =============== =====================================================================================
 s + j           beat ``j`` on ``lsu_ld_valid``, from the peer's output register
 s + j + 1       beat ``j`` in the port register, counted by the dispatch check
+s + j + 2       beat ``j`` written into the buffer at the end of the cycle
 D = s + 4       last beat counted, the load is dispatched
-D + 3 + j       credit of beat ``j`` due
-D + 4 + j       ``lsu_ld_credit`` high on the port
-D + 5 + j       beat ``j`` read from the buffer into the top's lane register
-D + 4 + j + P   the peer sends a new beat with that credit
+D + 4 + 2b      credit of beat ``b`` due
+D + 5 + 2b      ``lsu_ld_credit`` high on the port, first bank of beat ``b`` read from the buffer
+D + 6 + 2b      second bank of beat ``b`` read, the last read of its buffer entry
+D + 5 + 2b + P  the peer sends a new beat with that credit
 =============== =====================================================================================
 
 P is the peer's own delay from a credit on its input to a beat on its output, at least 1 with a registered output.
-A credit therefore comes back ``8 + P`` cycles after the beat that used it. Loads stream at one beat a cycle only
-with at least ``8 + P`` credits. With the 8 beats of the package, a stream of 16-element loads at 4 lanes runs at 8
-beats in 9 cycles (89%) for P = 1 and 80% for P = 2. At 2 lanes a beat takes two cycles, the stream needs half the
-credits and runs at full rate. Fewer than 4 credits would deadlock a 16-element load, and 4 give less than half rate
-(DR-15). Full-rate loads at 4 lanes need ``LD_BUF_BEATS = 10``.
+The new beat is written no earlier than the end of D + 8 + 2b, after the old beat's last read. In a stream, loads
+are dispatched every 8 cycles and the buffer holds two loads, so a load runs on the credits of the load two ahead
+of it. The load dispatched in D returns its last credit on the port in D + 11, the beat bought with it is counted
+in D + 12 + P, and the load that needs it is due in D + 16. The 8 credits therefore keep loads at one beat every
+two cycles as long as P is at most 4. ``+test=links`` measured a load stream at 48.5% of the link, where one beat
+a cycle is 100%. Fewer than 4 credits would deadlock a 16-element load, and with exactly 4 only one load is in the
+buffer at a time (DR-15).
 
 Store buffer
 ~~~~~~~~~~~~
 
-A store is dispatched only with room reserved in the 8-beat store buffer for all its beats, so its reads never wait
-(DR-12). Lane ``l`` holds element ``k`` of the store in ``D + 6 + k``, the top registers it in ``D + 7 + k``, checks
-it, sets elements at or above ``vl`` to 0 and writes each completed beat into the buffer. A beat leaves in the next
-cycle that has a credit, no earlier than ``D + 9 + k`` on ``lsu_st_valid``, and frees its room then. A credit returned
-in cycle c is usable for a beat on the port in c + 3, so the store credit loop is the peer's own return time plus 3
-cycles, and 8 credits keep the link busy while the peer returns credits within 5 cycles. The reservation lasts from
-dispatch to send, about 12 cycles for a 16-element store at 4 lanes, so back-to-back stores at 4 lanes dispatch two
-every 12 cycles (67% of the link). At 2 lanes stores run at full rate. Full-rate stores at 4 lanes need
-``ST_BUF_BEATS = 12``.
+A store is dispatched only with room reserved in the 8-beat store buffer for all its beats, so its reads never
+wait (DR-12). Lane ``l`` holds element ``k`` of the store in ``D + 6 + k``, the top registers it in ``D + 7 + k``,
+checks it, sets elements at or above ``vl`` to 0 and assembles the beat. A completed beat ``b`` is written into the
+buffer at the end of ``D + 8 + 2b``, and leaves in the next cycle that has a credit, no earlier than
+``D + 10 + 2b`` on ``lsu_st_valid``. Its room is released when it moves to the output register. A credit on the
+port in cycle C is counted at the end of C+1, and the beat that it allows is on the port in C+3. Stores dispatched
+every 8 cycles reserve at most 8 beats, so the buffer never holds a store back. The 8 credits keep one beat every
+two cycles going while the peer returns each credit within 13 cycles of the beat.
 
 Link down and up
 ~~~~~~~~~~~~~~~~
 
 ``lsu_link_up`` rises when the register-file clear after core reset is over. When the cluster sees ``lsu_peer_up``
-fall after having seen it high with ``lsu_link_up`` high, it flushes the link (R2-1):
+fall after having seen it high with ``lsu_link_up`` high, it flushes the link (R2-1). With ``lsu_peer_up`` low on
+the port in cycle P, the cluster sees it in P+1 and ``lsu_link_up`` is low from P+2. Then:
 
-- ``lsu_link_up`` falls in the next cycle and stays low until the flush is over
 - load beats not yet claimed by a dispatched load are discarded, and claimed beats are still read out
-- store beats not yet sent are dropped, and the store credit count returns to 8 and stays there while the link is
-  down
+- store beats not yet sent are dropped without an error, and the store credit count returns to 8 and stays there
+  while the link is down
 - credits that arrive while either link-up is low are ignored
-- every operation in the queue at that moment, or arriving during the flush, is marked lost. A lost load dispatches
-  without waiting for beats and writes poisoned zeros (``ld_poison``), and raises ``iss_err_valid`` with source
-  ``SRC_LOAD``. Stores wait until the flush is over.
+- every load not dispatched when the drop is seen, or accepted while the link is lost, dispatches without waiting
+  for beats, writes poisoned zeros (``ld_poison``) and raises one error with source ``SRC_LOAD`` on
+  ``iss_err_valid`` in D+6, with the lanes below ``vl`` in the lane mask and element 0
+- stores wait at the head until the flush is over.
 
-The flush is over once every claimed load beat has been read and no store beat is on its way, and ``lsu_link_up``
+The flush is over once every claimed load beat has been read and no store beat is outstanding, and ``lsu_link_up``
 rises again in the next cycle. The peer's side of these rules is given in :doc:`integration`.
 
 
 Resets
 ------
 
-``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low at the ports. Because the ASAP7 scan flops have no
-asynchronous reset, each is sampled like data by a three-flop synchronizer in its own clock domain, and all logic
-resets synchronously. In the core domain the handshake outputs (``iss_ready``, ``lsu_ld_credit``,
-``lsu_link_up``) are cleared from stage 2 and all other logic and the lanes from stage 3, so the handshakes close one
-cycle before the logic behind them enters reset (DR-09). Stage 2 is used rather than stage 1 because stage 1 may still
-be metastable (R2-4). The refill pass-through has no reset.
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low at the ports. Because the ASAP7 scan flops have
+no asynchronous reset, each is sampled like data by a three-flop synchronizer (``exu_reset_sync``) in its own clock
+domain, and all logic resets synchronously. In the core domain the handshake outputs (``iss_ready``,
+``lsu_ld_credit``, ``lsu_link_up``) are cleared from stage 2 and all other logic and the lanes from stage 3, so the
+handshakes close one cycle before the logic behind them enters reset (DR-09). Stage 2 is used rather than stage 1
+because stage 1 may still be metastable (R2-4). The refill pass-through has no reset. The port timing of both
+resets is given in :doc:`interface`.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-A core reset clears the sequencer, the sleep controller, the load and store links, error collection, the core side of
-both crossings and the lanes. All queued and in-flight operations are dropped, including one accepted in the last
-cycle before the reset reached the logic. ``iss_ready`` and ``lsu_link_up`` are low in every cycle in which the logic
-is in reset, and stay low for the 36 cycles of the register-file clear after it. The unit clock gates are held open
-during reset so that the units see it. The ring node keeps forwarding, reads ``ERR_COUNT`` as 0 until the core has
-loaded again, and resends the register image because the core side's loaded flag is low. Until that load the sleep
-controller keeps every unit awake.
-
-The minimum length is set by the gated units. The lane's gate enable register is set at the first edge with the
-synchronized reset low, and the units clear at the second, so stage 3 must be low for 2 cycles. An asynchronous edge
-can be lost at each end of the pulse, so ``core_rst_n`` must be low for at least **4 core_clk cycles** with
-``core_clk`` running. Nothing else needs longer. Pipelines clear in one edge, and the crossings do not need to finish,
-because neither acknowledge synchronizer is reset and a crossing left open ends once the other side follows.
+A core reset clears the sequencer, the sleep controller, the load and store links, error collection, the core side
+of both crossings and the lanes. All queued and in-flight operations are dropped, including one accepted in the
+last cycle before the reset reached the logic. ``iss_ready`` and ``lsu_link_up`` are low in every cycle in which
+the logic is in reset, and stay low for the 36 cycles of the register-file clear after it. The unit clock gates are
+held open during reset so that the units see it. The ring node keeps forwarding, reads ``ERR_COUNT`` as 0 until
+the core has loaded again, and resends the register image because the core side's loaded flag is low. Until that
+load the sleep controller keeps every unit awake.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-A ring reset restores the register image to its reset values, clears ``ERR_COUNT`` on the ring side, drops the
+A ring reset restores the register image to its reset values, clears the ring's copy of ``ERR_COUNT``, drops the
 request of a crossing in progress and sets pending. A packet that arrives while the node is in reset is lost, and
-``ring_out_valid`` is low. A crossing in progress ends in one of two ways. If the core has already seen the request,
-it loads the frozen capture register, which is a whole image written before the reset. Otherwise it loads nothing.
-In both cases the ring side waits for the acknowledge to fall, then sends the reset image, so the core ends with the
-reset values. The core keeps counting errors, and ``ERR_COUNT`` shows the core's count again after the next count
-crossing. The ring node needs one synchronized reset cycle, so ``ring_rst_n`` must be low for at least **3 ring_clk
-cycles** with ``ring_clk`` running. Packets are handled from the 4th ``ring_clk`` cycle after it rises.
+``ring_out_valid`` is low. A crossing in progress ends in one of two ways. If the core has already seen the
+request, it loads the frozen capture register, which is a whole image written before the reset. Otherwise it loads
+nothing. In both cases the ring side waits for the acknowledge to fall, then sends the reset image, so the core
+ends with the reset values. Neither acknowledge synchronizer is reset, so a crossing in flight when its sender is
+reset still ends with the acknowledge low before a new capture is taken.
 
 Both resets
 ~~~~~~~~~~~
 
-Both resets may overlap in any order and release in any order, each at least its own minimum length. The core then
-holds the reset values whatever the order, because whichever side leaves reset last triggers a crossing of the image
-(the ring through pending, the core through its loaded flag).
+Both resets may overlap in any order and release in any order, each at least its own minimum length. The core
+then holds the reset values whatever the order, because whichever side leaves reset last triggers a crossing of
+the image (the ring through pending, the core through its loaded flag).
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Each reset must last long enough for the crossings it interrupts. An asynchronous edge can be lost at each end of
+the pulse, so the logic sees one cycle less than the port is held low.
+
+``ring_rst_n`` must be low for at least **5 ring_clk cycles** (50 ns) with ``ring_clk`` running, so that the logic
+sees at least 4. One cycle clears the node and its output register and drops the request. Three more let the
+acknowledge of an interrupted crossing return low through the two-flop acknowledge synchronizer, with one cycle
+for metastability. Packets are handled from the 4th ``ring_clk`` cycle after the port rises, because the reset takes
+3 cycles to reach the logic.
+
+``core_rst_n`` must be low for at least **33 core_clk cycles** (31 ns) with ``core_clk`` running, so that the logic
+sees at least 32, which is 3 ring cycles. When a core reset drops the count request, the ring side may still be
+loading the old count capture for up to 3 ring cycles, and the core must not take a new capture before then. Every
+core pipeline clears in one edge, and the gated units need two, so the crossing sets the length.
+
+Simulation has no metastability, so shorter pulses also pass in simulation. These minimums come from the analysis
+above, and the testbench applies exactly them.
 
 Issue in the first and last cycle of a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``iss_ready`` is cleared from stage 2, so it is low in the first cycle in which the logic is in reset. An operation
-offered in the cycle before that is accepted and then dropped with everything else in the queue. In the last cycle of
-reset, and for 36 cycles after it, ``iss_ready`` is low. The first operation can be accepted in the 37th cycle after
-the synchronized reset ends, that is, in the cycle after ``iss_ready`` is first seen high.
+``iss_ready`` is cleared from stage 2, so it is low in the first cycle in which the logic is in reset. An
+operation offered in the cycle before that is accepted and then dropped with everything else in the queue. In the
+last cycle of reset, and for 36 cycles after it, ``iss_ready`` is low. The first operation can be accepted in the
+cycle after ``iss_ready`` is first seen high.
 
 
 Floorplan
 ---------
 
-The sizes below are derived from the architecture's estimates before trial synthesis: about 19,000 cells and
-2,300 um\ :sup:`2` of cells per lane, 10,500 cells and 1,200 um\ :sup:`2` at the top, and 48 SRAMs of 6.08 x 16.8 um
-(102.1 um\ :sup:`2` each, 4,903 um\ :sup:`2` in total). At 62% starting utilization the core is
-(4 x 2,300 + 1,200 + 4,903) / 0.62 = 24,700 um\ :sup:`2`, about 222 x 111 um with the 2:1 outline, long edges north
-and south. The floorplan script recomputes the outline from synthesis, solving for the lane's width so that the top
-comes out at 2:1 with its own cells at 62%. Note that the top's flops alone (the refill stages, the two 8-beat
-buffers, the queue and the port registers, about 4,900 scan flops at 0.36 um\ :sup:`2`) come to about
-1,800 um\ :sup:`2`, so the top's estimate is likely low.
+Before synthesis the architecture estimated about 19,000 cells and 2,300 um\ :sup:`2` of cells per lane, 10,500
+cells and 1,200 um\ :sup:`2` at the top, and 48 SRAMs of 6.08 x 16.8 um (102.1 um\ :sup:`2` each, 4,903
+um\ :sup:`2` in total). At 4 lanes and 62% starting utilization that gave a core of
+(4 x 2,300 + 1,200 + 4,903) / 0.62 = 24,700 um\ :sup:`2`, about 222 x 111 um. This was the starting estimate. The
+floorplan script now computes the outline from synthesis. It sizes each lane for its own cells and SRAMs at 62%,
+and solves for the lane's width so that the top, with its own cells at 62% in its bands, comes out at 2:1 with the
+long edges north and south.
+
+The placed sizes at 2 lanes (r02) are:
+
+=============== ================ ==========================================================================
+Level           Die (um)         Contents
+=============== ================ ==========================================================================
+exu_lane        119.8 x 101.5    24 SRAMs and the lane's cells, 1.08 um core margin all round
+exu_cluster     257.0 x 128.5    two lanes and three 4.32 um channels across, north and south bands
+=============== ================ ==========================================================================
+
+The top's height is the lane's 101.5 um plus the 10.8 um north band, the 14.04 um south band and both margins,
+which is 128.5 um, and the 2:1 outline then sets its width. The two lanes and their channels take 252.6 um of the
+254.8 um core width. Both bands are at their set heights, so the top's own cells fill them at less than 62%.
 
 The top is a north band, the lane field and a south band.
 
 - North band (10.8 um): sequencer and issue queue, sleep controller, ring node and crossings. Issue, ring and
   power-manager pins are near the middle of the north edge, clock pins at the center.
-- Lane field: ``LANES`` lane macros in a row, lane 0 at the west, all in R0, with 4.32 um channels for the top's
+- Lane field: the two lane macros in a row, lane 0 at the west, both in R0, with 4.32 um channels for the top's
   clock and power between them and at the ends.
-- South band (14.04 um): load and store buffers and credit logic, each lane's slice of the load-store pins under its
-  lane, and the refill stages (stage 1 at the west end, stage 2 in the middle, stage 3 at the east end).
+- South band (14.04 um): load and store buffers and credit logic, each lane's slice of the load-store pins under
+  its lane, and the refill stages (stage 1 at the west end, stage 2 in the middle, stage 3 at the east end).
 
-The south band's height is the larger of what the refill tracks and the band's cells need. The 288 refill wires run
-west to east on M4 and M6, which the band's own logic leaves to them. M4 has 20.8 tracks per um (48 nm pitch) and M6
-15.6 (64 nm), so at 80% use they carry 29 wires per um, and 288 wires need 9.9 um. The band's own flops, about 2,900
-at 0.36 um\ :sup:`2`, need about 1,700 um\ :sup:`2` at 62%, 7.7 um over 222 um. Tracks and cells share the height
-only partly, so the band is set to 52 rows (14.04 um). The refill pins use the same order on the west and east edges,
-on M4 and M6.
+The south band's height is the larger of what the refill tracks and the band's cells need. The 288 refill wires
+run west to east on M4 and M6, which the band's own logic leaves to them. M4 has 20.8 tracks per um (48 nm pitch)
+and M6 15.6 (64 nm), so at 80% use they carry 29 wires per um, and 288 wires need 9.9 um. The band is set to 52
+rows (14.04 um) to leave room for its cells beside the tracks. The refill pins use the same order on the west and
+east edges, on M4 and M6.
 
-Inside a lane, control and the SRAM address registers sit in a north band of 8.64 um. Below it is the SRAM field, one
-column per bank with its three copies stacked, 3 x 16.8 = 50.4 um tall. A wall of six macros would be 100.8 um, which
-does not fit a core of 111 um with both bands (DR-11). The columns pair up with their pins facing a common logic
-channel (the west column of a pair in MY, the east one in R0), so each channel holds the write-back, held copy,
-bypass and bank select of two banks. At 4 lanes a lane has four columns and two channels, at 2 lanes eight and four.
-The channel width is set by the wires leaving it. Two banks send 2 x 3 x 46 = 276 bypass outputs south to the
-operand registers and receive about 110 write-back and address wires. M3, M5 and M7 give 64 vertical tracks per um,
-51 at 80%, so about 390 wires need 7.6 um, and the channel is 9.72 um (36 placement sites) with room for its cells.
-The lane is at least 4 x 6.08 + 2 x 9.72 + 8 x 1.0 (halos) = 51.8 um wide, and the floorplan script widens it
-to reach the 2:1 outline. Below the field, across the lane's width, sit
-the units, with the FP multiplier and the integer multiplier nearest the operand registers, then write-back checks
-and the load and store slices at the south edge.
+The load and store buffers are cut into one slice per lane, each with its own registered write enables and read
+selects. This is the fix for the buffer paths that failed across the band in r01 and r02. It has not been placed
+yet, so its effect on the top's timing is not known.
 
-Layers: signals on M1 to M7 at both levels, M8 and M9 for power only. The macro's pins and supply are on M4, and it
-blocks M1 to M4 over its area, so the lane's wires cross the field on M5 to M7.
+Inside a lane, control and the SRAM address registers sit in a north band of 8.64 um. Below it is the SRAM field,
+one column per bank with its three copies stacked, 3 x 16.8 = 50.4 um tall. A wall of six macros would be
+100.8 um and would not leave room for the bands (DR-11). The eight columns pair up with their pins facing a common
+logic channel (the west column of a pair in MY, the east one in R0), so four channels each hold the write-back,
+held copy, bypass and bank select of two banks. The channel width is set by the wires leaving it. Two banks send
+2 x 3 x 46 = 276 bypass outputs south to the operand registers and receive about 110 write-back and address wires.
+M3, M5 and M7 give 64 vertical tracks per um, 51 at 80%, so about 390 wires need 7.6 um, and the channel is
+9.72 um (36 placement sites) with room for its cells. The field is therefore at least
+8 x 6.08 + 4 x 9.72 + 16 x 1.0 (halos) = 103.5 um wide, within the lane's 117.6 um core width. Below the field,
+across the lane's width, sit the units, with the FP multiplier and the integer multiplier nearest the operand
+registers, then write-back checks and the load and store slices at the south edge.
+
+Layers: signals on M1 to M7 at both levels, M8 and M9 for power only. The macro's pins and supply are on M4, and
+it blocks M1 to M4 over its area, so the lane's wires cross the field on M5 to M7.
 
 
 Clocking
@@ -531,32 +607,33 @@ asynchronous) clocks the ring node and its side of the crossings, on its own sma
 handshake.
 
 Each lane is built with a fixed insertion-delay target, which the top reads from the lane's timing view, and the
-top's tree drives each lane's ``core_clk`` pin early by that delay, so lane and top registers see the same arrival.
-Every top-to-lane and lane-to-top signal is registered on both sides. The lane's port registers drive only lane
-logic, never an SRAM pin, so any useful skew on the SRAM clocks never lands on a port register (DR-14).
+top's tree drives each lane's ``core_clk`` pin early by that delay, so lane and top registers see the same
+arrival. Every top-to-lane and lane-to-top signal is registered on both sides. The lane's port registers drive
+only lane logic, never an SRAM pin, so any useful skew on the SRAM clocks never lands on a port register (DR-14).
 
 The SRAM's Liberty is typical only. Its 218 ps access, 50 ps setup and 50 ps hold are taken at every corner with a
-10% derate. The read path at SS is then about 240 ps of access, a 3:1 bypass and an ``NB``-way bank select, and under 60 um of
-wire into the operand register, within the roughly 780 ps that remain of the period after uncertainty, OCV and the
-flop's own times. The FP multiplier, the integer multiplier with its residue prediction and the bypass into the
-units are the expected critical paths.
+10% derate. The read path at SS is then about 240 ps of access, a 3:1 bypass, the 8:1 bank select and under 60 um
+of wire into the operand register, within the roughly 780 ps that remain of the period after uncertainty, OCV and
+the flop's own times. The FP multiplier, the integer multiplier with its residue prediction and the bypass into the
+units are the expected critical paths. At placement (r02) the lane's worst paths are in write-back, at -6.4 ps.
 
-Hold at the SRAM inputs sets the useful skew. A 50 to 60 ps advance of the SRAM clock at SS is only about 27 ps
-at FF, while the 55 ps derated hold and 8 ps uncertainty stay, so any useful skew is sized at FF (DR-13). Each SRAM has 58 data
-inputs that can fail hold (write data 46, two addresses of 5, two enables), about 700 a lane. We budget two BUFx2
-hold buffers on each, 1,400 cells and 100 um\ :sup:`2` a lane (4% of its cell area).
+Hold at the SRAM inputs sets the useful skew. A 50 to 60 ps advance of the SRAM clock at SS is only about 27 ps at
+FF, while the 55 ps derated hold and 8 ps uncertainty stay, so any useful skew is sized at FF (DR-13). Each SRAM has
+58 data inputs that can fail hold (write data 46, two addresses of 5, two enables), about 1,400 in a lane of 24
+SRAMs. We budget two BUFx2 hold buffers on each, about 2,800 cells and 200 um\ :sup:`2` a lane (3% of its cell
+area). This is an estimate until the clock tree is built.
 
 
 Power grid
 ----------
 
-The static IR-drop limit of 2% per rail (12.6 mV at 0.63 V) is divided between the levels because their drops add:
-0.5% (3.2 mV) inside a lane and 1.5% (9.5 mV) at the top. Each SRAM is taken at 1.0 mW, 12 mW a lane at 4 lanes.
+The static IR-drop limit of 2% per rail (12.6 mV at 0.63 V) is divided between the levels because their drops
+add: 0.5% (3.2 mV) inside a lane and 1.5% (9.5 mV) at the top. Each SRAM is taken at 1.0 mW, 24 mW a lane.
 
-Inside the lane, M1 and M2 rails follow the rows, and M5, M6 and M7 straps run at a 10.8 um pitch. Over the SRAM field
-extra M5 straps at a fifth of that pitch cross the macros' M4 supply stripes. The lane's grid ends in its M7 straps,
-which are its supply pins. The top has the same lower grid in its bands, and adds M8 horizontal and M9 vertical
-straps (1.6 um wide, 21.6 um pitch) over the whole block, which connect to the lanes' M7 pins.
+Inside the lane, M1 and M2 rails follow the rows, and M5, M6 and M7 straps run at a 10.8 um pitch. Over the SRAM
+field extra M5 straps at a fifth of that pitch cross the macros' M4 supply stripes. The lane's grid ends in its M7
+straps, which are its supply pins. The top has the same lower grid in its bands, and adds M8 horizontal and M9
+vertical straps (1.6 um wide, 21.6 um pitch) over the whole block, which connect to the lanes' M7 pins.
 
 The top's IR-drop check must see the lanes' current, so its sign-off configuration gives ``exu_lane`` a macro power
 taken from the lane's own power report under the workload's activity, with its SRAMs at 1.0 mW (R2-5).
@@ -565,24 +642,26 @@ taken from the lane's own power report under the workload's activity, with its S
 Scan and Vt
 -----------
 
-Full scan with muxed scan flops (``SDFH``), stitched by placement, one clock domain to a chain. There are 9 chains:
-0 to 7 in the core domain, each a top segment followed by one lane chain (lane ``l`` owns chains
-``l * LANE_CHAINS`` to ``l * LANE_CHAINS + LANE_CHAINS - 1``), and chain 8 in the ring domain. No chain ends on the
-first stage of a synchronizer. In shift, ``scan_en`` holds the clock gates open through their test enable. Resets are
-synchronous, so the scan multiplexer already isolates them and no reset bypass is built (DR-21). The flow's own
-constraints leave ``scan_en`` free, so shift paths get hold repair.
+Full scan with muxed scan flops (``SDFH``), stitched by placement, one clock domain to a chain. There are 9
+chains: 0 to 7 in the core domain, each a top segment followed by one lane chain (lane ``l`` owns chains
+``4 l`` to ``4 l + 3``), and chain 8 in the ring domain. No chain ends on the first stage of a synchronizer. In
+shift, ``scan_en`` holds the clock gates open through their test enable. Resets are synchronous, so the scan
+multiplexer already isolates them and no reset bypass is built (DR-21). The flow's own constraints leave
+``scan_en`` free, so shift paths get hold repair.
 
-Synthesis reads only the RVT and LVT libraries. A script builds the cell list from the installed libraries at build
-time and removes every SLVT cell and nothing else. Cells start in RVT and move to LVT where slack needs it. The
-kit's SRAM-flavour cells are also kept out, because synthesis would pick them for leakage and push RVT below its
+Synthesis reads only the RVT and LVT libraries. A script builds the cell list from the installed libraries at
+build time and removes every SLVT cell and nothing else. Cells start in RVT and move to LVT where slack needs it.
+The kit's SRAM-flavour cells are also kept out, because synthesis would pick them for leakage and push RVT below its
 share. The Vt report by instance class must show no SLVT instance and at least 30% RVT.
 
 
 Verification
 ------------
 
-The top-level testbench drives and observes the ports only, with the load-store unit, the ring master and the power
-manager modelled beside it. Internal bounds are RTL assertions that run in every simulation:
+The top-level testbench drives and observes the ports only, with the load-store unit, the ring master and the
+power manager modelled beside it. Its runs are ``+test=workload``, ``directed``, ``faults``, ``sleep``, ``ring``,
+``resets``, ``links`` and ``random`` (seeds 1 to 3). Internal bounds are RTL assertions that run in every
+simulation:
 
 ========================================= ======================================================================
 Check                                     Where
@@ -597,12 +676,12 @@ no load beat without a credit             ``exu_lsu_load``
 no store credit beyond the agreed depth   ``exu_lsu_store``
 ========================================= ======================================================================
 
-The workload run prints two figures computed from port events with the offsets above. ``unit_throughput_pct`` is the
-lowest over the four pipelined unit types of 100 times the elements retired over ``LANES`` times the cycles from a
-phase's first acceptance to the rise of ``iss_idle``, with at least 100 independent 16-element operations a phase,
-and must be at least 95. ``wake_overhead_cycles`` is the largest first-issue cycle minus request cycle minus ramp over
-every wake, with the issue cycle taken as the operation's completion less the offset the same operation shows awake,
-and must be at most 5. :doc:`design_review` lists the test that covers each review finding.
+The workload run prints two figures computed from port events with the offsets above. ``unit_throughput_pct`` is
+the lowest over the four pipelined unit types of 100 times the elements retired over ``LANES`` times the cycles
+from a phase's first acceptance to the rise of ``iss_idle``, with at least 100 independent 16-element operations a
+phase, and must be at least 95. ``wake_overhead_cycles`` is the largest first-issue cycle minus request cycle minus
+ramp over every wake, with the issue cycle taken as the operation's completion less the offset the same operation
+shows awake, and must be at most 5. :doc:`design_review` lists the test that covers each review finding.
 
-At the time of writing, no synthesis, layout or full testbench run has been recorded in ``runs/``, so every area,
-timing and rate figure in this document is an estimate from the architecture's figures and the RTL's offsets.
+The area and timing figures in this document come from synthesis and placement (r01, r02). No clock tree, routing
+or sign-off run exists yet, so every hold, IR-drop and routed timing figure here is an estimate.
