@@ -1,6 +1,7 @@
 # Creedite-EXU: synthesis to placement for exu_lane and exu_cluster
 
 include tools/tools.mk
+include tools/equiv.mk
 include tools/sim.mk
 
 THREADS ?= 4

@@ -180,7 +180,7 @@ Adder
    for the multiplier, with the sign of x.
 
 Example: ``0x40490FDB + 0xBF800000`` (pi - 1). The stored residues are
-(62, 37) and (34, 8). |a| > |b|, so x = a, d = 128 - 127 = 1 and eff_sub is
+(62, 37) and (34, 8). Since ``|a| > |b|``, x = a, d = 128 - 127 = 1 and eff_sub is
 set. y_field = ``0x4000000``, nothing nonzero is dropped, and
 B = ``0x4000000`` with r(B) = (4, 32). A = ``0xC90FDB0``, r(A) = (39, 84),
 so r(S) = (35, 52) for S = ``0x890FDB0``. L = 1, T = ``0x1121FB60``,
