@@ -1,0 +1,84 @@
+# Equivalence of each level's placed netlist with the RTL, by eqcheck
+
+# The Makefile sets its defaults after this include, so the build folder's default is repeated here
+BUILD ?= build
+
+EQUIV_LEVELS := exu_lane exu_cluster
+EQUIV_BUDGET ?= 1800
+
+# Libraries: the whole SS cell list and the level's macros
+equiv_libs = $(shell awk '$$2 == "lib_SS" {print $$3}' $(BUILD)/kit/views.tsv) $(MACRO_LIBS_$(1))
+
+.PHONY: equiv test-equiv $(addprefix equiv-,$(EQUIV_LEVELS))
+equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
+
+define equiv_rules
+$(1)_EQUIV := $(BUILD)/$(1)/equiv
+
+# Placed netlist, and its copy with the scan outputs off and the blocks' scan inputs back on their ports
+$(BUILD)/$(1)/6_placed.v $$($(1)_EQUIV)/in/netlist.v &: $(BUILD)/$(1)/6_placed.odb flow/write_netlist.tcl
+	@mkdir -p $$($(1)_EQUIV)/in
+	@echo "$(1): netlist"
+	@$$($(1)_ENV) FUNCTIONAL_NETLIST=$$($(1)_EQUIV)/in/netlist.v $(PNR) flow/write_netlist.tcl \
+		> $$($(1)_EQUIV)/netlist.log 2>&1 || (tail -30 $$($(1)_EQUIV)/netlist.log; exit 1)
+
+# Reference from the RTL, without the scan outputs that the RTL ties off
+$$($(1)_EQUIV)/in/ref.v: $(BUILD)/$(1)/synth.stamp $(BUILD)/kit/views.tsv
+	@mkdir -p $$(dir $$@)
+	@echo "$(1): reference"
+	@$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(call equiv_libs,$(1))) $$(addprefix --blackbox ,$$(BOXES_$(1))) \
+		--remove-port scan_out --findings $$($(1)_EQUIV)/findings.txt -o $$@ $$(RTL) \
+		> $$($(1)_EQUIV)/ref.log 2>&1 || (tail -30 $$($(1)_EQUIV)/ref.log; exit 1)
+
+# Job file, with every library by its real path. The synthesis stamp stands for the macros' views, which the
+# top's job needs before it is written.
+$$($(1)_EQUIV)/job.yaml: constraints/$(1)/func.sdc tools/equiv_job.tcl $(BUILD)/kit/views.tsv $(BUILD)/$(1)/synth.stamp
+	@mkdir -p $$(dir $$@)
+	@libraries=$$$$(realpath -e $$(call equiv_libs,$(1))) || exit 1; \
+	tclsh tools/equiv_job.tcl $(1) constraints/$(1)/func.sdc $(EQUIV_BUDGET) $$(THREADS) $$@ $$$$libraries
+
+# The synthesis script run again with its inner stages written, as hints for the checker. The stages leave the
+# netlist as it was, and cmp makes sure of that, since hints only fit the run that made the netlist.
+$$($(1)_EQUIV)/in/st/hints.lec: $(BUILD)/$(1)/synth/netlist.v
+	@rm -rf $$($(1)_EQUIV)/in/st $$($(1)_EQUIV)/synth && mkdir -p $$($(1)_EQUIV)/synth
+	@echo "$(1): synthesis stages"
+	@sed 's|^synthesize$$$$|synthesize -stages $$($(1)_EQUIV)/in/st|' $$(SYNTH_SCRIPT) > $$($(1)_EQUIV)/synth/script.tcl
+	@test "$$$$(diff $$(SYNTH_SCRIPT) $$($(1)_EQUIV)/synth/script.tcl | grep -c '^>')" = 1 \
+		|| (echo "equiv: no plain synthesize line in $$(SYNTH_SCRIPT)"; exit 1)
+	@$(SYNTH) $$($(1)_EQUIV)/synth/script.tcl $(1) $(1) $$($(1)_EQUIV)/synth/netlist.v constraints/$(1)/func.sdc \
+		$$(THREADS) $(BUILD)/$(1)/rtl.txt $(BUILD)/kit "$$(MACRO_LIBS_$(1))" "$$(BOXES_$(1))" \
+		> $$($(1)_EQUIV)/synth/log.txt 2>&1 || (tail -20 $$($(1)_EQUIV)/synth/log.txt; exit 1)
+	@cmp $$($(1)_EQUIV)/synth/netlist.v $(BUILD)/$(1)/synth/netlist.v \
+		|| (echo "equiv: the stages' run gave another netlist"; exit 1)
+
+# The checker reads no path through a link and no input beside its job, so it runs in the real folder
+$$($(1)_EQUIV)/pass.txt: $$($(1)_EQUIV)/job.yaml $$($(1)_EQUIV)/in/ref.v $$($(1)_EQUIV)/in/netlist.v \
+		$$($(1)_EQUIV)/in/st/hints.lec
+	@rm -f $$@
+	@echo "$(1): equivalence"
+	@cd "$$$$(realpath -e $$($(1)_EQUIV))" || exit 1; \
+	start=$$$$(date +%s); \
+	$(EQUIV) --config job.yaml > run.txt 2>&1; status=$$$$?; \
+	echo "exit $$$$status after $$$$(($$$$(date +%s) - start)) s" >> run.txt; \
+	tail -5 run.txt; \
+	test $$$$status -eq 0 && cp run.txt pass.txt
+
+equiv-$(1): $$($(1)_EQUIV)/pass.txt
+endef
+$(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_rules,$(level))))
+
+# The check must reject a netlist with one gate changed. Only exit 1 counts, since any other code is no answer.
+BAD_EQUIV := $(BUILD)/exu_cluster/equiv_bad
+test-equiv: $(exu_cluster_EQUIV)/job.yaml $(exu_cluster_EQUIV)/in/ref.v $(exu_cluster_EQUIV)/in/netlist.v \
+		$(exu_cluster_EQUIV)/in/st/hints.lec
+	@rm -rf $(BAD_EQUIV) && mkdir -p $(BAD_EQUIV)/in
+	cp $(exu_cluster_EQUIV)/job.yaml $(BAD_EQUIV)/
+	cp -r $(exu_cluster_EQUIV)/in/ref.v $(exu_cluster_EQUIV)/in/ref.v.boxes $(exu_cluster_EQUIV)/in/st $(BAD_EQUIV)/in/
+	sed '0,/^ AND2x2_ASAP7_75t_\([RL]\) /s// OR2x2_ASAP7_75t_\1 /' $(exu_cluster_EQUIV)/in/netlist.v > $(BAD_EQUIV)/in/netlist.v
+	@test "$$(diff $(exu_cluster_EQUIV)/in/netlist.v $(BAD_EQUIV)/in/netlist.v | grep -c '^>')" = 1 \
+		|| (echo "test-equiv: no AND2x2 to change"; exit 1)
+	@cd "$$(realpath -e $(BAD_EQUIV))" || exit 1; \
+	$(EQUIV) --config job.yaml > run.txt 2>&1; status=$$?; \
+	tail -5 run.txt; \
+	if [ $$status -eq 1 ]; then echo "test-equiv: the changed netlist was rejected, as it must be"; \
+	else echo "test-equiv: expected exit 1 (not equivalent), got $$status"; exit 1; fi
