@@ -33,8 +33,55 @@ output_ns = [0.0, 2.0]
 # The power manager sits beside the issue port on the north edge and gets its budget.
 [[timing.port]]
 name = "pm_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.375]
+
+# In functional mode the scan ports keep the budget of their clock's interface: the core chains that of the
+# issue port beside them on the north edge, the ring chain the ring's.
+[[timing.port]]
+name = "scan_in[8]"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out[8]"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+# In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name = "iss_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "lsu_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "refill_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.515]
+
+[[timing.port]]
+name = "refill_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.470]
 
 # Drivers and loads of the ports, from the specification
 [[timing.port]]

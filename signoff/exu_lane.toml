@@ -28,7 +28,7 @@ output_ns = [0.0, 2.0]
 # Every other lane port faces a register of the top, so each side takes about a third of the period.
 [[timing.port]]
 name = "*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
 
