@@ -100,9 +100,9 @@ module exu_cluster #(
   logic [3:0]          head_wake;
   logic [3:0]          head_waits_wake;
   logic                head_dispatch;
-  logic [3:0]          disp_unit;
-  logic [3:0]          disp_sleep_hint;
-  logic [3:0]          disp_wake_hint;
+  logic [3:0]          dispatched_unit;
+  logic [3:0]          dispatched_sleep_hint;
+  logic [3:0]          dispatched_wake_hint;
   logic                div_busy;
   logic                link_lost;
   logic                flush_start;
@@ -139,9 +139,9 @@ module exu_cluster #(
     .head_wake(head_wake),
     .head_waits_wake(head_waits_wake),
     .head_dispatch(head_dispatch),
-    .disp_unit(disp_unit),
-    .disp_sleep_hint(disp_sleep_hint),
-    .disp_wake_hint(disp_wake_hint),
+    .dispatched_unit(dispatched_unit),
+    .dispatched_sleep_hint(dispatched_sleep_hint),
+    .dispatched_wake_hint(dispatched_wake_hint),
     .div_busy(div_busy),
     .link_lost(link_lost),
     .flush_start(flush_start),
@@ -195,9 +195,9 @@ module exu_cluster #(
     .lsu_ld_miss(lsu_ld_miss),
     .head_unit(head_unit),
     .head_wake(head_wake),
-    .disp_unit(disp_unit),
-    .disp_sleep_hint(disp_sleep_hint),
-    .disp_wake_hint(disp_wake_hint),
+    .dispatched_unit(dispatched_unit),
+    .dispatched_sleep_hint(dispatched_sleep_hint),
+    .dispatched_wake_hint(dispatched_wake_hint),
     .div_busy(div_busy),
     .unit_usable(unit_usable),
     .clock_enable(clock_enable),

@@ -30,9 +30,9 @@ module exu_seq
   output logic [3:0]          head_wake,
   output logic [3:0]          head_waits_wake,
   output logic                head_dispatch,
-  output logic [3:0]          disp_unit,
-  output logic [3:0]          disp_sleep_hint,
-  output logic [3:0]          disp_wake_hint,
+  output logic [3:0]          dispatched_unit,
+  output logic [3:0]          dispatched_sleep_hint,
+  output logic [3:0]          dispatched_wake_hint,
   output logic                div_busy,
 
   input  logic                link_lost,
@@ -304,20 +304,37 @@ module exu_seq
   end
 
   // Load and store links
-  assign ld_go = dispatch && head_load;
-  assign st_go = dispatch && head_store;
+  // Loads and stores have no unit type, so their go signals leave out the awake check and with it the sleep
+  // controller's state, which is placed at the far end of the band.
+  assign ld_go = others_ok && head_load;
+  assign st_go = others_ok && head_store;
   assign op_lost = head_lost;
   assign op_length = head_length;
 
   // Sleep controller view
+  logic [3:0] disp_unit;
+
   assign head_unit = head_valid ? head_unit_type : 4'b0;
   assign head_wake = head_valid ? head_op[OP_WAKE_LO +: 4] : 4'b0;
 
   always_comb begin
     disp_unit = dispatch ? head_unit_type : 4'b0;
     disp_unit[UT_MUL] = disp_unit[UT_MUL] || div_wb_go;
-    disp_sleep_hint = dispatch ? head_op[OP_SLEEP_LO +: 4] : 4'b0;
-    disp_wake_hint = dispatch ? head_op[OP_WAKE_LO +: 4] : 4'b0;
+  end
+
+  // The sleep controller gets the dispatch one cycle late and corrects its counters for it. Taken straight from
+  // the decision, the dispatch closed a loop from the sleep state to the counters that crossed the band twice in
+  // one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dispatched_unit <= '0;
+      dispatched_sleep_hint <= '0;
+      dispatched_wake_hint <= '0;
+    end else begin
+      dispatched_unit <= disp_unit;
+      dispatched_sleep_hint <= dispatch ? head_op[OP_SLEEP_LO +: 4] : 4'b0;
+      dispatched_wake_hint <= dispatch ? head_op[OP_WAKE_LO +: 4] : 4'b0;
+    end
   end
 
   // Scoreboard update

@@ -18,9 +18,9 @@ module exu_sleep
 
   input  logic [3:0]  head_unit,
   input  logic [3:0]  head_wake,
-  input  logic [3:0]  disp_unit,
-  input  logic [3:0]  disp_sleep_hint,
-  input  logic [3:0]  disp_wake_hint,
+  input  logic [3:0]  dispatched_unit,
+  input  logic [3:0]  dispatched_sleep_hint,
+  input  logic [3:0]  dispatched_wake_hint,
   input  logic        div_busy,
 
   output logic [3:0]  unit_usable,
@@ -66,31 +66,77 @@ module exu_sleep
   logic [3:0]          predicted;
   logic [3:0]          asleep;
   logic [3:0]          ramping;
+  logic [3:0]          cleared;
+  logic [3:0]          awake;
   logic [3:0]          wake;
   logic [3:0]          sleep;
   logic [3:0]          asleep_next;
+  logic [3:0]          ramping_next;
+
+  // The sequencer's dispatch arrives a cycle late (dispatched_*), so the counters below lag it by one cycle.
+  // The idle, hint and flight values are taken as if the dispatch had already been counted, which keeps the
+  // prediction, the drain rule and the sleep decision exactly as with an immediate update.
+  logic [3:0] idle_restart;
+  logic [3:0] hinted_now;
+  logic [3:0] drained;
+
+  always_comb begin
+    for (int u = 0; u < UNIT_TYPES; u++) begin
+      idle_restart[u] = dispatched_unit[u] || dispatched_wake_hint[u];
+      if (dispatched_wake_hint[u]) begin
+        hinted_now[u] = 1'b0;
+      end else if (dispatched_sleep_hint[u] && !cleared[u]) begin
+        hinted_now[u] = 1'b1;
+      end else if (dispatched_unit[u]) begin
+        hinted_now[u] = 1'b0;
+      end else begin
+        hinted_now[u] = hinted[u];
+      end
+      drained[u] = (flight[u] == '0) && !dispatched_unit[u];
+    end
+  end
+
+  // Sleep and wake decision
+  assign awake = ~asleep & ~ramping;
 
   always_comb begin
     for (int u = 0; u < UNIT_TYPES; u++) begin
       wake[u] = asleep[u] && (head_unit[u] || head_wake[u] || !sleep_en[u]);
-      sleep[u] = unit_usable[u] && sleep_en[u] && predicted[u] && (flight[u] == '0)
-                 && !head_unit[u] && !head_wake[u];
+      sleep[u] = awake[u] && sleep_en[u] && predicted[u] && drained[u] && !head_unit[u] && !head_wake[u];
       if (u == UT_MUL) begin
         sleep[u] = sleep[u] && !div_busy;
       end
       asleep_next[u] = (asleep[u] && !wake[u]) || sleep[u];
+      ramping_next[u] = wake[u] ? (ramp[u] != '0) : (ramping[u] && (ramp_count[u] != '0));
     end
   end
 
-  assign unit_usable = ~asleep & ~ramping;
   assign clock_enable = ~asleep_next;
 
   // The prediction is registered to keep the add and compare off the sleep decision. It can only be stale
-  // for a cycle after a dispatch to the unit, and the flight count blocks sleep then anyway.
+  // for a cycle after a dispatch to the unit, and the flight count blocks sleep then anyway. The sum is
+  // compared for both idle values so that the late dispatch only selects between them.
+  logic [12:0] miss_extra;
+
+  assign miss_extra = miss ? 13'(miss_weight) : 13'd0;
+
   always_ff @(posedge clk) begin
     for (int u = 0; u < UNIT_TYPES; u++) begin
-      predicted[u] <= hinted[u]
-                      || ((13'(idle_count[u]) + (miss ? 13'(miss_weight) : 13'd0)) >= 13'(break_even[u]));
+      if (idle_restart[u]) begin
+        predicted[u] <= hinted_now[u] || (miss_extra >= 13'(break_even[u]));
+      end else begin
+        predicted[u] <= hinted_now[u] || ((13'(idle_count[u]) + miss_extra) >= 13'(break_even[u]));
+      end
+    end
+  end
+
+  // A copy of the usable state is kept for the sequencer, so that it can be placed beside the dispatch
+  // decision rather than beside the controller.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unit_usable <= '1;
+    end else begin
+      unit_usable <= ~asleep_next & ~ramping_next;
     end
   end
 
@@ -99,6 +145,7 @@ module exu_sleep
       asleep <= '0;
       ramping <= '0;
       hinted <= '0;
+      cleared <= '0;
       pm_pdn_req <= '0;
       for (int u = 0; u < UNIT_TYPES; u++) begin
         idle_count[u] <= '0;
@@ -107,40 +154,33 @@ module exu_sleep
       end
     end else begin
       asleep <= asleep_next;
+      ramping <= ramping_next;
       pm_pdn_req <= asleep_next;
+      cleared <= wake | sleep;
       for (int u = 0; u < UNIT_TYPES; u++) begin
 
         // Idle time and sleep hint
-        if (disp_unit[u] || wake[u] || disp_wake_hint[u]) begin
+        if (wake[u]) begin
           idle_count[u] <= '0;
+        end else if (idle_restart[u]) begin
+          idle_count[u] <= IDLE_W'(1);
         end else if (idle_count[u] != '1) begin
           idle_count[u] <= idle_count[u] + 1'b1;
         end
-        if (wake[u] || disp_wake_hint[u] || sleep[u]) begin
-          hinted[u] <= 1'b0;
-        end else if (disp_sleep_hint[u]) begin
-          hinted[u] <= 1'b1;
-        end else if (disp_unit[u]) begin
-          hinted[u] <= 1'b0;
-        end
+        hinted[u] <= hinted_now[u] && !wake[u] && !sleep[u];
 
-        // Work in flight up to write-back
-        if (disp_unit[u]) begin
-          flight[u] <= FLIGHT_W'(FLIGHT);
+        // Work in flight up to write-back, loaded one lower because it starts a cycle late
+        if (dispatched_unit[u]) begin
+          flight[u] <= FLIGHT_W'(FLIGHT - 1);
         end else if (flight[u] != '0) begin
           flight[u] <= flight[u] - 1'b1;
         end
 
         // Ramp after a wake
         if (wake[u]) begin
-          ramping[u] <= (ramp[u] != '0);
           ramp_count[u] <= ramp[u] - 1'b1;
-        end else if (ramping[u]) begin
-          if (ramp_count[u] == '0) begin
-            ramping[u] <= 1'b0;
-          end else begin
-            ramp_count[u] <= ramp_count[u] - 1'b1;
-          end
+        end else if (ramping[u] && (ramp_count[u] != '0)) begin
+          ramp_count[u] <= ramp_count[u] - 1'b1;
         end
       end
     end
@@ -155,12 +195,22 @@ module exu_sleep
     end
   end
 
-  // Checks
+  // Checks, one cycle after the dispatch they judge
+  logic [3:0] awake_before;
+  logic [3:0] sleep_before;
+  logic       checking;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert ((disp_unit & ~unit_usable) == 4'b0)
+    awake_before <= awake;
+    sleep_before <= sleep;
+    checking <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      assert ((dispatched_unit & ~awake_before) == 4'b0)
         else $error("dispatch to a unit type that is asleep or ramping");
-      assert ((disp_unit & sleep) == 4'b0)
+      assert ((dispatched_unit & sleep_before) == 4'b0)
         else $error("sleep decided in a cycle with a dispatch to the unit type");
     end
   end
