@@ -39,7 +39,7 @@ run has a short record beside this table.
      -
      - 301.9 x 150.9 die
    * - `r02 <r02_two_lanes.rst>`__
-     - see record
+     - d2923c6
      - exu_lane (2 lanes)
      - placement
      - -6.4
@@ -49,12 +49,22 @@ run has a short record beside this table.
      -
      - 119.8 x 101.5 die
    * - `r02 <r02_two_lanes.rst>`__
-     - see record
+     - d2923c6
      - exu_cluster (2 lanes)
      - placement
      - -93.6
      - -1,843
      - +22.7
+     -
+     -
+     - 257.0 x 128.5 die
+   * - `r03 <r03_store_slices_and_dispatch.rst>`__
+     - 286af0f
+     - exu_cluster (2 lanes)
+     - placement
+     - -30.4
+     - -30.4
+     - +22.5
      -
      -
      - 257.0 x 128.5 die

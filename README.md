@@ -27,8 +27,8 @@ Figures from the commit named in each row; runs are recorded in runs/.
 | Lane count and size | 2 to 4 lanes, about 84,000 instances plus 48 SRAMs | 2 lanes, 84,700 synthesized cells, 48 SRAMs | r02, d2923c6 |
 | Unit throughput | at least 95% | 98.7% | testbench workload, 642ae92 |
 | Wake overhead | at most 5 cycles | 5 cycles | testbench workload, 642ae92 |
-| Setup at placement, SS, 5% OCV, 28 ps uncertainty | WNS no worse than -47 ps | lane -6.4 ps, top -93.6 ps | r02 |
-| Hold at placement | not negative | lane +19.7 ps, top +22.7 ps | r02 |
+| Setup at placement, SS, 5% OCV, 28 ps uncertainty | WNS no worse than -47 ps | lane -6.4 ps, top -30.4 ps | r02, r03 (286af0f) |
+| Hold at placement | not negative | lane +19.7 ps, top +22.5 ps | r02, r03 |
 | No SLVT | none in any netlist or database | none in either placed level | r02 |
 | RVT share of standard cells | at least 30% | lane 59%, top 90% (taps excluded) | r02 |
 | Outline | 2:1, 62% starting utilization | top 257.0 x 128.5 um, 52.7% at the floorplan | r02 |
@@ -41,9 +41,8 @@ top-level testbench (ten runs, passing in the sign-off's bench check at both lev
 placement at both levels with scan, and the floorplan check.
 
 Open:
-- The top misses 938 ps by 93.6 ps at placement. The load and store buffers are driven across the south band by a
-  single pointer register; the fix (a copy of the pointer and enable registers for each lane's slice) is being made
-  in the RTL.
+- Both levels are within 5% of 938 ps at placement (lane -6.4 ps, top -30.4 ps), not yet met. The top's last miss is
+  a store output register placed in the north band, far from its pin (r03).
 - The top's outline starts at 52.7% utilization, below the specification's 62%, because the bands sit at their
   minimum heights around the lane macros.
 - No clock tree, routing, GDS or full sign-off run exists yet, so the findings DR-13, DR-14 and DR-21 and the
