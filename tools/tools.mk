@@ -10,3 +10,6 @@ PNR := laypnr -exit
 # Simulation and equivalence
 SIM := poppy
 EQUIV := eqcheck
+
+# Place-and-route options beyond OpenROAD's, read by the stages from the clock tree on
+PNR_OPTIONS := tools/pnr_options.tcl
