@@ -202,3 +202,36 @@ doc/images/%_placed.png: $(BUILD)/%/6_placed.odb flow/picture.tcl
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) MACRO_LEFS="$(MACRO_LEFS_$*)" PICTURE_DEF=$(BUILD)/$*/6_placed.def \
 		PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$*) openroad -exit -no_init flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail -20 $(BUILD)/$*/picture.log; exit 1)
+
+# Clock tree, routing and the routed timing report, each stage with the slow and fast corners loaded
+STAGE_SCRIPT_7_cts := cts
+STAGE_SCRIPT_8_grt := route_global
+STAGE_SCRIPT_9_route := route_detail
+ROUTE_FLOW := flow/route_common.tcl flow/route_settings.tcl
+
+define route_stage_rule
+$$($(1)_DIR)/$(2).stamp: $(3) $$($(1)_DIR)/flow.sdc $(MACRO_LEFS_$(1)) FORCE
+	$$(call stamp,$$@,$(3) $$($(1)_DIR)/flow.sdc flow/$(STAGE_SCRIPT_$(2)).tcl $(ROUTE_FLOW) $(PNR_OPTIONS) flow/common.tcl flow/settings.tcl flow/kit.tcl $(MACRO_LEFS_$(1)))
+
+$$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
+	@echo "$(1): $(2)"
+	@start=$$$$(date +%s); $$($(1)_ENV) PNR_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/$(STAGE_SCRIPT_$(2)).tcl > $$($(1)_DIR)/$(2).log 2>&1 \
+		&& echo "$(2): $$$$(( $$$$(date +%s) - start )) s" > $$($(1)_DIR)/reports/$(2)_time.txt || (tail -30 $$($(1)_DIR)/$(2).log; exit 1)
+	@grep -h '^cts:\|^route:' $$($(1)_DIR)/$(2).log || true
+	@cat $$($(1)_DIR)/reports/$(2)_time.txt
+
+$(1)-$(2): $$($(1)_DIR)/$(2).odb
+.PHONY: $(1)-$(2)
+endef
+$(eval $(call route_stage_rule,exu_lane,7_cts,$(LANE)/6_placed.odb))
+$(eval $(call route_stage_rule,exu_lane,8_grt,$(LANE)/7_cts.odb))
+$(eval $(call route_stage_rule,exu_lane,9_route,$(LANE)/8_grt.odb))
+
+$(LANE)/reports/routed_timing.txt: $(LANE)/9_route.odb flow/report_routed.tcl $(ROUTE_FLOW) $(PNR_OPTIONS)
+	@echo "exu_lane: routed timing report"
+	@$(exu_lane_ENV) PNR_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/report_routed.tcl > $(LANE)/report_routed.log 2>&1 || (tail -30 $(LANE)/report_routed.log; exit 1)
+	@cat $@
+
+.PHONY: lane-route route
+lane-route: $(LANE)/reports/routed_timing.txt
+route: lane-route

@@ -1,0 +1,177 @@
+# Clock tree, SRAM clocks, insertion delay and timing repair at both corners
+source flow/route_common.tcl
+load_corners 6_placed $repair_corners
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set reports $level_dir/reports
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# SRAM clock pins off the tree
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers.
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && "NULL" ni [lmap name $sram_clock_pins {$master findMTerm $name}]} {
+    lappend srams $inst
+    foreach name $sram_clock_pins {
+      [$inst findITerm $name] disconnect
+    }
+  }
+}
+
+# Tree
+clock_tree_synthesis {*}$cts_options
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set sinks [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+    lappend gates "[$inst getName] ([[$inst getMaster] getName], GCLK net with $sinks pins)"
+  }
+}
+puts "cts: [llength $gates] clock gates"
+foreach gate $gates {
+  puts "cts:   $gate"
+}
+
+# Leaf nets of the ungated tree, by an even count of inverters from the port
+proc ungated_leaves {net {inverted 0}} {
+  set leaves {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      set out [output_of $inst]
+      set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
+      lappend leaves {*}[ungated_leaves [$out getNet] $flip]
+    } elseif {![string match ICG* $master]} {
+      incr sinks
+    }
+  }
+  if {$sinks && !$inverted} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+set leaves [ungated_leaves [$block findNet $main_clock]]
+
+# SRAM clocks on the register tree
+# Each SRAM gets a buffer fed from the same net as its nearest leaf buffer, so it is clocked at the depth of the registers.
+foreach sram $srams {
+  set pins [lmap name $sram_clock_pins {$sram findITerm $name}]
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set nearest ""
+  foreach leaf $leaves {
+    lassign [[[driver_of $leaf] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set feed [[input_of [[driver_of $nearest] getInst]] getNet]
+  foreach pin $pins {
+    $pin connect $feed
+  }
+  set names [lmap pin $pins {string cat [$sram getName] / [[$pin getMTerm] getName]}]
+  insert_buffer -buffer_cell $cts_sram_buffer -load_pins [get_pins $names] \
+    -location [list [expr {[to_microns $pin_x] + 2}] [to_microns $pin_y]] \
+    -buffer_name clkbuf_sram -net_name clknet_sram
+}
+detailed_placement
+
+# Constraints again with the tree, so that port delays follow its mean arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# Insertion delay
+# Padded at the root up to the level's target, which the top's tree allows for at each lane's core_clk pin.
+if {[dict exists $cts_insertion_target $level]} {
+  set target [dict get $cts_insertion_target $level]
+  set insertion [mean_clock_arrival $main_clock SS]
+  while {$insertion < $target - $cts_insertion_tolerance} {
+    insert_buffer -buffer_cell $cts_pad_buffer -net [get_nets $main_clock] -buffer_name clkbuf_pad -net_name clknet_pad
+    detailed_placement
+    estimate_parasitics -placement
+    set insertion [mean_clock_arrival $main_clock SS]
+  }
+  if {$insertion > $target + $cts_insertion_tolerance} {
+    error "insertion delay [format %.1f $insertion] ps is over the target of $target ps"
+  }
+}
+
+# Tree figures
+set registers [all_registers -rise_clock [get_clocks $main_clock] -clock_pins -edge_triggered]
+set macro_cells [lsort -unique [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}}]]
+set figures {}
+foreach corner $repair_corners {
+  set latencies {}
+  foreach pin $registers {
+    set cell [get_property [get_property $pin instance] ref_name]
+    if {$cell in $macro_cells || [string match ICG* $cell]} continue
+    set latency [clock_latency $pin $corner]
+    if {$latency ne ""} {
+      lappend latencies $latency
+    }
+  }
+  set line [format "cts: %s insertion mean %.1f, registers %.1f to %.1f (spread %.1f)" \
+    $corner [mean_clock_arrival $main_clock $corner] \
+    [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+    [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]]
+  if {[llength $srams]} {
+    set sram_latencies [lmap sram $srams {clock_latency [get_pins [$sram getName]/[lindex $sram_clock_pins 1]] $corner}]
+    append line [format ", SRAMs %.1f to %.1f" [tcl::mathfunc::min {*}$sram_latencies] [tcl::mathfunc::max {*}$sram_latencies]]
+  }
+  lappend figures $line
+}
+lappend figures {*}[timing_summary "cts: before repair" $repair_corners]
+
+# Repair at both corners
+# Setup repair skips its last steps, which may change the clock tree, so that port registers keep the tree's arrival.
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+lappend figures {*}[timing_summary "cts: after repair" $repair_corners]
+set handle [open $reports/cts.txt w]
+puts $handle [join $figures "\n"]
+close $handle
+puts [join $figures "\n"]
+report_clock_skew > $reports/cts_skew.txt
+report_clock_skew -hold >> $reports/cts_skew.txt
+
+save_stage 7_cts

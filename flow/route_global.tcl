@@ -1,0 +1,31 @@
+# Global route on the signal layers, with repair on the routes' parasitics
+source flow/route_common.tcl
+set ::clock_tree_built 1
+load_corners 7_cts $repair_corners
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $level_dir/reports
+
+# Without -allow_congestion the router stops on overflow, and no database is saved for detailed routing.
+global_route -congestion_report_file $reports/$congestion_report -verbose
+puts "route: global overflow 0"
+estimate_parasitics -global_routing
+set figures [timing_summary "route: global, before repair" $repair_corners]
+
+# Repair on global routes
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/$congestion_report
+estimate_parasitics -global_routing
+
+lappend figures {*}[timing_summary "route: global, after repair" $repair_corners]
+set handle [open $reports/route_global.txt w]
+puts $handle [join $figures "\n"]
+close $handle
+puts [join $figures "\n"]
+
+save_stage 8_grt
