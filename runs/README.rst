@@ -68,3 +68,13 @@ run has a short record beside this table.
      -
      -
      - 257.0 x 128.5 die
+   * - `r04 <r04_lane_routed.rst>`__
+     - 990b9dd
+     - exu_lane (2 lanes)
+     - detailed route
+     - +5.2
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 119.8 x 101.5 die
