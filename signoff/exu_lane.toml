@@ -4,7 +4,7 @@ design = "designs/exu_lane.json"
 
 [files]
 synth = "build/exu_lane/synth/netlist.v"
-def = "build/exu_lane/6_placed.def"
+def = "build/exu_lane/9_route.def"
 
 [[macro]]
 name = "fakeregfile_32x46"

@@ -32,22 +32,31 @@ Figures from the commit named in each row; runs are recorded in runs/.
 | No SLVT | none in any netlist or database | none in either placed level | r02 |
 | RVT share of standard cells | at least 30% | lane 59%, top 90% (taps excluded) | r02 |
 | Outline | 2:1, 62% starting utilization | top 257.0 x 128.5 um, 52.7% at the floorplan | r02 |
-| Sign-off | SIGNOFF PASS at both levels | not run past lock, design and bench | |
+| Lane routed, SS setup / FF hold (extracted) | not negative | +5.2 ps / +12.1 ps, no router violation | r04 (990b9dd) |
+| Mutants caught (top, all / control) | 26 of 30 / 14 of 20 | passed (5 survivors) | sign-off mutants, d9f85a5 |
+| Mutants caught (lane) | 26 of 30 / 14 of 20 | passed (5 survivors) | sign-off mutants, 4a43d69 |
+| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, mutants and the early checks pass; the rest not run | |
 
 ## What is closed and what is open
 
 Closed: the specification and review table (doc/), the RTL of both levels at full size, the reference model, the
-top-level testbench (ten runs, passing in the sign-off's bench check at both levels), the unit benches, the flow to
-placement at both levels with scan, and the floorplan check.
+top-level testbench (ten runs, passing in the sign-off's bench and mutant checks at both levels), the unit benches,
+the flow to placement at both levels with scan, the floorplan check, the early sign-off checks on both placed levels,
+equivalence of both placed netlists with the RTL, and the lane through clock tree and detailed routing.
 
 Open:
 - Both levels are within 5% of 938 ps at placement (lane -6.4 ps, top -30.4 ps), not yet met. The top's last miss is
   a store output register placed in the north band, far from its pin (r03).
 - The top's outline starts at 52.7% utilization, below the specification's 62%, because the bands sit at their
   minimum heights around the lane macros.
-- No clock tree, routing, GDS or full sign-off run exists yet, so the findings DR-13, DR-14 and DR-21 and the
-  scan, skew and Vt scripts are still open.
-- Mutants and equivalence are being brought into CI.
+- The top has no clock tree or routing yet: a trial global route overflowed because the lane's abstract blocks every
+  layer over the lanes (r04). No GDS, hand-off views or full sign-off run exist, so DR-21 and the scan shift, skew
+  and Vt scripts are still open. DR-13 and DR-14 were measured on the routed lane only (r04).
+- Mutant survivors without a test: on the top, the load buffer's empty flag while a short load streams out, lane 1's
+  store slice flag, the scoreboard counters' reset, an idle-counter clear and one bypass data bit; on the lane, a
+  leading-zero count bit, the operand poison into the tag pipeline, two divider setup conditions and a write-back
+  reset. The first three cannot change port behaviour the specification defines.
+- The RTL is not frozen.
 
 ## Using it
 
@@ -59,6 +68,8 @@ place and route, simulation, equivalence). Everything else is in this repository
 | `bash .ci/run` | the test command: sign-off's function checks at both levels, unit benches, the flow to placement, early sign-off, the floorplan check and equivalence |
 | `make unit` | the unit benches |
 | `make place` | both levels from RTL to placement (`make lane`, `make top` for one) |
+| `make route` | the lane through clock tree, global and detailed route, and its routed timing report |
+| `make equiv` | equivalence of each level's placed netlist with the RTL |
 | `make early` | sign-off's early checks on both placed levels |
 | `make check-floorplan` | floorplan and scan targets on both placed levels |
 | `make pictures` | the layout pictures |
