@@ -78,3 +78,13 @@ run has a short record beside this table.
      - 0
      - 0
      - 119.8 x 101.5 die
+   * - `r05 <r05_lane_power.rst>`__
+     - bcf4fbe
+     - exu_lane (2 lanes)
+     - power on the routed lane
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 175.8 mW (34.9 mW with SRAMs at 1.0 mW)

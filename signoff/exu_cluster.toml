@@ -94,3 +94,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are added by the flow after synthesis"
+
+# Each lane draws its own workload power with its 24 SRAMs at the specification's 1.0 mW: 10.9 mW of cells from
+# the lane's power run on its routed layout (r05) and 24 mW of SRAM. The SRAM's Liberty adds its own internal power
+# on top of that in the lane's run, which would count the SRAMs at about 6.9 mW each.
+[power]
+macro_mw.exu_lane = 34.9
