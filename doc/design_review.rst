@@ -88,12 +88,14 @@ named as in ``runs/``. Entries marked open need a clock-tree, routing or sign-of
      - minor
      - Two hold buffers budgeted on each SRAM data input (about 1,400 inputs a lane at 2 lanes), useful skew sized
        at FF
-     - open until clock-tree and routing runs exist, then hold at FF in the lane's sign-off timing
+     - routed lane (r04): hold at FF +12.1 ps, at least +19 ps at the SRAM inputs, 1,854 hold buffers; sign-off
+       timing still to run
    * - DR-14
      - Useful skew on a lane input register that also drives an SRAM puts a port register out of its window
      - minor
      - Lane ports are registered by registers that drive only lane logic
-     - open until clock-tree and routing runs exist, then the skew script at port registers
+     - routed lane (r04): the 357 port registers within 16.5 ps of their mean at SS (limit 30 ps); the skew script
+       and the top are still to do
    * - DR-15
      - Fewer than 4 load credits deadlock a 16-element load, and 4 give half rate
      - minor
@@ -170,9 +172,9 @@ named as in ``runs/``. Entries marked open need a clock-tree, routing or sign-of
    * - R2-5
      - The top's IR-drop check sees no current for the lanes and passes falsely
      - serious
-     - The top's sign-off configuration gives ``exu_lane`` a macro power from the lane's workload power, with its
-       SRAMs at 1.0 mW
-     - open until the top is routed, then IR drop in the top's sign-off
+     - The top's sign-off configuration gives each ``exu_lane`` 34.9 mW, its cells' workload power (r05) with its
+       24 SRAMs at 1.0 mW
+     - set in the configuration; the IR-drop check itself waits for the routed top
    * - R2-6
      - After a wake the woken operation's write slot is taken, breaking the five-cycle bound
      - serious
