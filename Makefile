@@ -235,3 +235,56 @@ $(LANE)/reports/routed_timing.txt: $(LANE)/9_route.odb flow/report_routed.tcl $(
 .PHONY: lane-route route
 lane-route: $(LANE)/reports/routed_timing.txt
 route: lane-route
+
+# Vt mix of each level, and the refill pass-through's pin order and register stages at the top. They read the
+# levels as last built and start no stage, so a missing layout or netlist fails the check.
+.PHONY: vt-report test-vt-report check-refill test-check-refill
+LANE_LAYOUT = $(firstword $(wildcard $(LANE)/9_route.def) $(LANE)/6_placed.def)
+TOP_NETLIST = $(firstword $(wildcard $(TOP)/6_placed.v) $(TOP)/synth/netlist.v)
+
+vt-report: $(KIT)/views.tsv
+	@mkdir -p $(LANE)/reports $(TOP)/reports
+	@status=0; \
+	$(PYTHON) scripts/vt_report.py --level exu_lane --def $(LANE_LAYOUT) --sdc constraints/exu_lane/func.sdc \
+		--netlist $(LANE)/synth/netlist.v $(addprefix --netlist ,$(wildcard $(LANE)/6_placed.v)) \
+		$(KIT_LEFS) --lef $(FAKERAM_LEF) --out $(LANE)/reports/vt_report.txt || status=1; \
+	$(PYTHON) scripts/vt_report.py --level exu_cluster --def $(TOP)/6_placed.def --sdc constraints/exu_cluster/func.sdc \
+		--netlist $(TOP)/synth/netlist.v $(addprefix --netlist ,$(wildcard $(TOP)/6_placed.v)) \
+		$(KIT_LEFS) --lef $(LANE_VIEWS)/exu_lane.lef --out $(TOP)/reports/vt_report.txt || status=1; \
+	exit $$status
+
+check-refill: $(KIT)/views.tsv
+	$(PYTHON) scripts/check_refill.py --def $(TOP)/6_placed.def --netlist $(TOP_NETLIST) --top exu_cluster \
+		--clock core_clk $(KIT_LEFS) --lef $(LANE_VIEWS)/exu_lane.lef
+
+# Each bad case must fail, and for its own reason: exit 1 and the expected FAIL line
+BAD_VT := tests/cases/vt_report_bad
+BAD_REFILL := tests/cases/check_refill_bad
+TEST_CHECKS := $(BUILD)/test_checks
+
+define expect_failure
+	@$(1) > $(TEST_CHECKS)/$(2).log 2>&1; status=$$?; grep '^FAIL' $(TEST_CHECKS)/$(2).log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL $(3)' $(TEST_CHECKS)/$(2).log; then echo "$(2): rejected, as it must be (see $(TEST_CHECKS)/$(2).log)"; \
+	else echo "$(2): expected exit 1 and 'FAIL $(3)', got exit $$status"; exit 1; fi
+endef
+
+VT_BAD = $(PYTHON) scripts/vt_report.py --level exu_lane --sdc constraints/exu_lane/func.sdc $(KIT_LEFS) \
+	--out $(TEST_CHECKS)/$(1).txt --def $(BAD_VT)/$(2)
+
+test-vt-report: $(KIT)/views.tsv
+	@mkdir -p $(TEST_CHECKS)
+	$(call expect_failure,$(call VT_BAD,vt_slvt,slvt.def),vt_slvt,SLVT instances in the layout)
+	$(call expect_failure,$(call VT_BAD,vt_low_rvt,low_rvt.def),vt_low_rvt,RVT share)
+	$(call expect_failure,$(call VT_BAD,vt_slvt_netlist,low_rvt.def) --netlist $(BAD_VT)/slvt.v,vt_slvt_netlist,SLVT in $(BAD_VT)/slvt.v)
+
+REFILL_BAD = $(PYTHON) scripts/check_refill.py --top exu_cluster --clock core_clk $(KIT_LEFS) \
+	--def $(BAD_REFILL)/$(1) --netlist $(BAD_REFILL)/$(2)
+
+# The small good pair passes first, so that each failure below comes from its one change
+test-check-refill: $(KIT)/views.tsv
+	@mkdir -p $(TEST_CHECKS)
+	@$(call REFILL_BAD,placed.def,netlist.v) > $(TEST_CHECKS)/refill_good.log 2>&1 \
+		|| (cat $(TEST_CHECKS)/refill_good.log; echo "refill_good: the unchanged case must pass"; exit 1)
+	@echo "refill_good: passed"
+	$(call expect_failure,$(call REFILL_BAD,swapped.def,netlist.v),refill_swapped,pins: one bit order)
+	$(call expect_failure,$(call REFILL_BAD,placed.def,bad_stages.v),refill_bad_stages,stages:)

@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+"""Counts a level's instances by class and threshold flavour, and holds the level to the Vt mix."""
+
+import argparse
+import re
+import sys
+from collections import Counter, deque
+
+from check_floorplan import read_def, read_lef, unescape
+
+MIN_RVT_SHARE = 0.30
+
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
+FLAVOUR_ORDER = ["RVT", "LVT", "SLVT", "SRAM"]
+CELL_NAME = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL|SRAM)$")
+SLVT_CELL = re.compile(r"\b\w+_ASAP7_75t_SL\b")
+ANY_CELL = re.compile(r"\b\w+_ASAP7_75t_(?:R|L|SL|SRAM)\b")
+
+CLASSES = ["sequential", "clock", "buffers and inverters", "combinational", "physical"]
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PHYSICAL_LEF_CLASSES = {"WELLTAP", "SPACER"}
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
+CLOCK_GATE = re.compile(r"^ICG")
+BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
+
+
+def clock_ports(path):
+    with open(path) as handle:
+        text = handle.read()
+    return re.findall(r"create_clock\b[^\n]*\[get_ports \{?([^\s{}\]]+)\}?\]", text)
+
+
+def clock_tree(design, lef, ports):
+    """Buffers, inverters and clock gates that a clock port reaches before any clock pin."""
+    pins_of = {}
+    for net_name, net in design["nets"].items():
+        for term in net["terms"]:
+            pins_of[term] = net_name
+
+    cells = set()
+    pending = deque(unescape(design["pins"][port]["net"]) for port in ports)
+    seen = set()
+    while pending:
+        net_name = pending.popleft()
+        if net_name in seen or net_name not in design["nets"]:
+            continue
+        seen.add(net_name)
+        for inst, pin in design["nets"][net_name]["terms"]:
+            if inst == "PIN" or inst not in design["components"]:
+                continue
+            master = design["components"][inst]["master"]
+            match = CELL_NAME.match(master)
+            base = match.group(1) if match else ""
+            if BUFFER.match(base):
+                follow = True
+            elif CLOCK_GATE.match(base):
+                follow = pin == "CLK"
+            else:
+                continue
+            if not follow:
+                continue
+            cells.add(inst)
+            for out_pin, direction in lef.get(master, {}).get("pins", {}).items():
+                if direction == "OUTPUT" and (inst, out_pin) in pins_of:
+                    pending.append(pins_of[(inst, out_pin)])
+    return cells
+
+
+def classify(design, lef, clock_cells):
+    counts = {name: Counter() for name in CLASSES}
+    macros = []
+    unknown = []
+    for inst, comp in sorted(design["components"].items()):
+        master = comp["master"]
+        lef_class = lef.get(master, {}).get("class", "")
+        match = CELL_NAME.match(master)
+        if lef_class == "BLOCK":
+            macros.append((inst, master))
+            continue
+        if not match:
+            unknown.append(inst)
+            continue
+        base, flavour = match.group(1), FLAVOURS[match.group(2)]
+        if PHYSICAL.match(base) or lef_class in PHYSICAL_LEF_CLASSES:
+            group = "physical"
+        elif CLOCK_GATE.match(base) or inst in clock_cells:
+            group = "clock"
+        elif SEQUENTIAL.match(base):
+            group = "sequential"
+        elif BUFFER.match(base):
+            group = "buffers and inverters"
+        else:
+            group = "combinational"
+        counts[group][flavour] += 1
+    return counts, macros, unknown
+
+
+def table(counts):
+    logic = Counter()
+    for name in CLASSES[:-1]:
+        logic.update(counts[name])
+    logic_total = sum(logic.values())
+    header = f"{'class':<24}" + "".join(f"{flavour:>9}" for flavour in FLAVOUR_ORDER) + f"{'total':>9}{'share':>9}"
+    lines = [header, "-" * len(header)]
+    for name in CLASSES:
+        total = sum(counts[name].values())
+        share = f"{100 * total / logic_total:8.1f}%" if name != "physical" and logic_total else f"{'-':>9}"
+        lines.append(f"{name:<24}" + "".join(f"{counts[name][flavour]:>9}" for flavour in FLAVOUR_ORDER)
+                     + f"{total:>9}" + share)
+    lines.append("-" * len(header))
+    lines.append(f"{'standard cells':<24}" + "".join(f"{logic[flavour]:>9}" for flavour in FLAVOUR_ORDER)
+                 + f"{logic_total:>9}{'100.0%' if logic_total else '-':>9}")
+    if logic_total:
+        lines.append(f"{'flavour share':<24}" + "".join(f"{100 * logic[flavour] / logic_total:8.1f}%" for flavour in FLAVOUR_ORDER))
+    return lines, logic, logic_total
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--netlist", action="append", default=[])
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    try:
+        lef = read_lef(args.lef)
+        design = read_def(args.layout)
+        ports = clock_ports(args.sdc)
+        netlists = {}
+        for path in args.netlist:
+            with open(path) as handle:
+                text = handle.read()
+            netlists[path] = (len(ANY_CELL.findall(text)), sorted(set(SLVT_CELL.findall(text))))
+    except (OSError, AttributeError, ValueError, KeyError) as error:
+        print(f"FAIL vt_report could not read its inputs: {error}")
+        return 1
+
+    failures = []
+    if not lef:
+        failures.append("no LEF given")
+    if not ports:
+        failures.append(f"no clock port in {args.sdc}")
+    missing = [port for port in ports if port not in design["pins"]]
+    if missing:
+        failures.append(f"clock ports not in the layout: {' '.join(missing)}")
+        ports = [port for port in ports if port in design["pins"]]
+
+    clock_cells = clock_tree(design, lef, ports)
+    counts, macros, unknown = classify(design, lef, clock_cells)
+    lines, logic, logic_total = table(counts)
+
+    report = [f"Vt report of {args.level} from {args.layout}", ""] + lines + [""]
+    report.append("Tie cells count as combinational logic. Physical cells are left out of the shares.")
+    if not clock_cells:
+        report.append("No clock buffers or gates were found, as in a layout before clock-tree synthesis.")
+    report.append("")
+    report.append(f"macros ({len(macros)}):")
+    report += [f"  {inst}  {master}" for inst, master in macros] or ["  none"]
+    report.append("")
+    for path, (cells, slvt) in netlists.items():
+        report.append(f"netlist {path}: {cells} cell references, {len(slvt)} SLVT cell types")
+    if netlists:
+        report.append("")
+
+    # Verdicts
+    if unknown:
+        failures.append(f"{len(unknown)} instances of masters that are neither ASAP7 cells nor macros ({unknown[0]} ...)")
+    if logic_total == 0:
+        failures.append("no standard-cell instances")
+    slvt_instances = [inst for inst, comp in design["components"].items() if comp["master"].endswith("_ASAP7_75t_SL")]
+    if slvt_instances:
+        failures.append(f"SLVT instances in the layout: {len(slvt_instances)} ({slvt_instances[0]} ...)")
+    for path, (cells, slvt) in netlists.items():
+        if cells == 0:
+            failures.append(f"no cells in {path}")
+        if slvt:
+            failures.append(f"SLVT in {path}: {' '.join(slvt)}")
+    share = logic["RVT"] / logic_total if logic_total else 0.0
+    if share < MIN_RVT_SHARE:
+        failures.append(f"RVT share {100 * share:.1f}% is under {100 * MIN_RVT_SHARE:.0f}%")
+
+    report += [f"FAIL {failure}" for failure in failures]
+    report.append(f"vt_report {args.level}: {'FAIL' if failures else 'PASS'}, {len(slvt_instances)} SLVT instances, RVT"
+                  f" {100 * share:.1f}% of {logic_total} standard-cell instances (at least {100 * MIN_RVT_SHARE:.0f}%)")
+    text = "\n".join(report) + "\n"
+    try:
+        with open(args.out, "w") as handle:
+            handle.write(text)
+    except OSError as error:
+        print(f"FAIL vt_report could not write {args.out}: {error}")
+        return 1
+    print(text, end="")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
