@@ -256,8 +256,10 @@ pipeline and write-back run on the ungated clock. The rails stay on, because the
 ``pm_pdn_req[u]`` tells the chip's power manager that unit type ``u`` is asleep.
 
 For each unit type the controller keeps an idle counter (cycles since the last dispatch to it, saturating at
-4095) and predicts the idle time as that count, plus ``MISS_WEIGHT`` while ``lsu_ld_miss`` is high. A sleep hint
-for the type sets the prediction to the break-even count until the next dispatch to the type. A unit type goes to
+4095) and predicts the idle time as that count, plus ``MISS_WEIGHT`` while ``lsu_ld_miss`` is high. A wake of the
+type restarts its idle counter at 0, as a dispatch does, so a unit woken by a hint alone stays awake for at least its
+break-even count. A sleep hint for the type sets the prediction to the break-even count until the next dispatch to
+the type or the next wake. A unit type goes to
 sleep in a cycle in which all of these hold:
 
 - sleep is enabled for it (``SLEEP_EN``) and the core has loaded the configuration since its reset
