@@ -29,8 +29,8 @@ Figures from the commit named in each row; runs are recorded in runs/.
 | Wake overhead | at most 5 cycles | 5 cycles | testbench workload, 642ae92 |
 | Setup at placement, SS, 5% OCV, 28 ps uncertainty | WNS no worse than -47 ps | lane -6.4 ps, top -30.4 ps | r02, r03 (286af0f) |
 | Hold at placement | not negative | lane +19.7 ps, top +22.5 ps | r02, r03 |
-| No SLVT | none in any netlist or database | none in either placed level | r02 |
-| RVT share of standard cells | at least 30% | lane 59%, top 90% (taps excluded) | r02 |
+| No SLVT | none in any netlist or database | none in either synthesized netlist or layout | `make vt-report`, bd91e78 |
+| RVT share of standard cells | at least 30% | lane 54.9% (routed), top 90.0% (placed) | `make vt-report`, bd91e78 |
 | Outline | 2:1, 62% starting utilization | top 257.0 x 128.5 um, 52.7% at the floorplan | r02 |
 | Lane routed, SS setup / FF hold (extracted) | not negative | +5.2 ps / +12.1 ps, no router violation | r04 (990b9dd) |
 | Mutants caught (top, all / control) | 26 of 30 / 14 of 20 | passed (5 survivors) | sign-off mutants, d9f85a5 |
@@ -52,10 +52,10 @@ Open:
 - The top has no clock tree or routing yet: a trial global route overflowed because the lane's abstract blocks every
   layer over the lanes (r04). No GDS, hand-off views or full sign-off run exist, so DR-21 and the scan shift, skew
   and Vt scripts are still open. DR-13 and DR-14 were measured on the routed lane only (r04).
-- Mutant survivors without a test: on the top, the load buffer's empty flag while a short load streams out, lane 1's
-  store slice flag, the scoreboard counters' reset, an idle-counter clear and one bypass data bit; on the lane, a
-  leading-zero count bit, the operand poison into the tag pipeline, two divider setup conditions and a write-back
-  reset. The first three cannot change port behaviour the specification defines.
+- Mutant survivors still without a test: the load buffer's empty flag while a short load streams out, lane 1's store
+  slice flag, the scoreboard counters' reset, two divider setup conditions and the write-back flag's reset show no
+  difference at the ports; the idle counter's restart on a wake now has a rule in the specification but no check
+  yet.
 - The RTL is not frozen.
 
 ## Using it
@@ -65,13 +65,15 @@ place and route, simulation, equivalence). Everything else is in this repository
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off's function checks at both levels, unit benches, the flow to placement, early sign-off, the floorplan check and equivalence |
+| `bash .ci/run` | the test command: sign-off's function checks with mutants at both levels, unit benches, the flow to placement and the lane's routing, the floorplan, Vt and refill checks with their bad cases, early sign-off, and equivalence |
 | `make unit` | the unit benches |
 | `make place` | both levels from RTL to placement (`make lane`, `make top` for one) |
 | `make route` | the lane through clock tree, global and detailed route, and its routed timing report |
 | `make equiv` | equivalence of each level's placed netlist with the RTL |
 | `make early` | sign-off's early checks on both placed levels |
 | `make check-floorplan` | floorplan and scan targets on both placed levels |
+| `make vt-report` | standard cells by class and Vt flavour at both levels; fails on SLVT or under 30% RVT |
+| `make check-refill` | the refill pins' order on both edges and the three register stages |
 | `make pictures` | the layout pictures |
 | `signoff run signoff/exu_lane.toml --only lock,design,bench` | sign-off's function checks on the lane (the top likewise) |
 
