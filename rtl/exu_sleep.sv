@@ -120,9 +120,13 @@ module exu_sleep
 
   assign miss_extra = miss ? 13'(miss_weight) : 13'd0;
 
+  // A wake clears the prediction too: it was registered from the count of the long sleep, and with a ramp of 0
+  // the woken unit would otherwise go straight back to sleep in the next cycle.
   always_ff @(posedge clk) begin
     for (int u = 0; u < UNIT_TYPES; u++) begin
-      if (idle_restart[u]) begin
+      if (wake[u]) begin
+        predicted[u] <= 1'b0;
+      end else if (idle_restart[u]) begin
         predicted[u] <= hinted_now[u] || (miss_extra >= 13'(break_even[u]));
       end else begin
         predicted[u] <= hinted_now[u] || ((13'(idle_count[u]) + miss_extra) >= 13'(break_even[u]));
