@@ -88,3 +88,13 @@ run has a short record beside this table.
      - 
      - 
      - 175.8 mW (34.9 mW with SRAMs at 1.0 mW)
+   * - `r03 <r03_store_slices_and_dispatch.rst>`__
+     - 15660be
+     - exu_cluster (2 lanes)
+     - placement
+     - 0.0
+     - 0
+     - +22.8
+     -
+     -
+     - 257.0 x 128.5 die

@@ -30,3 +30,7 @@ The one miss left is the output ``lsu_st_data[90]``: its register was placed in 
 pin on the south edge. About ten ``lsu_st_data`` registers land outside the south band, which is full. This is a
 placement matter for the clock-tree and routing pass (a region for the store output registers), and is within the
 5% allowed at placement.
+
+After the sleep controller's wake fix (15660be), the top placed again with no negative slack (worst hold +22.8 ps).
+The store output registers' placement is the same kind of luck as before, so the margin stays thin until they get a
+region of their own.
