@@ -180,3 +180,9 @@ named as in ``runs/``. Entries marked open need a clock-tree, routing or sign-of
      - serious
      - One write-back offset for every unit and loads, divider writes in free cycles, so the slot is always free
      - ``+test=sleep``, ``+test=workload``, wake and single-writer assertions
+   * - T-1
+     - With a ramp count of 0, a unit woken by a wake hint alone went back to sleep 4 cycles later, because the
+       registered sleep prediction still held the long sleep's idle count (found by the testbench, not by review)
+     - minor
+     - A wake clears the prediction as well as the idle count (15660be)
+     - ``+test=sleep``, the hint wake at ramp 0 and the wake by ``SLEEP_EN``
