@@ -33,8 +33,8 @@ Figures from the commit named in each row; runs are recorded in runs/.
 | RVT share of standard cells | at least 30% | lane 54.9% (routed), top 90.0% (placed) | `make vt-report`, bd91e78 |
 | Outline | 2:1, 62% starting utilization | top 257.0 x 128.5 um, 52.7% at the floorplan | r02 |
 | Lane routed, SS setup / FF hold (extracted) | not negative | +5.2 ps / +12.1 ps, no router violation | r04 (990b9dd) |
-| Mutants caught (top, all / control) | 26 of 30 / 14 of 20 | passed (5 survivors) | sign-off mutants, d9f85a5 |
-| Mutants caught (lane) | 26 of 30 / 14 of 20 | passed (5 survivors) | sign-off mutants, 4a43d69 |
+| Mutants caught (top, all / control) | 26 of 30 / 14 of 20 | passed (3 survivors) | sign-off mutants, 70e6733 |
+| Mutants caught (lane) | 26 of 30 / 14 of 20 | passed (3 survivors) | sign-off mutants, 70e6733 |
 | Sign-off | SIGNOFF PASS at both levels | lock, design, bench, mutants and the early checks pass; the rest not run | |
 
 ## What is closed and what is open
@@ -53,10 +53,9 @@ Open:
 - The top has no clock tree or routing yet: a trial global route overflowed because the lane's abstract blocks every
   layer over the lanes (r04). No GDS, hand-off views or full sign-off run exist, so DR-21 and the scan shift, skew
   and Vt scripts are still open. DR-13 and DR-14 were measured on the routed lane only (r04).
-- Mutant survivors still without a test: the load buffer's empty flag while a short load streams out, lane 1's store
-  slice flag, the scoreboard counters' reset, two divider setup conditions and the write-back flag's reset show no
-  difference at the ports; the idle counter's restart on a wake now has a rule in the specification but no check
-  yet.
+- Six mutant survivors have no test because none was found to change the ports: the load buffer's empty flag while
+  a short load streams out, lane 1's store slice flag, the scoreboard counters' reset, two divider setup conditions
+  and the write-back flag's reset. Both levels pass the mutant bars (CI at 70e6733).
 - The RTL is not frozen.
 
 ## Using it
