@@ -100,3 +100,33 @@ reason = "scan flops and their chains are added by the flow after synthesis"
 # on top of that in the lane's run, which would count the SRAMs at about 6.9 mW each.
 [power]
 macro_mw.exu_lane = 34.9
+
+# Clock-domain crossings between core_clk and ring_clk, and the two asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage"]
+modes = ["func"]
+reason = "asynchronous core reset, sampled by a three-flop synchronizer in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage"]
+modes = ["func"]
+reason = "asynchronous ring reset, sampled by a synchronizer in ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_node.cfg_req", "u_ring.u_node.count_ack", "u_ring.u_shadow.cfg_ack", "u_ring.u_shadow.cfg_loaded", "u_ring.u_shadow.count_req"]
+reason = "request, acknowledge and loaded flags of the configuration and count handshakes, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.send_sleep_en", "u_ring.u_node.send_miss_weight", "u_ring.u_node.send_break_even", "u_ring.u_node.send_ramp", "u_ring.u_node.send_clear", "u_ring.u_node.send_epoch"]
+reason = "configuration held by the ring node from the request's rise to the acknowledge, and loaded into the shadow on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_shadow.count_value", "u_ring.u_shadow.count_epoch"]
+reason = "error count held by the core side from its request's rise to the acknowledge, and taken by the ring node on the synchronized request"
