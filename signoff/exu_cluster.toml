@@ -130,3 +130,9 @@ reason = "configuration held by the ring node from the request's rise to the ack
 scheme = "qualified"
 from = ["u_ring.u_shadow.count_value", "u_ring.u_shadow.count_epoch"]
 reason = "error count held by the core side from its request's rise to the acknowledge, and taken by the ring node on the synchronized request"
+
+# Reserved bits of the issue word
+[[allow]]
+what = "unread_input"
+names = ["iss_op[74]", "iss_op[75]", "iss_op[76]", "iss_op[77]", "iss_op[78]", "iss_op[79]", "iss_op[80]", "iss_op[81]", "iss_op[82]", "iss_op[83]", "iss_op[84]", "iss_op[85]", "iss_op[86]", "iss_op[87]", "iss_op[88]", "iss_op[89]", "iss_op[90]", "iss_op[91]", "iss_op[92]", "iss_op[93]", "iss_op[94]", "iss_op[95]"]
+reason = "bits 74 to 95 of the issue word are reserved, and the sequencer ignores them"
