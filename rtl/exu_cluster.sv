@@ -424,8 +424,17 @@ module exu_cluster #(
     end
   end
 
+  // Assertion state only: it starts clear, so that the checks wait for the first reset
+  logic checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_sync_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (core_sync_n) begin
+    if (core_sync_n && checks_on) begin
       for (int u = 0; u < UNIT_TYPES; u++) begin
         if (head_dispatch && head_unit[u] && wake_tracking[u]) begin
           assert (int'(wake_age[u]) + OFS_ISSUE <= 5 + int'(wake_ramp[4*u +: 4]))

@@ -255,9 +255,18 @@ module exu_div
   assign rd_fault = word_fault[rd_bank];
   assign busy = running | finish_valid | check_valid;
 
+  // Assertion state only: it starts clear, so that the checks wait for the first reset
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A burst must not arrive before the previous one has been divided and read
   always_ff @(posedge clk) begin
-    if (rst_n && start) begin
+    if (rst_n && checks_on && start) begin
       assert (!busy)
       else $error("exu_div: new burst while the divider is busy");
     end

@@ -335,6 +335,15 @@ module exu_lane
   logic [NB-1:0] mismatch;
   logic [NB-1:0] mismatch_q;
 
+  // Assertion state only: it starts clear, so that the checks wait for the first reset
+  logic checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Bank signals that the read timing assertions sample. They are lane-level arrays because Verilator 5.046 shares the
   // $past history of signals declared inside generate blocks between the blocks.
   rf_word_t wb_word [NB];
@@ -472,7 +481,7 @@ module exu_lane
 
     // Read timing: every SRAM read and every operand load is traced back to the lane input register
     for (genvar c = 0; c < COPIES; c++) begin : g_read_check
-      assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on)
           address.read[c] |-> $past(read_ctl[0].read[c], k + 1) && address.addr[c] == $past(in_src[c], k + 1))
         else $error("bank %0d copy %0d: SRAM read address not taken in t+k", k, c);
     end
@@ -481,7 +490,7 @@ module exu_lane
       localparam logic [2:0] PORT_COMMAND = (p == P_ALU) ? CMD_ALU : (p == P_MUL) ? CMD_MUL
                                           : (p == P_FADD) ? CMD_FADD : CMD_FMUL;
 
-      assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on)
           $past(phase[p][k])
           |-> $past(read_ctl[0].read[0] && (in_unit == PORT_COMMAND || (p == P_MUL && in_unit == CMD_DIV)), k + 3)
               && operand_a[p] == (($past(wb_write[k]) && $past(wb_vd[k]) == $past(in_src[0], k + 3)) ? $past(wb_word[k])
@@ -489,7 +498,7 @@ module exu_lane
                                 : $past(rdata[k][0])))
         else $error("bank %0d port %0d: operand a is not the read of t+k", k, p);
 
-      assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on)
           $past(select_b[p][k])
           |-> $past(read_ctl[0].read[1] && (in_unit == PORT_COMMAND || (p == P_MUL && in_unit == CMD_DIV)), k + 3)
               && operand_b[p] == (($past(wb_write[k]) && $past(wb_vd[k]) == $past(in_src[1], k + 3)) ? $past(wb_word[k])
@@ -498,7 +507,7 @@ module exu_lane
         else $error("bank %0d port %0d: operand b is not the read of t+k", k, p);
     end
 
-    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on)
         $past(select_macc[k])
         |-> $past(read_ctl[0].read[2] && in_unit == CMD_MUL, k + 3)
             && operand_c == (($past(wb_write[k]) && $past(wb_vd[k]) == $past(in_src[2], k + 3)) ? $past(wb_word[k])
@@ -506,7 +515,7 @@ module exu_lane
                            : $past(rdata[k][2])))
       else $error("bank %0d: operand c is not the read of t+k", k);
 
-    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on)
         $past(select_store[k])
         |-> $past(read_ctl[0].read[2] && in_unit == CMD_STORE, k + 3)
             && store_operand == (($past(wb_write[k]) && $past(wb_vd[k]) == $past(in_src[2], k + 3)) ? $past(wb_word[k])
@@ -515,7 +524,7 @@ module exu_lane
       else $error("bank %0d: store operand is not the read of t+k", k);
 
     // One writer a bank and cycle
-    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on)
         $onehot0({tag_c_write & {tag_c_bank[3][k], tag_c_bank[2][k], tag_c_bank[1][k], tag_c_bank[0][k]},
                   load_phase[k] && load_mask[k], divwb_phase[k] && divwb_mask[k], clear_active}))
       else $error("bank %0d: two results for one write-back slot", k);
@@ -748,11 +757,11 @@ module exu_lane
 
   // Every tagged result has its unit's valid, and the divider is done before its write-back
   for (genvar p = 0; p < PORTS; p++) begin : g_unit_check
-    assert property (@(posedge core_clk) disable iff (!core_rst_n) tag_c_write[p] |-> out_valid[p])
+    assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on) tag_c_write[p] |-> out_valid[p])
       else $error("port %0d: result tag without unit output", p);
   end
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) |(divwb_phase & divwb_mask) |-> !div_busy)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on) |(divwb_phase & divwb_mask) |-> !div_busy)
     else $error("divider write-back while the divider is busy");
 
   // Store check, outputs in t+k+2

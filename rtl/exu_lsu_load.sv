@@ -283,9 +283,18 @@ module exu_lsu_load
 
   assign empty = (held == '0) && (stage_valid == '0) && !read_active;
 
+  // Assertion state only: it starts clear, so that the checks wait for the first reset
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(accept && !pop && (held == (PTR_W+1)'(DEPTH))))
         else $error("load beat arrived without a credit");
       assert (!(ld_go && !ld_poison && !ld_have))

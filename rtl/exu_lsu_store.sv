@@ -353,9 +353,18 @@ module exu_lsu_store
 
   assign empty = (reserved == '0) && (stage_valid == '0) && !capture_active;
 
+  // Assertion state only: it starts clear, so that the checks wait for the first reset
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(beat_write && !send && (held == (PTR_W+1)'(DEPTH))))
         else $error("store buffer overflow");
       assert (!(link_ok && credit_seen && accept_ok && !send && (credits == CREDIT_W'(ST_CREDITS))))

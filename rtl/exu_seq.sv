@@ -441,9 +441,18 @@ module exu_seq
     end
   end
 
+  // Assertion state only: it starts clear, so that the checks wait for the first reset
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(push && (fifo_count == (PTR_W+1)'(QUEUE_DEPTH))))
         else $error("issue queue overflow");
       assert (!(dispatch && div_wb_go))

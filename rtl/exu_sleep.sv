@@ -199,6 +199,15 @@ module exu_sleep
     end
   end
 
+  // Assertion state only: it starts clear, so that the checks wait for the first reset
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Checks, one cycle after the dispatch they judge
   logic [3:0] awake_before;
   logic [3:0] sleep_before;
@@ -207,7 +216,7 @@ module exu_sleep
   always_ff @(posedge clk) begin
     awake_before <= awake;
     sleep_before <= sleep;
-    checking <= rst_n;
+    checking <= rst_n && checks_on;
   end
 
   always_ff @(posedge clk) begin
