@@ -10,6 +10,10 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
+# Clock edges
+# Every clock pin, the SRAMs' included, is held to the edge that sign-off asks at the register clocks.
+set_max_transition -clock_path 60 [all_clocks]
+
 # Crossings between core_clk and ring_clk
 # The two clocks are asynchronous and every crossing goes through a synchronizer or a word held stable by a
 # request and acknowledge handshake. Each is bounded to one core_clk period so that a captured word settles

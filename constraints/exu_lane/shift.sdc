@@ -5,6 +5,10 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
+# Clock edges
+# Every clock pin, the SRAMs' included, is held to the edge that sign-off asks at the register clocks.
+set_max_transition -clock_path 60 [all_clocks]
+
 # Mode
 # scan_en is held high while shifting, which also holds the unit clock gates open through their test pins.
 set_case_analysis 1 [get_ports scan_en]
