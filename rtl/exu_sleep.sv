@@ -216,11 +216,11 @@ module exu_sleep
   always_ff @(posedge clk) begin
     awake_before <= awake;
     sleep_before <= sleep;
-    checking <= rst_n && checks_on;
+    checking <= rst_n;
   end
 
   always_ff @(posedge clk) begin
-    if (checking) begin
+    if (checking && checks_on) begin
       assert ((dispatched_unit & ~awake_before) == 4'b0)
         else $error("dispatch to a unit type that is asleep or ramping");
       assert ((dispatched_unit & sleep_before) == 4'b0)
