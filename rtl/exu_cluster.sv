@@ -424,11 +424,18 @@ module exu_cluster #(
     end
   end
 
-  // Assertion state only: it starts clear, so that the checks wait for the first reset
+  // Assertion state only. It starts clear and is set after 16 cycles in reset, by when a random start has left
+  // the reset synchronizer, so that the checks never judge the state from before the first reset.
+  logic [4:0] reset_cycles = 5'd0;
   logic checks_on = 1'b0;
 
   always @(posedge core_clk) begin
-    if (!core_sync_n) begin
+    if (core_sync_n) begin
+      reset_cycles <= 5'd0;
+    end else if (reset_cycles != 5'd16) begin
+      reset_cycles <= reset_cycles + 5'd1;
+    end
+    if (reset_cycles == 5'd16) begin
       checks_on <= 1'b1;
     end
   end
