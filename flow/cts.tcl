@@ -3,7 +3,7 @@ source flow/route_common.tcl
 load_corners 6_placed $repair_corners
 
 set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set block [ord::get_db_block]
 set reports $level_dir/reports
 

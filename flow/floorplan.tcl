@@ -121,6 +121,33 @@ if {$level eq "exu_lane"} {
   set slot [expr {$core_width / $pairs}]
   set pair_width [expr {2 * $sram_width + $sram_channel}]
   set column_top [snap_down [expr {$core_top - $lane_band_north}] $row_height]
+
+  # SRAM pins on tracks
+  # The register file's signal pins sit on M4 at a pitch of two tracks, but not at the track grid's offset. Each copy
+  # is moved down to the next position that puts its pins on tracks, since the router finds no access point to a
+  # pin between tracks (DRT-0073). Only R0 and MY are used, which keep the pins' heights.
+  set pin_residues {}
+  foreach mterm [[[lindex $macros 0] getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {[$layer getDirection] ne "HORIZONTAL"} {
+          error "floorplan: SRAM pin [$mterm getName] on [$layer getName], which is not a horizontal layer"
+        }
+        set grid [[ord::get_db_block] findTrackGrid $layer]
+        set tracks [$grid getGridY]
+        set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict set pin_residues [expr {($centre - [lindex $tracks 0]) % $pitch}] $pitch
+      }
+    }
+  }
+  if {[dict size $pin_residues] != 1} {
+    error "floorplan: SRAM signal pins at [dict size $pin_residues] different offsets from the tracks"
+  }
+  lassign $pin_residues pin_residue pin_pitch
+
   foreach inst $macros {
     regexp {g_bank\[(\d+)\]\.g_copy\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bank copy
     set pair [expr {$bank / 2}]
@@ -132,7 +159,8 @@ if {$level eq "exu_lane"} {
       set x [snap [expr {$pair_x + $sram_width + $sram_channel}] $site_width]
       set orientation R0
     }
-    set y [expr {$column_top - ($copy + 1) * $sram_height}]
+    set y [to_dbu [expr {$column_top - ($copy + 1) * $sram_height}]]
+    set y [to_microns [expr {$y - ($y + $pin_residue) % $pin_pitch}]]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   }
 } else {
@@ -140,12 +168,37 @@ if {$level eq "exu_lane"} {
   set spare [expr {$core_height - $lane_height - $top_band_north - $top_band_south}]
   set lane_y [snap [expr {$core_y + $top_band_south + $spare * $top_band_south / ($top_band_north + $top_band_south)}] $row_height]
   set field_x [expr {$core_x + ($core_width - $lanes * $lane_width - ($lanes - 1) * $top_lane_channel) / 2}]
+
+  # The lane's pins stand on its own vertical tracks. Each lane is moved west until they also stand on the top's,
+  # since the router finds no access point to a pin between tracks (DRT-0073).
+  set pin_offsets {}
+  foreach mterm [$lane_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {[$layer getDirection] ne "VERTICAL"} {
+          error "floorplan: lane pin [$mterm getName] on [$layer getName], which is not a vertical layer"
+        }
+        set tracks [[[ord::get_db_block] findTrackGrid $layer] getGridX]
+        set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+        dict set pin_offsets [expr {(([$box xMin] + [$box xMax]) / 2 - [lindex $tracks 0]) % $pitch}] $pitch
+      }
+    }
+  }
+  if {[dict size $pin_offsets] != 1} {
+    error "floorplan: lane pins at [dict size $pin_offsets] different offsets from the tracks"
+  }
+  lassign $pin_offsets pin_offset pin_pitch
   foreach inst $macros {
     if {![regexp {g_lane\[(\d+)\]\.u_lane} [string map {\\ {}} [$inst getName]] -> index]} {
       error "floorplan: macro [$inst getName] is not a lane"
     }
-    set x [snap_down [expr {$field_x + $index * ($lane_width + $top_lane_channel)}] $site_width]
-    place_macro -macro_name [$inst getName] -location [list $x $lane_y] -orientation R0 -exact
+    set x [to_dbu [snap_down [expr {$field_x + $index * ($lane_width + $top_lane_channel)}] $site_width]]
+    while {($x + $pin_offset) % $pin_pitch} {
+      set x [expr {$x - [to_dbu $site_width]}]
+    }
+    place_macro -macro_name [$inst getName] -location [list [to_microns $x] $lane_y] -orientation R0 -exact
   }
 }
 foreach inst $macros {
@@ -156,8 +209,9 @@ foreach inst $macros {
 
 # Refill stages
 # The pass-through crosses the whole die in three register stages, and the placer would gather them anywhere
-# between the two edges. Each stage gets a region in the south band: the first at the west end, the second in
-# the middle, the third at the east end, so that no hop is longer than a third of the die.
+# between the two edges. Each stage gets a region in the south band, centred a sixth of the die from the west
+# edge, in the middle and a sixth from the east edge, so that the hops between stages are a third of the die and
+# those to the pins a sixth.
 proc registers_after {net} {
   set found {}
   set pending [list $net]
@@ -181,6 +235,15 @@ proc registers_after {net} {
   return $found
 }
 
+# Area of a cell once the scan swap has given each flop its scan twin
+proc scanned_area {inst} {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size flavour]} {
+    set master [[ord::get_db] findMaster "${::scan_flops}x${size}_ASAP7_75t_$flavour"]
+  }
+  return [expr {[to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+}
+
 if {$level eq "exu_cluster"} {
   set stage {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -188,21 +251,67 @@ if {$level eq "exu_cluster"} {
       lappend stage {*}[registers_after [$bterm getNet]]
     }
   }
-  set band_top [expr {$lane_y - $macro_halo}]
-  set width [expr {$core_width * $refill_region_share}]
-  foreach name {refill_west refill_middle refill_east} x0 [list $core_x [expr {$core_x + ($core_width - $width) / 2}] [expr {$core_x + $core_width - $width}]] {
-    set region [odb::dbRegion_create [ord::get_db_block] $name]
-    odb::dbBox_create $region [to_dbu $x0] [to_dbu $core_y] [to_dbu [expr {$x0 + $width}]] [to_dbu $band_top]
-    foreach inst $stage {
-      $region addInst $inst
-    }
-    puts "floorplan: [llength $stage] refill registers in $name"
+  set stages {}
+  foreach name {refill_west refill_middle refill_east} {
+    lappend stages $stage
     set next {}
     foreach inst $stage {
       lappend next {*}[registers_after [[$inst findITerm QN] getNet]]
     }
     set stage [lsort -unique $next]
   }
+
+  # The inverters between the last stage and the east pins join its region. Outside it they were placed in the
+  # north band, and each output crossed the lanes twice.
+  set outputs {}
+  foreach inst [lindex $stages end] {
+    set pending [list [[$inst findITerm QN] getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend outputs [$iterm getInst]
+          lappend pending [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  lset stages end [concat [lindex $stages end] [lsort -unique $outputs]]
+
+  # Each region is only as tall as its cells need, so that the load-store slices keep the rest of the band and
+  # are not pushed into the north band.
+  set band_top [expr {$lane_y - $macro_halo}]
+  set width [expr {$core_width * $refill_region_share}]
+  foreach name {refill_west refill_middle refill_east} centre {1 3 5} members $stages {
+    set area 0.0
+    foreach inst $members {
+      set area [expr {$area + [scanned_area $inst]}]
+    }
+    set height [expr {min([snap [expr {$area / $refill_region_density / $width}] $row_height], $band_top - $core_y)}]
+    set x0 [expr {$core_x + $core_width * $centre / 6.0 - $width / 2}]
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    odb::dbBox_create $region [to_dbu $x0] [to_dbu $core_y] [to_dbu [expr {$x0 + $width}]] [to_dbu [expr {$core_y + $height}]]
+    foreach inst $members {
+      $region addInst $inst
+    }
+    puts "floorplan: [llength $members] refill cells in $name, [format %.1f $width] x [format %.2f $height] um"
+  }
+
+  # Channels
+  # The channels beside and between the lanes carry the top's clock and power but no cells, so the rows there
+  # are removed. Cells in the channels reach the bands through a few hundred vertical tracks, which overflowed
+  # global route. A soft blockage would not do, since repair and legalization place buffers under it.
+  set lane_top [expr {$lane_y + $lane_height}]
+  set removed 0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[to_microns [$box yMin]] >= $lane_y - 1e-6 && [to_microns [$box yMax]] <= $lane_top + 1e-6} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  puts "floorplan: $removed rows beside the lanes removed"
 }
 
 # Taps
@@ -218,6 +327,8 @@ if {$level eq "exu_lane"} {
   set_io_pin_constraint -pin_names {core_clk} -region [edge_range top [expr {$middle - 1}] [expr {$middle + 1}]]
   set_io_pin_constraint -pin_names [get_ports {core_rst_n scan_* seq_* cg_en_*}] -region top:*
   set_io_pin_constraint -pin_names [get_ports {ld_* st_* err_*}] -region bottom:*
+  # The lane's signals stay below M7, which the top crosses the lanes on, so its pins keep to M5.
+  set pin_layers_v {M5}
 } else {
   set quarter [expr {$die_width / 4}]
   set_io_pin_constraint -pin_names {core_clk ring_clk} -region [edge_range top [expr {$middle - 2}] [expr {$middle + 2}]]

@@ -1,17 +1,14 @@
-# Timing of the routed level at the slow and fast corners, on extracted parasitics
+# Timing of the final level in one mode at the slow and fast corners, on each corner's extracted parasitics
 source flow/route_common.tcl
 set ::clock_tree_built 1
-load_corners 9_route $routed_corners
+set mode $::env(MODE)
+load_corners 10_final $routed_corners
 set reports $level_dir/reports
-
-# The kit has one set of extraction rules, so both corners read the same parasitics.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $level_dir/9_route.spef
 foreach corner $routed_corners {
-  read_spef -corner $corner $level_dir/9_route.spef
+  read_spef -corner $corner $level_dir/10_final_$corner.spef
 }
 
-set lines [timing_summary "routed" $routed_corners]
+set lines [timing_summary "final $mode" $routed_corners]
 
 # Clock arrival at every register, and at the registers on port paths
 # scan_en is left out, because it reaches every scan flop.
@@ -40,20 +37,20 @@ foreach corner $routed_corners {
       set worst [expr {$latency - $mean}]
     }
   }
-  lappend lines [format "routed: %s insertion mean %.1f, %d port registers within %+.1f of it" \
+  lappend lines [format "final $mode: %s insertion mean %.1f, %d port registers within %+.1f of it" \
     $corner $mean [dict size $port_registers] $worst]
 }
 
-set handle [open $reports/routed_timing.txt w]
+set handle [open $reports/final_timing_$mode.txt w]
 puts $handle [join $lines "\n"]
 close $handle
 
 foreach corner $routed_corners {
-  report_checks -corner $corner -path_delay max -group_path_count $report_paths -format end > $reports/routed_setup_ends_$corner.txt
-  report_checks -corner $corner -path_delay min -group_path_count $report_paths -format end > $reports/routed_hold_ends_$corner.txt
+  report_checks -corner $corner -path_delay max -group_path_count $report_paths -format end > $reports/final_setup_ends_${mode}_$corner.txt
+  report_checks -corner $corner -path_delay min -group_path_count $report_paths -format end > $reports/final_hold_ends_${mode}_$corner.txt
 }
-report_checks -corner SS -path_delay max -fields {slew cap fanout} -format full_clock_expanded > $reports/routed_setup_path.txt
-report_checks -corner FF -path_delay min -fields {slew cap fanout} -format full_clock_expanded > $reports/routed_hold_path.txt
-report_clock_skew > $reports/routed_skew.txt
-report_clock_skew -hold >> $reports/routed_skew.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/routed_electrical.txt
+report_checks -corner SS -path_delay max -fields {slew cap fanout} -format full_clock_expanded > $reports/final_setup_path_$mode.txt
+report_checks -corner FF -path_delay min -fields {slew cap fanout} -format full_clock_expanded > $reports/final_hold_path_$mode.txt
+report_clock_skew > $reports/final_skew_$mode.txt
+report_clock_skew -hold >> $reports/final_skew_$mode.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical_$mode.txt

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 load_corners 7_cts $repair_corners
 
 set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set reports $level_dir/reports
 
 # Without -allow_congestion the router stops on overflow, and no database is saved for detailed routing.
@@ -23,6 +23,13 @@ global_route -end_incremental -congestion_report_file $reports/$congestion_repor
 estimate_parasitics -global_routing
 
 lappend figures {*}[timing_summary "route: global, after repair" $repair_corners]
+
+# Antennas
+# The kit has no diode cell, so only metal bridges can mend a violation. Its technology LEF states no antenna
+# rules, so on ASAP7 the check finds nothing.
+repair_antennas -jumper_only
+lappend figures "route: global antenna violations [check_antennas -report_file $reports/antenna_global.rpt]"
+
 set handle [open $reports/route_global.txt w]
 puts $handle [join $figures "\n"]
 close $handle

@@ -1,12 +1,27 @@
 # Flow settings from the clock tree to the routed report (ps, um)
 
+# Routing layers
+# The lane keeps its signals and clocks below M7, where it has only its straps, so that the top's nets can cross
+# the lanes north to south on M7.
+set route_signal_layers [dict get {exu_lane M2-M6 exu_cluster M2-M7} $level]
+set route_clock_layers [dict get {exu_lane M4-M6 exu_cluster M4-M7} $level]
+
 # Clock tree
 # The limit bounds the skew that the tree builder may spend on timing. The tree on its own comes to under 10 ps.
 set cts_max_skew 30
 # Mean register latency at SS for each level. The top's tree reaches each lane's core_clk pin this much early.
-set cts_insertion_target {exu_lane 230}
+# The lane's tree, kept below M7 and within the 60 ps clock slew limit, comes to about 255 ps.
+set cts_insertion_target {exu_lane 255}
 set cts_insertion_tolerance 10
 set cts_pad_buffer BUFx4_ASAP7_75t_R
+# Top: the lanes' clock buffers, the most pads a lane's chain or the top's root may take, the sizes tried for the
+# last buffer of a lane's chain, and the layer for clock wire estimates
+set cts_lane_buffer BUFx12f_ASAP7_75t_R
+set cts_pad_limit 12
+set cts_trim_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+  BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# The platform's clock wire estimate made the top's tree 27 ps slower than routed, and the lanes came out late.
+set cts_wire_layer M5
 # Each SRAM's wclk and rclk (25 fF each) get a buffer of their own beside the leaf buffers, because on a leaf net
 # they slowed its registers' clock by up to 100 ps.
 set cts_sram_buffer BUFx16f_ASAP7_75t_R
@@ -21,6 +36,11 @@ set congestion_report congestion.rpt
 
 # Detailed route
 set route_time_limit 2400
+
+# Final stage
+# Fillers only, since decap cells added after routing can break the spacing to wires. Both Vt flavours are
+# needed, because a gap beside LVT cells takes the LVT implant.
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # Reports
 set routed_corners {SS FF}

@@ -28,6 +28,8 @@ set top_band_north 10.8
 set top_band_south 14.04
 set top_lane_channel 4.32
 set refill_region_share 0.12
+# Density of the cells in the refill stages' regions
+set refill_region_density 0.60
 set pin_layers_h {M4 M6}
 set pin_layers_v {M5 M7}
 
@@ -53,6 +55,9 @@ set cut_pitch_m8_m9 0.114
 
 # Placement
 set place_density 0.70
+# The top's bands hold its cells at about 0.74 of their free area. At 0.70 the placer spread the load-store
+# slices into the north band.
+set top_place_density 0.80
 
 # Reports
 set report_paths 10

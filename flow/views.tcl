@@ -1,12 +1,11 @@
-# Abstract and timing view of the placed level, one corner a session
+# Timing view of the final level at one corner
 source flow/common.tcl
 set corner $::env(CORNER)
 set sdc_file $::env(VIEWS_SDC)
-load_stage 6_placed $corner
-estimate_parasitics -placement
+set views $::env(VIEWS_DIR)
+set ::clock_tree_built 1
+load_stage 10_final $corner
+read_spef $level_dir/10_final_$corner.spef
 
-file mkdir $level_dir/views
-write_timing_model -library_name ${level}_$corner $level_dir/views/${level}_$corner.lib
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $level_dir/views/$level.lef
-}
+file mkdir $views
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib

@@ -4,7 +4,8 @@ design = "designs/exu_lane.json"
 
 [files]
 synth = "build/exu_lane/synth/netlist.v"
-def = "build/exu_lane/9_route.def"
+def = "build/exu_lane/10_final.def"
+gds = "build/exu_lane/exu_lane.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"
