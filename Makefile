@@ -44,7 +44,7 @@ endef
 .PHONY: all lane top place kit early check-floorplan test-check-floorplan unit clean FORCE
 all: place
 place: lane top
-lane: $(LANE)/reports/timing.txt $(foreach corner,$(CORNERS),$(LANE_VIEWS)/exu_lane_$(corner).lib)
+lane: $(LANE)/reports/timing.txt
 top: $(TOP)/reports/timing.txt
 FORCE:
 
@@ -131,11 +131,34 @@ $(LANE)/reports/timing.txt $(TOP)/reports/timing.txt: $(BUILD)/%/reports/timing.
 	@$($*_ENV) $(PNR) flow/report.tcl > $(BUILD)/$*/report.log 2>&1 || (tail -30 $(BUILD)/$*/report.log; exit 1)
 	@cat $(BUILD)/$*/reports/timing.txt
 
-# The lane's views, one corner a session
-$(LANE_VIEWS)/exu_lane_%.lib: $(LANE)/6_placed.odb $(LANE)/views.sdc flow/views.tcl
+# The lane's views from its final layout, one Liberty corner a session
+$(LANE_VIEWS)/exu_lane_%.lib: $(LANE)/10_final.odb $(LANE)/views.sdc flow/views.tcl flow/common.tcl
 	@echo "exu_lane: views at $*"
-	@$(exu_lane_ENV) CORNER=$* VIEWS_SDC=$(LANE)/views.sdc $(PNR) flow/views.tcl > $(LANE)/views_$*.log 2>&1 || (tail -30 $(LANE)/views_$*.log; exit 1)
-$(LANE_VIEWS)/exu_lane.lef: $(LANE_VIEWS)/exu_lane_SS.lib
+	@$(exu_lane_ENV) CORNER=$* VIEWS_SDC=$(LANE)/views.sdc VIEWS_DIR=$(LANE_VIEWS) $(PNR) flow/views.tcl > $(LANE)/views_$*.log 2>&1 || (tail -30 $(LANE)/views_$*.log; exit 1)
+
+# The abstract blocks every layer that the lane uses but M7, the layer above its routing, where the top crosses it
+LANE_OPEN_LAYER := M7
+$(LANE_VIEWS)/exu_lane.lef: $(LANE)/10_final.odb flow/abstract.tcl flow/common.tcl scripts/abstract_open_layer.py
+	@echo "exu_lane: abstract"
+	@$(exu_lane_ENV) ABSTRACT_BLOCKED=$(LANE)/abstract/blocked.lef ABSTRACT_SHAPES=$(LANE)/abstract/shapes.lef \
+		$(PNR) flow/abstract.tcl > $(LANE)/abstract.log 2>&1 || (tail -30 $(LANE)/abstract.log; exit 1)
+	$(PYTHON) scripts/abstract_open_layer.py --blocked $(LANE)/abstract/blocked.lef --shapes $(LANE)/abstract/shapes.lef \
+		--open-layer $(LANE_OPEN_LAYER) --out $@
+
+# Copies for the top: netlist, parasitics, constraints and layout
+$(LANE_VIEWS)/exu_lane.v: $(LANE)/10_final.odb
+	@mkdir -p $(dir $@)
+	cp $(LANE)/10_final.v $@
+$(LANE_VIEWS)/exu_lane_%.spef: $(LANE)/10_final.odb
+	@mkdir -p $(dir $@)
+	cp $(LANE)/10_final_$*.spef $@
+$(LANE_VIEWS)/exu_lane.sdc: $(LANE)/views.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(LANE_VIEWS)/exu_lane.gds: $(LANE)/exu_lane.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+LANE_HANDOFF := $(addprefix $(LANE_VIEWS)/exu_lane,.lef .gds .v .sdc $(foreach corner,$(CORNERS),_$(corner).lib) _SS.spef _FF.spef)
 
 # Sign-off's early checks on each placed level
 early: $(LANE)/6_placed.odb $(TOP)/6_placed.odb
@@ -207,6 +230,7 @@ doc/images/%_placed.png: $(BUILD)/%/6_placed.odb flow/picture.tcl
 STAGE_SCRIPT_7_cts := cts
 STAGE_SCRIPT_8_grt := route_global
 STAGE_SCRIPT_9_route := route_detail
+STAGE_SCRIPT_10_final := final
 ROUTE_FLOW := flow/route_common.tcl flow/route_settings.tcl
 
 define route_stage_rule
@@ -217,7 +241,7 @@ $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
 	@echo "$(1): $(2)"
 	@start=$$$$(date +%s); $$($(1)_ENV) PNR_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/$(STAGE_SCRIPT_$(2)).tcl > $$($(1)_DIR)/$(2).log 2>&1 \
 		&& echo "$(2): $$$$(( $$$$(date +%s) - start )) s" > $$($(1)_DIR)/reports/$(2)_time.txt || (tail -30 $$($(1)_DIR)/$(2).log; exit 1)
-	@grep -h '^cts:\|^route:' $$($(1)_DIR)/$(2).log || true
+	@grep -h '^cts:\|^route:\|^final:' $$($(1)_DIR)/$(2).log || true
 	@cat $$($(1)_DIR)/reports/$(2)_time.txt
 
 $(1)-$(2): $$($(1)_DIR)/$(2).odb
@@ -226,15 +250,80 @@ endef
 $(eval $(call route_stage_rule,exu_lane,7_cts,$(LANE)/6_placed.odb))
 $(eval $(call route_stage_rule,exu_lane,8_grt,$(LANE)/7_cts.odb))
 $(eval $(call route_stage_rule,exu_lane,9_route,$(LANE)/8_grt.odb))
+$(eval $(call route_stage_rule,exu_lane,10_final,$(LANE)/9_route.odb))
 
-$(LANE)/reports/routed_timing.txt: $(LANE)/9_route.odb flow/report_routed.tcl $(ROUTE_FLOW) $(PNR_OPTIONS)
-	@echo "exu_lane: routed timing report"
-	@$(exu_lane_ENV) PNR_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/report_routed.tcl > $(LANE)/report_routed.log 2>&1 || (tail -30 $(LANE)/report_routed.log; exit 1)
+# The top's clock tree has a script of its own, which drives each lane's clock pin early by the lane's own tree
+# as its timing views give it.
+STAGE_SCRIPT_7_cts := cts_top
+$(eval $(call route_stage_rule,exu_cluster,7_cts,$(TOP)/6_placed.odb $(LANE_VIEWS)/exu_lane_SS.lib $(LANE_VIEWS)/exu_lane_FF.lib))
+STAGE_SCRIPT_7_cts := cts
+$(eval $(call route_stage_rule,exu_cluster,8_grt,$(TOP)/7_cts.odb))
+$(eval $(call route_stage_rule,exu_cluster,9_route,$(TOP)/8_grt.odb))
+$(eval $(call route_stage_rule,exu_cluster,10_final,$(TOP)/9_route.odb))
+
+# Timing of the final layout in each mode, on each corner's parasitics
+ROUTED_MODES := func shift
+$(LANE)/reports/final_timing_%.txt: $(LANE)/10_final.odb constraints/exu_lane/%.sdc flow/report_routed.tcl $(ROUTE_FLOW) $(PNR_OPTIONS)
+	@echo "exu_lane: final timing in $*"
+	@$(exu_lane_ENV) FLOW_SDC=constraints/exu_lane/$*.sdc MODE=$* PNR_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/report_routed.tcl \
+		> $(LANE)/report_final_$*.log 2>&1 || (tail -30 $(LANE)/report_final_$*.log; exit 1)
 	@cat $@
 
-.PHONY: lane-route route
-lane-route: $(LANE)/reports/routed_timing.txt
+$(TOP)/reports/final_timing_%.txt: $(TOP)/10_final.odb constraints/exu_cluster/%.sdc flow/report_routed.tcl $(ROUTE_FLOW) $(PNR_OPTIONS)
+	@echo "exu_cluster: final timing in $*"
+	@$(exu_cluster_ENV) FLOW_SDC=constraints/exu_cluster/$*.sdc MODE=$* PNR_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/report_routed.tcl \
+		> $(TOP)/report_final_$*.log 2>&1 || (tail -30 $(TOP)/report_final_$*.log; exit 1)
+	@cat $@
+
+# GDS of a level: its final DEF with the kit's cell layouts and those of its blocks. The register file has no
+# layout in the kit and stays an empty cell.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_GDS = $$(awk '$$2 == "gds" {print "--gds", $$3}' $(KIT)/views.tsv)
+GDS_ALLOW_EMPTY := fakeregfile_.*
+define gds_rule
+$$($(1)_DIR)/$(1).gds: $$($(1)_DIR)/10_final.odb scripts/gds_merge.py $(2)
+	@echo "$(1): GDS"
+	@$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $$($(1)_DIR)/10_final.def --top $(1) \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt $$(KIT_LEFS) $(addprefix --lef ,$(MACRO_LEFS_$(1))) \
+		$$(KIT_GDS) $(addprefix --gds ,$(2)) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $$@ \
+		> $$($(1)_DIR)/gds.log 2>&1 || (tail -20 $$($(1)_DIR)/gds.log; exit 1)
+	@grep -h '^gds:' $$($(1)_DIR)/gds.log
+endef
+$(eval $(call gds_rule,exu_lane,))
+$(eval $(call gds_rule,exu_cluster,$(LANE_VIEWS)/exu_lane.gds))
+
+.PHONY: lane-route route top-route gds
+lane-route: $(foreach mode,$(ROUTED_MODES),$(LANE)/reports/final_timing_$(mode).txt) $(LANE_HANDOFF)
 route: lane-route
+top-route: $(foreach mode,$(ROUTED_MODES),$(TOP)/reports/final_timing_$(mode).txt)
+gds: $(LANE)/exu_lane.gds $(TOP)/exu_cluster.gds
+
+# The merge must refuse a placed cell without a layout that may not be empty, and one that no LEF gives. The
+# abstract must refuse a signal wire on the open layer. The good cases pass first.
+BAD_GDS := tests/cases/gds_merge_bad
+BAD_ABSTRACT := tests/cases/abstract_open_layer_bad
+GDS_MERGE_CASE = $(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(BAD_GDS)/placed.def --top gds_case \
+	--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+	--out $(TEST_CHECKS)/$(1).gds
+ABSTRACT_CASE = $(PYTHON) scripts/abstract_open_layer.py --blocked $(BAD_ABSTRACT)/blocked.lef \
+	--shapes $(BAD_ABSTRACT)/$(2) --open-layer M7 --out $(TEST_CHECKS)/$(1).lef
+
+.PHONY: test-gds-merge test-abstract
+test-gds-merge:
+	@mkdir -p $(TEST_CHECKS)
+	@$(call GDS_MERGE_CASE,gds_good) --lef $(FAKERAM_LEF) --allow-empty '$(GDS_ALLOW_EMPTY)' > $(TEST_CHECKS)/gds_good.log 2>&1 \
+		|| (cat $(TEST_CHECKS)/gds_good.log; echo "gds_good: the unchanged case must pass"; exit 1)
+	@echo "gds_good: passed"
+	$(call expect_failure,$(call GDS_MERGE_CASE,gds_no_layout) --lef $(FAKERAM_LEF),gds_no_layout,cells: no layout)
+	$(call expect_failure,$(call GDS_MERGE_CASE,gds_no_lef) --allow-empty '$(GDS_ALLOW_EMPTY)',gds_no_lef,cells: 1 placed cells in no LEF)
+
+test-abstract:
+	@mkdir -p $(TEST_CHECKS)
+	@$(call ABSTRACT_CASE,abstract_good,shapes.lef) > $(TEST_CHECKS)/abstract_good.log 2>&1 \
+		|| (cat $(TEST_CHECKS)/abstract_good.log; echo "abstract_good: the unchanged case must pass"; exit 1)
+	@echo "abstract_good: passed"
+	$(call expect_failure,$(call ABSTRACT_CASE,abstract_signal,shapes_signal.lef),abstract_signal,open layer: 1 shapes on M7)
 
 # Vt mix of each level, and the refill pass-through's pin order and register stages at the top. They read the
 # levels as last built and start no stage, so a missing layout or netlist fails the check.
@@ -288,3 +377,179 @@ test-check-refill: $(KIT)/views.tsv
 	@echo "refill_good: passed"
 	$(call expect_failure,$(call REFILL_BAD,swapped.def,netlist.v),refill_swapped,pins: one bit order)
 	$(call expect_failure,$(call REFILL_BAD,placed.def,bad_stages.v),refill_bad_stages,stages:)
+
+# Scan shift through every chain of each level's last netlist: the final one where it exists, else one written
+# from the last layout. Like the checks above, it starts no stage.
+.PHONY: scan-sim test-scan-sim $(addprefix scan-sim-,exu_lane exu_cluster)
+SIM_CELLS := $(BUILD)/sim/cells.v
+SIM_MODELS := model/ICGx1_ASAP7_75t_R.sv model/exu_fault_pkg.sv model/fakeregfile_32x46.sv
+last_layout = $(lastword $(wildcard $(addprefix $(BUILD)/$(1)/,6_placed.odb 9_route.odb)))
+sim_netlist = $(firstword $(wildcard $(BUILD)/$(1)/10_final.v) $(BUILD)/$(1)/sim/netlist.v)
+LANE_SIM_NETLIST = $(firstword $(wildcard $(LANE_VIEWS)/exu_lane.v) $(call sim_netlist,exu_lane))
+
+$(SIM_CELLS): scripts/sim_cells.py $(SIM_MODELS)
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/sim_cells.py --kit $(PLATFORM_DIR)/verilog/stdcell --replace model/ICGx1_ASAP7_75t_R.sv --out $@
+
+$(BUILD)/%/sim/netlist.v: FORCE
+	@mkdir -p $(dir $@)
+	@test -n "$(call last_layout,$*)" || (echo "$*: no layout to write a netlist from"; exit 1)
+	@KIT_DIR=$(KIT) MACRO_LEFS="$(MACRO_LEFS_$*)" LAYOUT_DB=$(call last_layout,$*) SIM_NETLIST=$@ \
+		$(PNR) scripts/write_sim_netlist.tcl > $(BUILD)/$*/sim/netlist.log 2>&1 || (tail -20 $(BUILD)/$*/sim/netlist.log; exit 1)
+	@grep -h '^write_sim_netlist' $(BUILD)/$*/sim/netlist.log
+
+$(BUILD)/exu_lane/sim/scan_chains.svh: $(LANE)/reports/scan_chains.txt scripts/scan_chains.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/scan_chains.py --report $< --out $@
+
+$(BUILD)/exu_cluster/sim/scan_chains.svh: $(TOP)/reports/scan_chains.txt $(LANE)/reports/scan_chains.txt scripts/scan_chains.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/scan_chains.py --report $< --block-report $(LANE)/reports/scan_chains.txt --out $@
+
+SCAN_DEFINES_exu_cluster := SCAN_TOP
+SCAN_NETLISTS_exu_lane = $(call sim_netlist,exu_lane)
+SCAN_NETLISTS_exu_cluster = $(LANE_SIM_NETLIST) $(call sim_netlist,exu_cluster)
+
+scan-sim: scan-sim-exu_lane scan-sim-exu_cluster
+scan-sim-exu_cluster: scan-sim-exu_lane
+
+# Netlists written here from a layout are remade every time; a final netlist is taken as it stands
+scan-sim-exu_lane: $(filter %/sim/netlist.v,$(SCAN_NETLISTS_exu_lane))
+scan-sim-exu_cluster: $(filter %/sim/netlist.v,$(SCAN_NETLISTS_exu_cluster))
+test-scan-sim: $(filter %/sim/netlist.v,$(call sim_netlist,exu_lane))
+
+$(addprefix scan-sim-,exu_lane exu_cluster): scan-sim-%: $(SIM_CELLS) $(BUILD)/%/sim/scan_chains.svh $(KIT)/views.tsv
+	@mkdir -p $(BUILD)/$*/reports
+	@echo "$*: scan shift on $(SCAN_NETLISTS_$*)"
+	@$(call sim_gate,scan_shift_tb,$(BUILD)/$*/sim,$(SCAN_DEFINES_$*),tb/scan/scan_shift_tb.sv $(SIM_CELLS) \
+		$(SIM_MODELS) $(SCAN_NETLISTS_$*),$(BUILD)/$*/sim/scan_shift.log); status=$$?; \
+	{ echo "netlists: $(SCAN_NETLISTS_$*)"; grep -E '^(ok  |FAIL|PASS) ' $(BUILD)/$*/sim/scan_shift.log; } \
+		> $(BUILD)/$*/reports/scan_sim.txt; \
+	cat $(BUILD)/$*/reports/scan_sim.txt; \
+	test $$status -eq 0 && grep -q '^PASS scan shift' $(BUILD)/$*/reports/scan_sim.txt \
+		|| (tail -20 $(BUILD)/$*/sim/scan_shift.log; echo "$*: scan shift failed"; exit 1)
+
+# The lane's netlist with one flop of a chain skipped must fail on that chain
+BAD_SCAN := tests/cases/scan_sim_bad
+test-scan-sim: $(SIM_CELLS) $(BUILD)/exu_lane/sim/scan_chains.svh
+	@mkdir -p $(TEST_CHECKS)
+	$(PYTHON) scripts/break_scan_chain.py --netlist $(call sim_netlist,exu_lane) --case $(BAD_SCAN)/rewire.txt \
+		--out $(TEST_CHECKS)/scan_sim_bad.v
+	$(call expect_failure,$(call sim_gate,scan_shift_tb,$(BUILD)/exu_lane/sim,,tb/scan/scan_shift_tb.sv \
+		$(SIM_CELLS) $(SIM_MODELS) $(TEST_CHECKS)/scan_sim_bad.v,$(TEST_CHECKS)/scan_sim_bad.log),scan_sim_bad,chain 2 core_clk)
+
+# Four-state runs of the RTL from an unknown start: no control output may be unknown once reset has ended
+.PHONY: xprop-sim test-xprop-sim
+XPROP_MODELS := model/exu_fault_pkg.sv model/fakeregfile_32x46.sv model/ICGx1_ASAP7_75t_R.sv
+XPROP_BENCH_exu_cluster := exu_xprop_tb
+XPROP_BENCH_exu_lane := exu_lane_xprop_tb
+
+xprop-sim: $(TOP)/reports/xprop_sim.txt $(LANE)/reports/xprop_sim.txt
+$(TOP)/reports/xprop_sim.txt $(LANE)/reports/xprop_sim.txt: $(BUILD)/%/reports/xprop_sim.txt: FORCE
+	@mkdir -p $(dir $@) $(BUILD)/$*/sim
+	@echo "$*: four-state run of the RTL"
+	@$(call sim_bench,$(XPROP_BENCH_$*),,,$(RTL) $(XPROP_MODELS) tb/xprop/$(XPROP_BENCH_$*).sv,$(BUILD)/$*/sim/xprop.log); \
+	status=$$?; grep -E '^(xprop|FAIL|PASS)' $(BUILD)/$*/sim/xprop.log > $@; cat $@; \
+	test $$status -eq 0 && grep -q '^PASS xprop' $@ || (tail -20 $(BUILD)/$*/sim/xprop.log; echo "$*: xprop failed"; exit 1)
+
+# The top with the sleep controller's asleep flags unreset must fail on pm_pdn_req
+BAD_XPROP := tests/cases/xprop_sim_bad
+XPROP_BAD_RTL := $(TEST_CHECKS)/xprop_bad
+test-xprop-sim:
+	@rm -rf $(XPROP_BAD_RTL) && mkdir -p $(XPROP_BAD_RTL)
+	sed -f $(BAD_XPROP)/exu_sleep.sed $(RTL_DIR)/exu_sleep.sv > $(XPROP_BAD_RTL)/exu_sleep.sv
+	@test "$$(diff $(RTL_DIR)/exu_sleep.sv $(XPROP_BAD_RTL)/exu_sleep.sv | grep -c '^<')" = 1 \
+		|| (echo "test-xprop-sim: the edit did not remove exactly one line"; exit 1)
+	$(call expect_failure,$(call sim_bench,exu_xprop_tb,,,$(subst $(RTL_DIR)/exu_sleep.sv,$(XPROP_BAD_RTL)/exu_sleep.sv,$(RTL)) \
+		$(XPROP_MODELS) tb/xprop/exu_xprop_tb.sv,$(TEST_CHECKS)/xprop_sim_bad.log),xprop_sim_bad,pm_pdn_req is unknown)
+
+# Checks on the final layouts, at the slow and fast corners in both modes. Like the checks above they start no
+# stage, so a missing layout, netlist or SPEF fails them.
+.PHONY: check-clocks flat-timing placed-parasitics signoff test-check-clocks test-flat-timing test-signoff-scripts
+FINAL_STAGE ?= 10_final
+FINAL_CORNERS := SS FF
+FINAL_MODES := func shift
+CHECK_CLOCKS_OPTIONS ?= --require-slew-limit
+
+# Clock arrivals, skew at port registers, insertion delay, clock-tree slew and utilization of each level
+check-clocks: check-clocks-exu_lane check-clocks-exu_cluster
+check-clocks-%: $(KIT)/views.tsv
+	@mkdir -p $(BUILD)/$*/measure $(BUILD)/$*/reports
+	@for mode in $(FINAL_MODES); do for corner in $(FINAL_CORNERS); do \
+		echo "$*: clocks in $$mode at $$corner"; \
+		KIT_DIR=$(KIT) THREADS=$(THREADS) CORNER=$$corner MACRO_LEFS="$(MACRO_LEFS_$*)" \
+		MACRO_LIBS="$(subst _SS,_$$corner,$(MACRO_LIBS_$*))" LAYOUT=$(BUILD)/$*/$(FINAL_STAGE).odb \
+		SPEF=$(BUILD)/$*/$(FINAL_STAGE)_$$corner.spef SDC=constraints/$*/$$mode.sdc \
+		OUT=$(BUILD)/$*/measure/clocks_$${mode}_$$corner.tsv $(PNR) flow/measure_clocks.tcl \
+		> $(BUILD)/$*/measure/clocks_$${mode}_$$corner.log 2>&1 \
+		|| { tail -20 $(BUILD)/$*/measure/clocks_$${mode}_$$corner.log; echo "FAIL clocks: $* not measured"; exit 1; }; \
+	done; done
+	$(PYTHON) scripts/check_clocks.py --level $* --settings flow/route_settings.tcl --out $(BUILD)/$*/reports/clocks.txt \
+		$(foreach mode,$(FINAL_MODES),--sdc $(mode):constraints/$*/$(mode).sdc \
+		$(foreach corner,$(FINAL_CORNERS),--table $(mode):$(corner):$(BUILD)/$*/measure/clocks_$(mode)_$(corner).tsv)) \
+		$(CHECK_CLOCKS_OPTIONS)
+
+# The top timed flat, each lane copy from the lane's final netlist and SPEF, against the top on the lane views
+flat-timing: $(KIT)/views.tsv
+	@mkdir -p $(TOP)/measure $(TOP)/reports
+	@for mode in $(FINAL_MODES); do for corner in $(FINAL_CORNERS); do for kind in flat views; do \
+		echo "exu_cluster: $$kind timing in $$mode at $$corner"; \
+		KIT_DIR=$(KIT) THREADS=$(THREADS) CORNER=$$corner KIND=$$kind TOP=exu_cluster LANE_MODULE=exu_lane \
+		MACRO_LIBS=$(FAKERAM_LIB) TOP_NETLIST=$(TOP)/$(FINAL_STAGE).v TOP_SPEF=$(TOP)/$(FINAL_STAGE)_$$corner.spef \
+		LANE_NETLIST=$(LANE)/$(FINAL_STAGE).v LANE_SPEF=$(LANE)/$(FINAL_STAGE)_$$corner.spef \
+		LANE_LIBS=$(LANE_VIEWS)/exu_lane_$$corner.lib SDC=constraints/exu_cluster/$$mode.sdc \
+		OUT=$(TOP)/measure/timing_$${kind}_$${mode}_$$corner.tsv $(PNR) flow/flat_timing.tcl \
+		> $(TOP)/measure/timing_$${kind}_$${mode}_$$corner.log 2>&1 \
+		|| { tail -20 $(TOP)/measure/timing_$${kind}_$${mode}_$$corner.log; echo "FAIL flat timing: not timed"; exit 1; }; \
+	done; done; done
+	$(PYTHON) scripts/check_flat_timing.py --out $(TOP)/reports/flat_timing.txt \
+		$(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(foreach kind,flat views, \
+		--table $(mode):$(corner):$(kind):$(TOP)/measure/timing_$(kind)_$(mode)_$(corner).tsv)))
+
+# The placed top's netlist and placement estimates, which can stand in for its final ones until it is routed
+placed-parasitics: $(KIT)/views.tsv
+	@mkdir -p $(TOP)/measure
+	KIT_DIR=$(KIT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_exu_cluster)" \
+		MACRO_LIBS="$(MACRO_LIBS_exu_cluster)" LAYOUT=$(TOP)/6_placed.odb SDC=constraints/exu_cluster/func.sdc \
+		OUT_SPEF=$(TOP)/measure/placed.spef OUT_NETLIST=$(TOP)/measure/placed.v $(PNR) flow/placed_parasitics.tcl \
+		> $(TOP)/measure/placed_parasitics.log 2>&1 || (tail -20 $(TOP)/measure/placed_parasitics.log; exit 1)
+
+# Every project check on the final layouts, one line each
+SIGNOFF_SIMULATIONS ?= scan-sim xprop-sim
+SIGNOFF_CHECKS := vt-report check-refill check-floorplan check-clocks flat-timing $(SIGNOFF_SIMULATIONS)
+signoff:
+	@mkdir -p $(BUILD)/signoff_checks
+	@failed=0; for check in $(SIGNOFF_CHECKS); do \
+		if $(MAKE) -k --no-print-directory $$check > $(BUILD)/signoff_checks/$$check.log 2>&1; then echo "PASS $$check"; \
+		else echo "FAIL $$check (see $(BUILD)/signoff_checks/$$check.log)"; failed=1; fi; \
+	done; exit $$failed
+
+# Bad cases of the clock and flat timing checks
+BAD_CLOCKS := tests/cases/check_clocks_bad
+BAD_FLAT := tests/cases/check_flat_timing_bad
+CLOCKS_MEASURE = KIT_DIR=$(KIT) THREADS=2 CORNER=SS MACRO_LEFS= MACRO_LIBS= LAYOUT=$(BAD_CLOCKS)/late.def \
+	SPEF=$(BAD_CLOCKS)/$(2) SDC=$(BAD_CLOCKS)/$(3) OUT=$(TEST_CHECKS)/$(1).tsv $(PNR) flow/measure_clocks.tcl \
+	> $(TEST_CHECKS)/$(1).log 2>&1 || (tail -20 $(TEST_CHECKS)/$(1).log; exit 1)
+CLOCKS_BAD = $(PYTHON) scripts/check_clocks.py --level $(2) --main-clock clk --settings flow/route_settings.tcl \
+	--table func:SS:$(TEST_CHECKS)/$(1).tsv --sdc func:$(BAD_CLOCKS)/$(3) --out $(TEST_CHECKS)/$(1).txt
+FLAT_BAD = $(PYTHON) scripts/check_flat_timing.py --out $(TEST_CHECKS)/flat_timing_bad.txt \
+	$(if $(1),--table func:FF:flat:$(BAD_FLAT)/$(1)) --table func:FF:views:$(BAD_FLAT)/views.tsv
+
+test-check-clocks: $(KIT)/views.tsv
+	@mkdir -p $(TEST_CHECKS)
+	@$(call CLOCKS_MEASURE,clocks_plain,late.spef,plain.sdc)
+	@$(call CLOCKS_MEASURE,clocks_limit,late.spef,limit.sdc)
+	@$(call CLOCKS_MEASURE,clocks_partial,partial.spef,plain.sdc)
+	$(call expect_failure,$(call CLOCKS_BAD,clocks_plain,clock_late,plain.sdc),clocks_port_skew,port skew: func SS clk)
+	$(call expect_failure,$(call CLOCKS_BAD,clocks_plain,exu_lane,plain.sdc),clocks_insertion,insertion: func SS clk)
+	$(call expect_failure,$(call CLOCKS_BAD,clocks_limit,clock_late,limit.sdc),clocks_slew,clock slew: func SS)
+	$(call expect_failure,$(call CLOCKS_BAD,clocks_plain,clock_late,plain.sdc) --require-slew-limit,clocks_no_limit,clock slew: func SDC)
+	$(call expect_failure,$(call CLOCKS_BAD,clocks_partial,clock_late,plain.sdc),clocks_partial,parasitics: func SS)
+
+test-flat-timing:
+	@mkdir -p $(TEST_CHECKS)
+	$(call expect_failure,$(call FLAT_BAD,hold.tsv),flat_hold,hold: func FF core_clk)
+	$(call expect_failure,$(call FLAT_BAD,unannotated.tsv),flat_unannotated,parasitics: func FF flat g_lane)
+	$(call expect_failure,$(call FLAT_BAD,),flat_missing,table: func FF)
+
+test-signoff-scripts: test-check-clocks test-flat-timing
