@@ -1,10 +1,11 @@
-# Equivalence of each level's placed netlist with the RTL, by eqcheck
+# Equivalence of each level's last netlist with the RTL, by eqcheck
 
 # The Makefile sets its defaults after this include, so the build folder's default is repeated here
 BUILD ?= build
 
 EQUIV_LEVELS := exu_lane exu_cluster
 EQUIV_BUDGET ?= 1800
+EQUIV_STAGE ?= 10_final
 
 # Libraries: the whole SS cell list and the level's macros
 equiv_libs = $(shell awk '$$2 == "lib_SS" {print $$3}' $(BUILD)/kit/views.tsv) $(MACRO_LIBS_$(1))
@@ -15,11 +16,11 @@ equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
 define equiv_rules
 $(1)_EQUIV := $(BUILD)/$(1)/equiv
 
-# Placed netlist, and its copy with the scan outputs off and the blocks' scan inputs back on their ports
-$(BUILD)/$(1)/6_placed.v $$($(1)_EQUIV)/in/netlist.v &: $(BUILD)/$(1)/6_placed.odb flow/write_netlist.tcl
+# The last layout's netlist, with the scan outputs off and the blocks' scan inputs back on their ports
+$$($(1)_EQUIV)/in/netlist.v: $(BUILD)/$(1)/$(EQUIV_STAGE).odb flow/write_netlist.tcl
 	@mkdir -p $$($(1)_EQUIV)/in
-	@echo "$(1): netlist"
-	@$$($(1)_ENV) FUNCTIONAL_NETLIST=$$($(1)_EQUIV)/in/netlist.v $(PNR) flow/write_netlist.tcl \
+	@echo "$(1): netlist of $(EQUIV_STAGE)"
+	@$$($(1)_ENV) NETLIST_STAGE=$(EQUIV_STAGE) FUNCTIONAL_NETLIST=$$($(1)_EQUIV)/in/netlist.v $(PNR) flow/write_netlist.tcl \
 		> $$($(1)_EQUIV)/netlist.log 2>&1 || (tail -30 $$($(1)_EQUIV)/netlist.log; exit 1)
 
 # Reference from the RTL, without the scan outputs that the RTL ties off
