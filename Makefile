@@ -328,22 +328,23 @@ test-abstract:
 # Vt mix of each level, and the refill pass-through's pin order and register stages at the top. They read the
 # levels as last built and start no stage, so a missing layout or netlist fails the check.
 .PHONY: vt-report test-vt-report check-refill test-check-refill
-LANE_LAYOUT = $(firstword $(wildcard $(LANE)/9_route.def) $(LANE)/6_placed.def)
-TOP_NETLIST = $(firstword $(wildcard $(TOP)/6_placed.v) $(TOP)/synth/netlist.v)
+LANE_LAYOUT = $(firstword $(wildcard $(LANE)/10_final.def $(LANE)/9_route.def) $(LANE)/6_placed.def)
+TOP_LAYOUT = $(firstword $(wildcard $(TOP)/10_final.def) $(TOP)/6_placed.def)
+TOP_NETLIST = $(firstword $(wildcard $(TOP)/10_final.v $(TOP)/6_placed.v) $(TOP)/synth/netlist.v)
 
 vt-report: $(KIT)/views.tsv
 	@mkdir -p $(LANE)/reports $(TOP)/reports
 	@status=0; \
 	$(PYTHON) scripts/vt_report.py --level exu_lane --def $(LANE_LAYOUT) --sdc constraints/exu_lane/func.sdc \
-		--netlist $(LANE)/synth/netlist.v $(addprefix --netlist ,$(wildcard $(LANE)/6_placed.v)) \
+		--netlist $(LANE)/synth/netlist.v $(addprefix --netlist ,$(wildcard $(LANE)/6_placed.v $(LANE)/10_final.v)) \
 		$(KIT_LEFS) --lef $(FAKERAM_LEF) --out $(LANE)/reports/vt_report.txt || status=1; \
-	$(PYTHON) scripts/vt_report.py --level exu_cluster --def $(TOP)/6_placed.def --sdc constraints/exu_cluster/func.sdc \
-		--netlist $(TOP)/synth/netlist.v $(addprefix --netlist ,$(wildcard $(TOP)/6_placed.v)) \
+	$(PYTHON) scripts/vt_report.py --level exu_cluster --def $(TOP_LAYOUT) --sdc constraints/exu_cluster/func.sdc \
+		--netlist $(TOP)/synth/netlist.v $(addprefix --netlist ,$(wildcard $(TOP)/6_placed.v $(TOP)/10_final.v)) \
 		$(KIT_LEFS) --lef $(LANE_VIEWS)/exu_lane.lef --out $(TOP)/reports/vt_report.txt || status=1; \
 	exit $$status
 
 check-refill: $(KIT)/views.tsv
-	$(PYTHON) scripts/check_refill.py --def $(TOP)/6_placed.def --netlist $(TOP_NETLIST) --top exu_cluster \
+	$(PYTHON) scripts/check_refill.py --def $(TOP_LAYOUT) --netlist $(TOP_NETLIST) --top exu_cluster \
 		--clock core_clk $(KIT_LEFS) --lef $(LANE_VIEWS)/exu_lane.lef
 
 # Each bad case must fail, and for its own reason: exit 1 and the expected FAIL line
@@ -383,7 +384,7 @@ test-check-refill: $(KIT)/views.tsv
 .PHONY: scan-sim test-scan-sim $(addprefix scan-sim-,exu_lane exu_cluster)
 SIM_CELLS := $(BUILD)/sim/cells.v
 SIM_MODELS := model/ICGx1_ASAP7_75t_R.sv model/exu_fault_pkg.sv model/fakeregfile_32x46.sv
-last_layout = $(lastword $(wildcard $(addprefix $(BUILD)/$(1)/,6_placed.odb 9_route.odb)))
+last_layout = $(lastword $(wildcard $(addprefix $(BUILD)/$(1)/,6_placed.odb 9_route.odb 10_final.odb)))
 sim_netlist = $(firstword $(wildcard $(BUILD)/$(1)/10_final.v) $(BUILD)/$(1)/sim/netlist.v)
 LANE_SIM_NETLIST = $(firstword $(wildcard $(LANE_VIEWS)/exu_lane.v) $(call sim_netlist,exu_lane))
 

@@ -1,10 +1,16 @@
-# Netlist of the placed level, and its functional-mode copy for the equivalence check
+# Netlist of a level's layout, and its functional-mode copy for the equivalence check
 source flow/common.tcl
-load_stage 6_placed
+source flow/route_settings.tcl
+set stage [expr {[info exists ::env(NETLIST_STAGE)] ? $::env(NETLIST_STAGE) : "6_placed"}]
+load_stage $stage
 
 set block [ord::get_db_block]
+set physical [concat $filler_cells $tap_cell]
 
-write_verilog -remove_cells $tap_cell $level_dir/6_placed.v
+# The final stage writes its own netlist
+if {$stage eq "6_placed"} {
+  write_verilog -remove_cells $physical $level_dir/6_placed.v
+}
 
 if {![info exists ::env(FUNCTIONAL_NETLIST)]} {
   return
@@ -33,4 +39,4 @@ foreach bterm [lmap bterm [$block getBTerms] {set bterm}] {
   }
 }
 
-write_verilog -remove_cells $tap_cell $::env(FUNCTIONAL_NETLIST)
+write_verilog -remove_cells $physical $::env(FUNCTIONAL_NETLIST)
