@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/exu_cluster/synth/netlist.v"
-def = "build/exu_cluster/6_placed.def"
+def = "build/exu_cluster/10_final.def"
+gds = "build/exu_cluster/exu_cluster.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -13,6 +14,7 @@ model = ["model/exu_fault_pkg.sv", "model/fakeregfile_32x46.sv"]
 [[macro]]
 name = "exu_lane"
 lef = "build/exu_lane/views/exu_lane.lef"
+gds = "build/exu_lane/views/exu_lane.gds"
 lib = { slow = "build/exu_lane/views/exu_lane_SS.lib", typical = "build/exu_lane/views/exu_lane_TT.lib", fast = "build/exu_lane/views/exu_lane_FF.lib" }
 
 [[mode]]
