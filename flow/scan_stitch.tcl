@@ -141,12 +141,8 @@ foreach domain [list $main_clock {*}$others] {
       lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
     }
     # The last sort gives the main key, so the rows are sorted last. Sorted by x last, a chain jumps between
-    # rows, 44 um a hop at the top. The lane keeps the order that it was placed and routed with.
-    if {$level eq "exu_cluster"} {
-      set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
-    } else {
-      set ordered [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}]
-    }
+    # rows, 44 um a hop at the top.
+    set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 
     # Keep a synchronizer's first stage off the end of the chain
     set last [expr {[llength $ordered] - 1}]
