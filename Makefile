@@ -216,15 +216,20 @@ $(addprefix $(UNIT_DIR)/,$(addsuffix .log,$(UNIT_BENCHES_ALT))): $(UNIT_DIR)/%.l
 clean:
 	rm -rf $(LANE) $(TOP) $(KIT) $(UNIT_DIR)
 
-# Layout pictures of both placed levels, for the README
-PICTURES := doc/images/exu_cluster_placed.png doc/images/exu_lane_placed.png
+# Layout pictures of both levels, placed and final, for the README
 PICTURE_WIDTH_exu_cluster := 900
 PICTURE_WIDTH_exu_lane := 450
+define picture_rule
+doc/images/$(1)_$(2).png: $(BUILD)/$(1)/$(3).odb flow/picture.tcl
+	@mkdir -p $$(dir $$@)
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) MACRO_LEFS="$(MACRO_LEFS_$(1))" PICTURE_DEF=$(BUILD)/$(1)/$(3).def \
+		PICTURE_PNG=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) openroad -exit -no_init flow/picture.tcl \
+		> $(BUILD)/$(1)/picture_$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/picture_$(2).log; exit 1)
+PICTURES += doc/images/$(1)_$(2).png
+endef
+$(foreach level,exu_cluster exu_lane,$(eval $(call picture_rule,$(level),placed,6_placed)))
+$(foreach level,exu_cluster exu_lane,$(eval $(call picture_rule,$(level),routed,10_final)))
 pictures: $(PICTURES)
-doc/images/%_placed.png: $(BUILD)/%/6_placed.odb flow/picture.tcl
-	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) MACRO_LEFS="$(MACRO_LEFS_$*)" PICTURE_DEF=$(BUILD)/$*/6_placed.def \
-		PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$*) openroad -exit -no_init flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail -20 $(BUILD)/$*/picture.log; exit 1)
 
 # Clock tree, routing and the routed timing report, each stage with the slow and fast corners loaded
 STAGE_SCRIPT_7_cts := cts

@@ -29,7 +29,9 @@ set sram_clock_pins {wclk rclk}
 
 # Timing repair
 set repair_corners {SS FF}
-set hold_margin 10
+# The top's refill input registers lost 4.5 ps of hold at FF when timed flat with the lanes, against the lane
+# views, so the top repairs with a wider margin.
+set hold_margin [dict get {exu_lane 10 exu_cluster 20} $level]
 
 # Global route
 set congestion_report congestion.rpt
