@@ -7,45 +7,28 @@ set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set block [ord::get_db_block]
 set reports $level_dir/reports
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc input_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# SRAM clock pins off the tree
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers.
+# SRAM clock buffers
+# Each SRAM's clock pins share a buffer at the pins, placed before the tree so that the tree builder sizes the nets
+# that feed it and balances it with the registers. The buffers and their nets are dont_touch, because the tree
+# builder resizes and removes cells put in by hand.
 set srams {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] && "NULL" ni [lmap name $sram_clock_pins {$master findMTerm $name}]} {
     lappend srams $inst
-    foreach name $sram_clock_pins {
-      [$inst findITerm $name] disconnect
-    }
   }
 }
+foreach sram $srams {
+  set pins [lmap name $sram_clock_pins {$sram findITerm $name}]
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set names [lmap pin $pins {string cat [$sram getName] / [[$pin getMTerm] getName]}]
+  set buffer [insert_buffer -buffer_cell $cts_sram_buffer -load_pins [get_pins $names] \
+    -location [list [expr {[to_microns $pin_x] + 2}] [to_microns $pin_y]] \
+    -buffer_name clkbuf_sram -net_name clknet_sram]
+  set_dont_touch $buffer
+  set_dont_touch [get_nets -of_objects [get_pins $names]]
+}
+detailed_placement
 
 # Tree
 clock_tree_synthesis {*}$cts_options
@@ -61,55 +44,6 @@ puts "cts: [llength $gates] clock gates"
 foreach gate $gates {
   puts "cts:   $gate"
 }
-
-# Leaf nets of the ungated tree, by an even count of inverters from the port
-proc ungated_leaves {net {inverted 0}} {
-  set leaves {}
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master]} {
-      set out [output_of $inst]
-      set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
-      lappend leaves {*}[ungated_leaves [$out getNet] $flip]
-    } elseif {![string match ICG* $master]} {
-      incr sinks
-    }
-  }
-  if {$sinks && !$inverted} {
-    lappend leaves $net
-  }
-  return $leaves
-}
-
-set leaves [ungated_leaves [$block findNet $main_clock]]
-
-# SRAM clocks on the register tree
-# Each SRAM gets a buffer fed from the same net as its nearest leaf buffer, so it is clocked at the depth of the registers.
-foreach sram $srams {
-  set pins [lmap name $sram_clock_pins {$sram findITerm $name}]
-  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
-  set nearest ""
-  foreach leaf $leaves {
-    lassign [[[driver_of $leaf] getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
-  }
-  set feed [[input_of [[driver_of $nearest] getInst]] getNet]
-  foreach pin $pins {
-    $pin connect $feed
-  }
-  set names [lmap pin $pins {string cat [$sram getName] / [[$pin getMTerm] getName]}]
-  insert_buffer -buffer_cell $cts_sram_buffer -load_pins [get_pins $names] \
-    -location [list [expr {[to_microns $pin_x] + 2}] [to_microns $pin_y]] \
-    -buffer_name clkbuf_sram -net_name clknet_sram
-}
-detailed_placement
 
 # Constraints again with the tree, so that port delays follow its mean arrival
 set ::clock_tree_built 1
@@ -156,6 +90,14 @@ foreach corner $repair_corners {
   }
   lappend figures $line
 }
+set slowest 0.0
+foreach pin [get_pins -of_objects [get_cells *]] {
+  if {[sta::is_clock $pin] && [get_property $pin slew_max] > $slowest} {
+    set slowest [get_property $pin slew_max]
+    set slowest_pin [get_full_name $pin]
+  }
+}
+lappend figures [format "cts: clock slew at most %.1f (%s)" $slowest $slowest_pin]
 lappend figures {*}[timing_summary "cts: before repair" $repair_corners]
 
 # Repair at both corners

@@ -22,9 +22,9 @@ set cts_trim_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx
   BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 # The platform's clock wire estimate made the top's tree 27 ps slower than routed, and the lanes came out late.
 set cts_wire_layer M5
-# Each SRAM's wclk and rclk (25 fF each) get a buffer of their own beside the leaf buffers, because on a leaf net
-# they slowed its registers' clock by up to 100 ps.
-set cts_sram_buffer BUFx16f_ASAP7_75t_R
+# Each SRAM's wclk and rclk (25 fF each) share a buffer placed at the pins before the tree is built. A BUFx16f
+# drove the pair at 64 ps at SS, over the 60 ps clock slew limit.
+set cts_sram_buffer BUFx24_ASAP7_75t_R
 set sram_clock_pins {wclk rclk}
 
 # Timing repair
