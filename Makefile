@@ -471,7 +471,7 @@ test-xprop-sim:
 
 # Checks on the final layouts, at the slow and fast corners in both modes. Like the checks above they start no
 # stage, so a missing layout, netlist or SPEF fails them.
-.PHONY: check-clocks flat-timing placed-parasitics signoff test-check-clocks test-flat-timing test-signoff-scripts
+.PHONY: check-clocks flat-timing placed-parasitics signoff signoff-checks test-check-clocks test-flat-timing test-signoff-scripts
 FINAL_STAGE ?= 10_final
 FINAL_CORNERS := SS FF
 FINAL_MODES := func shift
@@ -523,12 +523,21 @@ placed-parasitics: $(KIT)/views.tsv
 # Every project check on the final layouts, one line each
 SIGNOFF_SIMULATIONS ?= scan-sim xprop-sim
 SIGNOFF_CHECKS := vt-report check-refill check-floorplan check-clocks flat-timing $(SIGNOFF_SIMULATIONS)
-signoff:
+signoff-checks:
 	@mkdir -p $(BUILD)/signoff_checks
 	@failed=0; for check in $(SIGNOFF_CHECKS); do \
 		if $(MAKE) -k --no-print-directory $$check > $(BUILD)/signoff_checks/$$check.log 2>&1; then echo "PASS $$check"; \
 		else echo "FAIL $$check (see $(BUILD)/signoff_checks/$$check.log)"; failed=1; fi; \
 	done; exit $$failed
+
+# Both levels to GDS, the whole sign-off run on the lane and then the top, which reads the lane's verdict, and the
+# project's own checks. Each step runs even when one before it fails, and any failure fails the target.
+signoff: gds route top-route
+	@status=0; \
+	$(SIGNOFF) run signoff/exu_lane.toml --out $(BUILD)/signoff/exu_lane || status=1; \
+	$(SIGNOFF) run signoff/exu_cluster.toml --out $(BUILD)/signoff/exu_cluster || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
 
 # Bad cases of the clock and flat timing checks
 BAD_CLOCKS := tests/cases/check_clocks_bad
