@@ -92,10 +92,10 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and their chains are added by the flow after synthesis"
+reason = "scan flops and their chains are added by the flow after synthesis. Each lane's scan inputs are rewired to the end of the top's segment of their chain, and with scan_en low they reach only the lane's scan multiplexers, which the lane's own run proves with scan_en low"
 
 # Each lane draws its own workload power with its 24 SRAMs at the specification's 1.0 mW: 10.9 mW of cells from
 # the lane's power run on its routed layout (r05) and 24 mW of SRAM. The SRAM's Liberty adds its own internal power
