@@ -55,7 +55,7 @@ named as in ``runs/``. Entries marked open need a clock-tree, routing or sign-of
      - Figures defined on internal events cannot be measured by a port-level testbench
      - serious
      - Both figures are computed from port events with the specified offsets. Internal bounds are assertions
-     - ``+test=workload``
+     - ``+test=workload``, whose figures sign-off's goals check reads at the top (whole run, r08: 98.7% and 5)
    * - DR-08
      - After a reset of one side, the credit counts of the two sides disagree, overflowing a buffer or hanging
      - serious
@@ -88,14 +88,14 @@ named as in ``runs/``. Entries marked open need a clock-tree, routing or sign-of
      - minor
      - Two hold buffers budgeted on each SRAM data input (about 1,400 inputs a lane at 2 lanes), useful skew sized
        at FF
-     - routed lane (r04): hold at FF +12.1 ps, at least +19 ps at the SRAM inputs, 1,854 hold buffers; sign-off
-       timing still to run
+     - final lane (r07, r09): sign-off's hold at FF +10.7 ps over every endpoint, SRAM inputs included, with the
+       SRAM clocks 0 to 19 ps after the register mean at SS
    * - DR-14
      - Useful skew on a lane input register that also drives an SRAM puts a port register out of its window
      - minor
      - Lane ports are registered by registers that drive only lane logic
-     - routed lane (r04): the 357 port registers within 16.5 ps of their mean at SS (limit 30 ps); the skew script
-       and the top are still to do
+     - ``make check-clocks`` on both final levels: the lane's 354 port registers within +14.1 ps of their mean at SS
+       and the top's 950 within 13.8 ps (limit 30 ps), and sign-off's clocks check at both levels (r09)
    * - DR-15
      - Fewer than 4 load credits deadlock a 16-element load, and 4 give half rate
      - minor
@@ -132,8 +132,8 @@ named as in ``runs/``. Entries marked open need a clock-tree, routing or sign-of
      - Chains stitched by placement mix clock domains, and a reset bypass fails the crossing check
      - minor
      - One domain a chain, no reset bypass, ``scan_en`` free in the flow's constraints
-     - open until clock-tree and routing runs exist, then the scan shift simulation through every chain and the
-       crossing check at sign-off
+     - ``make scan-sim`` through every chain of both final netlists (the lane's 4, the top's 9 with the ring chain
+       on ``ring_clk``), and sign-off's crossings check at both levels (r09)
    * - DR-22
      - Sizes break at 2 lanes
      - minor

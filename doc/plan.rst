@@ -569,8 +569,9 @@ The top is a north band, the lane field and a south band.
 
 - North band (10.8 um): sequencer and issue queue, sleep controller, ring node and crossings. Issue, ring and
   power-manager pins are near the middle of the north edge, clock pins at the center.
-- Lane field: the two lane macros in a row, lane 0 at the west, both in R0, with 4.32 um channels for the top's
-  clock and power between them and at the ends.
+- Lane field: the two lane macros in a row, lane 0 at the west, both in R0, with 4.32 um channels between them and
+  at the ends. The channels have no placement rows, because cells there forced their nets through the channels.
+  Each lane sits on the top's track grid so that its M5 pins are on tracks.
 - South band (14.04 um): load and store buffers and credit logic, each lane's slice of the load-store pins under
   its lane, and the refill stages (stage 1 at the west end, stage 2 in the middle, stage 3 at the east end).
 
@@ -596,8 +597,12 @@ M3, M5 and M7 give 64 vertical tracks per um, 51 at 80%, so about 390 wires need
 across the lane's width, sit the units, with the FP multiplier and the integer multiplier nearest the operand
 registers, then write-back checks and the load and store slices at the south edge.
 
-Layers: signals on M1 to M7 at both levels, M8 and M9 for power only. The macro's pins and supply are on M4, and
-it blocks M1 to M4 over its area, so the lane's wires cross the field on M5 to M7.
+Layers: M8 and M9 carry power only. The top routes its signals on M2 to M7. The lane routes its signals on M2 to
+M6 and its clock on M4 to M6, has its pins on M5, and uses M7 only for its supply straps, so that the top can cross
+the lanes on M7 between them. The lane's abstract blocks M1 to M6 over the whole lane and on M7 only its 21 straps
+(0.544 um wide, 5.4 um apart), which leaves about 1,500 M7 tracks across each lane. The SRAM's pins and supply are on
+M4, and it blocks M1 to M4 over its area, so the lane's wires cross the field on M5 and M6. The SRAMs sit on the M4
+track grid, so that their pins are on tracks.
 
 
 Clocking
@@ -608,9 +613,11 @@ asynchronous) clocks the ring node and its side of the crossings, on its own sma
 10 ns. Every crossing between them goes through a synchronizer or a word held stable by a request and acknowledge
 handshake.
 
-Each lane is built with a fixed insertion-delay target, which the top reads from the lane's timing view, and the
-top's tree drives each lane's ``core_clk`` pin early by that delay, so lane and top registers see the same
-arrival. Every top-to-lane and lane-to-top signal is registered on both sides. The lane's port registers drive
+Each lane is built with a fixed insertion-delay target of 255 ps at SS (the tree comes to about 252 ps, 136 ps at
+FF). The top reads the lane's tree from its timing view, takes the lanes' clock pins off its own tree, and gives
+each lane a buffer chain from the root sized so that the lane's registers arrive with the top's. Each SRAM's two
+clock pins get their own buffer before the lane's tree is built, so that the tree builder balances the SRAM
+clocks with the registers. Every clock pin is held to 60 ps of slew at every corner. Every top-to-lane and lane-to-top signal is registered on both sides. The lane's port registers drive
 only lane logic, never an SRAM pin, so any useful skew on the SRAM clocks never lands on a port register (DR-14).
 
 The SRAM's Liberty is typical only. Its 218 ps access, 50 ps setup and 50 ps hold are taken at every corner with a

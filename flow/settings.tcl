@@ -29,7 +29,7 @@ set top_band_south 14.04
 set top_lane_channel 4.32
 set refill_region_share 0.12
 # Density of the cells in the refill stages' regions
-set refill_region_density 0.60
+set refill_region_density 0.50
 set pin_layers_h {M4 M6}
 set pin_layers_v {M5 M7}
 
