@@ -49,9 +49,26 @@ set strap_pitch_m6 10.8
 set strap_width_m7 0.544
 set strap_pitch_m7 10.8
 set strap_width_top 1.6
-set strap_pitch_top 21.6
+set strap_pitch_top 10.8
+# Top: gap within each VDD and VSS pair on M8, offset of the VDD straps low in the south band from the core's
+# bottom edge, and offset of the VSS strap on M5 west of lane 0 from the core's west edge
+set strap_spacing_m8_top 1.1
+set band_offset_vdd_top 1.35
+set margin_offset_vss_top 0.81
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
+# The lane's M5 and M6 straps come twice as close as the top's. Its SRAM clock buffers stand beside the columns,
+# where the wider pitch left them up to 6 um of rail from a strap, and its M6 carries the SRAMs' current to M7.
+set lane_strap_pitch_m5 5.4
+set lane_strap_pitch_m6 5.4
+# Lane M7 straps along the register-file columns, and the lane's M5 straps across each SRAM. The first M5 strap
+# is centred under the M7 strap (0.45 + 0.544 / 2), and with four straps a net the last one of the other net
+# lands under the far M7 strap ((6.08 - 2 x 0.722) / 3.5).
+set strap_gap_m7 4.0
+set sram_strap_inset_m7 0.45
+set sram_strap_width_m5 0.216
+set sram_strap_pitch_m5 1.325
+set sram_strap_offset_m5 0.722
 
 # Placement
 set place_density 0.70
