@@ -74,9 +74,9 @@ The Vt report by instance class goes with them and shows no SLVT instance.
 Power hookup
 ------------
 
-Each lane's supply pins are its M7 straps. The top adds M8 horizontal and M9 vertical straps (1.6 um wide, 21.6 um
-pitch) over the whole block, which connect down to the lanes' M7 straps and the top's own grid. The chip connects to
-the block's M9 straps. The block's static IR-drop budget is 2% per rail, 1.5% at the top and 0.5% inside a lane, so
+Each lane's supply pins are its M7 straps, which follow its SRAM columns. The top adds M8 horizontal straps in
+VDD and VSS pairs and M9 vertical straps (1.6 um wide, 10.8 um pitch) over the whole block, which connect down to
+the lanes' M7 straps and the top's own grid. The chip connects to the block's M9 straps. The block's static IR-drop budget is 2% per rail, 1.5% at the top and 0.5% inside a lane, so
 the chip's grid is responsible for the drop up to the M9 straps. The rails have no switches and stay on while a
 unit sleeps. ``pm_pdn_req`` only reports which unit types are asleep.
 

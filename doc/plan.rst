@@ -639,10 +639,18 @@ Power grid
 The static IR-drop limit of 2% per rail (12.6 mV at 0.63 V) is divided between the levels because their drops
 add: 0.5% (3.2 mV) inside a lane and 1.5% (9.5 mV) at the top. Each SRAM is taken at 1.0 mW, 24 mW a lane.
 
-Inside the lane, M1 and M2 rails follow the rows, and M5, M6 and M7 straps run at a 10.8 um pitch. Over the SRAM
-field extra M5 straps at a fifth of that pitch cross the macros' M4 supply stripes. The lane's grid ends in its M7
-straps, which are its supply pins. The top has the same lower grid in its bands, and adds M8 horizontal and M9
-vertical straps (1.6 um wide, 21.6 um pitch) over the whole block, which connect to the lanes' M7 pins.
+Inside the lane, M1 and M2 rails follow the rows, and M5 and M6 straps run at a 5.4 um pitch. The SRAMs draw
+nearly all of the lane's current, so the lane's M7 straps follow the register-file columns: one supply just inside
+each edge of a column, every second column mirrored, and one strap in the middle of each wide channel, 20 straps
+with gaps of at least 4 um for the top's M7 tracks. Over each SRAM, four 0.216 um M5 straps a net cross the
+macro's M4 supply bars, the outer ones under the column's M7 straps. The lane's grid ends in its M7 straps, which
+are its supply pins.
+
+The top has M5 to M7 at 10.8 um in its bands, with extra M5 in the bands and a low VDD strap on M6 and M8 in the
+south band, because the lanes cut M5 and M6 and the band's lowest rows were otherwise fed from its top. M8 runs in
+VDD and VSS pairs at 10.8 um, one pair across the lanes' middle row, and M9 at 10.8 um (both 1.6 um wide). They
+connect to the lanes' M7 pins. In the drop analysis each lane's current enters at the middle of its M7 straps, which
+is why a pair of M8 straps crosses there.
 
 The top's IR-drop check must see the lanes' current, so its sign-off configuration gives ``exu_lane`` a macro power
 taken from the lane's own power report under the workload's activity, with its SRAMs at 1.0 mW (R2-5).

@@ -50,6 +50,35 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
+# Clock driver sizes
+# The placement estimate reads long clock nets up to 8 ps short of their routed slew, so each tree buffer whose
+# loads see more than the target is moved up one size, in up to three rounds.
+set upsized 0
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [string match clkbuf_sram* $name]} continue
+    set slew 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]]] {
+      if {[get_property $pin direction] eq "input"} {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+    }
+    if {$slew <= $cts_slew_target} continue
+    regexp {^(BUF[^_]+)(_.*)$} [[$inst getMaster] getName] -> size flavour
+    set step [lsearch $cts_buffer_sizes $size]
+    if {$step < 0 || $step == [llength $cts_buffer_sizes] - 1} continue
+    replace_cell $name [lindex $cts_buffer_sizes [expr {$step + 1}]]$flavour
+    incr changed
+  }
+  if {$changed == 0} break
+  incr upsized $changed
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $upsized clock buffers sized up for slew"
+
 # Insertion delay
 # Padded at the root up to the level's target, which the top's tree allows for at each lane's core_clk pin.
 if {[dict exists $cts_insertion_target $level]} {

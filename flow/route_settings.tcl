@@ -14,6 +14,10 @@ set cts_max_skew 30
 set cts_insertion_target {exu_lane 255}
 set cts_insertion_tolerance 10
 set cts_pad_buffer BUFx4_ASAP7_75t_R
+# Clock buffers are sized up, in this order, until their loads' slew at SS is under the target. The SDC's limit is
+# 60 ps, and the routed slew of a long net came out 8 ps over its estimate.
+set cts_slew_target 52
+set cts_buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 # Top: the lanes' clock buffers, the most pads a lane's chain or the top's root may take, the sizes tried for the
 # last buffer of a lane's chain, and the layer for clock wire estimates
 set cts_lane_buffer BUFx12f_ASAP7_75t_R
