@@ -98,3 +98,53 @@ run has a short record beside this table.
      -
      -
      - 257.0 x 128.5 die
+   * - `r06 <r06_gate_simulation.rst>`__
+     - 11f8603
+     - both levels
+     - gate-level simulation from random starts
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r07 <r07_lane_final.rst>`__
+     - 6ccbd49
+     - exu_lane (2 lanes)
+     - final stage, GDS, views
+     - +7.9
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 119.8 x 101.5 die
+   * - `r08 <r08_top_routed.rst>`__
+     - a0b3450
+     - exu_cluster (2 lanes)
+     - final stage, GDS
+     - +123.1
+     - 0
+     - +0.5 (FF, flat)
+     - 0
+     - 0
+     - 257.0 x 128.5 die
+   * - `r09 <r09_signoff.rst>`__
+     - 7fac498
+     - exu_lane (2 lanes)
+     - whole sign-off run
+     - +15.3
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 119.8 x 101.5 die
+   * - `r09 <r09_signoff.rst>`__
+     - 7fac498
+     - exu_cluster (2 lanes)
+     - whole sign-off run
+     - +61.4
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 257.0 x 128.5 die

@@ -13,50 +13,87 @@ synthesis gave 29,243 cells a lane at four lanes, about 132,000 cells for the bl
 nearest the planned 84,000 (runs/r01_trial_synthesis.rst, runs/r02_two_lanes.rst). Each lane then holds 24 of the
 48 SRAMs.
 
-![exu_cluster placed, two lanes](doc/images/exu_cluster_placed.png)
+![exu_cluster final layout, two lanes](doc/images/exu_cluster_routed.png)
 
-The top level at placement (run r02): two lane macros between the north band (sequencer, sleep controller, ring node)
-and the south band (load and store buffers, refill stages). The lane's own picture is doc/images/exu_lane_placed.png.
+The top level routed (commit 7fac498): the two lane macros between the north band (sequencer, sleep controller,
+ring node) and the south band (load and store buffers, refill stages), under the top's M8 and M9 supply straps.
+The lane's own layout is doc/images/exu_lane_routed.png, and both levels at placement are beside it.
 
 ## Targets and results
 
-Figures from the commit named in each row; runs are recorded in runs/.
+Figures come from the layouts built at 7fac498 (4 threads) unless a row names another commit. Runs are recorded in
+runs/.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Lane count and size | 2 to 4 lanes, about 84,000 instances plus 48 SRAMs | 2 lanes, 84,700 synthesized cells, 48 SRAMs | r02, d2923c6 |
-| Unit throughput | at least 95% | 98.7% | testbench workload, 642ae92 |
-| Wake overhead | at most 5 cycles | 5 cycles | testbench workload, 642ae92 |
-| Setup at placement, SS, 5% OCV, 28 ps uncertainty | WNS no worse than -47 ps | lane -6.4 ps, top met (0 ps) | r02, r03 (15660be) |
-| Hold at placement | not negative | lane +19.7 ps, top +22.5 ps | r02, r03 |
-| No SLVT | none in any netlist or database | none in either synthesized netlist or layout | `make vt-report`, bd91e78 |
-| RVT share of standard cells | at least 30% | lane 54.9% (routed), top 90.0% (placed) | `make vt-report`, bd91e78 |
-| Outline | 2:1, 62% starting utilization | top 257.0 x 128.5 um, 52.7% at the floorplan | r02 |
-| Lane routed, SS setup / FF hold (extracted) | not negative | +5.2 ps / +12.1 ps, no router violation | r04 (990b9dd) |
-| Mutants caught (top, all / control) | 26 of 30 / 14 of 20 | passed (3 survivors) | sign-off mutants, 70e6733 |
-| Mutants caught (lane) | 26 of 30 / 14 of 20 | passed (3 survivors) | sign-off mutants, 70e6733 |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, mutants and the early checks pass; the rest not run | |
+| Unit throughput | at least 95% | 98.7% | sign-off's goals, r09 |
+| Wake overhead | at most 5 cycles | 5 cycles | sign-off's goals, r09 |
+| Setup at SS, extracted, 5% OCV, 28 ps uncertainty | not negative | lane +15.3 ps, top +61.4 ps, flat +15.3 ps | final timing reports, `make flat-timing` |
+| Hold at FF, extracted | not negative | lane +9.4 ps, top +12.9 ps, flat +9.4 ps | as above |
+| Clock-path slew | at most 60 ps at every clock pin, every corner and mode | met at both levels | `make check-clocks` |
+| Port-register skew | within 30 ps of the mean | lane 13.8 ps, top 11.2 ps (SS) | `make check-clocks` |
+| No SLVT; RVT share | none; at least 30% | none; lane 56.5%, top 99.3% | `make vt-report` |
+| Router violations | none | 0 at both levels, no global-route overflow | final stage reports |
+| Static IR drop | lane 0.5%, top 1.5% | lane 1.36% / 1.57%, top 0.91% / 1.27% (VDD / VSS) | sign-off, r09 |
+| Outline | 2:1, 62% starting utilization | top 257.0 x 128.5 um, 53% at the floorplan | r02 |
+| Coverage | 90% of lines and branches | top 99.9% / 99.7%, lane 99.8% / 99.4% | sign-off coverage |
+| Mutants (all / control) | 85% of 30 / 70% of 20 | 30 of 30 / 17 of 20 at each level | sign-off mutants |
+| Sign-off | SIGNOFF PASS at both levels | see below | r09 |
+
+## Sign-off
+
+Whole runs of the installed sign-off command at 7fac498 (run r09). The lane is SIGNOFF OPEN: 26 checks pass and
+its IR drop is listed as pending. The top is SIGNOFF FAIL: 27 checks pass, its levels check is open because the
+lane is, and its DRC deck found 328 markers of one rule in a lane's SRAM field, listed in signoff/pending. Neither
+level is signed off.
+
+| Check group | exu_lane | exu_cluster |
+|---|---|---|
+| function: design, bench, coverage, mutants, gatesim | pass | pass |
+| logic: size, equiv, rtl, structure, crossings | pass | pass |
+| timing: corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions | pass | pass |
+| layout: placement, macros, grid, routing, power | pass | pass |
+| layout: antenna | not applicable (the kit has no antenna rules) | not applicable |
+| layout: ir | open: 1.36% / 1.57% against 0.5% | pass: 0.91% / 1.27% against 1.5% |
+| decks: drc, lvs | pass (drc drew no window over the SRAMs) | drc: 328 markers of M4.W.3, listed; lvs pass |
+| project: lock, goals, levels | pass, no goal bounds | pass, goals pass, levels open |
+
+## RTL freeze
+
+The RTL is frozen at 11f8603: nothing under rtl/ has changed since. The changes made on the way there each came
+from a failing check. Sign-off's gate-level simulation, which starts every register at random or at all ones,
+fired RTL assertions on state from before the first reset, so each module's assertions now wait for 16 cycles of
+reset (3f9ad0f, c589595, 11f8603; run r06). The assertion flag is dropped by synthesis, and the lane's netlist came
+out byte-identical. Any later RTL change needs a reason from a report, a review finding or a failing test.
 
 ## What is closed and what is open
 
-Closed: the specification and review table (doc/), the RTL of both levels at full size, the reference model, the
-top-level testbench (ten runs, passing in the sign-off's bench and mutant checks at both levels), the unit benches,
-the flow to placement at both levels with scan, the floorplan check, the early sign-off checks on both placed levels,
-equivalence of both placed netlists with the RTL, and the lane through clock tree and detailed routing.
+Closed: the specification and review table (doc/), the RTL of both levels, the reference model, the testbench (ten
+runs, at both levels in sign-off's bench, coverage, mutant and gate-level checks), the unit benches, the flow from
+RTL to GDS at both levels with scan, clock trees, routing, fill and hand-off views, equivalence of both final
+netlists with the RTL, and the project's own checks on the final layouts (`make signoff-checks`): Vt mix, refill
+pins and stages, floorplan and scan targets, clock skew, insertion delay, port-register skew and clock-path slew,
+flat timing across the hierarchy, the scan shift through every chain, and the four-state runs from reset.
 
 Open:
-- The lane misses 938 ps by 6.4 ps at placement (within the 5% allowed there) and meets it once routed (r04). The
-  top meets it at placement at 15660be; at 286af0f a store output register placed far from its pin missed by 30.4 ps
-  (r03), so its margin is thin until the south band has a region for those registers.
-- The top's outline starts at 52.7% utilization, below the specification's 62%, because the bands sit at their
-  minimum heights around the lane macros.
-- The top has no clock tree or routing yet: a trial global route overflowed because the lane's abstract blocks every
-  layer over the lanes (r04). No GDS, hand-off views or full sign-off run exist, so DR-21 and the scan shift, skew
-  and Vt scripts are still open. DR-13 and DR-14 were measured on the routed lane only (r04).
-- Six mutant survivors have no test because none was found to change the ports: the load buffer's empty flag while
-  a short load streams out, lane 1's store slice flag, the scoreboard counters' reset, two divider setup conditions
-  and the write-back flag's reset. Both levels pass the mutant bars (CI at 70e6733).
-- The RTL is not frozen.
+- The lane's static IR drop, 1.36% (VDD) and 1.57% (VSS) against its 0.5% share. Sign-off adds the limits' 1.0 mW
+  to each SRAM's own Liberty power, 6.87 mW in all, where the requirements take 1.0 mW, but at 1.0 mW the drop is
+  still about 1.3%. Two grids were tried (r09).
+- M4.W.3 at the SRAM supply bars: the via enclosures over the empty register-file stub stand alone in the GDS
+  (328 markers at the top, none drawn at the lane). A layout of the macro, or enclosures that the rule allows, is
+  needed.
+- The top's outline starts at 53% utilization, below the specification's 62%, because its bands sit at their
+  minimum heights around the lane macros. At 62% the content (17,070 um2) gives a core of 27,532 um2, a 2:1 die of
+  237.9 x 118.9 um (28,298 um2), narrower than the two lanes side by side (239.5 um), so the lanes would have to
+  change shape.
+- Hold at FF keeps only the repair margin inside the lane (+7.9 ps at sign-off, +9.4 ps flat), and the refill input
+  registers at the top were the tightest paths flat before the top's margin went to 20 ps.
+- Three mutants at each level survive and none was found to change the ports: at the top the load buffer's empty
+  flag while a short load streams out, lane 1's store slice flag and the scoreboard counters' reset; in the lane two
+  divider setup conditions and the write-back flag's reset. Sign-off proves two others equivalent at each level.
+- The lane's clock-tree stage stops if the insertion delay passes its 255 ps target by more than 10 ps, which small
+  placement changes have tripped during grid work.
 
 ## Using it
 
@@ -65,16 +102,20 @@ place and route, simulation, equivalence). Everything else is in this repository
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off's function checks with mutants at both levels, unit benches, the flow to placement and the lane's routing, the floorplan, Vt and refill checks with their bad cases, early sign-off, and equivalence |
-| `make unit` | the unit benches |
+| `bash .ci/run` | the test command: sign-off's function checks with coverage and mutants at both levels, the unit benches, both levels to GDS, sign-off's constraint, macro, supply, routing and slack checks on the final layouts, the project's own checks and their bad cases, and equivalence |
+| `make signoff` | both levels to GDS, the whole sign-off run on the lane and then the top, then `make signoff-checks` |
+| `make signoff-checks` | the project's own checks on the final layouts, one PASS or FAIL line each |
 | `make place` | both levels from RTL to placement (`make lane`, `make top` for one) |
-| `make route` | the lane through clock tree, global and detailed route, and its routed timing report |
-| `make equiv` | equivalence of each level's placed netlist with the RTL |
-| `make early` | sign-off's early checks on both placed levels |
-| `make check-floorplan` | floorplan and scan targets on both placed levels |
-| `make vt-report` | standard cells by class and Vt flavour at both levels; fails on SLVT or under 30% RVT |
-| `make check-refill` | the refill pins' order on both edges and the three register stages |
+| `make route` | the lane from placement to its final stage, its timing in both modes, its views and GDS |
+| `make top-route` | the top from placement to its final stage and its timing in both modes |
+| `make gds` | the GDS of both levels, the top with the lane as a child cell |
+| `make equiv` | equivalence of each level's final netlist with the RTL |
+| `make check-clocks`, `make flat-timing` | clock figures of each final layout, and the top timed flat with both lanes |
+| `make scan-sim`, `make xprop-sim` | the scan shift through every chain, and the four-state runs from reset |
+| `make vt-report`, `make check-refill`, `make check-floorplan` | Vt mix, refill pins and stages, floorplan and scan targets |
+| `make test-signoff-scripts` and the other `test-*` targets | each check's bad inputs, which it must reject |
+| `make unit` | the unit benches |
 | `make pictures` | the layout pictures |
-| `signoff run signoff/exu_lane.toml --only lock,design,bench` | sign-off's function checks on the lane (the top likewise) |
 
-`build/` is a scratch folder; every result rebuilds from committed files.
+`build/` is a scratch folder; every result rebuilds from committed files. The thread count is pinned at 4 (`THREADS`),
+at which the flow repeats exactly.
