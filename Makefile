@@ -160,6 +160,31 @@ $(LANE_VIEWS)/exu_lane.gds: $(LANE)/exu_lane.gds
 	cp $< $@
 LANE_HANDOFF := $(addprefix $(LANE_VIEWS)/exu_lane,.lef .gds .v .sdc $(foreach corner,$(CORNERS),_$(corner).lib) _SS.spef _FF.spef)
 
+# The top's hand-off views for the chip, built as the lane's are: Liberty a corner a session, the abstract with
+# every layer in use blocked whole, and copies of the netlist, parasitics, constraints and layout
+TOP_VIEWS := $(TOP)/views
+$(TOP_VIEWS)/exu_cluster_%.lib: $(TOP)/10_final.odb $(TOP)/views.sdc flow/views.tcl flow/common.tcl
+	@echo "exu_cluster: views at $*"
+	@$(exu_cluster_ENV) CORNER=$* VIEWS_SDC=$(TOP)/views.sdc VIEWS_DIR=$(TOP_VIEWS) $(PNR) flow/views.tcl > $(TOP)/views_$*.log 2>&1 || (tail -30 $(TOP)/views_$*.log; exit 1)
+$(TOP_VIEWS)/exu_cluster.lef: $(TOP)/10_final.odb flow/abstract.tcl flow/common.tcl
+	@echo "exu_cluster: abstract"
+	@mkdir -p $(TOP)/abstract
+	@$(exu_cluster_ENV) ABSTRACT_BLOCKED=$@ ABSTRACT_SHAPES=$(TOP)/abstract/shapes.lef \
+		$(PNR) flow/abstract.tcl > $(TOP)/abstract.log 2>&1 || (tail -30 $(TOP)/abstract.log; exit 1)
+$(TOP_VIEWS)/exu_cluster.v: $(TOP)/10_final.odb
+	@mkdir -p $(dir $@)
+	cp $(TOP)/10_final.v $@
+$(TOP_VIEWS)/exu_cluster_%.spef: $(TOP)/10_final.odb
+	@mkdir -p $(dir $@)
+	cp $(TOP)/10_final_$*.spef $@
+$(TOP_VIEWS)/exu_cluster.sdc: $(TOP)/views.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(TOP_VIEWS)/exu_cluster.gds: $(TOP)/exu_cluster.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+TOP_HANDOFF := $(addprefix $(TOP_VIEWS)/exu_cluster,.lef .gds .v .sdc $(foreach corner,$(CORNERS),_$(corner).lib) _SS.spef _FF.spef)
+
 # Sign-off's early checks on each placed level
 early: $(LANE)/6_placed.odb $(TOP)/6_placed.odb
 	$(SIGNOFF) run signoff/exu_lane.toml --early $(LANE)/6_placed.def --out $(BUILD)/signoff/exu_lane.early
@@ -300,7 +325,7 @@ $(eval $(call gds_rule,exu_cluster,$(LANE_VIEWS)/exu_lane.gds))
 .PHONY: lane-route route top-route gds
 lane-route: $(foreach mode,$(ROUTED_MODES),$(LANE)/reports/final_timing_$(mode).txt) $(LANE_HANDOFF)
 route: lane-route
-top-route: $(foreach mode,$(ROUTED_MODES),$(TOP)/reports/final_timing_$(mode).txt)
+top-route: $(foreach mode,$(ROUTED_MODES),$(TOP)/reports/final_timing_$(mode).txt) $(TOP_HANDOFF)
 gds: $(LANE)/exu_lane.gds $(TOP)/exu_cluster.gds
 
 # The merge must refuse a placed cell without a layout that may not be empty, and one that no LEF gives. The

@@ -106,8 +106,8 @@ place and route, simulation, equivalence). Everything else is in this repository
 | `make signoff` | both levels to GDS, the whole sign-off run on the lane and then the top, then `make signoff-checks` |
 | `make signoff-checks` | the project's own checks on the final layouts, one PASS or FAIL line each |
 | `make place` | both levels from RTL to placement (`make lane`, `make top` for one) |
-| `make route` | the lane from placement to its final stage, its timing in both modes, its views and GDS |
-| `make top-route` | the top from placement to its final stage and its timing in both modes |
+| `make route` | the lane from placement to its final stage, its timing in both modes, and its views for the top in build/exu_lane/views (the same set) |
+| `make top-route` | the top from placement to its final stage, its timing in both modes, and its hand-off views in build/exu_cluster/views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) |
 | `make gds` | the GDS of both levels, the top with the lane as a child cell |
 | `make equiv` | equivalence of each level's final netlist with the RTL |
 | `make check-clocks`, `make flat-timing` | clock figures of each final layout, and the top timed flat with both lanes |
