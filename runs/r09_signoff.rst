@@ -7,8 +7,8 @@ synthesis) and signed off whole, the lane first, both with ``--record`` (runs/si
 ============================== ======================= =======================
 Figure                         exu_lane                exu_cluster
 ============================== ======================= =======================
-Verdict                        OPEN (ir listed)        FAIL (drc), levels open
-Checks passed                  26                      27
+Verdict                        OPEN (ir listed)        OPEN (drc, levels listed)
+Checks passed                  26                      28
 Setup slack, worst corner      +17.7 ps                +69.1 ps
 Hold slack, worst corner       +7.9 ps (FF)            +13.9 ps (FF)
 Clock latency, skew            258.7 ps, 26.7 ps       357.3 ps, 22.7 ps
@@ -37,6 +37,8 @@ The kit's DRC deck runs on windows drawn at random. At the top it found 328 mark
 field: the via enclosures that join the SRAM straps to the macro's M4 supply bars are 96 nm tall, like the bars,
 and with the macro an empty stub in the kit they stand alone. The lane's own run drew no window over its SRAMs,
 so its drc passed, but the same enclosures are in the lane. Both the drop and these markers are in signoff/pending.
+The first top run (at 7fac498, with --record) failed on them before they were listed; run again at 1f46653 on the
+same layout, the top is OPEN with 28 checks passing, record among them.
 
 The project's own checks (``make signoff-checks``) all pass on these layouts: the Vt mix (lane 56.5% RVT, top 99.3%,
 no SLVT), the refill pins and stages, the floorplan and scan targets, the clock checks (worst clock-pin slew at SS

@@ -43,10 +43,11 @@ runs/.
 
 ## Sign-off
 
-Whole runs of the installed sign-off command at 7fac498 (run r09). The lane is SIGNOFF OPEN: 26 checks pass and
-its IR drop is listed as pending. The top is SIGNOFF FAIL: 27 checks pass, its levels check is open because the
-lane is, and its DRC deck found 328 markers of one rule in a lane's SRAM field, listed in signoff/pending. Neither
-level is signed off.
+Whole runs of the installed sign-off command on the layouts of 7fac498 (run r09). The lane is SIGNOFF OPEN: 26
+checks pass and its IR drop is listed as pending. The top is SIGNOFF OPEN: 28 checks pass, among them record
+against runs/signoff.csv, its levels check is open because the lane is, and its DRC deck found 328 markers of one
+rule in a lane's SRAM field (run again at 1f46653 once they were listed). Every miss is in signoff/pending, and
+neither level is signed off.
 
 | Check group | exu_lane | exu_cluster |
 |---|---|---|
