@@ -118,5 +118,6 @@ place and route, simulation, equivalence). Everything else is in this repository
 | `make unit` | the unit benches |
 | `make pictures` | the layout pictures |
 
-`build/` is a scratch folder; every result rebuilds from committed files. The thread count is pinned at 4 (`THREADS`),
+`bash .ci/run` passed 20 of 20 steps at 4d2df04 in a clean clone with an empty HOME, in 26 minutes, and its final
+layouts were identical to the ones measured here. `build/` is a scratch folder; every result rebuilds from committed files. The thread count is pinned at 4 (`THREADS`),
 at which the flow repeats exactly.
