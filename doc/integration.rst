@@ -2,54 +2,186 @@ Integration
 ===========
 
 ``exu_cluster`` is a hard block with two copies of the hard partition ``exu_lane`` inside it (``LANES`` = 2). It is
-a rectangle with a 2:1 outline, long edges north and south, and uses M1 to M7 for signals and M8 and M9 for power.
-At placement (r02) the die is 257.0 x 128.5 um. That size will change until the block is routed.
-The signals, encodings and registers are specified in :doc:`interface`. This page lists what the chip needs around
-the block.
+a rectangle with a 2:1 outline and its long edges north and south. Its signals use M1 to M7, and M8 and M9 carry
+only power. The layout of run r09 (commit 7fac498) is 257.04 x 128.52 um. The signals, encodings and registers are
+specified in :doc:`interface`, and what the chip must provide around the block is given here.
 
 
 Ports by edge
 -------------
 
-========= ========================================================================================================
-Edge      Ports
-========= ========================================================================================================
-north     ``core_clk``, ``ring_clk`` (center), ``core_rst_n``, ``ring_rst_n``, issue port (``iss_*``), ring
-          (``ring_*``), power manager (``pm_pdn_req``), scan (``scan_en``, ``scan_in``, ``scan_out``)
-south     load-store links (``lsu_*``), each lane's slice of the load and store data under its lane
-west      ``refill_in_data``, ``refill_in_ctrl``
-east      ``refill_out_data``, ``refill_out_ctrl``
-========= ========================================================================================================
-
-The refill pins are on the M4 and M6 tracks of the south band. From the south upward they are
-``refill_*_data[0]`` to ``[255]`` and then ``refill_*_ctrl[0]`` to ``[31]``, and every output pin on the east edge is
-at the same height and on the same layer as its input on the west edge. The bus passes through exactly three
-``core_clk`` register stages with no reset and no other logic, so a neighbour can abut the block on either side
-without crossing the bus.
+========= ======== ===================================================================================================
+Edge      Layers   Ports
+========= ======== ===================================================================================================
+north     M5, M7   ``core_clk`` and ``ring_clk`` (near the middle), ``core_rst_n``, ``ring_rst_n``, issue port
+                   (``iss_*``), ring (``ring_*``), power manager (``pm_pdn_req``), scan (``scan_en``, ``scan_in``,
+                   ``scan_out``)
+south     M5, M7   load-store links (``lsu_*``)
+west      M4, M6   ``refill_in_data``, ``refill_in_ctrl``
+east      M4, M6   ``refill_out_data``, ``refill_out_ctrl``
+========= ======== ===================================================================================================
 
 
-Clocks, resets and modes
-------------------------
+Clocks
+------
 
-========== =============================================== ==================================================
-Signal     Requirement                                     Note
-========== =============================================== ==================================================
-core_clk   938 ps in ``func``, 10 ns in ``shift``           must run during core reset
-ring_clk   10 ns in both modes, asynchronous to core_clk    must run during ring reset
-core_rst_n low for at least 33 ``core_clk`` cycles            asynchronous assertion and release
-ring_rst_n low for at least 5 ``ring_clk`` cycles             asynchronous assertion and release
-========== =============================================== ==================================================
+============ ================================================ ======== ======== ===============================
+Clock        Source                                           func     shift    Insertion delay at SS, r09
+============ ================================================ ======== ======== ===============================
+core_clk     half the LPDDR4X-4266 command clock (1,066 MHz)  938 ps   10 ns    325.1 to 378.0 ps
+ring_clk     the register ring's clock, asynchronous          10 ns    10 ns    116.5 to 124.1 ps
+============ ================================================ ======== ======== ===============================
 
-Both resets are synchronized inside the block. Either may be asserted alone, in any order or together, at any
-time. The minimum lengths cover the crossings between the two clocks, which a shorter pulse could leave half done
-(see :doc:`plan`). After ``core_rst_n`` rises, the block clears its register file and keeps ``iss_ready`` and
-``lsu_link_up`` low for about 40 ``core_clk`` cycles. After ``ring_rst_n`` rises, packets are handled from the 4th
-``ring_clk`` cycle, and packets sent through the node while its reset is asserted are lost. The refill bus moves
-data through either reset. The edge-by-edge timing is given in :doc:`interface`.
+``core_clk`` is the divided clock itself, and the block's constraints define it at the port. Both clocks must run
+while their resets are asserted, because every flop resets synchronously.
 
-In ``func`` mode ``scan_en`` is 0. In ``shift`` mode ``scan_en`` is 1, both clocks run at 10 ns, and the 9 chains
-(``scan_in[c]`` to ``scan_out[c]``) shift. Chains 0 to 7 are clocked by ``core_clk`` and chain 8 by ``ring_clk``.
-``scan_en`` also opens every unit clock gate.
+The insertion delays are the rising-edge minimum and maximum clock-tree paths of the SS Liberty at a 20 ps input
+transition, from the layout of r09 (commit 7fac498). The chip sees one tree at ``core_clk``. Inside the block each
+lane's clock pin is taken off the top's tree and driven by a buffer chain of its own, so that the lane's tree (built
+to 255 ps) brings the lane's registers in line with the top's. In r09 the lanes' clock pins are driven 242 ps ahead
+of the mean arrival at the top's registers at SS.
+
+
+Port budgets
+------------
+
+Each budget is the external input or output delay, with a minimum of 0, counted from the clock edge as it reaches
+the block's registers (their mean arrival). The chip's registers on each interface should therefore see the edge at
+the block's insertion delay. Inputs are taken as driven by a ``BUFx4_ASAP7_75t_R``, and every port as loaded with
+4 fF.
+
+========================================================== ========= ================== ==================
+Ports                                                      Clock     func               shift
+========================================================== ========= ================== ==================
+``iss_*``, ``pm_pdn_req``                                  core_clk  375 ps             375 ps
+``lsu_*``                                                  core_clk  420 ps             420 ps
+``ring_in_*``, ``ring_out_*``                              ring_clk  5 ns               5 ns
+``refill_in_*``                                            core_clk  515 ps             515 ps
+``refill_out_*``                                           core_clk  470 ps             470 ps
+``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``           core_clk  375 ps             2 ns
+``scan_in[8]``, ``scan_out[8]``                            ring_clk  2 ns               2 ns
+========================================================== ========= ================== ==================
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and need no timing against either clock.
+
+
+Resets
+------
+
+Each reset is sampled by a three-flop synchronizer in its own clock domain, because no flop has an asynchronous
+reset. The handshake outputs (``iss_ready``, ``lsu_ld_credit``, ``lsu_link_up``) are cleared from the second stage
+and everything else from the third, so a port stops taking transfers one cycle before the logic behind it enters
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Reset
+     - Minimum low time
+     - What it does alone
+   * - ``core_rst_n``
+     - 33 ``core_clk`` cycles (31 ns)
+     - Clears the sequencer, the sleep controller, the load and store links, error collection, the core side of
+       both crossings and the lanes, and drops every queued and in-flight operation. ``lsu_link_up`` falls, so the
+       load-store unit flushes its side. After release the lanes clear their register files, and ``iss_ready`` and
+       ``lsu_link_up`` rise about 40 cycles later. The ring registers keep their values and are loaded into the
+       core side again without a ring write, and until then no unit sleeps. The core's error count is cleared.
+   * - ``ring_rst_n``
+     - 5 ``ring_clk`` cycles (50 ns)
+     - Returns the ring registers to their reset values and loses any packet that arrives while the node is in
+       reset. The node then sends the reset values to the sleep controller, so its settings return to reset too.
+       The core's error count is kept, and ``ERR_COUNT`` reads 0 for about 10 ring cycles before it shows that
+       count again.
+
+Either reset may be asserted alone, before the other, or overlapping it, at any time and in any order of release.
+A shorter pulse, a glitch included, is not allowed, because it can leave a crossing between the clocks half done.
+At power-up both resets must be applied. The refill pass-through has no reset and moves data through either reset.
+The edge-by-edge timing of both resets is given in :doc:`interface`.
+
+
+Scan
+----
+
+The block has full scan with muxed scan flops and nine chains, one clock domain to a chain. Chain ``c`` (0 to 7)
+runs from ``scan_in[c]`` through a segment of the top's flops and then through chain ``c mod 4`` of lane
+``c div 4`` to ``scan_out[c]``. Chain 8 holds the ring domain's flops. The lengths below are those of the r09
+netlists, as the scan shift simulation found them, and will change whenever the chains are stitched again.
+
+=================== ========== ============
+Chains              Clock      Flops (r09)
+=================== ========== ============
+0, 1, 2, 4, 5, 6    core_clk   1,836 each
+3                   core_clk   1,834
+7                   core_clk   1,830
+8                   ring_clk   217
+=================== ========== ============
+
+In shift, ``scan_en`` is 1 and both clocks run at 10 ns. The shift constraints hold ``scan_en`` at 1 by case
+analysis and the functional ones hold it at 0, so no path from ``scan_en`` is timed for setup. The chip should
+therefore change ``scan_en`` only while both clocks are stopped. There is no other test-mode pin. ``scan_en``
+selects the scan input of every flop and, through the test enable of each lane's four unit clock gates, keeps every
+unit clock running. Resets are synchronous, so the scan multiplexers already isolate them, and the shift
+simulation holds both resets low. After a scan test both resets must be applied before functional use, because the
+shifted values sit in every flop, the reset synchronizers included.
+
+
+Sleep controller and power manager
+----------------------------------
+
+The sleep controller gates each unit type's clock in every lane. Its settings are ring registers of node ``0x11``
+and are written over the ring. Addresses, reset values and the delay until a write is in use are given in
+:doc:`interface`.
+
+=================== ===================================================================================
+Register            What the chip programs
+=================== ===================================================================================
+``SLEEP_EN``        the unit types that may sleep. Clearing a bit wakes a sleeping type and keeps it awake
+``BREAK_EVEN[u]``   the idle cycles after which putting unit type ``u`` to sleep saves power
+``MISS_WEIGHT``     the cycles added to the predicted idle time while ``lsu_ld_miss`` is high
+``RAMP[u]``         the cycles from a wake to the first dispatch to unit type ``u``, set for the supply's
+                    current step
+=================== ===================================================================================
+
+A wake reaches the first issue on the woken unit within 5 + ``RAMP[u]`` ``core_clk`` cycles of the request, and
+break-even figures can count on that bound.
+
+``pm_pdn_req[u]`` is high while unit type ``u`` is asleep, from the cycle after the sleep decision through the
+cycle of the wake request. The kit has no power switches, so the rails stay on in this release and the bit only
+reports that the type's clock is gated. The block expects no answer, and the power manager must not remove or lower
+the supply for it. A bit can be high for a single cycle when a wake follows the sleep decision at once.
+
+
+Power hookup
+------------
+
+The supply pins are the top's M9 straps, 1.6 um wide, which run north to south across the block. In r09 (commit
+7fac498) there are 23 VDD straps and 24 VSS straps at a 10.8 um pitch, VDD at x = 11.08 + 10.8 n um and VSS at
+x = 5.68 + 10.8 n um, each from y = 1.07 to 127.45 um. The chip connects its grid to these straps. The abstract
+obstructs M1 to M9 over the whole outline apart from the pins, so the chip routes nothing over the block. Under the
+M9 straps the top has M8 straps in VDD and VSS pairs, which feed the lanes' M7 straps and the top's own grid. There
+is one supply and no switch, and every unit's rails stay on while it sleeps.
+
+The specification allows a static IR drop of 2% per rail (12.6 mV at 0.63 V) from the chip's supply to every cell,
+with each SRAM at 1.0 mW. The block's shares are 1.4% inside a lane and 0.6% at the top, and the drops of the two
+levels add. The chip may therefore add, between its supply and the M9 straps, what is left of 2% above the block's
+measured drop on that rail, which is the top's drop plus a lane's. When both levels use their whole shares nothing
+is left, so the chip's grid must be planned with the block's measured figures. In r09 (commit 7fac498) sign-off
+measured 0.91% (VDD) and 1.27% (VSS) at the top and 1.36% and 1.57% inside a lane, where it counts each SRAM above
+1.0 mW, so that layout leaves the chip nothing.
+
+
+Refill pass-through
+-------------------
+
+The refill bus (256 data and 32 control bits) enters on the west edge and leaves on the east edge three
+``core_clk`` cycles later, through exactly three register stages with no reset and no other logic. Its pins are on
+M4 and M6 in the south band. From the south upward they are ``refill_*_data[0]`` to ``[255]`` and then
+``refill_*_ctrl[0]`` to ``[31]``, and every output pin on the east edge is at the same height and on the same layer
+as its input on the west edge, so a neighbour can abut the block on either side without crossing the bus. The pin
+order of the final layout follows.
+
+.. include:: refill_pins.rst
 
 
 Views
@@ -61,24 +193,16 @@ The block is handed over as these views, all built from the final routed databas
 View                Contents
 =================== ===================================================================================
 GDS                 the block's layout with the lane layouts and SRAM macros merged in
-LEF                 abstract with pins, obstructions on M1 to M7 and the M8 and M9 supply straps
+LEF                 abstract with the signal pins on M4 to M7, the supply pins on M9 and obstructions on
+                    M1 to M9 over the whole outline
 Liberty             timing model at SS, 0.63 V, 100 C, the sign-off corner, with TT and FF beside it
 netlist             Verilog netlist of ``exu_cluster`` and ``exu_lane`` with scan stitched
 SPEF                parasitics of the routed top and lanes
 SDC                 the block's constraints for ``func`` and ``shift``
 =================== ===================================================================================
 
-The Vt report by instance class goes with them and shows no SLVT instance.
-
-
-Power hookup
-------------
-
-Each lane's supply pins are its M7 straps, which follow its SRAM columns. The top adds M8 horizontal straps in
-VDD and VSS pairs and M9 vertical straps (1.6 um wide, 10.8 um pitch) over the whole block, which connect down to
-the lanes' M7 straps and the top's own grid. The chip connects to the block's M9 straps. The block's static IR-drop budget is 2% per rail, 1.5% at the top and 0.5% inside a lane, so
-the chip's grid is responsible for the drop up to the M9 straps. The rails have no switches and stay on while a
-unit sleeps. ``pm_pdn_req`` only reports which unit types are asleep.
+The Vt report by instance class goes with them and shows no SLVT instance. Neither level is signed off yet, and no
+view has been handed over.
 
 
 The load-store unit's obligations
@@ -92,7 +216,8 @@ The credit links work only if the load-store unit follows the same rules as the 
    drives ``lsu_ld_valid`` and ``lsu_ld_data`` from registers.
 3. It returns one store credit (one cycle of ``lsu_st_credit``) for every store beat it frees, only while both
    link-ups are high.
-4. It ignores ``lsu_ld_credit`` and ``lsu_st_valid`` while either link-up is low.
+4. It ignores ``lsu_ld_credit`` and ``lsu_st_valid`` while either link-up is low. The cluster can drive either of
+   them in the cycle after ``lsu_peer_up`` falls, and ``lsu_st_valid`` in the first cycle of a core reset.
 5. When ``lsu_link_up`` falls after it was seen high with ``lsu_peer_up`` high, the load-store unit flushes its side.
    It restores its load credit count to 8, drops load beats that it has not sent, discards the beats of any store
    that it has not received completely, and completes its own outstanding operations with an error.
@@ -111,5 +236,3 @@ a link-down. A load that was waiting for beats completes with poisoned zeros and
 At 2 lanes each link carries at most one beat every two cycles. Loads reach that rate if the load-store unit sends a
 beat within 4 cycles of receiving a credit, and stores reach it if the load-store unit returns each store credit
 within 13 cycles of the beat, as derived in :doc:`plan`.
-
-No view has been handed over yet.
