@@ -570,7 +570,7 @@ BAD_FLAT := tests/cases/check_flat_timing_bad
 CLOCKS_MEASURE = KIT_DIR=$(KIT) THREADS=2 CORNER=SS MACRO_LEFS= MACRO_LIBS= LAYOUT=$(BAD_CLOCKS)/late.def \
 	SPEF=$(BAD_CLOCKS)/$(2) SDC=$(BAD_CLOCKS)/$(3) OUT=$(TEST_CHECKS)/$(1).tsv $(PNR) flow/measure_clocks.tcl \
 	> $(TEST_CHECKS)/$(1).log 2>&1 || (tail -20 $(TEST_CHECKS)/$(1).log; exit 1)
-CLOCKS_BAD = $(PYTHON) scripts/check_clocks.py --level $(2) --main-clock clk --settings flow/route_settings.tcl \
+CLOCKS_BAD = $(PYTHON) scripts/check_clocks.py --level $(2) --main-clock clk --settings $(or $(4),flow/route_settings.tcl) \
 	--table func:SS:$(TEST_CHECKS)/$(1).tsv --sdc func:$(BAD_CLOCKS)/$(3) --out $(TEST_CHECKS)/$(1).txt
 FLAT_BAD = $(PYTHON) scripts/check_flat_timing.py --out $(TEST_CHECKS)/flat_timing_bad.txt \
 	$(if $(1),--table func:FF:flat:$(BAD_FLAT)/$(1)) --table func:FF:views:$(BAD_FLAT)/views.tsv
@@ -581,7 +581,7 @@ test-check-clocks: $(KIT)/views.tsv
 	@$(call CLOCKS_MEASURE,clocks_limit,late.spef,limit.sdc)
 	@$(call CLOCKS_MEASURE,clocks_partial,partial.spef,plain.sdc)
 	$(call expect_failure,$(call CLOCKS_BAD,clocks_plain,clock_late,plain.sdc),clocks_port_skew,port skew: func SS clk)
-	$(call expect_failure,$(call CLOCKS_BAD,clocks_plain,exu_lane,plain.sdc),clocks_insertion,insertion: func SS clk)
+	$(call expect_failure,$(call CLOCKS_BAD,clocks_plain,exu_lane,plain.sdc,$(BAD_CLOCKS)/route_settings.tcl),clocks_insertion,insertion: func SS clk)
 	$(call expect_failure,$(call CLOCKS_BAD,clocks_limit,clock_late,limit.sdc),clocks_slew,clock slew: func SS)
 	$(call expect_failure,$(call CLOCKS_BAD,clocks_plain,clock_late,plain.sdc) --require-slew-limit,clocks_no_limit,clock slew: func SDC)
 	$(call expect_failure,$(call CLOCKS_BAD,clocks_partial,clock_late,plain.sdc),clocks_partial,parasitics: func SS)

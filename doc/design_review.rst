@@ -2,7 +2,8 @@ Design review
 =============
 
 The architecture plan was reviewed against the requirements before design work, and the plan was fixed for every
-finding (DR-01 to DR-23). A second reading of the fixed plan found R2-1 to R2-6. The table gives each failing case,
+finding (DR-01 to DR-23). A second reading of the fixed plan found R2-1 to R2-6. When the top's outline became a
+limit, the lanes' shape was derived from it again, and a reading of that derivation found R3-1 to R3-7. The table gives each failing case,
 its severity, what the design now does, and the test or run that covers it. A test named ``+test=NAME`` is a run of
 the top-level testbench in ``tb/``, and all of them pass at 2 lanes (``random`` with seeds 1 to 3). Flow runs are
 named as in ``runs/``. Entries marked open need a clock-tree, routing or sign-off run that does not exist yet.
@@ -186,3 +187,46 @@ named as in ``runs/``. Entries marked open need a clock-tree, routing or sign-of
      - minor
      - A wake clears the prediction as well as the idle count (15660be)
      - ``+test=sleep``, the hint wake at ramp 0 and the wake by ``SLEEP_EN``
+   * - R3-1
+     - The outline rounded up to the next row: with 40 um\ :sup:`2` more content the die grows by a row to
+       28,484 um\ :sup:`2`, over the specification's 28,400 um\ :sup:`2`
+     - serious
+     - The die height is taken to the nearest row, so the die stays within half a row (32 um\ :sup:`2`) of the
+       exact 62% outline: 237.60 x 118.80 um, 28,227 um\ :sup:`2`, at 62.1%
+     - r10, the floorplan check (62% within 1% at the top) and sign-off's goals
+   * - R3-2
+     - The plan's read path allowed under 60 um of wire, but an operand bit gathers all four logic channels, 43 um
+       apart at the farthest, from read pins 35 um above the field's edge: at least 77 um
+     - moderate
+     - The plan's budget now takes up to 80 um. The read paths meet timing on the routed lane
+     - r10, routed lane timing at SS
+   * - R3-3
+     - A fixed lane insertion limit taken from the first top (370 ps) does not test what it stands for: a slower
+       or faster top changes the budget
+     - moderate
+     - The limit is derived again on this outline (r10), and the top's own clock-tree stage stops if its root
+       needs more than one buffer for the lanes, which checks the budget on the layout itself
+     - r10, the top's clock-tree stage and ``make check-clocks``
+   * - R3-4
+     - A 30 ps chain buffer cannot bring a lane within the 10 ps window: a lane 19.7 ps early is 10.3 ps late with
+       one buffer
+     - moderate
+     - Not a fault of the flow, whose last chain buffer takes the size (BUFx2 to BUFx12f) that brings the lane
+       nearest the top's mean. The plan now says so. The lanes came within 2 ps of the mean in r10
+     - r10, the top's clock-tree report
+   * - R3-5
+     - The plan gave the lane 21 M7 straps 5.4 um apart, where the grid builds 20 along the SRAM columns, 5.2 to
+       6.1 um apart
+     - minor
+     - Text corrected
+     - none needed
+   * - R3-6
+     - The logic channel was given as 36 placement sites, where 9.72 um is 180 sites
+     - minor
+     - Text corrected
+     - none needed
+   * - R3-7
+     - The outline's root was given as 118.95 um, where it is 118.93 um
+     - minor
+     - Text corrected
+     - none needed

@@ -544,46 +544,67 @@ cycle after ``iss_ready`` is first seen high.
 Floorplan
 ---------
 
-Before synthesis the architecture estimated about 19,000 cells and 2,300 um\ :sup:`2` of cells per lane, 10,500
-cells and 1,200 um\ :sup:`2` at the top, and 48 SRAMs of 6.08 x 16.8 um (102.1 um\ :sup:`2` each, 4,903
-um\ :sup:`2` in total). At 4 lanes and 62% starting utilization that gave a core of
-(4 x 2,300 + 1,200 + 4,903) / 0.62 = 24,700 um\ :sup:`2`, about 222 x 111 um. This was the starting estimate. The
-floorplan script now computes the outline from synthesis. It sizes each lane for its own cells and SRAMs at 62%,
-and solves for the lane's width so that the top, with its own cells at 62% in its bands, comes out at 2:1 with the
-long edges north and south.
+The top's outline is set by the specification: a 2:1 rectangle, long edges north and south, that holds the
+synthesized cells and SRAMs of both levels at 62% starting utilization. The lanes' shape follows from it.
 
-The placed sizes at 2 lanes (r02) are:
+============================================== ==================
+Synthesized content                            um\ :sup:`2`
+============================================== ==================
+lane cells, one lane                           4,783.4
+24 SRAMs of 6.08 x 16.8 um, one lane           2,451.5
+top cells (synthesis with the lanes as boxes)  2,595.6
+both levels, two lanes                         17,065.3
+============================================== ==================
+
+At 62% the core is 27,525 um\ :sup:`2`. With a core margin of 1.08 um (four rows) the die height ``h`` solves
+``(2h - 2.16)(h - 2.16) = 27,525``, which gives 118.93 um, or 440.50 rows of 0.27 um. The script takes the
+nearest whole row, 440 rows (118.80 um), and twice that as the width, 237.60 um. The die is 28,227
+um\ :sup:`2` and the core 235.44 x 116.64 um, at 62.1%. Rounding up instead would add a whole row, about
+64 um\ :sup:`2` of die, and a small growth of the content could then push the die over the specification's
+28,400 um\ :sup:`2`. The floorplan script does this sum from the synthesized netlists, so the outline follows
+any change of area.
 
 =============== ================ ==========================================================================
 Level           Die (um)         Contents
 =============== ================ ==========================================================================
-exu_lane        119.8 x 101.5    24 SRAMs and the lane's cells, 1.08 um core margin all round
-exu_cluster     257.0 x 128.5    two lanes and three 4.32 um channels across, north and south bands
+exu_cluster     237.60 x 118.80  north band, two lanes side by side, south band
+exu_lane        116.10 x 93.96   24 SRAMs and the lane's cells, 1.08 um core margin all round
 =============== ================ ==========================================================================
 
-The top's height is the lane's 101.5 um plus the 10.8 um north band, the 14.04 um south band and both margins,
-which is 128.5 um, and the 2:1 outline then sets its width. The two lanes and their channels take 252.6 um of the
-254.8 um core width. Both bands are at their set heights, so the top's own cells fill them at less than 62%.
+The top keeps the data flow of the architecture. The north band holds the sequencer and issue queue, the sleep
+controller, the ring node and the crossings, with the issue, ring and power-manager pins in the middle half of the
+north edge and the clock pins at its centre. The lanes sit side by side below it, lane 0 at the west, both in R0.
+The south band holds the load and store buffers and credit logic, cut into one slice per lane with each lane's
+load-store pins directly under it, and the refill stages: stage 1 at the west end, stage 2 in the middle and stage 3
+at the east end, each in a region of its own. The refill pins take the same order on the west and east edges, on
+M4 and M6, spread over the band.
 
-The top is a north band, the lane field and a south band.
+Band heights
+~~~~~~~~~~~~
 
-- North band (10.8 um): sequencer and issue queue, sleep controller, ring node and crossings. Issue, ring and
-  power-manager pins are near the middle of the north edge, clock pins at the center.
-- Lane field: the two lane macros in a row, lane 0 at the west, both in R0, with 4.32 um channels between them and
-  at the ends. The channels have no placement rows, because cells there forced their nets through the channels.
-  Each lane sits on the top's track grid so that its M5 pins are on tracks.
-- South band (14.04 um): load and store buffers and credit logic, each lane's slice of the load-store pins under
-  its lane, and the refill stages (stage 1 at the west end, stage 2 in the middle, stage 3 at the east end).
+The bands hold the top's cells, and they grow more than the lane's on the way to the final layout. In the first
+full pass (r09) the top's 2,600 um\ :sup:`2` of synthesized cells became 3,532 um\ :sup:`2`, mainly from hold
+buffers on the input ports, whose minimum input delay is zero, and the scan swap. Of that, 1,299 um\ :sup:`2` sat
+in the north band and 2,233 um\ :sup:`2` in the south band. Each band loses 1.0 um to the lanes' halo, so we
+size both to about 73% of their free rows at the end, which is also where the lane ends.
 
-The south band's height is the larger of what the refill tracks and the band's cells need. The 288 refill wires
-run west to east on M4 and M6, which the band's own logic leaves to them. M4 has 20.8 tracks per um (48 nm pitch)
-and M6 15.6 (64 nm), so at 80% use they carry 29 wires per um, and 288 wires need 9.9 um. The band is set to 52
-rows (14.04 um) to leave room for its cells beside the tracks. The refill pins use the same order on the west and
-east edges, on M4 and M6.
+- North band, 8.64 um (32 rows): 1,299 / (235.44 x 7.64) = 72%.
+- South band, 14.04 um (52 rows): 2,233 / (235.44 x 13.04) = 73%. The 288 refill wires run west to east on M4
+  and M6, which the band's own logic leaves to them. M4 has 20.8 tracks per um (48 nm pitch) and M6 15.6 (64 nm),
+  so at 80% use they carry 29 wires per um, and the bus needs 9.9 um of the band's 13.04 um.
 
-The load and store buffers are cut into one slice per lane, each with its own registered write enables and read
-selects. This is the fix for the buffer paths that failed across the band in r01 and r02. It has not been placed
-yet, so its effect on the top's timing is not known.
+Lane field
+~~~~~~~~~~
+
+The field between the bands is 116.64 - 8.64 - 14.04 = 93.96 um tall. Across it are the two lanes, a 2.16 um
+channel between them and 0.54 um at each end, which leaves the floorplan room to move each lane west onto the
+top's tracks. That gives each lane (235.44 - 2.16 - 1.08) / 2 = 116.10 um, rounded down to the 0.054 um site.
+The channel has no placement rows, because cells there force their nets through it. Each lane's halo is 1.0 um.
+
+The lane's core is then 113.94 x 91.80 um (10,460 um\ :sup:`2`). Its synthesized content fills 69.2% of it,
+above the top's 62%, because the top's bands, channel and halos hold fewer cells than their area. The 24 SRAMs
+with their halos take 3,387 um\ :sup:`2`, so the lane's 5,275 um\ :sup:`2` of cells after the scan swap need
+0.75 of the free area, and the placement density is 0.76.
 
 Inside a lane, control and the SRAM address registers sit in a north band of 8.64 um. Below it is the SRAM field,
 one column per bank with its three copies stacked, 3 x 16.8 = 50.4 um tall. A wall of six macros would be
@@ -591,16 +612,19 @@ one column per bank with its three copies stacked, 3 x 16.8 = 50.4 um tall. A wa
 logic channel (the west column of a pair in MY, the east one in R0), so four channels each hold the write-back,
 held copy, bypass and bank select of two banks. The channel width is set by the wires leaving it. Two banks send
 2 x 3 x 46 = 276 bypass outputs south to the operand registers and receive about 110 write-back and address wires.
-M3, M5 and M7 give 64 vertical tracks per um, 51 at 80%, so about 390 wires need 7.6 um, and the channel is
-9.72 um (36 placement sites) with room for its cells. The field is therefore at least
-8 x 6.08 + 4 x 9.72 + 16 x 1.0 (halos) = 103.5 um wide, within the lane's 117.6 um core width. Below the field,
-across the lane's width, sit the units, with the FP multiplier and the integer multiplier nearest the operand
-registers, then write-back checks and the load and store slices at the south edge.
+The lane's vertical signal layers are M3 and M5 (36 and 48 nm pitch, 48.6 tracks per um, 38.9 at 80%), so about
+390 wires need 10.0 um. The channel is 9.72 um (180 placement sites), and with the SRAMs' 1.0 um halos on both
+sides, which carry wires but no cells, the wires have 11.7 um. The field is
+8 x 6.08 + 4 x 9.72 + 16 x 1.0 (halos) = 103.5 um wide, within the lane's 113.94 um core width, and each pair
+of columns is centred in a quarter of the core. The field takes 8.64 + 50.4 + 2.0 = 61.0 um of the core's height,
+which leaves 30.8 um below it, across the lane's width, for the units, with the FP multiplier and the integer
+multiplier nearest the operand registers, then write-back checks and the load and store slices at the south edge.
 
 Layers: M8 and M9 carry power only. The top routes its signals on M2 to M7. The lane routes its signals on M2 to
 M6 and its clock on M4 to M6, has its pins on M5, and uses M7 only for its supply straps, so that the top can cross
-the lanes on M7 between them. The lane's abstract blocks M1 to M6 over the whole lane and on M7 only its 21 straps
-(0.544 um wide, 5.4 um apart), which leaves about 1,500 M7 tracks across each lane. The SRAM's pins and supply are on
+the lanes on M7 between them. The lane's abstract blocks M1 to M6 over the whole lane and on M7 only its 20 straps
+(0.544 um wide, along the SRAM columns, 5.2 to 6.1 um apart), which leaves about 1,500 of the lane's 1,800 M7
+tracks to the top. The SRAM's pins and supply are on
 M4, and it blocks M1 to M4 over its area, so the lane's wires cross the field on M5 and M6. The SRAMs sit on the M4
 track grid, so that their pins are on tracks.
 
@@ -613,16 +637,34 @@ asynchronous) clocks the ring node and its side of the crossings, on its own sma
 10 ns. Every crossing between them goes through a synchronizer or a word held stable by a request and acknowledge
 handshake.
 
-Each lane is built with a fixed insertion-delay target of 255 ps at SS (the tree comes to about 252 ps, 136 ps at
-FF). The top reads the lane's tree from its timing view, takes the lanes' clock pins off its own tree, and gives
-each lane a buffer chain from the root sized so that the lane's registers arrive with the top's. Each SRAM's two
-clock pins get their own buffer before the lane's tree is built, so that the tree builder balances the SRAM
-clocks with the registers. Every clock pin is held to 60 ps of slew at every corner. Every top-to-lane and lane-to-top signal is registered on both sides. The lane's port registers drive
-only lane logic, never an SRAM pin, so any useful skew on the SRAM clocks never lands on a port register (DR-14).
+The top reads each lane's tree from its timing view, takes the lanes' clock pins off its own tree, and gives each
+lane a buffer chain from the clock pin, sized so that the lane's registers arrive within 10 ps of the top's mean.
+Each SRAM's two clock pins get their own buffer before the lane's tree is built, so that the tree builder balances
+the SRAM clocks with the registers. Every clock pin is held to 60 ps of slew at every corner. Every top-to-lane
+and lane-to-top signal is registered on both sides. The lane's port registers drive only lane logic, never an
+SRAM pin, so any useful skew on the SRAM clocks never lands on a port register (DR-14).
+
+The lane's insertion delay is bounded by the top's clock budget. On this outline (r10) the top's registers see
+``core_clk`` 319.5 ps after its pin at SS, with nothing added at the tree's root. The shortest chain to a lane's
+clock pin is the buffer beside the clock pin and the one at the lane's pin, 81.8 ps. A lane whose tree, as the
+top reads it from the lane's SS timing view, takes up to 319.5 - 81.8 = 238 ps therefore fits the top as it is.
+The chain makes up any shortfall with buffers of about 30 ps, and the last buffer's size is then chosen to bring
+the lane nearest the top's mean, which leaves the lanes within 2 ps of it in r10. A later lane makes the top delay
+its root, and with it every top register, which takes time from the top's output ports and adds hold buffers on
+its inputs. We allow one such buffer, about 30 ps: the top's worst setup slack was +82.9 ps at SS in r10, and
+the extra hold at FF, about 16 ps on each input, is within what hold repair adds. The top's clock-tree stage stops
+if the lanes need more.
+
+The lane's own figure is its mean register latency at SS, with its SDC driving the clock pin from a BUFx4. That
+is about 12 ps later than the figure the top reads (221.2 against 209.1 ps in r10). The lane's clock-tree stage
+therefore stops when its mean is over 238 + 12 + 30 = 280 ps, and the clock check holds the final layout to the
+same limit. There is no lower limit, and the lane adds no delay of its own. A fixed limit is needed because the
+lane is built before the top. The top's own stop checks the same budget on the layout itself.
 
 The SRAM's Liberty is typical only. Its 218 ps access, 50 ps setup and 50 ps hold are taken at every corner with a
-10% derate. The read path at SS is then about 240 ps of access, a 3:1 bypass, the 8:1 bank select and under 60 um
-of wire into the operand register, within the roughly 780 ps that remain of the period after uncertainty, OCV and
+10% derate. The read path at SS is then about 240 ps of access, a 3:1 bypass, the 8:1 bank select and up to
+80 um of wire into the operand register, since an operand bit gathers all four channels, 43 um apart at the
+farthest, and the top copy's read pins are 35 um above the field's lower edge, within the roughly 780 ps that remain of the period after uncertainty, OCV and
 the flop's own times. The FP multiplier, the integer multiplier with its residue prediction and the bypass into the
 units are the expected critical paths. At placement (r02) the lane's worst paths are in write-back, at -6.4 ps.
 

@@ -80,18 +80,12 @@ for {set round 0} {$round < 3} {incr round} {
 puts "cts: $upsized clock buffers sized up for slew"
 
 # Insertion delay
-# Padded at the root up to the level's target, which the top's tree allows for at each lane's core_clk pin.
-if {[dict exists $cts_insertion_target $level]} {
-  set target [dict get $cts_insertion_target $level]
+# The top drives each lane's clock pin early by the lane's tree, up to the limit that its own tree allows.
+if {[dict exists $cts_insertion_limit $level]} {
+  set limit [dict get $cts_insertion_limit $level]
   set insertion [mean_clock_arrival $main_clock SS]
-  while {$insertion < $target - $cts_insertion_tolerance} {
-    insert_buffer -buffer_cell $cts_pad_buffer -net [get_nets $main_clock] -buffer_name clkbuf_pad -net_name clknet_pad
-    detailed_placement
-    estimate_parasitics -placement
-    set insertion [mean_clock_arrival $main_clock SS]
-  }
-  if {$insertion > $target + $cts_insertion_tolerance} {
-    error "insertion delay [format %.1f $insertion] ps is over the target of $target ps"
+  if {$insertion > $limit} {
+    error "insertion delay [format %.1f $insertion] ps is over the limit of $limit ps"
   }
 }
 

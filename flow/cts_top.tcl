@@ -129,7 +129,7 @@ set entry [lmap iterm [$root getITerms] {
 }]
 set pads 0
 while {[tcl::mathfunc::max {*}[lane_offsets SS]] > $cts_insertion_tolerance} {
-  if {$pads == $cts_pad_limit} {
+  if {$pads == $cts_root_pad_limit} {
     error "cts_top: lanes still [format %.1f [tcl::mathfunc::max {*}[lane_offsets SS]]] ps late after $pads root pads"
   }
   set names [lmap iterm $entry {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]

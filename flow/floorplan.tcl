@@ -40,52 +40,51 @@ proc snap_down {value grid} {
 }
 
 # Outline
-# The top is its lanes side by side between a north and a south band, and must come out at the aspect ratio
-# with its own cells at the target utilization. So the lane's width is solved for from both levels' areas:
-# lanes * die width + (lanes + 1) * channel = aspect * (die height + bands), where the bands hold the top's
-# cells from its trial synthesis, and never less than their set heights.
+# The top is 2:1 and holds the synthesized cells and SRAMs of both levels at the starting utilization. Its die
+# height h solves (aspect h - 2 margin)(h - 2 margin) = core area, taken to the nearest row, since rounding up
+# would add a whole row of die area. The lanes fill the field between the top's north and south bands, side by
+# side with a channel between them, so the lane's outline follows from the top's.
+proc top_outline {content_area} {
+  set margin [snap $::core_margin $::row_height]
+  set core_area [expr {$content_area / $::utilization}]
+  set a $::aspect
+  set b [expr {-2 * $margin * ($a + 1)}]
+  set c [expr {4 * $margin * $margin - $core_area}]
+  set height [expr {round((-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a) / $::row_height) * $::row_height}]
+  return [list [snap [expr {$a * $height}] $::site_width] $height]
+}
+
 if {$level eq "exu_lane"} {
   set content_area [expr {$cell_area + $macro_area}]
-  set core_area [expr {$content_area / $utilization}]
   set trial [open $::env(TOP_TRIAL_AREA)]
   regexp {area\s+([0-9.]+)} [read $trial] -> top_cell_area
   close $trial
-  set band_area [expr {$top_cell_area / $utilization}]
-  set band_least [expr {$top_band_north + $top_band_south}]
-  proc top_excess {width} {
-    set top_width [expr {$::lanes * ($width + 2 * $::core_margin) + ($::lanes + 1) * $::top_lane_channel}]
-    set bands [expr {max($::band_area / $top_width, $::band_least)}]
-    return [expr {$top_width - $::aspect * ($::core_area / $width + 2 * $::core_margin + $bands)}]
-  }
-  set low 1.0
-  set high [expr {$core_area / $sram_column_height}]
-  for {set step 0} {$step < 60} {incr step} {
-    set core_width [expr {($low + $high) / 2}]
-    if {[top_excess $core_width] > 0} {
-      set high $core_width
-    } else {
-      set low $core_width
-    }
-  }
-  set core_height [expr {$core_area / $core_width}]
+  lassign [top_outline [expr {$top_cell_area + $lanes * $content_area}]] top_die_width top_die_height
+  set top_margin [snap $core_margin $row_height]
+  set field_width [expr {$top_die_width - 2 * $top_margin - ($lanes - 1) * $top_lane_channel - 2 * $top_lane_gap}]
+  set field_height [expr {$top_die_height - 2 * $top_margin - $top_band_north - $top_band_south}]
+  set core_width [expr {[snap_down [expr {$field_width / $lanes}] $site_width] - 2 * $core_margin}]
+  set core_height [expr {$field_height - 2 * [snap $core_margin $row_height]}]
   set least_height [expr {$lane_band_north + $sram_column_height + 2 * $macro_halo}]
   if {$core_height < $least_height} {
-    puts "floorplan: height [format %.2f $core_height] um too low for the SRAM columns, raised"
-    set core_height $least_height
+    error "floorplan: lane core height [format %.2f $core_height] um leaves no room below the SRAM columns"
   }
 } else {
-  # The lanes set the width and the aspect ratio the height. The bands share what the lanes leave, the south
-  # band never below its set height, since the refill tracks need it.
+  # The lane's floorplan has already derived the top's outline, from the same content
   set lane_master [[lindex $macros 0] getMaster]
   set lane_width [to_microns [$lane_master getWidth]]
   set lane_height [to_microns [$lane_master getHeight]]
   set lane_record [open $::env(LANE_FLOORPLAN)]
-  set lane_content [dict get [read $lane_record] content_area]
+  set lane_floorplan [read $lane_record]
   close $lane_record
-  set content_area [expr {$cell_area + $lanes * $lane_content}]
-  set core_width [expr {$lanes * $lane_width + ($lanes + 1) * $top_lane_channel}]
-  set core_height [expr {($core_width + 2 * $core_margin) / $aspect - 2 * $core_margin}]
-  set core_height [expr {max($core_height, $lane_height + $top_band_north + $top_band_south)}]
+  set content_area [expr {$cell_area + $lanes * [dict get $lane_floorplan content_area]}]
+  set margin [snap $core_margin $row_height]
+  set core_width [expr {[dict get $lane_floorplan top_die_width] - 2 * $margin}]
+  set core_height [expr {[dict get $lane_floorplan top_die_height] - 2 * $margin}]
+  if {$lanes * $lane_width + ($lanes - 1) * $top_lane_channel > $core_width + 1e-6 ||
+      $lane_height + $top_band_north + $top_band_south > $core_height + 1e-6} {
+    error "floorplan: the lanes ([format %.3f $lane_width] x [format %.3f $lane_height] um) do not fit the top's field"
+  }
 }
 set margin [snap $core_margin $row_height]
 set core_height [snap $core_height $row_height]
@@ -93,7 +92,7 @@ set die_height [expr {$core_height + 2 * $margin}]
 if {$level eq "exu_lane"} {
   set die_width [expr {[snap $core_width $site_width] + 2 * $margin}]
 } else {
-  set die_width [snap [expr {$aspect * $die_height}] $site_width]
+  set die_width [expr {$core_width + 2 * $margin}]
 }
 set core_width [expr {$die_width - 2 * $margin}]
 set core_x $margin
@@ -165,8 +164,7 @@ if {$level eq "exu_lane"} {
   }
 } else {
   # Lanes west to east, all R0, above the south band
-  set spare [expr {$core_height - $lane_height - $top_band_north - $top_band_south}]
-  set lane_y [snap [expr {$core_y + $top_band_south + $spare * $top_band_south / ($top_band_north + $top_band_south)}] $row_height]
+  set lane_y [snap [expr {$core_y + $top_band_south}] $row_height]
   set field_x [expr {$core_x + ($core_width - $lanes * $lane_width - ($lanes - 1) * $top_lane_channel) / 2}]
 
   # The lane's pins stand on its own vertical tracks. Each lane is moved west until they also stand on the top's,
@@ -392,7 +390,7 @@ puts $record [list cell_area $cell_area macro_area $macro_area content_area $con
   utilization [expr {$content_area / ($core_width * $core_height)}] lanes $lanes \
   south_band [expr {$level eq "exu_cluster" ? $lane_y - $core_y : 0}] \
   north_band [expr {$level eq "exu_cluster" ? $core_top - $lane_y - $lane_height : $lane_band_north}] \
-  bands_at_least [expr {$level eq "exu_cluster" && $core_height - $lane_height < $top_band_north + $top_band_south + $row_height}]]
+  {*}[expr {$level eq "exu_lane" ? [list top_die_width $top_die_width top_die_height $top_die_height] : {}}]]
 close $record
 puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, utilization [format %.1f [expr {100 * $content_area / ($core_width * $core_height)}]]%"
 

@@ -9,19 +9,23 @@ set route_clock_layers [dict get {exu_lane M4-M6 exu_cluster M4-M7} $level]
 # Clock tree
 # The limit bounds the skew that the tree builder may spend on timing. The tree on its own comes to under 10 ps.
 set cts_max_skew 30
-# Mean register latency at SS for each level. The top's tree reaches each lane's core_clk pin this much early.
-# The lane's tree, kept below M7 and within the 60 ps clock slew limit, comes to about 255 ps.
-set cts_insertion_target {exu_lane 255}
+# Limit on the lane's mean register latency at SS, from the top's clock budget in the plan: 238 ps of tree fit
+# the top as it reads it from the lane's timing view, the lane's own figure is about 12 ps later (its SDC drives
+# the clock pin from a BUFx4), and the top may delay its root by one 30 ps buffer.
+set cts_insertion_limit {exu_lane 280}
+# The top's chain brings each lane's registers this close to its own registers' mean
 set cts_insertion_tolerance 10
 set cts_pad_buffer BUFx4_ASAP7_75t_R
 # Clock buffers are sized up, in this order, until their loads' slew at SS is under the target. The SDC's limit is
 # 60 ps, and the routed slew of a long net came out 8 ps over its estimate.
 set cts_slew_target 52
 set cts_buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-# Top: the lanes' clock buffers, the most pads a lane's chain or the top's root may take, the sizes tried for the
-# last buffer of a lane's chain, and the layer for clock wire estimates
+# Top: the lanes' clock buffers, the most pads a lane's chain may take, the sizes tried for the last buffer of a
+# lane's chain, and the layer for clock wire estimates
 set cts_lane_buffer BUFx12f_ASAP7_75t_R
 set cts_pad_limit 12
+# The top's root may be delayed by one pad for late lanes, as the lanes' insertion limit allows
+set cts_root_pad_limit 1
 set cts_trim_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
   BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 # The platform's clock wire estimate made the top's tree 27 ps slower than routed, and the lanes came out late.

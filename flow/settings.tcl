@@ -24,9 +24,11 @@ set macro_halo 1.0
 set sram_column_height 50.4
 set sram_channel 9.72
 set lane_band_north 8.64
-set top_band_north 10.8
+set top_band_north 8.64
 set top_band_south 14.04
-set top_lane_channel 4.32
+set top_lane_channel 2.16
+# Room west of lane 0 and east of the last lane, for moving the lanes onto the top's tracks
+set top_lane_gap 0.54
 set refill_region_share 0.12
 # Density of the cells in the refill stages' regions
 set refill_region_density 0.50
@@ -71,7 +73,8 @@ set sram_strap_pitch_m5 1.325
 set sram_strap_offset_m5 0.722
 
 # Placement
-set place_density 0.70
+# On the top's outline the lane's cells need 0.74 of its free area
+set place_density 0.76
 # The top's bands hold its cells at about 0.74 of their free area. At 0.70 the placer spread the load-store
 # slices into the north band.
 set top_place_density 0.80

@@ -94,18 +94,17 @@ def clock_slew_limits(path):
     return limits
 
 
-def insertion_target(settings, level):
+def insertion_limit(settings, level):
     with open(settings) as handle:
         text = handle.read()
-    targets = re.search(r"^set cts_insertion_target \{([^}]*)\}", text, re.M)
-    tolerance = re.search(r"^set cts_insertion_tolerance ([0-9.]+)", text, re.M)
-    if not targets or not tolerance:
-        raise ValueError(f"{settings}: cts_insertion_target or cts_insertion_tolerance not found")
-    words = targets.group(1).split()
+    limits = re.search(r"^set cts_insertion_limit \{([^}]*)\}", text, re.M)
+    if not limits:
+        raise ValueError(f"{settings}: cts_insertion_limit not found")
+    words = limits.group(1).split()
     pairs = dict(zip(words[0::2], words[1::2]))
     if level not in pairs:
         return None
-    return float(pairs[level]), float(tolerance.group(1))
+    return float(pairs[level])
 
 
 def main():
@@ -113,7 +112,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--table", action="append", required=True, metavar="MODE:CORNER:PATH")
     parser.add_argument("--sdc", action="append", required=True, metavar="MODE:PATH")
-    parser.add_argument("--settings", required=True, help="flow/route_settings.tcl, for the insertion-delay target")
+    parser.add_argument("--settings", required=True, help="flow/route_settings.tcl, for the insertion-delay limit")
     parser.add_argument("--main-clock", default="core_clk")
     parser.add_argument("--target-corner", default="SS")
     parser.add_argument("--port-skew-limit", type=float, default=PORT_SKEW_LIMIT)
@@ -142,10 +141,10 @@ def main():
         except (OSError, ValueError) as error:
             failures.check(False, f"sdc: {error}")
     try:
-        target = insertion_target(args.settings, args.level)
+        limit = insertion_limit(args.settings, args.level)
     except (OSError, ValueError) as error:
         failures.check(False, f"settings: {error}")
-        target = None
+        limit = None
     missing = sorted({mode for mode, _ in tables} - set(sdcs))
     failures.check(not missing, f"sdc: given for every measured mode{' (none for ' + ' '.join(missing) + ')' if missing else ''}")
     failures.check(any(corner == args.target_corner for _, corner in tables), f"table: the {args.target_corner} corner is measured")
@@ -188,16 +187,15 @@ def main():
             rows.append(f"{mode:6} {corner:6} {clock:10} {len(registers):9d} {mean:8.1f} {skew:7.1f} "
                         f"{len(ports):6d} {worst[0]:+10.1f} {macro_text:>14}")
             worst_ports.append((mode, corner, clock, worst, len(ports)))
-            if target and clock == args.main_clock and corner == args.target_corner:
-                aim, tolerance = target
-                failures.check(abs(mean - aim) <= tolerance,
-                               f"insertion: {mode} {corner} {clock} mean {mean:.1f} within {aim:.0f} +/- {tolerance:.0f}")
+            if limit is not None and clock == args.main_clock and corner == args.target_corner:
+                failures.check(mean <= limit,
+                               f"insertion: {mode} {corner} {clock} mean {mean:.1f} within the limit of {limit:.0f}")
     for mode, corner, clock, (offset, pin), count in worst_ports:
         failures.check(abs(offset) <= args.port_skew_limit,
                        f"port skew: {mode} {corner} {clock} {count} port registers within {args.port_skew_limit:.0f} of the mean"
                        f" (worst {offset:+.1f}{' at ' + pin if pin else ''})")
-    if target is None:
-        failures.say(f"NOTE insertion: no target for {args.level} in {args.settings}")
+    if limit is None:
+        failures.say(f"NOTE insertion: no limit for {args.level} in {args.settings}")
 
     # Slew on the clock network
     for mode in sorted({mode for mode, _ in tables}):

@@ -8,7 +8,8 @@ from collections import defaultdict
 from fnmatch import fnmatchcase
 
 TARGET_UTILIZATION = 0.62
-UTILIZATION_TOLERANCE = 0.03
+UTILIZATION_TOLERANCE = 0.01
+SITE_WIDTH = 0.054
 TOP_ASPECT = 2.0
 LAYER_LIMIT = 7
 
@@ -187,21 +188,33 @@ def check_layers(design, failures):
     failures.check(supply_only <= {"VDD", "VSS"}, f"layers: only VDD and VSS above M{LAYER_LIMIT} ({' '.join(sorted(supply_only)) or 'none'})")
 
 
-def check_utilization(level, record, design, failures):
+def check_utilization(level, record, design, settings, failures):
     die = design["die"]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     failures.check(abs(die_width - record["die_width"]) < 0.01 and abs(die_height - record["die_height"]) < 0.01,
                    f"floorplan: die {die_width:.3f} x {die_height:.3f} um is the recorded outline")
     utilization = record["utilization"]
-    near = abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE
-    if level == "exu_cluster" and not near and utilization < TARGET_UTILIZATION and record.get("bands_at_least") == 1:
-        # The top's bands cannot shrink below their set heights, which the lane's shape already allows for.
-        print(f"NOTE floorplan: utilization {100 * utilization:.1f}% with the bands at their least heights")
-        near = True
-    failures.check(near, f"floorplan: utilization {100 * utilization:.1f}% near {100 * TARGET_UTILIZATION:.0f}%")
     if level == "exu_cluster":
+        failures.check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                       f"floorplan: utilization {100 * utilization:.1f}% near {100 * TARGET_UTILIZATION:.0f}%")
         failures.check(abs(die_width / die_height - TOP_ASPECT) < 0.01,
                        f"floorplan: outline {die_width / die_height:.3f}:1, long edges north and south")
+        return
+
+    # The lane takes its share of the field that the top's outline leaves between its bands
+    number = lambda key: float(settings[key][0])
+    margin = number("core_margin")
+    lanes = record["lanes"]
+    field_width = (record["top_die_width"] - 2 * margin - (lanes - 1) * number("top_lane_channel")
+                   - 2 * number("top_lane_gap"))
+    field_height = record["top_die_height"] - 2 * margin - number("top_band_north") - number("top_band_south")
+    failures.check(field_width / lanes - SITE_WIDTH - 0.001 <= die_width <= field_width / lanes + 0.001
+                   and abs(die_height - field_height) < 0.01,
+                   f"floorplan: lane {die_width:.3f} x {die_height:.3f} um fills its share of the top's field "
+                   f"({field_width / lanes:.3f} x {field_height:.3f} um)")
+    failures.check(utilization < number("place_density"),
+                   f"floorplan: lane utilization {100 * utilization:.1f}% below the placement density "
+                   f"{number('place_density'):.2f}")
 
 
 def check_macros(level, design, lef, failures):
@@ -443,13 +456,21 @@ def main():
     except (OSError, AttributeError, ValueError, KeyError) as error:
         print(f"FAIL check_floorplan could not read its inputs: {error}")
         return 1
+    missing = [key for key in ("lanes", "utilization", "die_width", "die_height") if key not in record]
+    if args.level == "exu_lane":
+        missing += [key for key in ("top_die_width", "top_die_height") if key not in record]
+        missing += [key for key in ("core_margin", "top_lane_channel", "top_lane_gap", "top_band_north",
+                                    "top_band_south", "place_density") if key not in settings]
+    if missing:
+        print(f"FAIL check_floorplan: {' '.join(missing)} not in the record or settings")
+        return 1
     if not lef:
         print("FAIL check_floorplan: no LEF given")
         return 1
 
     failures = Failures()
     check_settings(settings, failures)
-    check_utilization(args.level, record, floorplan, failures)
+    check_utilization(args.level, record, floorplan, settings, failures)
     macros = check_macros(args.level, placed, lef, failures)
     for comp in macros.values():
         comp["width"] = lef[comp["master"]]["size"][0]

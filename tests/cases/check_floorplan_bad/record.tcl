@@ -1,1 +1,1 @@
-cell_area 180.0 macro_area 204.3 content_area 384.3 core_area 854.0 core_width 17.84 core_height 57.84 die_width 20.0 die_height 60.0 utilization 0.45 lanes 4 south_band 0 north_band 8.64 bands_at_least 0
+cell_area 180.0 macro_area 204.3 content_area 384.3 core_area 854.0 core_width 17.84 core_height 57.84 die_width 20.0 die_height 60.0 utilization 0.45 lanes 4 south_band 0 north_band 8.64 top_die_width 100.0 top_die_height 50.0
