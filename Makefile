@@ -183,7 +183,15 @@ $(TOP_VIEWS)/exu_cluster.sdc: $(TOP)/views.sdc
 $(TOP_VIEWS)/exu_cluster.gds: $(TOP)/exu_cluster.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
-TOP_HANDOFF := $(addprefix $(TOP_VIEWS)/exu_cluster,.lef .gds .v .sdc $(foreach corner,$(CORNERS),_$(corner).lib) _SS.spef _FF.spef)
+
+# Each mode's constraints for the chip, without port drivers like the views' own SDC
+HANDOFF_MODES := func shift
+$(foreach mode,$(HANDOFF_MODES),$(TOP_VIEWS)/exu_cluster_$(mode).sdc): $(TOP_VIEWS)/exu_cluster_%.sdc: constraints/exu_cluster/%.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell ' $< > $@
+	@test "$$(diff $< $@ | grep -c '^<')" = 1 || (echo "$@: expected exactly one set_driving_cell"; rm $@; exit 1)
+TOP_HANDOFF := $(addprefix $(TOP_VIEWS)/exu_cluster,.lef .gds .v .sdc $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
+	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 
 # Sign-off's early checks on each placed level
 early: $(LANE)/6_placed.odb $(TOP)/6_placed.odb
@@ -328,6 +336,95 @@ route: lane-route
 top-route: $(foreach mode,$(ROUTED_MODES),$(TOP)/reports/final_timing_$(mode).txt) $(TOP_HANDOFF)
 gds: $(LANE)/exu_lane.gds $(TOP)/exu_cluster.gds
 
+# The top's hand-off set for the chip in one folder, copied from its views once the GDS shows its cell tree: the
+# top cell alone, the lanes as child cells, and every cell defined once
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := $(addprefix exu_cluster,.gds .lef .v $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
+	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
+LANES := $(shell sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' $(RTL_DIR)/exu_pkg.sv)
+
+.PHONY: handoff
+handoff: top-route gds
+	@test -n "$(LANES)" || (echo "handoff: LANES not found in $(RTL_DIR)/exu_pkg.sv"; exit 1)
+	$(KLAYOUT_PYTHON) scripts/check_gds.py --gds $(TOP_VIEWS)/exu_cluster.gds --top exu_cluster --child exu_lane:$(LANES) \
+		--allow-empty '$(GDS_ALLOW_EMPTY)'
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(addprefix $(TOP_VIEWS)/,$(HANDOFF_FILES)) $(HANDOFF)/
+	@ls -l $(HANDOFF)
+
+# Each level's timing model against the level's own port timing on its final layout, one corner a session. A
+# sound model differs by about 1 ps, from rounding and from reading its tables. The bound of 5 ps stays under the
+# top's least slack, 12.9 ps of hold at FF, so an error in the lane's model within it cannot make a miss alone.
+VIEWS_BOUND := 5
+# The resets are bounded by set_max_delay, which a model cannot express
+ASYNC_INPUTS := $(shell sed -n 's/^set async_inputs {\(.*\)}$$/\1/p' flow/settings.tcl)
+.PHONY: check-views check-abstract test-check-views test-check-abstract test-check-gds
+check-views: check-views-exu_lane check-views-exu_cluster
+check-views-%: $(KIT)/views.tsv
+	@mkdir -p $(BUILD)/$*/measure $(BUILD)/$*/reports
+	@for corner in $(CORNERS); do \
+		echo "$*: port timing at $$corner"; \
+		KIT_DIR=$(KIT) THREADS=$(THREADS) CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_$*)" \
+		MACRO_LIBS="$(subst _SS,_$$corner,$(MACRO_LIBS_$*))" LAYOUT=$(BUILD)/$*/$(FINAL_STAGE).odb \
+		SPEF=$(BUILD)/$*/$(FINAL_STAGE)_$$corner.spef SDC=$(BUILD)/$*/views.sdc \
+		OUT=$(BUILD)/$*/measure/ports_$$corner.tsv $(PNR) scripts/port_timing.tcl \
+		> $(BUILD)/$*/measure/ports_$$corner.log 2>&1 \
+		|| { tail -20 $(BUILD)/$*/measure/ports_$$corner.log; echo "FAIL views: $* not timed at $$corner"; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_views.py --level $* --bound $(VIEWS_BOUND) --out $(BUILD)/$*/reports/views.txt \
+		$(addprefix --asynchronous ,$(ASYNC_INPUTS)) \
+		$(foreach corner,$(CORNERS),--model $(corner):$(BUILD)/$*/views/$*_$(corner).lib \
+		--timing $(corner):$(BUILD)/$*/measure/ports_$(corner).tsv)
+
+# Each level's abstract against its GDS. The chip joins the top's grid on M9, and the top joins each lane's
+# straps on M7.
+SUPPLY_LAYER_exu_lane := $(LANE_OPEN_LAYER)
+SUPPLY_LAYER_exu_cluster := M9
+check-abstract: check-abstract-exu_lane check-abstract-exu_cluster
+check-abstract-%:
+	$(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(BUILD)/$*/views/$*.lef --gds $(BUILD)/$*/views/$*.gds --top $* \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --supply-layer $(SUPPLY_LAYER_$*)
+
+# Bad cases of the model, abstract and GDS checks. Each good case passes first.
+BAD_VIEWS := tests/cases/check_views_bad
+BAD_LEF := tests/cases/check_abstract_bad
+BAD_TREE := tests/cases/check_gds_bad
+VIEWS_CASE = $(PYTHON) scripts/check_views.py --level views_case --bound $(VIEWS_BOUND) --out $(TEST_CHECKS)/$(1).txt \
+	--model SS:$(BAD_VIEWS)/$(2) --timing SS:$(BAD_VIEWS)/$(3)
+ABSTRACT_LEF_CASE = $(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(BAD_LEF)/$(1) --gds $(BAD_LEF)/$(2) --top blk \
+	--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --supply-layer $(3)
+TREE_CASE = $(KLAYOUT_PYTHON) scripts/check_gds.py --gds $(BAD_TREE)/$(1) --top top --child blk:$(2)
+
+test-check-views:
+	@mkdir -p $(TEST_CHECKS)
+	@$(call VIEWS_CASE,views_good,model.lib,timing.tsv) > $(TEST_CHECKS)/views_good.log 2>&1 \
+		|| (cat $(TEST_CHECKS)/views_good.log; echo "views_good: the unchanged case must pass"; exit 1)
+	@echo "views_good: passed"
+	$(call expect_failure,$(call VIEWS_CASE,views_shifted,shifted.lib,timing.tsv),views_shifted,SS setup: 1 arcs differ)
+	$(call expect_failure,$(call VIEWS_CASE,views_missing_arc,missing_arc.lib,timing.tsv),views_missing_arc,SS arcs: hold cg_en_alu)
+	$(call expect_failure,$(call VIEWS_CASE,views_truncated,truncated.lib,timing.tsv),views_truncated,SS: inputs not read)
+	$(call expect_failure,$(call VIEWS_CASE,views_no_timing,model.lib,absent.tsv),views_no_timing,SS: inputs not read)
+
+test-check-abstract:
+	@mkdir -p $(TEST_CHECKS)
+	@$(call ABSTRACT_LEF_CASE,block.lef,block.gds.txt,M7) > $(TEST_CHECKS)/lef_good.log 2>&1 \
+		|| (cat $(TEST_CHECKS)/lef_good.log; echo "lef_good: the unchanged case must pass"; exit 1)
+	@echo "lef_good: passed"
+	$(call expect_failure,$(call ABSTRACT_LEF_CASE,moved_pin.lef,block.gds.txt,M7),lef_moved_pin,pins: a M5)
+	$(call expect_failure,$(call ABSTRACT_LEF_CASE,open_layer.lef,block.gds.txt,M7),lef_open_layer,obstructions: M2)
+	$(call expect_failure,$(call ABSTRACT_LEF_CASE,block.lef,block.gds.txt,M9),lef_supply_layer,supply: VDD on M7)
+	$(call expect_failure,$(call ABSTRACT_LEF_CASE,polygon.lef,block.gds.txt,M7),lef_unparsed,check_abstract could not read)
+	$(call expect_failure,$(call ABSTRACT_LEF_CASE,block.lef,absent.gds,M7),lef_no_gds,check_abstract could not read)
+
+test-check-gds:
+	@mkdir -p $(TEST_CHECKS)
+	@$(call TREE_CASE,good.gds.txt,2) > $(TEST_CHECKS)/tree_good.log 2>&1 \
+		|| (cat $(TEST_CHECKS)/tree_good.log; echo "tree_good: the unchanged case must pass"; exit 1)
+	@echo "tree_good: passed"
+	$(call expect_failure,$(call TREE_CASE,copied.gds.txt,2),tree_copied,cells: 1 cells defined twice)
+	$(call expect_failure,$(call TREE_CASE,good.gds.txt,1),tree_children,children: blk placed 2 times)
+	$(call expect_failure,$(call TREE_CASE,absent.gds,2),tree_no_gds,check_gds could not read)
+
 # The merge must refuse a placed cell without a layout that may not be empty, and one that no LEF gives. The
 # abstract must refuse a signal wire on the open layer. The good cases pass first.
 BAD_GDS := tests/cases/gds_merge_bad
@@ -362,20 +459,31 @@ LANE_LAYOUT = $(firstword $(wildcard $(LANE)/10_final.def $(LANE)/9_route.def) $
 TOP_LAYOUT = $(firstword $(wildcard $(TOP)/10_final.def) $(TOP)/6_placed.def)
 TOP_NETLIST = $(firstword $(wildcard $(TOP)/10_final.v $(TOP)/6_placed.v) $(TOP)/synth/netlist.v)
 
+# Every netlist, stage and GDS of a level must be free of SLVT. Each one is named, so a level that has not yet
+# reached its GDS fails here.
+FLOW_STAGES := 1_floorplan 2_scan 3_power 4_global 5_stitch 6_placed 7_cts 8_grt 9_route 10_final
+vt_sources = --netlist $(BUILD)/$(1)/synth/netlist.v $(addprefix --netlist ,$(wildcard $(BUILD)/$(1)/6_placed.v)) \
+	--netlist $(BUILD)/$(1)/10_final.v $(foreach stage,$(FLOW_STAGES),--stage $(BUILD)/$(1)/$(stage).def) \
+	--gds $(BUILD)/$(1)/$(1).gds
+
 vt-report: $(KIT)/views.tsv
 	@mkdir -p $(LANE)/reports $(TOP)/reports
 	@status=0; \
-	$(PYTHON) scripts/vt_report.py --level exu_lane --def $(LANE_LAYOUT) --sdc constraints/exu_lane/func.sdc \
-		--netlist $(LANE)/synth/netlist.v $(addprefix --netlist ,$(wildcard $(LANE)/6_placed.v $(LANE)/10_final.v)) \
-		$(KIT_LEFS) --lef $(FAKERAM_LEF) --out $(LANE)/reports/vt_report.txt || status=1; \
-	$(PYTHON) scripts/vt_report.py --level exu_cluster --def $(TOP_LAYOUT) --sdc constraints/exu_cluster/func.sdc \
-		--netlist $(TOP)/synth/netlist.v $(addprefix --netlist ,$(wildcard $(TOP)/6_placed.v $(TOP)/10_final.v)) \
-		$(KIT_LEFS) --lef $(LANE_VIEWS)/exu_lane.lef --out $(TOP)/reports/vt_report.txt || status=1; \
+	$(KLAYOUT_PYTHON) scripts/vt_report.py --level exu_lane --def $(LANE_LAYOUT) --sdc constraints/exu_lane/func.sdc \
+		$(call vt_sources,exu_lane) $(KIT_LEFS) --lef $(FAKERAM_LEF) --out $(LANE)/reports/vt_report.txt || status=1; \
+	$(KLAYOUT_PYTHON) scripts/vt_report.py --level exu_cluster --def $(TOP_LAYOUT) --sdc constraints/exu_cluster/func.sdc \
+		$(call vt_sources,exu_cluster) $(KIT_LEFS) --lef $(LANE_VIEWS)/exu_lane.lef --out $(TOP)/reports/vt_report.txt \
+		|| status=1; \
 	exit $$status
 
 check-refill: $(KIT)/views.tsv
 	$(PYTHON) scripts/check_refill.py --def $(TOP_LAYOUT) --netlist $(TOP_NETLIST) --top exu_cluster \
 		--clock core_clk $(KIT_LEFS) --lef $(LANE_VIEWS)/exu_lane.lef
+
+# The refill pins' table for the integration document, from the top's final layout
+.PHONY: refill-pins
+refill-pins:
+	$(PYTHON) scripts/refill_pins.py --def $(TOP)/10_final.def --out doc/refill_pins.rst
 
 # Each bad case must fail, and for its own reason: exit 1 and the expected FAIL line
 BAD_VT := tests/cases/vt_report_bad
@@ -388,17 +496,26 @@ define expect_failure
 	else echo "$(2): expected exit 1 and 'FAIL $(3)', got exit $$status"; exit 1; fi
 endef
 
-VT_BAD = $(PYTHON) scripts/vt_report.py --level exu_lane --sdc constraints/exu_lane/func.sdc $(KIT_LEFS) \
+VT_BAD = $(KLAYOUT_PYTHON) scripts/vt_report.py --level exu_lane --sdc constraints/exu_lane/func.sdc $(KIT_LEFS) \
 	--out $(TEST_CHECKS)/$(1).txt --def $(BAD_VT)/$(2)
 
+# The good layout passes first, so that the failures read beside it come from the other source alone
 test-vt-report: $(KIT)/views.tsv
 	@mkdir -p $(TEST_CHECKS)
+	@$(call VT_BAD,vt_good,good.def) --stage $(BAD_VT)/good.def > $(TEST_CHECKS)/vt_good.log 2>&1 \
+		|| (cat $(TEST_CHECKS)/vt_good.log; echo "vt_good: the unchanged case must pass"; exit 1)
+	@echo "vt_good: passed"
 	$(call expect_failure,$(call VT_BAD,vt_slvt,slvt.def),vt_slvt,SLVT instances in the layout)
 	$(call expect_failure,$(call VT_BAD,vt_low_rvt,low_rvt.def),vt_low_rvt,RVT share)
 	$(call expect_failure,$(call VT_BAD,vt_slvt_netlist,low_rvt.def) --netlist $(BAD_VT)/slvt.v,vt_slvt_netlist,SLVT in $(BAD_VT)/slvt.v)
+	$(call expect_failure,$(call VT_BAD,vt_slvt_stage,good.def) --stage $(BAD_VT)/slvt_stage.def,vt_slvt_stage,SLVT in $(BAD_VT)/slvt_stage.def)
+	$(call expect_failure,$(call VT_BAD,vt_slvt_gds,good.def) --gds $(BAD_VT)/slvt.gds.txt,vt_slvt_gds,SLVT in $(BAD_VT)/slvt.gds.txt)
+	$(call expect_failure,$(call VT_BAD,vt_unparsed,good.def) --stage $(BAD_VT)/slvt.v,vt_unparsed,unreadable stage)
+	$(call expect_failure,$(call VT_BAD,vt_missing,good.def) --stage $(BAD_VT)/absent.def,vt_missing,unreadable stage)
 
 REFILL_BAD = $(PYTHON) scripts/check_refill.py --top exu_cluster --clock core_clk $(KIT_LEFS) \
 	--def $(BAD_REFILL)/$(1) --netlist $(BAD_REFILL)/$(2)
+REFILL_PINS = $(PYTHON) scripts/refill_pins.py --def $(BAD_REFILL)/$(1) --out $(TEST_CHECKS)/$(2).rst
 
 # The small good pair passes first, so that each failure below comes from its one change
 test-check-refill: $(KIT)/views.tsv
@@ -408,6 +525,10 @@ test-check-refill: $(KIT)/views.tsv
 	@echo "refill_good: passed"
 	$(call expect_failure,$(call REFILL_BAD,swapped.def,netlist.v),refill_swapped,pins: one bit order)
 	$(call expect_failure,$(call REFILL_BAD,placed.def,bad_stages.v),refill_bad_stages,stages:)
+	@$(call REFILL_PINS,placed.def,refill_pins) > $(TEST_CHECKS)/refill_pins.log 2>&1 \
+		|| (cat $(TEST_CHECKS)/refill_pins.log; echo "refill_pins: the good case must pass"; exit 1)
+	@echo "refill_pins: table of the good case in $(TEST_CHECKS)/refill_pins.rst"
+	$(call expect_failure,$(call REFILL_PINS,absent.def,refill_pins_absent),refill_pins_absent,refill_pins could not read)
 
 # Scan shift through every chain of each level's last netlist: the final one where it exists, else one written
 # from the last layout. Like the checks above, it starts no stage.
@@ -547,7 +668,8 @@ placed-parasitics: $(KIT)/views.tsv
 
 # Every project check on the final layouts, one line each
 SIGNOFF_SIMULATIONS ?= scan-sim xprop-sim
-SIGNOFF_CHECKS := vt-report check-refill check-floorplan check-clocks flat-timing $(SIGNOFF_SIMULATIONS)
+SIGNOFF_CHECKS := vt-report check-refill check-floorplan check-clocks flat-timing check-views check-abstract \
+	$(SIGNOFF_SIMULATIONS)
 signoff-checks:
 	@mkdir -p $(BUILD)/signoff_checks
 	@failed=0; for check in $(SIGNOFF_CHECKS); do \

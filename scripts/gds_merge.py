@@ -19,6 +19,14 @@ def macro_names(paths):
     return names
 
 
+def same_layout(layout, first, second):
+    for layer in layout.layer_indexes():
+        difference = db.Region(first.begin_shapes_rec(layer)) ^ db.Region(second.begin_shapes_rec(layer))
+        if not difference.is_empty():
+            return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -86,12 +94,39 @@ def main():
         print(f"FAIL cells: no layout for {len(refused)} placed cells: {' '.join(refused[:10])}")
         return 1
 
+    # Cells copied twice
+    # A child level's layout brings its own copies of the kit's cells and vias, which the copy names NAME$1. A copy
+    # that matches the cell of that name is dropped and its instances point there. A via that the child level
+    # defined otherwise keeps its own layout under a plain name.
+    merged = 0
+    renamed = 0
+    for cell in list(layout.each_cell()):
+        match = re.fullmatch(r"(.+)\$(\d+)", cell.name)
+        original = layout.cell(match.group(1)) if match else None
+        if original is None:
+            continue
+        if not same_layout(layout, cell, original):
+            name = f"{match.group(1)}_{match.group(2)}"
+            if layout.cell(name) is not None:
+                print(f"FAIL cells: {cell.name} differs from {original.name}, and {name} is taken")
+                return 1
+            cell.name = name
+            renamed += 1
+            continue
+        for parent_index in list(cell.each_parent_cell()):
+            parent = layout.cell(parent_index)
+            for instance in list(parent.each_inst()):
+                if instance.cell_index == cell.cell_index():
+                    instance.cell_index = original.cell_index()
+        layout.delete_cell(cell.cell_index())
+        merged += 1
+
     # Writing the top cell and all below it
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
-    print(f"gds: {args.out}, {len(filled)} cells from their layouts"
+    print(f"gds: {args.out}, {len(filled)} cells from their layouts, {merged} copies joined to their originals, {renamed} renamed"
           + (f", {len(empty)} left empty: {' '.join(empty)}" if empty else ""))
     return 0
 

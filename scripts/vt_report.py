@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Counts a level's instances by class and threshold flavour, and holds the level to the Vt mix."""
+"""Counts a level's instances by class and Vt flavour, holds it to the Vt mix, and finds no SLVT cell in any source."""
 
 import argparse
 import re
@@ -13,8 +13,8 @@ MIN_RVT_SHARE = 0.30
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 FLAVOUR_ORDER = ["RVT", "LVT", "SLVT", "SRAM"]
 CELL_NAME = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL|SRAM)$")
-SLVT_CELL = re.compile(r"\b\w+_ASAP7_75t_SL\b")
-ANY_CELL = re.compile(r"\b\w+_ASAP7_75t_(?:R|L|SL|SRAM)\b")
+ANY_CELL = re.compile(r"\b\w+?_ASAP7_75t_(R|L|SL|SRAM)\b")
+COMPONENT = re.compile(r"^\s*-\s+\S+\s+(\S+)", re.M)
 
 CLASSES = ["sequential", "clock", "buffers and inverters", "combinational", "physical"]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -115,11 +115,62 @@ def table(counts):
     return lines, logic, logic_total
 
 
+def netlist_cells(path):
+    with open(path) as handle:
+        return Counter(match.group(0) for match in ANY_CELL.finditer(handle.read()))
+
+
+def layout_cells(path):
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise ValueError("no COMPONENTS section")
+    return Counter(master for master in COMPONENT.findall(section.group(1)) if CELL_NAME.match(master))
+
+
+def gds_cells(path):
+    """Placements of each kit cell through the whole hierarchy."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(path)
+    children = {}
+    parents = Counter()
+    for cell in layout.each_cell():
+        children[cell.cell_index()] = Counter()
+        for instance in cell.each_inst():
+            children[cell.cell_index()][instance.cell_index] += instance.size()
+    for counts in children.values():
+        parents.update(counts.keys())
+
+    # Parents before children, so that each cell's placements are complete before they pass down
+    placed = Counter({index: 1 for index in children if parents[index] == 0})
+    ready = list(placed)
+    while ready:
+        index = ready.pop()
+        for child, count in children[index].items():
+            placed[child] += placed[index] * count
+            parents[child] -= 1
+            if parents[child] == 0:
+                ready.append(child)
+
+    # A child level's copy of a kit cell can carry a suffix such as $1
+    cells = Counter()
+    for index, count in placed.items():
+        name = layout.cell(index).name.split("$")[0]
+        if CELL_NAME.match(name):
+            cells[name] += count
+    return cells
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--netlist", action="append", default=[])
+    parser.add_argument("--stage", action="append", default=[], help="DEF of a stage of the flow")
+    parser.add_argument("--gds", action="append", default=[])
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--out", required=True)
@@ -129,16 +180,31 @@ def main():
         lef = read_lef(args.lef)
         design = read_def(args.layout)
         ports = clock_ports(args.sdc)
-        netlists = {}
-        for path in args.netlist:
-            with open(path) as handle:
-                text = handle.read()
-            netlists[path] = (len(ANY_CELL.findall(text)), sorted(set(SLVT_CELL.findall(text))))
     except (OSError, AttributeError, ValueError, KeyError) as error:
         print(f"FAIL vt_report could not read its inputs: {error}")
         return 1
 
+    # Every netlist, stage and GDS of the flow, each read on its own so that one unreadable source is named
     failures = []
+    sources = []
+    readers = [("netlist", path, netlist_cells) for path in args.netlist]
+    readers += [("stage", path, layout_cells) for path in args.stage]
+    readers += [("gds", path, gds_cells) for path in args.gds]
+    for kind, path, reader in readers:
+        try:
+            cells = reader(path)
+        except (OSError, ValueError, RuntimeError) as error:
+            failures.append(f"unreadable {kind} {path}: {error}")
+            continue
+        counts = Counter()
+        for name, count in cells.items():
+            counts[FLAVOURS[CELL_NAME.match(name).group(2)]] += count
+        sources.append((kind, path, counts))
+        slvt = sorted(name for name in cells if name.endswith("_ASAP7_75t_SL"))
+        if not cells:
+            failures.append(f"unreadable {kind} {path}: no kit cells in it")
+        if slvt:
+            failures.append(f"SLVT in {path}: {counts['SLVT']} cells of {' '.join(slvt)}")
     if not lef:
         failures.append("no LEF given")
     if not ports:
@@ -160,9 +226,12 @@ def main():
     report.append(f"macros ({len(macros)}):")
     report += [f"  {inst}  {master}" for inst, master in macros] or ["  none"]
     report.append("")
-    for path, (cells, slvt) in netlists.items():
-        report.append(f"netlist {path}: {cells} cell references, {len(slvt)} SLVT cell types")
-    if netlists:
+    if sources:
+        report.append("Sources, as kit cells by flavour (netlists count references, the GDS its placements):")
+        report.append(f"  {'':<8}" + "".join(f"{flavour:>9}" for flavour in FLAVOUR_ORDER) + f"{'total':>9}  file")
+        for kind, path, counts in sources:
+            report.append(f"  {kind:<8}" + "".join(f"{counts[flavour]:>9}" for flavour in FLAVOUR_ORDER)
+                          + f"{sum(counts.values()):>9}  {path}")
         report.append("")
 
     # Verdicts
@@ -173,17 +242,14 @@ def main():
     slvt_instances = [inst for inst, comp in design["components"].items() if comp["master"].endswith("_ASAP7_75t_SL")]
     if slvt_instances:
         failures.append(f"SLVT instances in the layout: {len(slvt_instances)} ({slvt_instances[0]} ...)")
-    for path, (cells, slvt) in netlists.items():
-        if cells == 0:
-            failures.append(f"no cells in {path}")
-        if slvt:
-            failures.append(f"SLVT in {path}: {' '.join(slvt)}")
     share = logic["RVT"] / logic_total if logic_total else 0.0
     if share < MIN_RVT_SHARE:
         failures.append(f"RVT share {100 * share:.1f}% is under {100 * MIN_RVT_SHARE:.0f}%")
 
     report += [f"FAIL {failure}" for failure in failures]
-    report.append(f"vt_report {args.level}: {'FAIL' if failures else 'PASS'}, {len(slvt_instances)} SLVT instances, RVT"
+    slvt_sources = sum(1 for _, _, counts in sources if counts["SLVT"])
+    report.append(f"vt_report {args.level}: {'FAIL' if failures else 'PASS'}, {len(slvt_instances)} SLVT instances,"
+                  f" SLVT in {slvt_sources} of {len(sources)} other sources, RVT"
                   f" {100 * share:.1f}% of {logic_total} standard-cell instances (at least {100 * MIN_RVT_SHARE:.0f}%)")
     text = "\n".join(report) + "\n"
     try:
