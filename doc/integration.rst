@@ -187,22 +187,34 @@ order of the final layout follows.
 Views
 -----
 
-The block is handed over as these views, all built from the final routed database by the project's Makefile.
+The block is handed over as these views, all built from the final routed database by ``make handoff``, which
+collects them in ``build/handoff``.
 
-=================== ===================================================================================
-View                Contents
-=================== ===================================================================================
-GDS                 the block's layout with the lane layouts and SRAM macros merged in
-LEF                 abstract with the signal pins on M4 to M7, the supply pins on M9 and obstructions on
-                    M1 to M9 over the whole outline
-Liberty             timing model at SS, 0.63 V, 100 C, the sign-off corner, with TT and FF beside it
-netlist             Verilog netlist of ``exu_cluster`` and ``exu_lane`` with scan stitched
-SPEF                parasitics of the routed top and lanes
-SDC                 the block's constraints for ``func`` and ``shift``
-=================== ===================================================================================
+=============================== ===================================================================================
+View                            Contents
+=============================== ===================================================================================
+``exu_cluster.gds``             the block's layout, with ``exu_lane`` as a child cell placed twice and the kit's
+                                cells merged in, every cell defined once. The register-file SRAMs are the kit's
+                                empty cells
+``exu_cluster.lef``             abstract with the signal pins on M4 to M7, the supply pins on M9 and obstructions on
+                                M1 to M9 over the whole outline
+``exu_cluster_SS.lib``          timing model at SS, 0.63 V, 100 C, the sign-off corner, with ``_TT`` and ``_FF``
+                                beside it
+``exu_cluster.v``               netlist of the top with scan stitched, the lanes as cells
+``exu_cluster_SS.spef``         parasitics of the routed top at SS, with ``_TT`` and ``_FF`` beside it
+``exu_cluster_func.sdc``        the block's constraints for ``func``, and ``_shift`` for scan shift, without the port
+                                drivers. Both source the sign-off command's SDC helpers (``sdc.tcl``)
+=============================== ===================================================================================
 
-The Vt report by instance class goes with them and shows no SLVT instance. Neither level is signed off yet, and no
-view has been handed over.
+Each timing model was compared with the block's own timing of the same port paths on the final layout, at each
+corner (``make check-views``). The largest difference is about 1 ps. The model's setup arcs on ``core_rst_n`` and
+``ring_rst_n`` are the exception and must not be used: the block's constraints bound the resets with a maximum
+delay that ignores the clock's latency, which a model cannot express, so the model credits the resets with the
+clock tree's delay. The resets are asynchronous and need no timing against either clock. The abstract's pins,
+obstructions and supply pins were compared with the GDS (``make check-abstract``).
+
+The Vt report by instance class goes with them and shows no SLVT instance in any netlist, stage database or the
+GDS of either level.
 
 
 The load-store unit's obligations

@@ -86,12 +86,12 @@ if {$level eq "exu_cluster"} {
     -offset [to_microns [to_dbu $pair_offset]]
   add_pdn_stripe -grid core -layer M9 -width $strap_width_top -pitch $strap_pitch_top -offset [expr {$strap_pitch_top / 2}]
 
-  # The lanes cut M5 and M6, so the south band had VDD on M6 only at its top. A VDD strap on M6 and M8 near its
-  # bottom edge, and M5 at twice the density in the bands, shorten the path to every row.
-  add_pdn_stripe -grid core -layer M6 -width $strap_width_m6 -pitch $strap_pitch_m6 -offset $band_offset_vdd_top \
-    -nets VDD -number_of_straps 1
-  add_pdn_stripe -grid core -layer M8 -width $strap_width_top -pitch $strap_pitch_top -offset $band_offset_vdd_top \
-    -nets VDD -number_of_straps 1
+  # The lanes cut M5 and M6, so the bands' cells reach M7 only through the bands' own M5 and M6. M5 comes at twice
+  # the density of M6 there, so that a rail is never more than 2.7 um from a strap of its net.
+  foreach {offset net} $band_straps_m6_top {
+    add_pdn_stripe -grid core -layer M6 -width $strap_width_m6 -pitch $strap_pitch_m6 -offset $offset -nets $net \
+      -number_of_straps 1
+  }
   add_pdn_stripe -grid core -layer M5 -width $strap_width_m5 -pitch $strap_pitch_m5 -offset [expr {$strap_pitch_m5 / 4}] \
     -starts_with POWER
   # Rows west of lane 0

@@ -52,11 +52,14 @@ set strap_width_m7 0.544
 set strap_pitch_m7 10.8
 set strap_width_top 1.6
 set strap_pitch_top 10.8
-# Top: gap within each VDD and VSS pair on M8, offset of the VDD straps low in the south band from the core's
-# bottom edge, and offset of the VSS strap on M5 west of lane 0 from the core's west edge
+# Top: gap within each VDD and VSS pair on M8, and offset of the VSS strap on M5 west of lane 0 from the core's
+# west edge
 set strap_spacing_m8_top 1.1
-set band_offset_vdd_top 1.35
 set margin_offset_vss_top 0.81
+# The south band's rows reach M7 only through its own M5 and M6, and at the 10.8 um pitch M6 crosses it once for
+# each net, which held 7 mV of the top's drop in r10. So it gets one more M6 strap of each net, low in the band,
+# given as offsets from the core's bottom edge. Denser M6 everywhere put straps beside the lanes' pins.
+set band_straps_m6_top {1.35 VDD 8.1 VSS}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 # The lane's M5 and M6 straps come twice as close as the top's. Its SRAM clock buffers stand beside the columns,
@@ -75,7 +78,7 @@ set sram_strap_offset_m5 0.722
 # Placement
 # On the top's outline the lane's cells need 0.74 of its free area
 set place_density 0.76
-# The top's bands hold its cells at about 0.74 of their free area. At 0.70 the placer spread the load-store
+# The top's bands hold its cells at about 0.73 of their free rows. At 0.70 the placer spread the load-store
 # slices into the north band.
 set top_place_density 0.80
 

@@ -148,3 +148,23 @@ run has a short record beside this table.
      - 0
      - 0
      - 257.0 x 128.5 die
+   * - `r10 <r10_outline.rst>`__
+     - af29813
+     - exu_lane (2 lanes)
+     - final, views
+     - +9.8
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 116.1 x 94.0 die
+   * - `r10 <r10_outline.rst>`__
+     - af29813
+     - exu_cluster (2 lanes)
+     - final, views
+     - +82.9
+     - 0
+     - +13.9 (FF)
+     - 0
+     - 0
+     - 237.6 x 118.8 die
