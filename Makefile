@@ -679,12 +679,33 @@ signoff-checks:
 
 # Both levels to GDS, the whole sign-off run on the lane and then the top, which reads the lane's verdict, and the
 # project's own checks. Each step runs even when one before it fails, and any failure fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release holds each level to the release bars
+SIGNOFF_FLAGS ?=
 signoff: gds route top-route
 	@status=0; \
-	$(SIGNOFF) run signoff/exu_lane.toml --out $(BUILD)/signoff/exu_lane || status=1; \
-	$(SIGNOFF) run signoff/exu_cluster.toml --out $(BUILD)/signoff/exu_cluster || status=1; \
+	$(SIGNOFF) run signoff/exu_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_lane || status=1; \
+	$(SIGNOFF) run signoff/exu_cluster.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_cluster || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
+
+# The top-level testbench must reject a load buffer that reports empty while a short load is read out, and a
+# store data register that reloads without a beat. Each case edits one line of a copy of the RTL.
+BAD_BENCH := tests/cases/bench_bad
+BENCH_BAD_RTL := $(TEST_CHECKS)/bench_bad
+BENCH_FILES := model/exu_fault_pkg.sv model/fakeregfile_32x46.sv model/ICGx1_ASAP7_75t_R.sv model/exu_ref_pkg.sv tb/exu_tb.sv
+BENCH_BAD = ($(call sim_bench,exu_tb,tb,,$(subst $(RTL_DIR)/$(2).sv,$(BENCH_BAD_RTL)/$(2).sv,$(RTL)) $(BENCH_FILES) \
+	+test=$(1),$(TEST_CHECKS)/bench_$(2).log); status=$$?; sed -n 's/^BENCH FAIL: /FAIL /p' $(TEST_CHECKS)/bench_$(2).log; \
+	exit $$status)
+.PHONY: test-bench
+test-bench:
+	@rm -rf $(BENCH_BAD_RTL) && mkdir -p $(BENCH_BAD_RTL)
+	@for unit in exu_lsu_load exu_lsu_store; do \
+		sed -f $(BAD_BENCH)/$$unit.sed $(RTL_DIR)/$$unit.sv > $(BENCH_BAD_RTL)/$$unit.sv; \
+		test "$$(diff $(RTL_DIR)/$$unit.sv $(BENCH_BAD_RTL)/$$unit.sv | grep -c '^<')" = 1 \
+			|| { echo "test-bench: the edit of $$unit did not change exactly one line"; exit 1; }; \
+	done
+	$(call expect_failure,$(call BENCH_BAD,links,exu_lsu_load),bench_load_empty,link reset 0 cycles after the last beat of a 1-element load)
+	$(call expect_failure,$(call BENCH_BAD,workload,exu_lsu_store),bench_store_data,lsu_st_data changed)
 
 # Bad cases of the clock and flat timing checks
 BAD_CLOCKS := tests/cases/check_clocks_bad

@@ -51,7 +51,8 @@ scan_in              in    9               north          chains 0 to 7 in ``cor
 scan_out             out   9               north          chain outputs, stitched by the flow
 ==================== ===== ======= ======= ======= ====== ================================================================
 
-``lsu_st_data`` and ``lsu_st_err`` are meaningful only with ``lsu_st_valid``, and ``ring_out_data`` only with
+``lsu_st_data`` and ``lsu_st_err`` are meaningful only with ``lsu_st_valid``. ``lsu_st_data`` changes only in a
+cycle with ``lsu_st_valid`` and holds the last beat in the others. ``ring_out_data`` is meaningful only with
 ``ring_out_valid`` (it follows ``ring_in_data`` in the other cycles). Bits [95:74] of ``iss_op`` are ignored.
 
 ``iss_idle`` is a register. It is high in cycle X+1 when, in X, the port register, the queue and the head are empty,
@@ -374,9 +375,10 @@ Link-down
 ~~~~~~~~~
 
 When the cluster sees ``lsu_peer_up`` low in cycle P on the port, after having seen it high with ``lsu_link_up``
-high, it flushes the link and ``lsu_link_up`` is low from ``P + 2``. It stays low until the flush is over (every
-claimed load beat read and no store beat outstanding), and rises in the next cycle, even if ``lsu_peer_up`` is still
-low. The load-store unit's side of the rules is given in :doc:`integration`.
+high, it flushes the link and ``lsu_link_up`` is low from ``P + 2``. It stays low until the flush is over, and rises in the next cycle, even if ``lsu_peer_up`` is still low. The
+flush is over when no store beat is outstanding and the read-out of every load dispatched in ``P + 1`` or earlier
+has ended, whatever the load's length, so ``lsu_link_up`` is high again from ``D + 14`` of the last such load, or
+from ``P + 3`` if no read-out was running. The load-store unit's side of the rules is given in :doc:`integration`.
 
 Loads at link-down
   Claimed beats are still read out, so a load dispatched in ``P + 1`` or earlier completes normally. Every other load

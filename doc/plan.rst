@@ -459,7 +459,8 @@ Link down and up
 fall after having seen it high with ``lsu_link_up`` high, it flushes the link (R2-1). With ``lsu_peer_up`` low on
 the port in cycle P, the cluster sees it in P+1 and ``lsu_link_up`` is low from P+2. Then:
 
-- load beats not yet claimed by a dispatched load are discarded, and claimed beats are still read out
+- load beats not yet claimed by a dispatched load are discarded, and claimed beats are still read out. The flush
+  waits until the read-out of every load dispatched by then is over, whatever its length (``D + 14``)
 - store beats not yet sent are dropped without an error, and the store credit count returns to 8 and stays there
   while the link is down
 - credits that arrive while either link-up is low are ignored
