@@ -18,12 +18,59 @@ foreach inst [$block getInsts] {
     lappend srams $inst
   }
 }
+# The buffers draw the lane's largest cell currents, so each one stands midway between an M5 strap of each net,
+# no more than 1.35 um of rail from either. Left at the pins, some were 5 um from a strap, where the macros' halo
+# cuts the M5 straps.
+set keepouts {}
+foreach inst $srams {
+  set box [$inst getBBox]
+  set halo [to_dbu [expr {$macro_halo + 1.0}]]
+  lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] [$box yMin] [$box yMax]]
+}
+proc strap_seats {y} {
+  set straps {}
+  foreach net {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDX] > [$box getDY]} continue
+        if {$y >= [$box yMin] && $y <= [$box yMax]} {
+          lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] $net]
+        }
+      }
+    }
+  }
+  set straps [lsort -integer -index 0 $straps]
+  set seats {}
+  foreach first [lrange $straps 0 end-1] second [lrange $straps 1 end] {
+    if {[lindex $first 1] ne [lindex $second 1]} {
+      lappend seats [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
+    }
+  }
+  return $seats
+}
+set buffer_width [[[ord::get_db] findMaster $cts_sram_buffer] getWidth]
 foreach sram $srams {
   set pins [lmap name $sram_clock_pins {$sram findITerm $name}]
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
   set names [lmap pin $pins {string cat [$sram getName] / [[$pin getMTerm] getName]}]
+  set seat ""
+  foreach x [strap_seats $pin_y] {
+    set free 1
+    foreach keepout $keepouts {
+      lassign $keepout x0 x1 y0 y1
+      if {$x > $x0 && $x < $x1 && $pin_y >= $y0 && $pin_y <= $y1} {
+        set free 0
+      }
+    }
+    if {$free && ($seat eq "" || abs($x - $pin_x) < abs($seat - $pin_x))} {
+      set seat $x
+    }
+  }
+  if {$seat eq ""} {
+    error "cts: no place between M5 straps near [$sram getName]"
+  }
   set buffer [insert_buffer -buffer_cell $cts_sram_buffer -load_pins [get_pins $names] \
-    -location [list [expr {[to_microns $pin_x] + 2}] [to_microns $pin_y]] \
+    -location [list [to_microns [expr {$seat - $buffer_width / 2}]] [to_microns $pin_y]] \
     -buffer_name clkbuf_sram -net_name clknet_sram]
   set_dont_touch $buffer
   set_dont_touch [get_nets -of_objects [get_pins $names]]

@@ -45,25 +45,36 @@ set main_clock core_clk
 # Power grid
 set rail_width 0.018
 set strap_width_m5 0.12
-set strap_pitch_m5 10.8
+# The top's M5 runs evenly at 3.6 um for each net. Each rail reaches M5 only through a single stack of vias at
+# every strap of its net, and under the south band's densest cells these stacks and the rails between them took
+# most of the drop. Closer straps would add via pads on M3 and M4, and M4 is the top's busiest layer.
+set strap_pitch_m5 3.6
 set strap_width_m6 0.288
 set strap_pitch_m6 10.8
 set strap_width_m7 0.544
 set strap_pitch_m7 10.8
 set strap_width_top 1.6
 set strap_pitch_top 10.8
-# Top: gap within each VDD and VSS pair on M8, and offset of the VSS strap on M5 west of lane 0 from the core's
-# west edge
+# M9 carries no signals, so it comes at twice the density of M8. A lane's strap then reaches M9 over at most
+# 2.7 um of M8, where it had up to 5.4 um.
+set strap_pitch_m9_top 5.4
+# Top: gap within each VDD and VSS pair on M8, and the offset of the VDD strap on M5 west of lane 0 from the core's
+# west edge (the even M5 starts with VSS at 2.88 um and VDD at 4.68 um)
 set strap_spacing_m8_top 1.1
-set margin_offset_vss_top 0.81
-# The south band's rows reach M7 only through its own M5 and M6, and at the 10.8 um pitch M6 crosses it once for
-# each net, which held 7 mV of the top's drop in r10. So it gets one more M6 strap of each net, low in the band,
-# given as offsets from the core's bottom edge. Denser M6 everywhere put straps beside the lanes' pins.
-set band_straps_m6_top {1.35 VDD 8.1 VSS}
+set margin_offset_vdd_top 0.81
+# The south band's rows reach M7 only through its own M5 and M6. With the regular straps (VSS at 5.4 and VDD at
+# 10.8 um) these give the band an M6 strap about every 1.8 um, alternating, so that no cell is more than 1.8 um
+# of M5 from a strap of each net. Offsets are from the core's bottom edge. At the 10.8 um pitch M6 crossed the band
+# once for each net, which held 7 mV of the top's drop in r10.
+set band_straps_m6_top {0.27 VDD 1.8 VSS 3.6 VDD 7.2 VDD 9.0 VSS 12.6 VSS}
+# The refill stages sit at the band's bottom edge, below the band's M8 pair. An M8 strap there takes their VDD
+# current to M9 from the band's lowest M6 strap.
+set band_straps_m8_top {0.55 VDD}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
-# The lane's M5 and M6 straps come twice as close as the top's. Its SRAM clock buffers stand beside the columns,
-# where the wider pitch left them up to 6 um of rail from a strap, and its M6 carries the SRAMs' current to M7.
+# The lane's M5 and M6 straps come at 5.4 um, and its M6 carries the SRAMs' current to M7. M5 at 2.7 um took the
+# SRAM clock buffers' drop down by 2 mV, but on the 69% outline it left the logic channels 823 router violations,
+# so the buffers are placed between straps instead (flow/cts.tcl).
 set lane_strap_pitch_m5 5.4
 set lane_strap_pitch_m6 5.4
 # Lane M7 straps along the register-file columns, and the lane's M5 straps across each SRAM. The first M5 strap
