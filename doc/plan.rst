@@ -680,23 +680,32 @@ Power grid
 ----------
 
 The static IR-drop limit of 2% per rail (12.6 mV at 0.63 V) is divided between the levels because their drops
-add: 0.5% (3.2 mV) inside a lane and 1.5% (9.5 mV) at the top. Each SRAM is taken at 1.0 mW, 24 mW a lane.
+add: 1.4% inside a lane and 0.6% at the top. The lane's drop sits in its rails and logic channels, which only
+straps on signal layers can relieve, while the top's larger share of the current runs in M8 and M9, which carry no
+signals. Sign-off can only add to an SRAM's Liberty power, so the lane's own check counts each SRAM at its Liberty
+power, about 5.9 mW at the workload, which is stricter than the specification's 1.0 mW. The top's check counts
+each lane at its own cells' workload power plus 24 SRAMs at 1.0 mW (R2-5).
 
 Inside the lane, M1 and M2 rails follow the rows, and M5 and M6 straps run at a 5.4 um pitch. The SRAMs draw
 nearly all of the lane's current, so the lane's M7 straps follow the register-file columns: one supply just inside
-each edge of a column, every second column mirrored, and one strap in the middle of each wide channel, 20 straps
-with gaps of at least 4 um for the top's M7 tracks. Over each SRAM, four 0.216 um M5 straps a net cross the
-macro's M4 supply bars, the outer ones under the column's M7 straps. The lane's grid ends in its M7 straps, which
-are its supply pins.
+each edge of a column, and one strap in the middle of each channel wide enough for it, 22 straps, 11 of each net,
+with gaps of at least 4.09 um for the top's M7 tracks. A channel with a middle strap has the other net at both
+borders; a narrower channel has one net at each border, so that neither net has to come across a whole column on
+M6. Over each SRAM, four 0.216 um M5 straps a net cross the macro's M4 supply bars, starting with the net of the
+column's west M7 strap, so that the outer ones lie under the M7 straps of their own net. The M6 offset is chosen
+in the power stage so that every SRAM gets three M6 rows of each net. The vias onto the M4 bars are drawn with one
+24 nm strip of M4 for each cut, since the kit's rules forbid M4 whose height is an even multiple of the minimum
+width and the kit's register file has no layout to merge them with. The SRAM clock buffers, the lane's largest
+cell currents, are placed midway between M5 straps of both nets. The lane's grid ends in its M7 straps, which are
+its supply pins.
 
-The top has M5 to M7 at 10.8 um in its bands, with extra M5 in the bands and a low VDD strap on M6 and M8 in the
-south band, because the lanes cut M5 and M6 and the band's lowest rows were otherwise fed from its top. M8 runs in
-VDD and VSS pairs at 10.8 um, one pair across the lanes' middle row, and M9 at 10.8 um (both 1.6 um wide). They
-connect to the lanes' M7 pins. In the drop analysis each lane's current enters at the middle of its M7 straps, which
-is why a pair of M8 straps crosses there.
-
-The top's IR-drop check must see the lanes' current, so its sign-off configuration gives ``exu_lane`` a macro power
-taken from the lane's own power report under the workload's activity, with its SRAMs at 1.0 mW (R2-5).
+The top's bands reach M7 only through their own M5 and M6, because the lanes cut both. M5 runs at 3.6 um for each
+net. M6 runs at 10.8 um, and the south band, which holds the load-store slices and the refill stages, gets six
+more M6 straps so that one of each net comes about every 1.8 um. M7 runs at 10.8 um. M8 comes in VDD and VSS pairs
+at 10.8 um, one pair across the lanes' middle row, where the drop analysis feeds each lane's current into its M7
+straps, and one more VDD strap low in the south band under the refill stages. M9 runs at 5.4 um, so that a lane's
+strap reaches M9 over at most 2.7 um of M8. M8 and M9 are 1.6 um wide. Denser M5, M6 or M7 everywhere took the
+tracks that the lanes' pins and the refill bus need, and global routing overflowed (r12).
 
 
 Scan and Vt
@@ -743,5 +752,6 @@ phase, and must be at least 95. ``wake_overhead_cycles`` is the largest first-is
 ramp over every wake, with the issue cycle taken as the operation's completion less the offset the same operation
 shows awake, and must be at most 5. :doc:`design_review` lists the test that covers each review finding.
 
-The area and timing figures in this document come from synthesis and placement (r01, r02). No clock tree, routing
-or sign-off run exists yet, so every hold, IR-drop and routed timing figure here is an estimate.
+Each figure in this document names the run that made it (runs/). The SRAM's Liberty is typical only and the
+kit's register file has no layout, so every timing, power and IR-drop figure that involves the SRAMs is an
+estimate.
