@@ -3,7 +3,7 @@ Integration
 
 ``exu_cluster`` is a hard block with two copies of the hard partition ``exu_lane`` inside it (``LANES`` = 2). It is
 a rectangle with a 2:1 outline and its long edges north and south. Its signals use M1 to M7, and M8 and M9 carry
-only power. The layout of run r09 (commit 7fac498) is 257.04 x 128.52 um. The signals, encodings and registers are
+only power. The layout of run r13 (commit e51ea7e) is 237.60 x 118.80 um. The signals, encodings and registers are
 specified in :doc:`interface`, and what the chip must provide around the block is given here.
 
 
@@ -26,20 +26,21 @@ Clocks
 ------
 
 ============ ================================================ ======== ======== ===============================
-Clock        Source                                           func     shift    Insertion delay at SS, r09
+Clock        Source                                           func     shift    Insertion delay at SS, r13
 ============ ================================================ ======== ======== ===============================
-core_clk     half the LPDDR4X-4266 command clock (1,066 MHz)  938 ps   10 ns    325.1 to 378.0 ps
-ring_clk     the register ring's clock, asynchronous          10 ns    10 ns    116.5 to 124.1 ps
+core_clk     half the LPDDR4X-4266 command clock (1,066 MHz)  938 ps   10 ns    279.1 to 325.0 ps
+ring_clk     the register ring's clock, asynchronous          10 ns    10 ns    130.7 to 139.2 ps
 ============ ================================================ ======== ======== ===============================
 
 ``core_clk`` is the divided clock itself, and the block's constraints define it at the port. Both clocks must run
 while their resets are asserted, because every flop resets synchronously.
 
 The insertion delays are the rising-edge minimum and maximum clock-tree paths of the SS Liberty at a 20 ps input
-transition, from the layout of r09 (commit 7fac498). The chip sees one tree at ``core_clk``. Inside the block each
-lane's clock pin is taken off the top's tree and driven by a buffer chain of its own, so that the lane's tree (built
-to 255 ps) brings the lane's registers in line with the top's. In r09 the lanes' clock pins are driven 242 ps ahead
-of the mean arrival at the top's registers at SS.
+transition, from the layout of r13 (commit e51ea7e). The chip sees one tree at ``core_clk``. Inside the block each
+lane's clock pin is taken off the top's tree and driven by a buffer chain of its own, so that the lane's tree
+(211.7 ps as the top reads it from the lane's timing view, at most 280 ps by the plan) brings the lane's registers
+in line with the top's. In r13 the lanes' clock pins are driven about 208 ps ahead of the mean arrival at the top's
+registers at SS (317.2 ps), and the lanes' registers arrive within 4 ps of that mean.
 
 
 Port budgets
@@ -155,9 +156,9 @@ the supply for it. A bit can be high for a single cycle when a wake follows the 
 Power hookup
 ------------
 
-The supply pins are the top's M9 straps, 1.6 um wide, which run north to south across the block. In r09 (commit
-7fac498) there are 23 VDD straps and 24 VSS straps at a 10.8 um pitch, VDD at x = 11.08 + 10.8 n um and VSS at
-x = 5.68 + 10.8 n um, each from y = 1.07 to 127.45 um. The chip connects its grid to these straps. The abstract
+The supply pins are the top's M9 straps, 1.6 um wide, which run north to south across the block. In r13 (commit
+e51ea7e) there are 43 VDD straps and 44 VSS straps at a 5.4 um pitch for each net, VDD at x = 5.68 + 5.4 n um and
+VSS at x = 2.98 + 5.4 n um (left edges), each from about y = 1.07 to 117.73 um. The chip connects its grid to these straps. The abstract
 obstructs M1 to M9 over the whole outline apart from the pins, so the chip routes nothing over the block. Under the
 M9 straps the top has M8 straps in VDD and VSS pairs, which feed the lanes' M7 straps and the top's own grid. There
 is one supply and no switch, and every unit's rails stay on while it sleeps.

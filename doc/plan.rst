@@ -650,7 +650,7 @@ The lane's insertion delay is bounded by the top's clock budget. On this outline
 clock pin is the buffer beside the clock pin and the one at the lane's pin, 81.8 ps. A lane whose tree, as the
 top reads it from the lane's SS timing view, takes up to 319.5 - 81.8 = 238 ps therefore fits the top as it is.
 The chain makes up any shortfall with buffers of about 30 ps, and the last buffer's size is then chosen to bring
-the lane nearest the top's mean, which leaves the lanes within 2 ps of it in r10. A later lane makes the top delay
+the lane nearest the top's mean, which leaves the lanes within 4 ps of it (r10, r13). A later lane makes the top delay
 its root, and with it every top register, which takes time from the top's output ports and adds hold buffers on
 its inputs. We allow one such buffer, about 30 ps: the top's worst setup slack was +82.9 ps at SS in r10, and
 the extra hold at FF, about 16 ps on each input, is within what hold repair adds. The top's clock-tree stage stops

@@ -168,3 +168,43 @@ run has a short record beside this table.
      - 0
      - 0
      - 237.6 x 118.8 die
+   * - `r11 <r11_lane_grid.rst>`__
+     - e51ea7e
+     - exu_lane (2 lanes)
+     - final, IR check
+     - +10.7
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 119.8 x 101.5 die (grid trials)
+   * - `r12 <r12_top_grid.rst>`__
+     - e51ea7e
+     - exu_cluster (2 lanes)
+     - final, IR check
+     - +50.8
+     - 0
+     - +15.6 (FF)
+     - 0
+     - 0
+     - 237.6 x 118.8 die
+   * - `r13 <r13_signoff.rst>`__
+     - e51ea7e
+     - exu_lane (2 lanes)
+     - whole sign-off run
+     - +10.5
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 116.1 x 94.0 die
+   * - `r13 <r13_signoff.rst>`__
+     - e51ea7e
+     - exu_cluster (2 lanes)
+     - whole sign-off run
+     - +89.7
+     - 0
+     - +18.3 (FF)
+     - 0
+     - 0
+     - 237.6 x 118.8 die

@@ -4,33 +4,34 @@ exu_cluster,bench_cycles,13778
 exu_cluster,bench_load_rate_pct,48.5
 exu_cluster,bench_unit_throughput_pct,98.7
 exu_cluster,bench_wake_overhead_cycles,5
-exu_cluster,cell_area_um2,3532.44
-exu_cluster,core_area_um2,32206.6
-exu_cluster,die_area_um2,33034.8
+exu_cluster,cell_area_um2,3617.11
+exu_cluster,core_area_um2,27461.7
+exu_cluster,die_area_um2,28226.9
+exu_cluster,die_aspect_ratio,2
 exu_cluster,excepted_endpoints,528
 exu_cluster,exceptions,18
-exu_cluster,hold_slack_ns,0.013946
+exu_cluster,hold_slack_ns,0.018292
 exu_cluster,max_delays_ns,10.938
 exu_cluster,period_ns,0.938
-exu_cluster,power_mw,85.0214
-exu_cluster,setup_slack_ns,0.069096
-exu_cluster,synth_cells,14687
+exu_cluster,power_mw,84.5944
+exu_cluster,setup_slack_ns,0.089667
+exu_cluster,synth_cells,14756
 exu_cluster,timed_endpoints,23708
-exu_cluster,wire_length_um,195847
+exu_cluster,wire_length_um,246341
 exu_lane,bench_chain_throughput_pct,97.5
 exu_lane,bench_cycles,13778
 exu_lane,bench_load_rate_pct,48.5
 exu_lane,bench_unit_throughput_pct,98.7
 exu_lane,bench_wake_overhead_cycles,5
-exu_lane,cell_area_um2,5713.33
-exu_lane,core_area_um2,11685.9
-exu_lane,die_area_um2,12159.3
+exu_lane,cell_area_um2,5630.8
+exu_lane,core_area_um2,10459.7
+exu_lane,die_area_um2,10908.8
 exu_lane,excepted_endpoints,0
 exu_lane,exceptions,2
-exu_lane,hold_slack_ns,0.007859
+exu_lane,hold_slack_ns,0.011419
 exu_lane,period_ns,0.938
-exu_lane,power_mw,175.323
-exu_lane,setup_slack_ns,0.017668
+exu_lane,power_mw,151.261
+exu_lane,setup_slack_ns,0.01051
 exu_lane,synth_cells,35276
 exu_lane,timed_endpoints,21442
-exu_lane,wire_length_um,309960
+exu_lane,wire_length_um,306259
