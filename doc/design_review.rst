@@ -3,10 +3,10 @@ Design review
 
 The architecture plan was reviewed against the requirements before design work, and the plan was fixed for every
 finding (DR-01 to DR-23). A second reading of the fixed plan found R2-1 to R2-6. When the top's outline became a
-limit, the lanes' shape was derived from it again, and a reading of that derivation found R3-1 to R3-7. The table gives each failing case,
-its severity, what the design now does, and the test or run that covers it. A test named ``+test=NAME`` is a run of
-the top-level testbench in ``tb/``, and all of them pass at 2 lanes (``random`` with seeds 1 to 3). Flow runs are
-named as in ``runs/``. Entries marked open need a clock-tree, routing or sign-off run that does not exist yet.
+limit, the lanes' shape was derived from it again, and a reading of that derivation found R3-1 to R3-7. The table
+gives each failing case, its severity, what the design now does, and the test or run that covers it. A test named
+``+test=NAME`` is a run of the top-level testbench in ``tb/``, and all of them pass at 2 lanes (``random`` with
+seeds 1 to 3). Flow runs are named as in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -169,13 +169,13 @@ named as in ``runs/``. Entries marked open need a clock-tree, routing or sign-of
      - serious
      - Fixed in the RTL: three-flop core reset synchronizer (``exu_reset_sync``), handshake outputs cleared from
        stage 2, everything else from stage 3
-     - ``+test=resets``, crossing check at sign-off (not run yet)
+     - ``+test=resets``, sign-off's crossings check (r13)
    * - R2-5
      - The top's IR-drop check sees no current for the lanes and passes falsely
      - serious
-     - The top's sign-off configuration gives each ``exu_lane`` 34.9 mW, its cells' workload power (r05) with its
-       24 SRAMs at 1.0 mW
-     - set in the configuration; the IR-drop check itself waits for the routed top
+     - The top's sign-off configuration gives each ``exu_lane`` its cells' workload power from the lane's own power
+       run (10.6 mW in r13) with its 24 SRAMs at 1.0 mW
+     - the top's IR-drop check in sign-off, with each lane at 34.6 mW (r13)
    * - R2-6
      - After a wake the woken operation's write slot is taken, breaking the five-cycle bound
      - serious
