@@ -194,7 +194,7 @@ TOP_HANDOFF := $(addprefix $(TOP_VIEWS)/exu_cluster,.lef .gds .v .sdc $(foreach 
 	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 
 # Sign-off's early checks on each placed level
-early: $(LANE)/6_placed.odb $(TOP)/6_placed.odb
+early: $(LANE)/6_placed.odb $(TOP)/6_placed.odb $(foreach corner,$(CORNERS),$(LANE_VIEWS)/exu_lane_$(corner).lib)
 	$(SIGNOFF) run signoff/exu_lane.toml --early $(LANE)/6_placed.def --out $(BUILD)/signoff/exu_lane.early
 	$(SIGNOFF) run signoff/exu_cluster.toml --early $(TOP)/6_placed.def --out $(BUILD)/signoff/exu_cluster.early
 
