@@ -39,8 +39,10 @@ listed apart, since the model cannot express their maximum delay without the clo
 The kit's DRC deck runs in sign-off on windows drawn at random. The lane's run drew 36 windows, 11 of them over
 the SRAM field (windows 9, 12, 14, 15, 17, 19, 24, 25, 26, 28 and 29); the top's drew 58, none over an SRAM. At
 the lane the deck sees the macro's merged pin shapes and cannot flag M4.W.3, so the top is where the rule shows.
-The deck was therefore also run on its own, on one window around each of the top's 48 SRAMs in the final GDS;
-its result is in the release record (r14). Both drc checks pass.
+The deck was therefore also run on its own with KLayout, on one window around each of the top's 48 SRAMs in the
+final GDS: no marker of M4.W.3, where the same run found 3,840 before the vias were redrawn (r11). The other rules
+that fire in those windows (M4.S.5, M5.S.5 and the via AUX rules) fired there before the change as well, and
+sign-off's drc, which allows no class of error beyond a stock block's, passes at both levels.
 
 The top's VSS drop, 3.9 mV against 4.2 mV, has the least margin of the two levels' drops. It sits where the
 check feeds lane 0's current into its M7 straps.
