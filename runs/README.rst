@@ -208,3 +208,13 @@ run has a short record beside this table.
      - 0
      - 0
      - 237.6 x 118.8 die
+   * - `r14 <r14_release.rst>`__
+     - 912e327
+     - both (2 lanes)
+     - release: make signoff and --release from a clean checkout
+     - +10.5 / +89.7
+     - 0
+     - +11.4 / +18.3 (FF)
+     - 0
+     - 0
+     - 237.6 x 118.8 die

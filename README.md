@@ -43,14 +43,14 @@ unless a row names another run. Runs are recorded in runs/.
 | Timing model against the layout | the model stands for the block | within 1.06 ps at SS, TT and FF | r13, `make check-views` |
 | Coverage | 90% of lines and branches | top 99.9% / 99.7%, lane 99.8% / 99.4% | r13 |
 | Mutants (all / control) | 85% of 30 / 70% of 20 | top 30 of 30 / 19 of 20, lane 30 of 30 / 17 of 20 | r13 |
-| Sign-off | SIGNOFF PASS at both levels | see below | r13, r14 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, also with --release | r14, 912e327 |
 
 ## Sign-off
 
-Whole runs of the installed sign-off command on the layouts of e51ea7e (run r13, runs/r13_signoff.rst). The lane
-is SIGNOFF PASS with 27 checks passing. The top passed all 28 of its other checks, and failed only its levels
-check, on the pending row that still named the lane's earlier IR miss; the row is removed and signoff/pending is
-empty. The release run (r14) signs both levels off again from a clean checkout.
+Both levels are signed off. From a clean checkout of the release commit 912e327 (run r14), `make signoff` gave
+SIGNOFF PASS at exu_lane (28 checks) and at exu_cluster (30 checks) and all nine of the project's own checks
+passed, and `signoff run --release` gave SIGNOFF PASS at both levels again. signoff/pending is empty. The same
+layouts were first signed off whole in r13, where the top's levels check still failed on a stale pending row.
 
 | Check group | exu_lane | exu_cluster |
 |---|---|---|
@@ -60,7 +60,17 @@ empty. The release run (r14) signs both levels off again from a clean checkout.
 | layout: placement, macros, grid, routing, power, ir | pass | pass |
 | layout: antenna | not applicable (the kit has no antenna rules) | not applicable |
 | decks: drc, lvs | pass | pass |
-| project: lock, goals, levels, record | pass (no goal bounds, record written) | pass but levels (stale row), goals pass, record written |
+| project: lock, levels, goals, record | pass (no goal bounds, no child level) | pass |
+
+## Release 1.0
+
+Release 1.0 is commit 912e327 (runs/r14_release.rst, with excerpts in runs/r14_excerpts.txt). It contains the RTL,
+testbench, constraints of both modes, the flow to GDS and the sign-off configuration of both levels, and `make
+handoff` builds from it the set for chip integration in build/handoff: the top's GDS with the lanes as child cells
+and the kit's cells merged, the LEF abstract, Liberty at SS (the timing model) with TT and FF, the final netlist,
+SPEF at each corner and the SDC of each mode. The pass-through pin order is doc/refill_pins.rst, and the Vt report
+by instance class is in the release record. doc/integration.rst is the integration note. Later commits change
+CI's step order, the prerequisites of `make early`, documents and run records only.
 
 ## RTL freeze
 
