@@ -33,7 +33,7 @@ unless a row names another run. Runs are recorded in runs/.
 | Wake overhead | at most 5 cycles | 5 cycles | r13, sign-off's goals |
 | Setup at SS, extracted, 5% OCV, 28 ps uncertainty, func and shift | not negative | lane +10.5 ps, top +89.7 ps, flat +6.3 ps | r13 (sign-off's slack, `make flat-timing`) |
 | Hold at FF, extracted, 8 ps uncertainty | not negative | lane +11.4 ps, top +18.3 ps, flat +11.1 ps | r13 |
-| Clock-path slew | at most 60 ps at every clock pin, every corner and mode | met at both levels (34.9 ps at TT, worst SS pin under 60) | r13 (sign-off's clocks, `make check-clocks`) |
+| Clock-path slew | at most 60 ps at every clock pin, every corner and mode | worst at SS: lane 52.4 ps (an SRAM clock buffer), top 50.7 ps | r13 (sign-off's clocks, `make check-clocks`) |
 | Port-register skew | within 46.9 ps (sign-off), 30 ps (own check) of the mean | lane 8.6 ps, top 7.6 ps | r13 |
 | Lane insertion delay | at most 280 ps at SS (plan) | 226.4 ps | r13, `make check-clocks` |
 | No SLVT; RVT share | none in any netlist or database; at least 30% | none in 27 sources; lane 58.0%, top 97.8% | r13, `make vt-report` |
