@@ -132,7 +132,7 @@ repository.
 | `make unit` | the unit benches |
 | `make pictures` | the layout pictures |
 
-`bash .ci/run` last passed in a clean clone with an empty HOME at 4d2df04 (20 of 20 steps, 26 minutes), before it gained
-the early checks and the new bad cases.
+`bash .ci/run` passed 26 of 26 steps at 52d250a in a clean clone with an empty HOME, in 37 minutes on 4 threads;
+the later commits change documents and run records only.
 `build/` is a scratch folder; every result rebuilds from committed files. The thread count is pinned at 4
 (`THREADS`), at which the flow repeats exactly.
