@@ -204,7 +204,7 @@ View                            Contents
 ``exu_cluster.v``               netlist of the top with scan stitched, the lanes as cells
 ``exu_cluster_SS.spef``         parasitics of the routed top at SS, with ``_TT`` and ``_FF`` beside it
 ``exu_cluster_func.sdc``        the block's constraints for ``func``, and ``_shift`` for scan shift, without the port
-                                drivers. Both source the sign-off command's SDC helpers (``sdc.tcl``)
+                                drivers. Both source the sign-off command's SDC procedures (``sdc.tcl``)
 =============================== ===================================================================================
 
 Each timing model was compared with the block's own timing of the same port paths on the final layout, at each
