@@ -167,9 +167,11 @@ The specification allows a static IR drop of 2% per rail (12.6 mV at 0.63 V) fro
 with each SRAM at 1.0 mW. The block's shares are 1.4% inside a lane and 0.6% at the top, and the drops of the two
 levels add. The chip may therefore add, between its supply and the M9 straps, what is left of 2% above the block's
 measured drop on that rail, which is the top's drop plus a lane's. When both levels use their whole shares nothing
-is left, so the chip's grid must be planned with the block's measured figures. In r09 (commit 7fac498) sign-off
-measured 0.91% (VDD) and 1.27% (VSS) at the top and 1.36% and 1.57% inside a lane, where it counts each SRAM above
-1.0 mW, so that layout leaves the chip nothing.
+is left, so the chip's grid must be planned with the block's measured figures. In r13 (commit e51ea7e) sign-off
+measured 0.471% (VDD) and 0.557% (VSS) at the top and 1.246% and 1.083% inside a lane, where it counts each SRAM
+at its Liberty power, about 5.9 mW, above the specification's 1.0 mW. The block's drop is therefore at most 1.717%
+on VDD and 1.640% on VSS, and the chip may add at least 0.28% (1.8 mV) on VDD and 0.36% (2.3 mV) on VSS between
+its supply and the M9 straps.
 
 
 Refill pass-through
