@@ -218,3 +218,13 @@ run has a short record beside this table.
      - 0
      - 0
      - 237.6 x 118.8 die
+   * - `r15 <r15_mutant_survivors.rst>`__
+     - fd4b019
+     - both (2 lanes)
+     - mutant survivors: new tests, comparison runs
+     -
+     -
+     -
+     -
+     -
+     -
