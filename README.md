@@ -99,8 +99,9 @@ Open:
   an element's finish cycle and reload from the same element's operands, which cannot change between setup and
   finish, since the sequencer never sends a second divide while one runs. And the write-back flag's reset
   (rtl/exu_lane_wb.sv:50): its only effect at the lane's ports is on the error fields in the first cycle of reset,
-  while ``err_valid`` is 0. Port traces of hand-made copies of each mutant were identical to the RTL's over all ten
-  runs and runs from random start states (r15).
+  while `err_valid` is 0. Port traces of hand-made copies of each mutant matched the RTL's over all ten runs and
+  runs from random start states, but for one lane line of the last mutant in the error fields with `err_valid` at
+  0 (r15).
 - The top's VSS drop has 0.3 mV of margin (3.9 mV against 4.2 mV at TT), where the check feeds a lane's current in.
 - The SRAM's Liberty is typical only and the kit's register file has no layout, so every figure that involves the
   SRAMs is an estimate (doc/plan.rst).
