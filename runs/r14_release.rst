@@ -20,9 +20,9 @@ to runs/signoff.csv: setup +10.5 and +89.7 ps at SS, hold +11.4 and +18.3 ps at 
 lane and 0.471% / 0.557% at the top, the top's die 28,227 um2 at 2.00:1. The pending list is empty. No check is
 waived. Antenna is not applicable, since the kit has no antenna rules.
 
-The Vt report by instance class finds no SLVT cell in any of the 27 sources it reads: both levels' synthesis and
-final netlists, the DEF of every stage and the GDS. RVT is 58.0% of the lane's 41,460 standard cells and 97.8% of
-the top's 21,096. The excerpts of the runs and both Vt reports are in r14_excerpts.txt.
+The Vt report by instance class finds no SLVT cell in any of the 28 files it reads, 14 at each level: the synthesis
+and final netlists, the DEF of every stage and the GDS. RVT is 58.0% of the lane's 41,460 standard cells and 97.8%
+of the top's 21,096. The excerpts of the runs and both Vt reports are in r14_excerpts.txt.
 
 The hand-off set is built into build/handoff by ``make handoff`` and is not committed: the top's GDS with the lanes
 as child cells and the kit's cells merged, every cell defined once, the LEF abstract, Liberty at SS with TT and FF,

@@ -22,27 +22,27 @@ placement are beside it.
 
 ## Targets and results
 
-Figures come from the layouts built at e51ea7e with 4 threads and the whole sign-off runs on them (run r13),
-unless a row names another run. Runs are recorded in runs/.
+Each row names the run and commit of its figure. The layouts of e51ea7e (r13) are the released ones: the release
+run r14 at 912e327 rebuilt them from a clean checkout with the same figures. Runs are recorded in runs/.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Lane count and size | 2 to 4 lanes, about 84,000 instances plus 48 SRAMs | 2 lanes, 84,700 synthesized cells, 48 SRAMs | r02, d2923c6 |
-| Outline | 2:1, long edges north and south, 62% starting utilization (die at most 28,400 um2, aspect 1.98 to 2.02) | 237.6 x 118.8 um, 28,227 um2, 2.00:1, 62.2% | r10, r13 (sign-off's goals) |
-| Unit throughput | at least 95% | 98.7% | r13, sign-off's goals |
-| Wake overhead | at most 5 cycles | 5 cycles | r13, sign-off's goals |
-| Setup at SS, extracted, 5% OCV, 28 ps uncertainty, func and shift | not negative | lane +10.5 ps, top +89.7 ps, flat +6.3 ps | r13 (sign-off's slack, `make flat-timing`) |
-| Hold at FF, extracted, 8 ps uncertainty | not negative | lane +11.4 ps, top +18.3 ps, flat +11.1 ps | r13 |
-| Clock-path slew | at most 60 ps at every clock pin, every corner and mode | worst at SS: lane 52.4 ps (an SRAM clock buffer), top 50.7 ps | r13 (sign-off's clocks, `make check-clocks`) |
-| Port-register skew | within 46.9 ps (sign-off), 30 ps (own check) of the mean | lane 8.6 ps, top 7.6 ps | r13 |
-| Lane insertion delay | at most 280 ps at SS (plan) | 226.4 ps | r13, `make check-clocks` |
-| No SLVT; RVT share | none in any netlist or database; at least 30% | none in 27 sources; lane 58.0%, top 97.8% | r13, `make vt-report` |
-| Static IR drop, each SRAM's Liberty power in the lane, 1.0 mW at the top | lane 1.4%, top 0.6% (2% in all) | lane 1.246% / 1.083%, top 0.471% / 0.557% (VDD / VSS) | r13 (sign-off's ir) |
-| Router violations, overflow | none | 0 at both levels, no global-route overflow | r13 |
-| DRC, LVS | the kit's decks | pass at both levels | r13 |
-| Timing model against the layout | the model stands for the block | within 1.06 ps at SS, TT and FF | r13, `make check-views` |
-| Coverage | 90% of lines and branches | top 99.9% / 99.7%, lane 99.8% / 99.4% | r13 |
-| Mutants (all / control) | 85% of 30 / 70% of 20 | top 30 of 30 / 19 of 20, lane 30 of 30 / 17 of 20 | r13 |
+| Outline | 2:1, long edges north and south, 62% starting utilization (die at most 28,400 um2, aspect 1.98 to 2.02) | 237.6 x 118.8 um, 28,227 um2, 2.00:1, 62.2% | r10 at af29813, r13 at e51ea7e (sign-off's goals) |
+| Unit throughput | at least 95% | 98.7% | r13, e51ea7e, sign-off's goals |
+| Wake overhead | at most 5 cycles | 5 cycles | r13, e51ea7e, sign-off's goals |
+| Setup at SS, extracted, 5% OCV, 28 ps uncertainty, func and shift | not negative | lane +10.5 ps, top +89.7 ps, flat +6.3 ps | r13, e51ea7e (sign-off's slack, `make flat-timing`) |
+| Hold at FF, extracted, 8 ps uncertainty | not negative | lane +11.4 ps, top +18.3 ps, flat +11.1 ps | r13, e51ea7e |
+| Clock-path slew | at most 60 ps at every clock pin, every corner and mode | worst at SS: lane 52.4 ps (an SRAM clock buffer), top 50.7 ps | r13, e51ea7e (sign-off's clocks, `make check-clocks`) |
+| Port-register skew | within 46.9 ps (sign-off), 30 ps (own check) of the mean | lane 8.6 ps, top 7.6 ps | r13, e51ea7e |
+| Lane insertion delay | at most 280 ps at SS (plan) | 226.4 ps | r13, e51ea7e, `make check-clocks` |
+| No SLVT; RVT share | none in any netlist or database; at least 30% | none in the 29 netlists, stage DEFs and GDS files read; lane 58.0%, top 97.8% | r13, e51ea7e, `make vt-report` |
+| Static IR drop, each SRAM's Liberty power in the lane, 1.0 mW at the top | lane 1.4%, top 0.6% (2% in all) | lane 1.246% / 1.083%, top 0.471% / 0.557% (VDD / VSS) | r13, e51ea7e (sign-off's ir) |
+| Router violations, overflow | none | 0 at both levels, no global-route overflow | r13, e51ea7e |
+| DRC, LVS | the kit's decks | pass at both levels | r13, e51ea7e |
+| Timing model against the layout | the model stands for the block | within 1.06 ps at SS, TT and FF | r13, e51ea7e, `make check-views` |
+| Coverage | 90% of lines and branches | top 99.9% / 99.7%, lane 99.8% / 99.4% | r13, e51ea7e |
+| Mutants (all / control) | 85% of 30 / 70% of 20 | top 30 of 30 / 19 of 20, lane 30 of 30 / 17 of 20 | r13, e51ea7e |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, also with --release | r14, 912e327 |
 
 ## Sign-off
