@@ -736,3 +736,27 @@ test-flat-timing:
 	$(call expect_failure,$(call FLAT_BAD,),flat_missing,table: func FF)
 
 test-signoff-scripts: test-check-clocks test-flat-timing
+
+# Release 1.1, a functional ECO of the top on release 1.0's routed database. The RTL and testbench of release 1.0
+# stay as they are, and the changes are patches that are applied to a copy of rtl/, tb/ and model/.
+ECO := $(BUILD)/exu_cluster_eco1
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/release_1.1_rtl.patch
+ECO_RTL := $(patsubst $(RTL_DIR)/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_SOURCES = $(RTL) $(sort $(wildcard tb/*.sv tb/*.svh tb/*/*.sv model/*.sv)) $(ECO_PATCHES)
+
+$(ECO)/src.stamp: FORCE
+	$(call stamp,$@,$(ECO_SOURCES))
+
+$(ECO_SRC)/patched.txt: $(ECO)/src.stamp
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r $(RTL_DIR) tb model $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		patch -p1 --fuzz=0 --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch > $(ECO)/patch.log 2>&1 \
+			|| { cat $(ECO)/patch.log; echo "eco: $$patch does not apply"; exit 1; }; \
+		cat $(ECO)/patch.log; \
+	done
+	@printf '%s\n' $(ECO_PATCHES) > $@
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/patched.txt

@@ -147,10 +147,12 @@ Register            What the chip programs
 A wake reaches the first issue on the woken unit within 5 + ``RAMP[u]`` ``core_clk`` cycles of the request, and
 break-even figures can count on that bound.
 
-``pm_pdn_req[u]`` is high while unit type ``u`` is asleep, from the cycle after the sleep decision through the
-cycle of the wake request. The kit has no power switches, so the rails stay on in this release and the bit only
-reports that the type's clock is gated. The block expects no answer, and the power manager must not remove or lower
-the supply for it. A bit can be high for a single cycle when a wake follows the sleep decision at once.
+``pm_pdn_req[u]`` is high while unit type ``u`` is asleep, through the cycle of the wake request. In release 1.0
+it rises in the cycle after the sleep decision, so a bit can be high for a single cycle when a wake follows the
+decision at once. In release 1.1 it rises one cycle later, in the second cycle of the sleep, and a sleep that ends
+in its first cycle raises no request. The kit has no power switches, so the rails stay on in both releases and the
+bit only reports that the type's clock is gated. The block expects no answer, and the power manager must not remove
+or lower the supply for it.
 
 
 Power hookup

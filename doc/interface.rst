@@ -31,7 +31,8 @@ ring_in_valid        in    1       ring    north          a packet on ``ring_in_
 ring_in_data         in    32      ring    north          ring packet
 ring_out_valid       out   1       ring    north   0      a packet on ``ring_out_data``
 ring_out_data        out   32      ring    north   0      ring packet, one ``ring_clk`` cycle after it arrived
-pm_pdn_req           out   4       core    north   0      bit ``u`` high while unit type ``u`` is asleep
+pm_pdn_req           out   4       core    north   0      bit ``u`` high while unit type ``u`` is asleep, from
+                                                          the second cycle of a sleep in release 1.1
 lsu_ld_valid         in    1       core    south          one load beat
 lsu_ld_data          in    128     core    south          load beat, element ``j`` in ``[32j+31:32j]``
 lsu_ld_miss          in    1       core    south          a long load stall is in progress (level)
@@ -190,7 +191,8 @@ forwarded unchanged.
 =========== ============== ========== ======= =================================================================
 Address     Name           Access     Reset   Meaning
 =========== ============== ========== ======= =================================================================
-0x00        ID             RO         0x0E11  identifies the cluster
+0x00        ID             RO         0x0E12  identifies the cluster and its release: 0x0E12 in release 1.1, 0x0E11 in
+                                               release 1.0
 0x01        SLEEP_EN       RW [3:0]   0xF     bit ``u`` allows unit type ``u`` to sleep
 0x02        MISS_WEIGHT    RW [7:0]   16      added to the predicted idle time while ``lsu_ld_miss`` is high
 0x04-0x07   BREAK_EVEN[u]  RW [11:0]  64      break-even idle cycles of unit type ``u``
@@ -325,8 +327,14 @@ Sleep and wake
 
 Wake request and sleep decision
   A wake request for a unit type in the cycle of its sleep decision wins, and the unit stays awake. A wake request
-  in the cycle after the decision wakes it again, and ``pm_pdn_req[u]`` is then high for that one cycle. The lanes
-  miss one gated clock edge, and the wake bound counts from the request.
+  in the cycle after the decision wakes it again. The lanes miss one gated clock edge, and the wake bound counts
+  from the request. In release 1.0, ``pm_pdn_req[u]`` is then high for that one cycle. In release 1.1 it stays
+  low, because the request rises only in the second cycle of a sleep.
+
+Wake request in the second or a later cycle of a sleep
+  In both releases ``pm_pdn_req[u]`` falls in the cycle after the wake request. In release 1.1 a wake request in
+  the second cycle of a sleep gives a request that is high for that one cycle, the shortest that release 1.1 can
+  give.
 
 Sleep hint and wake hint for one unit type
   When one operation carries both bits for a type, the wake hint wins and the sleep hint is dropped. A sleep hint

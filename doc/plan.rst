@@ -253,7 +253,8 @@ Sleep controller
 Each lane has one clock gate (``exu_clock_gate``, an ICG with ``scan_en`` as its test enable) at the root of each
 unit type's tree: ALU, multiplier and divider, FP adder, FP multiplier. The register file, operand collection, tag
 pipeline and write-back run on the ungated clock. The rails stay on, because the kit has no power switches, and
-``pm_pdn_req[u]`` tells the chip's power manager that unit type ``u`` is asleep.
+``pm_pdn_req[u]`` tells the chip's power manager that unit type ``u`` is asleep (from its second cycle of sleep in
+release 1.1, see the wake path below).
 
 For each unit type the controller keeps an idle counter (cycles since the last dispatch to it, saturating at
 4095) and predicts the idle time as that count, plus ``MISS_WEIGHT`` while ``lsu_ld_miss`` is high. A wake of the
@@ -302,9 +303,14 @@ runs at least three cycles before its first register loads, even with a ramp of 
 for the supply's current step and does not affect correctness. An assertion in ``exu_cluster`` checks the bound
 in every simulation.
 
-When a type goes to sleep in cycle S, ``pm_pdn_req[u]`` rises in S+1 and the last edge that the lane's gate passes
-is the one that ends S+1. A wake request in S+1 opens it again, so the unit misses one clock edge and the bound
-still holds from S+1.
+When a type goes to sleep in cycle S, the last edge that the lane's gate passes is the one that ends S+1. A wake
+request in S+1 opens it again, so the unit misses one clock edge and the bound still holds from S+1.
+
+In release 1.0, ``pm_pdn_req[u]`` rises in S+1, so a wake request in S+1 gives a request that is high for that one
+cycle. A power manager that starts a power-down sequence on the request would then start one for a sleep that has
+already ended. In release 1.1 the request rises in S+2, the second cycle of the sleep, and a sleep that ends with
+a wake request in S+1 raises none. In both releases the request falls in W+1, the cycle after the wake request, and
+sleep, wake, clock gating and the wake bound are the same.
 
 
 Ring node
@@ -338,7 +344,8 @@ instead of one. The logic in front of those flops is an address compare and a 16
 =========== ============== ========== ======= =================================================================
 Address     Name           Access     Reset   Meaning
 =========== ============== ========== ======= =================================================================
-0x00        ID             RO         0x0E11  identifies the cluster
+0x00        ID             RO         0x0E12  identifies the cluster and its release: 0x0E12 in release 1.1, 0x0E11 in
+                                               release 1.0
 0x01        SLEEP_EN       RW [3:0]   0xF     bit ``u`` allows unit type ``u`` to sleep
 0x02        MISS_WEIGHT    RW [7:0]   16      added to the predicted idle time while ``lsu_ld_miss`` is high
 0x04-0x07   BREAK_EVEN[u]  RW [11:0]  64      break-even idle cycles of unit type ``u``
