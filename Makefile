@@ -760,3 +760,43 @@ $(ECO_SRC)/patched.txt: $(ECO)/src.stamp
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/patched.txt
+
+# The patched RTL's synthesis, which equivalence and sign-off take as the ECO's synthesized netlist
+$(ECO)/rtl.txt: $(ECO_SRC)/patched.txt
+	@printf '%s\n' $(abspath $(ECO_RTL)) > $@
+
+$(ECO)/synth.stamp: $(ECO_SRC)/patched.txt $(KIT)/views.tsv $(MACRO_LIBS_exu_cluster) FORCE
+	$(call stamp,$@,$(ECO_RTL) $(SYNTH_SCRIPT) flow/settings.tcl flow/kit.tcl constraints/exu_cluster/func.sdc $(MACRO_LIBS_exu_cluster))
+
+$(ECO)/synth/netlist.v: $(ECO)/synth.stamp $(ECO)/rtl.txt
+	@mkdir -p $(dir $@)
+	$(SYNTH) $(SYNTH_SCRIPT) exu_cluster exu_cluster $@ constraints/exu_cluster/func.sdc $(THREADS) $(ECO)/rtl.txt $(KIT) \
+		"$(MACRO_LIBS_exu_cluster)" "$(BOXES_exu_cluster)" > $(ECO)/synth/log.txt 2>&1 || (tail -20 $(ECO)/synth/log.txt; exit 1)
+	@grep -h 'FLOW-040' $(ECO)/synth/log.txt
+
+# The ECO stage starts from a copy of the released top's routed database, before fill, and writes its own routed
+# database. The fill, final checks, netlist and parasitics are the final stage's, run in the ECO's folder.
+ECO_ENV = $(exu_cluster_ENV) LEVEL_DIR=$(ECO) PNR_OPTIONS=$(PNR_OPTIONS)
+
+$(ECO)/start.odb: $(TOP)/9_route.odb
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(ECO)/eco.stamp: $(ECO)/start.odb $(TOP)/flow.sdc $(MACRO_LEFS_exu_cluster) FORCE
+	$(call stamp,$@,$(ECO)/start.odb $(TOP)/flow.sdc flow/eco.tcl $(ROUTE_FLOW) $(PNR_OPTIONS) flow/common.tcl flow/settings.tcl flow/kit.tcl $(MACRO_LEFS_exu_cluster))
+
+$(ECO)/9_route.odb: $(ECO)/eco.stamp
+	@echo "exu_cluster_eco1: eco"
+	@$(ECO_ENV) $(PNR) flow/eco.tcl > $(ECO)/eco.log 2>&1 || (tail -30 $(ECO)/eco.log; exit 1)
+	@grep -h '^eco:' $(ECO)/eco.log
+
+$(ECO)/final.stamp: $(ECO)/9_route.odb FORCE
+	$(call stamp,$@,$(ECO)/9_route.odb flow/final.tcl $(ROUTE_FLOW) $(PNR_OPTIONS) flow/common.tcl flow/settings.tcl flow/kit.tcl)
+
+$(ECO)/10_final.odb: $(ECO)/final.stamp
+	@echo "exu_cluster_eco1: final"
+	@$(ECO_ENV) $(PNR) flow/final.tcl > $(ECO)/10_final.log 2>&1 || (tail -30 $(ECO)/10_final.log; exit 1)
+	@grep -h '^final:' $(ECO)/10_final.log
+
+.PHONY: eco
+eco: $(ECO)/10_final.odb $(ECO)/synth/netlist.v
