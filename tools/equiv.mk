@@ -83,3 +83,42 @@ test-equiv: $(exu_cluster_EQUIV)/job.yaml $(exu_cluster_EQUIV)/in/ref.v $(exu_cl
 	tail -5 run.txt; \
 	if [ $$status -eq 1 ]; then echo "test-equiv: the changed netlist was rejected, as it must be"; \
 	else echo "test-equiv: expected exit 1 (not equivalent), got $$status"; exit 1; fi
+
+# Release 1.1: the ECO's final netlist against the patched RTL. The ECO's netlist is release 1.0's with the
+# change written in, so the hints are the stages of release 1.0's synthesis.
+ECO_EQUIV := $(BUILD)/exu_cluster_eco1/equiv
+
+$(ECO_EQUIV)/in/netlist.v: $(BUILD)/exu_cluster_eco1/10_final.odb flow/write_netlist.tcl $(BUILD)/exu_cluster/reports/scan_chains.txt
+	@mkdir -p $(ECO_EQUIV)/in $(BUILD)/exu_cluster_eco1/reports
+	@cp $(BUILD)/exu_cluster/reports/scan_chains.txt $(BUILD)/exu_cluster_eco1/reports/scan_chains.txt
+	@echo "exu_cluster_eco1: netlist of $(EQUIV_STAGE)"
+	@$(ECO_ENV) NETLIST_STAGE=$(EQUIV_STAGE) FUNCTIONAL_NETLIST=$(ECO_EQUIV)/in/netlist.v $(PNR) flow/write_netlist.tcl \
+		> $(ECO_EQUIV)/netlist.log 2>&1 || (tail -30 $(ECO_EQUIV)/netlist.log; exit 1)
+
+$(ECO_EQUIV)/in/ref.v: $(BUILD)/exu_cluster_eco1/synth.stamp $(BUILD)/kit/views.tsv
+	@mkdir -p $(dir $@)
+	@echo "exu_cluster_eco1: reference"
+	@$(SYNTH) ref --top exu_cluster $(addprefix --lib ,$(call equiv_libs,exu_cluster)) $(addprefix --blackbox ,$(BOXES_exu_cluster)) \
+		--remove-port scan_out --findings $(ECO_EQUIV)/findings.txt -o $@ $(ECO_RTL) \
+		> $(ECO_EQUIV)/ref.log 2>&1 || (tail -30 $(ECO_EQUIV)/ref.log; exit 1)
+
+$(ECO_EQUIV)/job.yaml: $(exu_cluster_EQUIV)/job.yaml
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(ECO_EQUIV)/in/st/hints.lec: $(exu_cluster_EQUIV)/in/st/hints.lec
+	@rm -rf $(ECO_EQUIV)/in/st && mkdir -p $(ECO_EQUIV)/in
+	cp -r $(exu_cluster_EQUIV)/in/st $(ECO_EQUIV)/in/st
+
+$(ECO_EQUIV)/pass.txt: $(ECO_EQUIV)/job.yaml $(ECO_EQUIV)/in/ref.v $(ECO_EQUIV)/in/netlist.v $(ECO_EQUIV)/in/st/hints.lec
+	@rm -f $@
+	@echo "exu_cluster_eco1: equivalence"
+	@cd "$$(realpath -e $(ECO_EQUIV))" || exit 1; \
+	start=$$(date +%s); \
+	$(EQUIV) --config job.yaml > run.txt 2>&1; status=$$?; \
+	echo "exit $$status after $$(($$(date +%s) - start)) s" >> run.txt; \
+	tail -5 run.txt; \
+	test $$status -eq 0 && cp run.txt pass.txt
+
+.PHONY: equiv-eco
+equiv-eco: $(ECO_EQUIV)/pass.txt
