@@ -800,3 +800,21 @@ $(ECO)/10_final.odb: $(ECO)/final.stamp
 
 .PHONY: eco
 eco: $(ECO)/10_final.odb $(ECO)/synth/netlist.v
+
+# The ECO's timing in each mode, its GDS, and the changed registers' paths before and after
+$(ECO)/reports/final_timing_%.txt: $(ECO)/10_final.odb constraints/exu_cluster/%.sdc flow/report_routed.tcl $(ROUTE_FLOW) $(PNR_OPTIONS)
+	@echo "exu_cluster_eco1: final timing in $*"
+	@$(ECO_ENV) FLOW_SDC=constraints/exu_cluster/$*.sdc MODE=$* $(PNR) flow/report_routed.tcl \
+		> $(ECO)/report_final_$*.log 2>&1 || (tail -30 $(ECO)/report_final_$*.log; exit 1)
+	@cat $@
+
+$(ECO)/exu_cluster.gds: $(ECO)/10_final.odb scripts/gds_merge.py $(LANE_VIEWS)/exu_lane.gds
+	@echo "exu_cluster_eco1: GDS"
+	@$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(ECO)/10_final.def --top exu_cluster \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(KIT_LEFS) $(addprefix --lef ,$(MACRO_LEFS_exu_cluster)) \
+		$(KIT_GDS) --gds $(LANE_VIEWS)/exu_lane.gds --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ \
+		> $(ECO)/gds.log 2>&1 || (tail -20 $(ECO)/gds.log; exit 1)
+	@grep -h '^gds:' $(ECO)/gds.log
+
+.PHONY: eco-route
+eco-route: $(foreach mode,$(ROUTED_MODES),$(ECO)/reports/final_timing_$(mode).txt) $(ECO)/exu_cluster.gds
