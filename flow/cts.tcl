@@ -20,11 +20,12 @@ foreach inst [$block getInsts] {
 }
 # The buffers draw the lane's largest cell currents, so each one stands midway between an M5 strap of each net,
 # no more than 1.35 um of rail from either. Left at the pins, some were 5 um from a strap, where the macros' halo
-# cuts the M5 straps.
+# cuts the M5 straps. A seat counts only where the buffer, centred on it, clears the macro's halo.
+set buffer_width [[[ord::get_db] findMaster $cts_sram_buffer] getWidth]
+set halo [expr {[to_dbu $macro_halo] + $buffer_width / 2}]
 set keepouts {}
 foreach inst $srams {
   set box [$inst getBBox]
-  set halo [to_dbu [expr {$macro_halo + 1.0}]]
   lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] [$box yMin] [$box yMax]]
 }
 proc strap_seats {y} {
@@ -48,7 +49,6 @@ proc strap_seats {y} {
   }
   return $seats
 }
-set buffer_width [[[ord::get_db] findMaster $cts_sram_buffer] getWidth]
 foreach sram $srams {
   set pins [lmap name $sram_clock_pins {$sram findITerm $name}]
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y

@@ -2,14 +2,13 @@
 # the lane's own netlist and parasitics, KIND views from its timing view.
 source flow/settings.tcl
 source flow/kit.tcl
+source flow/load_views.tcl
 
 set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
 
 # Libraries and netlists
-foreach lib [concat [kit_views $::env(KIT_DIR) lib_$corner] $::env(MACRO_LIBS)] {
-  read_liberty $lib
-}
+load_views -lef 0 -corner $corner
 read_verilog $::env(TOP_NETLIST)
 set flat [expr {$::env(KIND) eq "flat"}]
 if {$flat} {

@@ -1,26 +1,14 @@
 # Clock arrivals, clock-tree slews and utilization of a final layout, for one mode and one corner
 source flow/settings.tcl
 source flow/kit.tcl
+source flow/load_views.tcl
 
 set corner $::env(CORNER)
 set layout $::env(LAYOUT)
 set_thread_count $::env(THREADS)
 
 # Views and layout
-foreach lef [kit_views $::env(KIT_DIR) lef] {
-  read_lef $lef
-}
-foreach lef $::env(MACRO_LEFS) {
-  read_lef $lef
-}
-foreach lib [concat [kit_views $::env(KIT_DIR) lib_$corner] $::env(MACRO_LIBS)] {
-  read_liberty $lib
-}
-if {[file extension $layout] eq ".odb"} {
-  read_db $layout
-} else {
-  read_def $layout
-}
+load_views -corner $corner -layout $layout
 
 # Parasitics and constraints
 read_spef $::env(SPEF)

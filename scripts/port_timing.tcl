@@ -1,21 +1,13 @@
 # Port timing of a final layout at one corner, read as a timing model would give it
 source flow/settings.tcl
 source flow/kit.tcl
+source flow/load_views.tcl
 
 set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
 
 # Views, layout, constraints and parasitics
-foreach lef [kit_views $::env(KIT_DIR) lef] {
-  read_lef $lef
-}
-foreach lef $::env(MACRO_LEFS) {
-  read_lef $lef
-}
-foreach lib [concat [kit_views $::env(KIT_DIR) lib_$corner] $::env(MACRO_LIBS)] {
-  read_liberty $lib
-}
-read_db $::env(LAYOUT)
+load_views -corner $corner -layout $::env(LAYOUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

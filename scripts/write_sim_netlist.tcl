@@ -1,14 +1,9 @@
 # Netlist of a layout for gate-level simulation, without physical-only cells
 source flow/kit.tcl
 source flow/settings.tcl
+source flow/load_views.tcl
 
-foreach lef [kit_views $::env(KIT_DIR) lef] {
-  read_lef $lef
-}
-foreach lef $::env(MACRO_LEFS) {
-  read_lef $lef
-}
-read_db $::env(LAYOUT_DB)
+load_views -layout $::env(LAYOUT_DB)
 
 set physical_only {}
 foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]] {
