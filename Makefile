@@ -252,11 +252,14 @@ clean:
 # Layout pictures of both levels, placed and final, for the README
 PICTURE_WIDTH_exu_cluster := 900
 PICTURE_WIDTH_exu_lane := 450
+PICTURE_NETS_placed := all
+PICTURE_NETS_routed := clock
 define picture_rule
-doc/images/$(1)_$(2).png: $(BUILD)/$(1)/$(3).odb flow/picture.tcl
+doc/images/$(1)_$(2).png: $(BUILD)/$(1)/$(3).odb flow/picture.tcl flow/load_views.tcl
 	@mkdir -p $$(dir $$@)
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) MACRO_LEFS="$(MACRO_LEFS_$(1))" PICTURE_DEF=$(BUILD)/$(1)/$(3).def \
-		PICTURE_PNG=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) openroad -exit -no_init flow/picture.tcl \
+		PICTURE_PNG=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) PICTURE_NETS=$(PICTURE_NETS_$(2)) \
+		openroad -exit -no_init flow/picture.tcl \
 		> $(BUILD)/$(1)/picture_$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/picture_$(2).log; exit 1)
 PICTURES += doc/images/$(1)_$(2).png
 endef

@@ -2,17 +2,29 @@
 
 source flow/settings.tcl
 source flow/kit.tcl
+source flow/load_views.tcl
 
-foreach lef [kit_views $::env(KIT_DIR) lef] {
-  read_lef $lef
-}
-foreach lef $::env(MACRO_LEFS) {
-  read_lef $lef
-}
-read_def $::env(PICTURE_DEF)
+load_views -layout $::env(PICTURE_DEF)
 
-# Cells and macros, no fill, no power straps
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+# Display controls
+# The controls are handed to save_image, because gui::set_display_controls does nothing without the GUI. The
+# blocks' pins go too, since in the top's picture they are the lanes' M7 supply straps.
+set hidden {Nets/Power Nets/Ground Instances/Physical/* Misc/Instances/Pins}
+# Signal wiring covers the cells and macros at this size, so a routed level keeps only its clock nets.
+switch -- $::env(PICTURE_NETS) {
+  all {}
+  clock {
+    lappend hidden Nets/Signal Nets/Reset {Nets/Tie off} Nets/Scan Nets/Analog
+  }
+  default {
+    error "picture: PICTURE_NETS is all or clock, not $::env(PICTURE_NETS)"
+  }
+}
+set options {}
+foreach control $hidden {
+  lappend options -display_option [list $control false]
+}
+# Cells a pixel high are drawn only in detailed view
+lappend options -display_option {{Misc/Detailed view} true}
+
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)

@@ -16,9 +16,11 @@ SRAMs.
 ![exu_cluster final layout, two lanes](doc/images/exu_cluster_routed.png)
 
 The top level as routed at e51ea7e: a 237.6 x 118.8 um die with the two lane macros between the north band
-(sequencer, sleep controller, ring node) and the south band (load and store buffers, refill stages), under the
-top's M8 and M9 supply straps. The lane's own layout is doc/images/exu_lane_routed.png, and both levels at
-placement are beside it.
+(sequencer, sleep controller, ring node) and the south band (load and store buffers, refill stages). The three
+darker boxes in the south band are the refill stages' regions. The supply grid, fill and taps are not drawn, and of
+the routing only the clock nets are, since the signal wiring would cover the cells at this size. Each lane shows as
+its abstract, so its SRAM columns are seen in the lane's own layout, doc/images/exu_lane_routed.png, which has
+eight columns of three SRAMs above the lane's logic. Both levels at placement are beside it.
 
 ## Targets and results
 
