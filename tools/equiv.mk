@@ -122,3 +122,19 @@ $(ECO_EQUIV)/pass.txt: $(ECO_EQUIV)/job.yaml $(ECO_EQUIV)/in/ref.v $(ECO_EQUIV)/
 
 .PHONY: equiv-eco
 equiv-eco: $(ECO_EQUIV)/pass.txt
+
+# The ECO's netlist against release 1.0's RTL must be told apart. Only exit 1 counts, since any other code is no
+# answer.
+ECO_EQUIV_OLD := $(BUILD)/exu_cluster_eco1/equiv_release_1.0
+.PHONY: test-equiv-eco
+test-equiv-eco: $(ECO_EQUIV)/in/netlist.v $(exu_cluster_EQUIV)/job.yaml $(exu_cluster_EQUIV)/in/ref.v \
+		$(exu_cluster_EQUIV)/in/st/hints.lec
+	@rm -rf $(ECO_EQUIV_OLD) && mkdir -p $(ECO_EQUIV_OLD)/in
+	cp $(exu_cluster_EQUIV)/job.yaml $(ECO_EQUIV_OLD)/
+	cp -r $(exu_cluster_EQUIV)/in/ref.v $(exu_cluster_EQUIV)/in/ref.v.boxes $(exu_cluster_EQUIV)/in/st $(ECO_EQUIV_OLD)/in/
+	cp $(ECO_EQUIV)/in/netlist.v $(ECO_EQUIV_OLD)/in/netlist.v
+	@cd "$$(realpath -e $(ECO_EQUIV_OLD))" || exit 1; \
+	$(EQUIV) --config job.yaml > run.txt 2>&1; status=$$?; \
+	tail -5 run.txt; \
+	if [ $$status -eq 1 ]; then echo "test-equiv-eco: the ECO's netlist differs from release 1.0's RTL, as it must"; \
+	else echo "test-equiv-eco: expected exit 1 (not equivalent), got $$status"; exit 1; fi
