@@ -27,6 +27,10 @@ LANE := $(BUILD)/exu_lane
 TOP := $(BUILD)/exu_cluster
 LANE_VIEWS := $(LANE)/views
 
+# The design that a build folder holds, where the two names differ
+DESIGN_exu_cluster_eco1 := exu_cluster
+design_of = $(or $(DESIGN_$(1)),$(1))
+
 # Macros of each level
 MACRO_LEFS_exu_lane := $(FAKERAM_LEF)
 MACRO_LIBS_exu_lane := $(FAKERAM_LIB)
@@ -376,7 +380,7 @@ check-views-%: $(KIT)/views.tsv
 	done
 	$(PYTHON) scripts/check_views.py --level $* --bound $(VIEWS_BOUND) --out $(BUILD)/$*/reports/views.txt \
 		$(addprefix --asynchronous ,$(ASYNC_INPUTS)) \
-		$(foreach corner,$(CORNERS),--model $(corner):$(BUILD)/$*/views/$*_$(corner).lib \
+		$(foreach corner,$(CORNERS),--model $(corner):$(BUILD)/$*/views/$(call design_of,$*)_$(corner).lib \
 		--timing $(corner):$(BUILD)/$*/measure/ports_$(corner).tsv)
 
 # Each level's abstract against its GDS. The chip joins the top's grid on M9, and the top joins each lane's
@@ -385,7 +389,8 @@ SUPPLY_LAYER_exu_lane := $(LANE_OPEN_LAYER)
 SUPPLY_LAYER_exu_cluster := M9
 check-abstract: check-abstract-exu_lane check-abstract-exu_cluster
 check-abstract-%:
-	$(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(BUILD)/$*/views/$*.lef --gds $(BUILD)/$*/views/$*.gds --top $* \
+	$(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(BUILD)/$*/views/$(call design_of,$*).lef \
+		--gds $(BUILD)/$*/views/$(call design_of,$*).gds --top $(call design_of,$*) \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --supply-layer $(SUPPLY_LAYER_$*)
 
 # Bad cases of the model, abstract and GDS checks. Each good case passes first.
@@ -535,7 +540,7 @@ test-check-refill: $(KIT)/views.tsv
 
 # Scan shift through every chain of each level's last netlist: the final one where it exists, else one written
 # from the last layout. Like the checks above, it starts no stage.
-.PHONY: scan-sim test-scan-sim $(addprefix scan-sim-,exu_lane exu_cluster)
+.PHONY: scan-sim test-scan-sim $(addprefix scan-sim-,exu_lane exu_cluster exu_cluster_eco1)
 SIM_CELLS := $(BUILD)/sim/cells.v
 SIM_MODELS := model/ICGx1_ASAP7_75t_R.sv model/exu_fault_pkg.sv model/fakeregfile_32x46.sv
 last_layout = $(lastword $(wildcard $(addprefix $(BUILD)/$(1)/,6_placed.odb 9_route.odb 10_final.odb)))
@@ -573,7 +578,7 @@ scan-sim-exu_lane: $(filter %/sim/netlist.v,$(SCAN_NETLISTS_exu_lane))
 scan-sim-exu_cluster: $(filter %/sim/netlist.v,$(SCAN_NETLISTS_exu_cluster))
 test-scan-sim: $(filter %/sim/netlist.v,$(call sim_netlist,exu_lane))
 
-$(addprefix scan-sim-,exu_lane exu_cluster): scan-sim-%: $(SIM_CELLS) $(BUILD)/%/sim/scan_chains.svh $(KIT)/views.tsv
+$(addprefix scan-sim-,exu_lane exu_cluster exu_cluster_eco1): scan-sim-%: $(SIM_CELLS) $(BUILD)/%/sim/scan_chains.svh $(KIT)/views.tsv
 	@mkdir -p $(BUILD)/$*/reports
 	@echo "$*: scan shift on $(SCAN_NETLISTS_$*)"
 	@$(call sim_gate,scan_shift_tb,$(BUILD)/$*/sim,$(SCAN_DEFINES_$*),tb/scan/scan_shift_tb.sv $(SIM_CELLS) \
@@ -634,32 +639,33 @@ check-clocks-%: $(KIT)/views.tsv
 		echo "$*: clocks in $$mode at $$corner"; \
 		KIT_DIR=$(KIT) THREADS=$(THREADS) CORNER=$$corner MACRO_LEFS="$(MACRO_LEFS_$*)" \
 		MACRO_LIBS="$(subst _SS,_$$corner,$(MACRO_LIBS_$*))" LAYOUT=$(BUILD)/$*/$(FINAL_STAGE).odb \
-		SPEF=$(BUILD)/$*/$(FINAL_STAGE)_$$corner.spef SDC=constraints/$*/$$mode.sdc \
+		SPEF=$(BUILD)/$*/$(FINAL_STAGE)_$$corner.spef SDC=constraints/$(call design_of,$*)/$$mode.sdc \
 		OUT=$(BUILD)/$*/measure/clocks_$${mode}_$$corner.tsv $(PNR) flow/measure_clocks.tcl \
 		> $(BUILD)/$*/measure/clocks_$${mode}_$$corner.log 2>&1 \
 		|| { tail -20 $(BUILD)/$*/measure/clocks_$${mode}_$$corner.log; echo "FAIL clocks: $* not measured"; exit 1; }; \
 	done; done
 	$(PYTHON) scripts/check_clocks.py --level $* --settings flow/route_settings.tcl --out $(BUILD)/$*/reports/clocks.txt \
-		$(foreach mode,$(FINAL_MODES),--sdc $(mode):constraints/$*/$(mode).sdc \
+		$(foreach mode,$(FINAL_MODES),--sdc $(mode):constraints/$(call design_of,$*)/$(mode).sdc \
 		$(foreach corner,$(FINAL_CORNERS),--table $(mode):$(corner):$(BUILD)/$*/measure/clocks_$(mode)_$(corner).tsv)) \
 		$(CHECK_CLOCKS_OPTIONS)
 
 # The top timed flat, each lane copy from the lane's final netlist and SPEF, against the top on the lane views
+FLAT_DIR ?= $(TOP)
 flat-timing: $(KIT)/views.tsv
-	@mkdir -p $(TOP)/measure $(TOP)/reports
+	@mkdir -p $(FLAT_DIR)/measure $(FLAT_DIR)/reports
 	@for mode in $(FINAL_MODES); do for corner in $(FINAL_CORNERS); do for kind in flat views; do \
-		echo "exu_cluster: $$kind timing in $$mode at $$corner"; \
+		echo "$(notdir $(FLAT_DIR)): $$kind timing in $$mode at $$corner"; \
 		KIT_DIR=$(KIT) THREADS=$(THREADS) CORNER=$$corner KIND=$$kind TOP=exu_cluster LANE_MODULE=exu_lane \
-		MACRO_LIBS=$(FAKERAM_LIB) TOP_NETLIST=$(TOP)/$(FINAL_STAGE).v TOP_SPEF=$(TOP)/$(FINAL_STAGE)_$$corner.spef \
+		MACRO_LIBS=$(FAKERAM_LIB) TOP_NETLIST=$(FLAT_DIR)/$(FINAL_STAGE).v TOP_SPEF=$(FLAT_DIR)/$(FINAL_STAGE)_$$corner.spef \
 		LANE_NETLIST=$(LANE)/$(FINAL_STAGE).v LANE_SPEF=$(LANE)/$(FINAL_STAGE)_$$corner.spef \
 		LANE_LIBS=$(LANE_VIEWS)/exu_lane_$$corner.lib SDC=constraints/exu_cluster/$$mode.sdc \
-		OUT=$(TOP)/measure/timing_$${kind}_$${mode}_$$corner.tsv $(PNR) flow/flat_timing.tcl \
-		> $(TOP)/measure/timing_$${kind}_$${mode}_$$corner.log 2>&1 \
-		|| { tail -20 $(TOP)/measure/timing_$${kind}_$${mode}_$$corner.log; echo "FAIL flat timing: not timed"; exit 1; }; \
+		OUT=$(FLAT_DIR)/measure/timing_$${kind}_$${mode}_$$corner.tsv $(PNR) flow/flat_timing.tcl \
+		> $(FLAT_DIR)/measure/timing_$${kind}_$${mode}_$$corner.log 2>&1 \
+		|| { tail -20 $(FLAT_DIR)/measure/timing_$${kind}_$${mode}_$$corner.log; echo "FAIL flat timing: not timed"; exit 1; }; \
 	done; done; done
-	$(PYTHON) scripts/check_flat_timing.py --out $(TOP)/reports/flat_timing.txt \
+	$(PYTHON) scripts/check_flat_timing.py --out $(FLAT_DIR)/reports/flat_timing.txt \
 		$(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(foreach kind,flat views, \
-		--table $(mode):$(corner):$(kind):$(TOP)/measure/timing_$(kind)_$(mode)_$(corner).tsv)))
+		--table $(mode):$(corner):$(kind):$(FLAT_DIR)/measure/timing_$(kind)_$(mode)_$(corner).tsv)))
 
 # The placed top's netlist and placement estimates, which can stand in for its final ones until it is routed
 placed-parasitics: $(KIT)/views.tsv
@@ -675,19 +681,21 @@ SIGNOFF_CHECKS := vt-report check-refill check-floorplan check-clocks flat-timin
 	$(SIGNOFF_SIMULATIONS)
 signoff-checks:
 	@mkdir -p $(BUILD)/signoff_checks
-	@failed=0; for check in $(SIGNOFF_CHECKS); do \
+	@failed=0; for check in $(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_ECO); do \
 		if $(MAKE) -k --no-print-directory $$check > $(BUILD)/signoff_checks/$$check.log 2>&1; then echo "PASS $$check"; \
 		else echo "FAIL $$check (see $(BUILD)/signoff_checks/$$check.log)"; failed=1; fi; \
 	done; exit $$failed
 
-# Both levels to GDS, the whole sign-off run on the lane and then the top, which reads the lane's verdict, and the
-# project's own checks. Each step runs even when one before it fails, and any failure fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release holds each level to the release bars
+# Both levels to GDS and release 1.1's ECO on the top, the whole sign-off run on the lane, the top, which reads the
+# lane's verdict, and the ECO, and the project's own checks. Each step runs even when one before it fails, and any
+# failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release holds each run to the
+# release bars.
 SIGNOFF_FLAGS ?=
-signoff: gds route top-route
+signoff: gds route top-route eco-signoff-inputs
 	@status=0; \
 	$(SIGNOFF) run signoff/exu_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_lane || status=1; \
 	$(SIGNOFF) run signoff/exu_cluster.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_cluster || status=1; \
+	$(SIGNOFF) run signoff/exu_cluster_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_cluster_eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
 
@@ -821,3 +829,88 @@ $(ECO)/exu_cluster.gds: $(ECO)/10_final.odb scripts/gds_merge.py $(LANE_VIEWS)/e
 
 .PHONY: eco-route
 eco-route: $(foreach mode,$(ROUTED_MODES),$(ECO)/reports/final_timing_$(mode).txt) $(ECO)/exu_cluster.gds
+
+# The ECO's hand-off views, built as the released top's are, and its hand-off set beside release 1.0's
+ECO_VIEWS := $(ECO)/views
+MACRO_LEFS_exu_cluster_eco1 := $(MACRO_LEFS_exu_cluster)
+MACRO_LIBS_exu_cluster_eco1 := $(MACRO_LIBS_exu_cluster)
+SUPPLY_LAYER_exu_cluster_eco1 := M9
+
+$(ECO)/views.sdc: $(TOP)/views.sdc
+	cp $< $@
+
+$(ECO_VIEWS)/exu_cluster_%.lib: $(ECO)/10_final.odb $(ECO)/views.sdc flow/views.tcl flow/common.tcl
+	@echo "exu_cluster_eco1: views at $*"
+	@$(ECO_ENV) CORNER=$* VIEWS_SDC=$(ECO)/views.sdc VIEWS_DIR=$(ECO_VIEWS) $(PNR) flow/views.tcl \
+		> $(ECO)/views_$*.log 2>&1 || (tail -30 $(ECO)/views_$*.log; exit 1)
+
+$(ECO_VIEWS)/exu_cluster.lef: $(ECO)/10_final.odb flow/abstract.tcl flow/common.tcl
+	@echo "exu_cluster_eco1: abstract"
+	@mkdir -p $(ECO)/abstract
+	@$(ECO_ENV) ABSTRACT_BLOCKED=$@ ABSTRACT_SHAPES=$(ECO)/abstract/shapes.lef \
+		$(PNR) flow/abstract.tcl > $(ECO)/abstract.log 2>&1 || (tail -30 $(ECO)/abstract.log; exit 1)
+
+$(ECO_VIEWS)/exu_cluster.v: $(ECO)/10_final.odb
+	@mkdir -p $(dir $@)
+	cp $(ECO)/10_final.v $@
+$(ECO_VIEWS)/exu_cluster_%.spef: $(ECO)/10_final.odb
+	@mkdir -p $(dir $@)
+	cp $(ECO)/10_final_$*.spef $@
+$(ECO_VIEWS)/exu_cluster.sdc: $(ECO)/views.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(foreach mode,$(HANDOFF_MODES),$(ECO_VIEWS)/exu_cluster_$(mode).sdc): $(ECO_VIEWS)/exu_cluster_%.sdc: $(TOP_VIEWS)/exu_cluster_%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(ECO_VIEWS)/exu_cluster.gds: $(ECO)/exu_cluster.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+ECO_HANDOFF := $(addprefix $(ECO_VIEWS)/,$(HANDOFF_FILES) exu_cluster.sdc)
+HANDOFF_1_1 := $(BUILD)/handoff_1.1
+
+.PHONY: eco-views handoff-1.1
+eco-views: $(ECO_HANDOFF)
+
+handoff-1.1: eco-route eco-views
+	@test -n "$(LANES)" || (echo "handoff-1.1: LANES not found in $(RTL_DIR)/exu_pkg.sv"; exit 1)
+	$(KLAYOUT_PYTHON) scripts/check_gds.py --gds $(ECO_VIEWS)/exu_cluster.gds --top exu_cluster --child exu_lane:$(LANES) \
+		--allow-empty '$(GDS_ALLOW_EMPTY)'
+	@rm -rf $(HANDOFF_1_1) && mkdir -p $(HANDOFF_1_1)
+	cp $(addprefix $(ECO_VIEWS)/,$(HANDOFF_FILES)) $(HANDOFF_1_1)/
+	@ls -l $(HANDOFF_1_1)
+
+# The project's checks on the ECO's layout, as on the released levels: Vt mix over its netlists, stages and GDS,
+# clocks, flat timing, views, abstract, scan shift through its netlist, and a four-state run of the patched RTL
+.PHONY: vt-report-eco flat-timing-eco xprop-sim-eco
+vt-report-eco: $(KIT)/views.tsv
+	@mkdir -p $(ECO)/reports
+	$(KLAYOUT_PYTHON) scripts/vt_report.py --level exu_cluster_eco1 --def $(ECO)/10_final.def \
+		--sdc constraints/exu_cluster/func.sdc --netlist $(ECO)/synth/netlist.v --netlist $(ECO)/10_final.v \
+		--stage $(ECO)/9_route.def --stage $(ECO)/10_final.def --gds $(ECO)/exu_cluster.gds \
+		$(KIT_LEFS) --lef $(LANE_VIEWS)/exu_lane.lef --out $(ECO)/reports/vt_report.txt
+
+flat-timing-eco:
+	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(ECO)
+
+SCAN_DEFINES_exu_cluster_eco1 := SCAN_TOP
+SCAN_NETLISTS_exu_cluster_eco1 = $(LANE_SIM_NETLIST) $(ECO)/10_final.v
+$(ECO)/sim/scan_chains.svh: $(TOP)/reports/scan_chains.txt $(LANE)/reports/scan_chains.txt scripts/scan_chains.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/scan_chains.py --report $< --block-report $(LANE)/reports/scan_chains.txt --out $@
+
+xprop-sim-eco: $(ECO_SRC)/patched.txt
+	@mkdir -p $(ECO)/reports $(ECO)/sim
+	@echo "exu_cluster_eco1: four-state run of the patched RTL"
+	@$(call sim_bench,exu_xprop_tb,,,$(ECO_RTL) $(addprefix $(ECO_SRC)/,$(XPROP_MODELS) tb/xprop/exu_xprop_tb.sv),$(ECO)/sim/xprop.log); \
+	status=$$?; grep -E '^(xprop|FAIL|PASS)' $(ECO)/sim/xprop.log > $(ECO)/reports/xprop_sim.txt; cat $(ECO)/reports/xprop_sim.txt; \
+	test $$status -eq 0 && grep -q '^PASS xprop' $(ECO)/reports/xprop_sim.txt \
+		|| (tail -20 $(ECO)/sim/xprop.log; echo "exu_cluster_eco1: xprop failed"; exit 1)
+
+SIGNOFF_CHECKS_ECO := vt-report-eco check-clocks-exu_cluster_eco1 flat-timing-eco check-views-exu_cluster_eco1 \
+	check-abstract-exu_cluster_eco1 scan-sim-exu_cluster_eco1 xprop-sim-eco
+
+# What the ECO's sign-off run reads: the patched sources, their synthesis, the ECO's final layout and GDS, and its
+# views for the project's checks
+.PHONY: eco-signoff-inputs
+eco-signoff-inputs: eco-src eco-route eco-views $(ECO)/synth/netlist.v
