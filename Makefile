@@ -914,3 +914,19 @@ SIGNOFF_CHECKS_ECO := vt-report-eco check-clocks-exu_cluster_eco1 flat-timing-ec
 # views for the project's checks
 .PHONY: eco-signoff-inputs
 eco-signoff-inputs: eco-src eco-route eco-views $(ECO)/synth/netlist.v
+
+# Slack at the six registers whose input the ECO changes, on release 1.0's final layout and on the ECO's
+ECO_REGISTERS := u_sleep.pm_pdn_req\[0\] u_sleep.pm_pdn_req\[1\] u_sleep.pm_pdn_req\[2\] u_sleep.pm_pdn_req\[3\] \
+	u_ring.u_node.ring_out_data\[0\] u_ring.u_node.ring_out_data\[1\]
+.PHONY: eco-registers
+eco-registers: $(KIT)/views.tsv
+	@mkdir -p $(ECO)/reports
+	@for layout in exu_cluster exu_cluster_eco1; do for corner in $(FINAL_CORNERS); do \
+		KIT_DIR=$(KIT) THREADS=$(THREADS) CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_exu_cluster)" \
+		MACRO_LIBS="$(subst _SS,_$$corner,$(MACRO_LIBS_exu_cluster))" LAYOUT=$(BUILD)/$$layout/$(FINAL_STAGE).odb \
+		SPEF=$(BUILD)/$$layout/$(FINAL_STAGE)_$$corner.spef SDC=constraints/exu_cluster/func.sdc \
+		REGISTERS='$(ECO_REGISTERS)' OUT=$(ECO)/reports/registers_$${layout}_$$corner.tsv $(PNR) scripts/register_slack.tcl \
+		> $(ECO)/reports/registers_$${layout}_$$corner.log 2>&1 \
+		|| { tail -20 $(ECO)/reports/registers_$${layout}_$$corner.log; exit 1; }; \
+		echo "$$layout at $$corner"; cat $(ECO)/reports/registers_$${layout}_$$corner.tsv; \
+	done; done
