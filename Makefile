@@ -752,7 +752,7 @@ test-signoff-scripts: test-check-clocks test-flat-timing
 # stay as they are, and the changes are patches that are applied to a copy of rtl/, tb/ and model/.
 ECO := $(BUILD)/exu_cluster_eco1
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/release_1.1_rtl.patch
+ECO_PATCHES := eco/release_1.1_rtl.patch eco/release_1.1_bench.patch
 ECO_RTL := $(patsubst $(RTL_DIR)/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_SOURCES = $(RTL) $(sort $(wildcard tb/*.sv tb/*.svh tb/*/*.sv model/*.sv)) $(ECO_PATCHES)
 
@@ -771,6 +771,40 @@ $(ECO_SRC)/patched.txt: $(ECO)/src.stamp
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/patched.txt
+
+# The patched ring unit bench on the patched RTL
+ECO_UNIT_BENCHES := exu_ring_tb
+ECO_UNIT_DIR := $(ECO)/unit
+
+.PHONY: eco-unit test-eco-bench
+eco-unit: $(addprefix $(ECO_UNIT_DIR)/,$(addsuffix .log,$(ECO_UNIT_BENCHES)))
+	@grep -h -E '^[0-9]+ passed, [0-9]+ failed' $^
+
+$(addprefix $(ECO_UNIT_DIR)/,$(addsuffix .log,$(ECO_UNIT_BENCHES))): $(ECO_UNIT_DIR)/%.log: $(ECO_SRC)/patched.txt FORCE
+	@mkdir -p $(ECO_UNIT_DIR)
+	@echo "eco-unit: $*"
+	@$(call sim_unit,$*,$(ECO_SRC)/rtl/exu_pkg.sv $(subst $(RTL_DIR)/,$(ECO_SRC)/rtl/,$(UNIT_FILES_$*)) \
+		$(ECO_SRC)/tb/unit/$*.sv,$@) || (tail -20 $@; exit 1)
+	@grep -q -E '^[0-9]+ passed, 0 failed' $@ || (tail -20 $@; echo "eco-unit: $* did not report a clean summary"; exit 1)
+
+# The patched benches must reject release 1.0's RTL on each check that release 1.1 changes: the request around a
+# sleep's first cycle, the sleep delays and the ID, in the top bench and in the ring unit bench
+ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ECO_BENCH_OLD = ($(call sim_bench,exu_tb,$(ECO_SRC)/tb,,$(RTL) $(ECO_BENCH_FILES) +test=$(1),$(TEST_CHECKS)/$(2).log); \
+	status=$$?; sed -n 's/^BENCH FAIL: /FAIL /p' $(TEST_CHECKS)/$(2).log; exit $$status)
+ECO_RING_OLD = ($(call sim_unit,exu_ring_tb,$(RTL_DIR)/exu_pkg.sv $(UNIT_FILES_exu_ring_tb) \
+	$(ECO_SRC)/tb/unit/exu_ring_tb.sv,$(TEST_CHECKS)/$(1).log); \
+	status=$$?; sed -n 's/^FAIL at [0-9]* ps: /FAIL /p' $(TEST_CHECKS)/$(1).log; exit $$status)
+
+test-eco-bench: $(ECO_SRC)/patched.txt
+	@mkdir -p $(TEST_CHECKS)
+	$(call expect_failure,$(call ECO_BENCH_OLD,sleep,eco_bench_first_cycle_run),eco_bench_first_cycle,wake request in S+1 of a sleep of unit 0 (operation): pm_pdn_req 01000)
+	$(call expect_failure,$(call ECO_BENCH_OLD,sleep,eco_bench_second_cycle_run),eco_bench_second_cycle,wake request in S+2 of a sleep of unit 0 (operation): pm_pdn_req 01100)
+	$(call expect_failure,$(call ECO_BENCH_OLD,sleep,eco_bench_sleep_delay_run),eco_bench_sleep_delay,sleep delay of unit 0 beyond its break-even count: got 5)
+	$(call expect_failure,$(call ECO_BENCH_OLD,sleep,eco_bench_enable_run),eco_bench_enable,sleep of unit 0 after a wake by SLEEP_EN: got 402)
+	$(call expect_failure,$(call ECO_BENCH_OLD,sleep,eco_bench_reset_run),eco_bench_reset,sleep of unit 0 after a core reset)
+	$(call expect_failure,$(call ECO_BENCH_OLD,ring,eco_bench_id_run),eco_bench_id,ring register 00 reads 0e11)
+	$(call expect_failure,$(call ECO_RING_OLD,eco_ring_id_run),eco_ring_id,ID answer)
 
 # The patched RTL's synthesis, which equivalence and sign-off take as the ECO's synthesized netlist
 $(ECO)/rtl.txt: $(ECO_SRC)/patched.txt
