@@ -807,8 +807,10 @@ test-eco-bench: $(ECO_SRC)/patched.txt
 	$(call expect_failure,$(call ECO_RING_OLD,eco_ring_id_run),eco_ring_id,ID answer)
 
 # The patched RTL's synthesis, which equivalence and sign-off take as the ECO's synthesized netlist
-$(ECO)/rtl.txt: $(ECO_SRC)/patched.txt
-	@printf '%s\n' $(abspath $(ECO_RTL)) > $@
+$(ECO)/rtl.txt: FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(abspath $(ECO_RTL)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO)/synth.stamp: $(ECO_SRC)/patched.txt $(KIT)/views.tsv $(MACRO_LIBS_exu_cluster) FORCE
 	$(call stamp,$@,$(ECO_RTL) $(SYNTH_SCRIPT) flow/settings.tcl flow/kit.tcl constraints/exu_cluster/func.sdc $(MACRO_LIBS_exu_cluster))
