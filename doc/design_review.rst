@@ -3,7 +3,9 @@ Design review
 
 The architecture plan was reviewed against the requirements before design work, and the plan was fixed for every
 finding (DR-01 to DR-23). A second reading of the fixed plan found R2-1 to R2-6. When the top's outline became a
-limit, the lanes' shape was derived from it again, and a reading of that derivation found R3-1 to R3-7. The table
+limit, the lanes' shape was derived from it again, and a reading of that derivation found R3-1 to R3-7. Release 1.1
+changes the power-down request after a failing case found in release 1.0 (E1-1), and the bench written for it found
+a case of release 1.0's bench that misses its cycle (E1-2). The table
 gives each failing case, its severity, what the design now does, and the test or run that covers it. A test named
 ``+test=NAME`` is a run of the top-level testbench in ``tb/``, and all of them pass at 2 lanes (``random`` with
 seeds 1 to 3). Flow runs are named as in ``runs/``.
@@ -230,3 +232,19 @@ seeds 1 to 3). Flow runs are named as in ``runs/``.
      - minor
      - Text corrected
      - none needed
+   * - E1-1
+     - A wake request in the cycle after a sleep decision (S+1) wakes the unit at once, but release 1.0 raises
+       ``pm_pdn_req[u]`` for that one cycle. A power manager that starts a power-down sequence on the request
+       starts one for a sleep that has already ended
+     - moderate
+     - Release 1.1, an ECO on release 1.0's routed top, raises the request in the second cycle of a sleep (S+2) and
+       drops it in the cycle after the wake request as before, so a sleep that ends in S+1 raises none
+     - ``+test=sleep`` of release 1.1's bench (requests in S, S+1 and S+2, by operation and by wake hint, every
+       unit type), ``make test-eco-bench`` (that bench rejects release 1.0), r16
+   * - E1-2
+     - The workload run's racing-wake case was meant to meet the sleep decision, but by the bench's own timing its
+       seven requests land in S+1 to S+7, never in S
+     - minor
+     - Release 1.0's bench stays as released. Release 1.1's bench keeps the case and adds the directed one of
+       E1-1, which places requests in S, S+1 and S+2 and checks that each lands there
+     - ``+test=sleep`` of release 1.1's bench
