@@ -966,3 +966,18 @@ eco-registers: $(KIT)/views.tsv
 		|| { tail -20 $(ECO)/reports/registers_$${layout}_$$corner.log; exit 1; }; \
 		echo "$$layout at $$corner"; cat $(ECO)/reports/registers_$${layout}_$$corner.tsv; \
 	done; done
+# The kit's DRC deck on a window around the ECO's cells (placed from x = 167 to 213 um and y = 111 to 118 um), in
+# release 1.0's GDS and the ECO's. Sign-off's drc draws its windows at random. Cells cut at the window's edge give
+# markers of their own, which the two runs share.
+ECO_DRC_WINDOW := 160 106 220 118.8
+.PHONY: eco-drc-window
+eco-drc-window:
+	@mkdir -p $(ECO)/reports
+	@for layout in exu_cluster exu_cluster_eco1; do \
+		$(KLAYOUT_PYTHON) scripts/drc_window.py --gds $(BUILD)/$$layout/exu_cluster.gds --top exu_cluster \
+			--box $(ECO_DRC_WINDOW) --deck $(PLATFORM_DIR)/drc/asap7.lydrc --folder $(ECO)/drc_window/$$layout \
+			--out $(ECO)/reports/drc_window_$$layout.tsv > $(ECO)/drc_window_$$layout.log 2>&1 \
+			|| { cat $(ECO)/drc_window_$$layout.log; exit 1; }; \
+	done
+	@diff $(ECO)/reports/drc_window_exu_cluster.tsv $(ECO)/reports/drc_window_exu_cluster_eco1.tsv \
+		| tee $(ECO)/reports/drc_window_diff.txt || true

@@ -56,3 +56,72 @@ removed start cells.
 Timing of the changed paths is expected to need no repair. The ring registers run at 10 ns, and the data bits are
 tapped after their ports' hold buffers, so the new paths are longer than paths that already meet hold. The request
 registers gain two gates behind the asleep register and one behind ``asleep_next``.
+
+The run
+-------
+
+``make eco`` ran the stage on the top as rebuilt from release 1.0's scripts, in 13 s with the final stage on 4
+threads. Every cell of the change went into a free site within 6.4 um of its mean place (eco_id_zeros_high moved
+furthest), and the router's incremental detailed route took the changed nets alone, with no violation. The ECO's
+configuration then ran whole at 53eccf0 (``signoff run signoff/exu_cluster_eco1.toml --record``): every check
+passed but levels, which found that the lane's GDS had been written again since the lane's own last run. In
+``make signoff`` the lane runs first.
+
+================================ ============= ============= ===============================================
+Frozen figure                    Bound         ECO           Nets or cells
+================================ ============= ============= ===============================================
+``cells_added``                  22            16            the 16 of the change; no repair was needed
+``cells_removed``                0             0
+``cells_resized``                0             0
+``cells_moved``                  0             0
+``nets_rerouted``                96            44            16 new, 26 with new pins, and 2 neighbours
+================================ ============= ============= ===============================================
+
+The two neighbours were found by comparing the NETS sections of both routed DEFs: ``clknet_leaf_98_core_clk``
+and ``net5011`` each had a few M2 to M4 segments moved by under 0.3 um near x = 195 um, where the router made room
+for the new wires. The clock net keeps its cells, places and sinks, which the frozen check's clock tree holds.
+
+Before and after
+----------------
+
+================================== ========================= =========================
+Figure (sign-off, whole run)       Release 1.0 (r13)         Release 1.1 (ECO)
+================================== ========================= =========================
+Setup at SS, func and shift        +89.7 ps                  +89.7 ps
+Hold at FF                         +18.3 ps                  +18.8 ps
+IR drop, VDD / VSS                 0.471% / 0.557%           0.472% / 0.557%
+Router violations                  0                         0
+DRC (the kit's deck)               pass, 58 windows          pass, 58 windows
+LVS                                pass                      pass
+Power of the workload              84.59 mW                  84.64 mW
+Coverage, lines / branches         99.9% / 99.7%             99.9% / 99.7%
+Mutants, all / control             30 of 30 / 19 of 20       30 of 30 / 19 of 20
+================================== ========================= =========================
+
+The one surviving control mutant is release 1.0's, the reset of the scoreboard's hazard counters
+(rtl/exu_seq.sv:342). ``make eco-registers`` timed the six changed registers on both layouts:
+
+==================================== =========== =========== =========== ===========
+Register                             Setup SS    Setup SS    Hold FF     Hold FF
+                                     1.0         1.1         1.0         1.1
+==================================== =========== =========== =========== ===========
+``u_sleep.pm_pdn_req[0]``            +334.4      +303.4      +50.8       +48.3
+``u_sleep.pm_pdn_req[1]``            +292.6      +260.7      +57.5       +44.5
+``u_sleep.pm_pdn_req[2]``            +412.3      +385.2      +71.4       +47.5
+``u_sleep.pm_pdn_req[3]``            +426.9      +396.6      +53.2       +53.3
+``u_ring.u_node.ring_out_data[0]``   +584.8      +506.4      +57.1       +92.1
+``u_ring.u_node.ring_out_data[1]``   +638.8      +508.6      +43.7       +68.8
+==================================== =========== =========== =========== ===========
+
+Sign-off's drc draws its 58 windows at random, so ``make eco-drc-window`` also ran the kit's deck, with KLayout, on
+a window of 60 x 12.8 um around the new cells (x = 160 to 220 um, y = 106 um to the north edge) in both GDS files.
+The window has 3,807 markers in release 1.0 and 3,809 in the ECO. Only two rules differ: M4.S.5 has 218 and 222,
+and M5.S.5 has 62 and 60. Both are among the rules that sign-off's drc finds in stock blocks too and doesn't judge
+(it counts 65,559 and 65,574 such markers over its windows), and most markers of such a window come from cells
+cut at its edge. Every other rule fires as often before as after.
+
+The request registers lose 25 to 32 ps of setup for their AND2, far from binding, and the answer bits gain hold
+from the longer path through the hit logic. Equivalence (``make equiv-eco``) proved the ECO's netlist equal to the
+patched RTL in 70 s, and ``make test-equiv-eco`` saw the same netlist told apart from release 1.0's RTL
+(``pm_pdn_req[3]`` first). The project's checks on the ECO (Vt report, clocks, flat timing, views, abstract,
+scan shift and the four-state run) all passed on this layout.

@@ -18,6 +18,25 @@ exu_cluster,setup_slack_ns,0.089667
 exu_cluster,synth_cells,14756
 exu_cluster,timed_endpoints,23708
 exu_cluster,wire_length_um,246341
+exu_cluster_eco1,bench_chain_throughput_pct,97.5
+exu_cluster_eco1,bench_cycles,12893
+exu_cluster_eco1,bench_load_rate_pct,48.5
+exu_cluster_eco1,bench_unit_throughput_pct,98.7
+exu_cluster_eco1,bench_wake_overhead_cycles,5
+exu_cluster_eco1,cell_area_um2,3618.46
+exu_cluster_eco1,core_area_um2,27461.7
+exu_cluster_eco1,die_area_um2,28226.9
+exu_cluster_eco1,die_aspect_ratio,2
+exu_cluster_eco1,excepted_endpoints,528
+exu_cluster_eco1,exceptions,18
+exu_cluster_eco1,hold_slack_ns,0.018788
+exu_cluster_eco1,max_delays_ns,10.938
+exu_cluster_eco1,period_ns,0.938
+exu_cluster_eco1,power_mw,84.6378
+exu_cluster_eco1,setup_slack_ns,0.089667
+exu_cluster_eco1,synth_cells,14641
+exu_cluster_eco1,timed_endpoints,23708
+exu_cluster_eco1,wire_length_um,246640
 exu_lane,bench_chain_throughput_pct,97.5
 exu_lane,bench_cycles,13778
 exu_lane,bench_load_rate_pct,48.5
