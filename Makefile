@@ -38,11 +38,11 @@ MACRO_LEFS_exu_cluster := $(LANE_VIEWS)/exu_lane.lef
 MACRO_LIBS_exu_cluster := $(LANE_VIEWS)/exu_lane_SS.lib
 BOXES_exu_cluster := exu_lane
 
-# A stamp is rewritten only when the content of its inputs changes, so that a touched file starts nothing.
+# A stamp is rewritten only when the content of its inputs changes, so that a touched file starts nothing. Each
+# make writes its own temporary file, so that two makes in one build folder can't mix theirs.
 define stamp
 	@mkdir -p $(dir $(1))
-	@sha256sum $(2) > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@new=$(1).new.$$$$; sha256sum $(2) > $$new && if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 .PHONY: all lane top place kit early check-floorplan test-check-floorplan unit clean FORCE
@@ -63,8 +63,7 @@ $(1)_DIR := $(BUILD)/$(1)
 
 $$($(1)_DIR)/rtl.txt: FORCE
 	@mkdir -p $$(dir $$@)
-	@printf '%s\n' $(abspath $(RTL)) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; printf '%s\n' $(abspath $(RTL)) > $$$$new && if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $$($(1)_DIR)/synth.stamp: $$($(1)_DIR)/rtl.txt $(KIT)/views.tsv $(MACRO_LIBS_$(1)) FORCE
 	$$(call stamp,$$@,$(RTL) $$($(1)_DIR)/rtl.txt $(SYNTH_SCRIPT) flow/settings.tcl flow/kit.tcl constraints/$(1)/func.sdc $(MACRO_LIBS_$(1)))
@@ -809,8 +808,7 @@ test-eco-bench: $(ECO_SRC)/patched.txt
 # The patched RTL's synthesis, which equivalence and sign-off take as the ECO's synthesized netlist
 $(ECO)/rtl.txt: FORCE
 	@mkdir -p $(dir $@)
-	@printf '%s\n' $(abspath $(ECO_RTL)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; printf '%s\n' $(abspath $(ECO_RTL)) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO)/synth.stamp: $(ECO_SRC)/patched.txt $(KIT)/views.tsv $(MACRO_LIBS_exu_cluster) FORCE
 	$(call stamp,$@,$(ECO_RTL) $(SYNTH_SCRIPT) flow/settings.tcl flow/kit.tcl constraints/exu_cluster/func.sdc $(MACRO_LIBS_exu_cluster))
