@@ -228,3 +228,24 @@ run has a short record beside this table.
      -
      -
      -
+   * - `r16 <r16_eco.rst>`__
+     - 53eccf0
+     - exu_cluster, release 1.1 ECO
+     - ECO on the routed top, whole sign-off run
+     - +89.7
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0
+     - 237.6 x 118.8 die
+   * - `r17 <r17_mends.rst>`__
+     - ceb17ee
+     - both (2 lanes)
+     - release 1.0 rebuilt after two script mends: DEFs and GDS identical to r13's
+     - as r13
+     - as r13
+     - as r13
+     - as r13
+     - as r13
+     - as r13
+

@@ -77,6 +77,11 @@ Frozen figure                    Bound         ECO           Nets or cells
 ``nets_rerouted``                96            44            16 new, 26 with new pins, and 2 neighbours
 ================================ ============= ============= ===============================================
 
+A first sign-off run of the layout, logic, timing and deck groups, made before release 1.1's bench existed, failed
+power and IR: their workload run used release 1.0's bench, which read the new ID from the ECO's netlist
+(``BENCH FAIL: ring output 91000e12, expected 91000e11``). Every other check of those groups passed then, with the
+same frozen figures.
+
 The two neighbours were found by comparing the NETS sections of both routed DEFs: ``clknet_leaf_98_core_clk``
 and ``net5011`` each had a few M2 to M4 segments moved by under 0.3 um near x = 195 um, where the router made room
 for the new wires. The clock net keeps its cells, places and sinks, which the frozen check's clock tree holds.
