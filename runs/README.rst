@@ -248,4 +248,13 @@ run has a short record beside this table.
      - as r13
      - as r13
      - as r13
-
+   * - `r18 <r18_release.rst>`__
+     - de09055
+     - all three: exu_lane, exu_cluster 1.0, exu_cluster_eco1 1.1
+     - release 1.1: make signoff --release from a clean checkout
+     - +10.5 / +89.7 / +89.7
+     - 0
+     - +11.4 / +18.3 / +18.8 (FF)
+     - 0
+     - 0
+     - 237.6 x 118.8 die
