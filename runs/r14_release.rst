@@ -20,8 +20,10 @@ to runs/signoff.csv: setup +10.5 and +89.7 ps at SS, hold +11.4 and +18.3 ps at 
 lane and 0.471% / 0.557% at the top, the top's die 28,227 um2 at 2.00:1. The pending list is empty. No check is
 waived. Antenna is not applicable, since the kit has no antenna rules.
 
-The Vt report by instance class finds no SLVT cell in any of the 28 files it reads, 14 at each level: the synthesis
-and final netlists, the DEF of every stage and the GDS. RVT is 58.0% of the lane's 41,460 standard cells and 97.8%
+The Vt report by instance class finds no SLVT cell in its layout or in any other source it reads, which each
+level's report prints as 13: the synthesis and final netlists, the DEF of every stage and the GDS. (This record
+first said 28 files, 14 at each level, counting the layout twice; the report prints 13, as the release run r18
+shows again.) RVT is 58.0% of the lane's 41,460 standard cells and 97.8%
 of the top's 21,096. The excerpts of the runs and both Vt reports are in r14_excerpts.txt.
 
 The hand-off set is built into build/handoff by ``make handoff`` and is not committed: the top's GDS with the lanes
