@@ -15,4 +15,5 @@ the repository's README and runs/.
    units_integer
    units_fp
    integration
+   flow
    design_review

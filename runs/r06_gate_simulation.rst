@@ -23,3 +23,12 @@ out byte-identical. After the last fix the check passes 20 of 20 runs at each le
 gatesim``, 228 s for the lane and 163 s for the top), and the bench and design checks pass at both levels.
 
 Not covered here: the routed netlists, which the whole sign-off runs simulate.
+
+RTL freeze
+----------
+
+The RTL has been frozen since 11f8603, the last of these fixes, and nothing under rtl/ has changed after it. The
+changes made on the way to the freeze each came from a failing check, and the last three (3f9ad0f, c589595, which
+arms the sleep controller's checks on the flag itself, and 11f8603) came from this run. A later RTL change needs a
+reason from a report, a review finding or a failing test. Release 1.1's change came from review finding E1-1 and is
+carried as a patch in eco/, so rtl/ stays as frozen.

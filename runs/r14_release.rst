@@ -26,9 +26,21 @@ first said 28 files, 14 at each level, counting the layout twice; the report pri
 shows again.) RVT is 58.0% of the lane's 41,460 standard cells and 97.8%
 of the top's 21,096. The excerpts of the runs and both Vt reports are in r14_excerpts.txt.
 
+Release 1.0 holds the RTL, the testbench, the constraints of both modes, the flow to GDS and the sign-off
+configuration of both levels. The integration note ("Integration" in doc/) gives what the chip must provide around
+the block, and the refill pin table in doc/, generated from the top's final layout by ``make refill-pins``, gives
+the pass-through pin order.
+
 The hand-off set is built into build/handoff by ``make handoff`` and is not committed: the top's GDS with the lanes
 as child cells and the kit's cells merged, every cell defined once, the LEF abstract, Liberty at SS with TT and FF,
 the final netlist, SPEF at SS, TT and FF, and the SDC of each mode.
 
 What stays open is listed in the README: four mutant survivors that no port can show, the top's 0.3 mV of VSS
 margin, and the estimates that rest on the kit's typical-only, layout-less register file.
+
+Since the release
+-----------------
+
+Two scripts were mended after the release, and both levels rebuilt with them came out identical (r17). The top's
+sign-off setup has since moved into signoff/exu_cluster_setup.toml, which the configurations of both releases
+include.

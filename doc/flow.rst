@@ -1,0 +1,115 @@
+Building and checking
+=====================
+
+Both levels are built from RTL to GDS by make, from the repository's root. The lane is built first, because the top
+places it from its abstract and its timing model in ``build/exu_lane/views``. Release 1.1 is built by an ECO stage
+on release 1.0's routed top from patched copies of the sources, so ``make`` alone still gives release 1.0.
+``build/`` is a scratch folder, and every result rebuilds from committed files. The thread count is pinned at 4
+(``THREADS``), at which the flow repeats exactly.
+
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - What it does
+   * - ``make place``
+     - both levels from RTL to placement (``make lane`` or ``make top`` for one)
+   * - ``make early``
+     - sign-off's early checks on both placed levels
+   * - ``make route``
+     - the lane from placement to its final stage, its timing in both modes, and its views for the top in
+       ``build/exu_lane/views``
+   * - ``make top-route``
+     - the top from placement to its final stage, its timing in both modes, and its views in
+       ``build/exu_cluster/views``
+   * - ``make gds``
+     - the GDS of both levels, the top with the lane as a child cell
+   * - ``make equiv``
+     - equivalence of each level's final netlist with the RTL
+   * - ``make handoff``
+     - release 1.0's hand-off set in ``build/handoff``: GDS with the lanes as child cells, LEF, Liberty at SS, TT and
+       FF, netlist, SPEF at each corner and the SDC of each mode
+   * - ``make eco-src``
+     - the patched sources of release 1.1
+   * - ``make eco``
+     - the ECO stage with its final stage, and the synthesis of the patched RTL
+   * - ``make eco-route``
+     - the ECO's timing in both modes and its GDS
+   * - ``make handoff-1.1``
+     - release 1.1's hand-off set in ``build/handoff_1.1``, the same files from the ECO's layout
+   * - ``make equiv-eco``, ``make test-equiv-eco``
+     - the ECO's netlist against the patched RTL, and against release 1.0's RTL, which must fail
+   * - ``make eco-unit``, ``make test-eco-bench``
+     - the patched ring unit bench, and the patched benches on release 1.0's RTL, which each changed check must
+       reject
+   * - ``make eco-registers``, ``make eco-drc-window``
+     - slack at the six changed registers, and the kit's DRC deck on a window around the new cells, in both releases
+   * - ``make signoff``
+     - both levels to GDS and the ECO, the whole sign-off run on the lane, the top and the ECO, then ``make signoff-
+       checks``
+   * - ``make signoff SIGNOFF_FLAGS=--release``
+     - the same, with each run held to the release bars (``--record`` renews ``runs/signoff.csv``)
+   * - ``make signoff-checks``
+     - the project's own checks on the final layouts, the ECO's included, one PASS or FAIL line each
+   * - ``make check-clocks``, ``make flat-timing``
+     - clock figures of each final layout, and the top timed flat with both lanes
+   * - ``make check-views``, ``make check-abstract``
+     - each level's timing models and abstract against its final layout and GDS
+   * - ``make check-clocks-exu_cluster_eco1``, ``make flat-timing-eco``, ``make check-views-exu_cluster_eco1``
+     - the same clock, flat timing and timing model checks on the ECO's layout
+   * - ``make scan-sim``, ``make xprop-sim``
+     - the scan shift through every chain, and the four-state runs from reset
+   * - ``make vt-report``, ``make vt-report-eco``
+     - the Vt mix of every netlist, stage and GDS, for release 1.0's levels and for the ECO
+   * - ``make check-refill``, ``make check-floorplan``
+     - refill pins and stages, floorplan and scan targets
+   * - ``make refill-pins``
+     - the generated refill pin table in doc/, from the top's final layout
+   * - ``make unit``
+     - the unit benches
+   * - ``make test-bench``, ``make test-signoff-scripts`` and the other ``test-*`` targets
+     - each check's bad inputs, which it must reject
+   * - ``make pictures``
+     - the layout pictures below
+
+Continuous integration
+----------------------
+
+CI calls ``bash .ci/run``. It runs sign-off's function checks with coverage and mutants at both levels and on
+release 1.1's patched sources, the unit benches and the benches' bad cases, and both levels to GDS with sign-off's
+early checks on the placed levels. On the final layouts it runs sign-off's constraint, macro, supply, routing and
+slack checks, then the ECO on the routed top with its frozen and slack checks, the project's own checks on release
+1.0's layouts with their bad cases, and equivalence of both levels and of the ECO. The flow is the longest path,
+and the sign-off runs, benches and equivalence run beside it at a lower priority. Its time at the release of 1.1
+is recorded in run r18.
+
+
+Layouts
+-------
+
+.. image:: images/exu_cluster_routed.png
+   :alt: exu_cluster final layout, two lanes
+
+The top as routed in run r13 (e51ea7e), on a 237.6 x 118.8 um die. The two lane macros sit between the north band
+(sequencer, sleep controller, ring node) and the south band (load and store buffers, refill stages), and the three
+darker boxes in the south band are the refill stages' regions. Release 1.1 keeps it but for 16 cells in the north
+band and their wiring. The supply grid, fill and taps are not drawn, and of the routing only the clock nets are,
+because the signal wiring would cover the cells at this size. Each lane shows as its abstract.
+
+.. image:: images/exu_lane_routed.png
+   :alt: exu_lane final layout
+
+The lane as routed in the same run, with its eight columns of three SRAMs above the lane's logic.
+
+.. image:: images/exu_cluster_placed.png
+   :alt: exu_cluster after placement
+
+.. image:: images/exu_lane_placed.png
+   :alt: exu_lane after placement
+
+Both levels after placement.
