@@ -537,6 +537,50 @@ test-check-refill: $(KIT)/views.tsv
 	@echo "refill_pins: table of the good case in $(TEST_CHECKS)/refill_pins.rst"
 	$(call expect_failure,$(call REFILL_PINS,absent.def,refill_pins_absent),refill_pins_absent,refill_pins could not read)
 
+# Standard-cell leakage of the lane, the top and the block at the slow and typical corners, from each level's
+# final netlist. LEAKAGE_MAX takes bounds such as SS:block_cells:400 (uW), and a figure above its bound fails.
+LEAKAGE_LANE ?= $(LANE)
+LEAKAGE_TOP ?= $(BUILD)/exu_cluster_eco1
+LEAKAGE_DIR ?= $(LEAKAGE_TOP)
+LEAKAGE_MAX ?=
+LEAKAGE_CONDITIONS := SS:0.63:100 TT:0.7:25
+LEAKAGE_OPTIONS = --engine "$(PNR)" --kit $(KIT) --threads $(THREADS) --macro-lef $(FAKERAM_LEF) --macro-lib $(FAKERAM_LIB) \
+	$(addprefix --conditions ,$(LEAKAGE_CONDITIONS))
+
+.PHONY: leakage test-leakage
+leakage: $(KIT)/views.tsv
+	@test -n "$(LANES)" || (echo "leakage: LANES not found in $(RTL_DIR)/exu_pkg.sv"; exit 1)
+	@mkdir -p $(LEAKAGE_DIR)/reports
+	$(PYTHON) scripts/leakage_report.py $(LEAKAGE_OPTIONS) --lane $(LEAKAGE_LANE) --top $(LEAKAGE_TOP) --lanes $(LANES) \
+		--lane-sdc constraints/exu_lane/func.sdc --top-sdc constraints/exu_cluster/func.sdc $(addprefix --max ,$(LEAKAGE_MAX)) \
+		--work $(LEAKAGE_DIR)/leakage --out $(LEAKAGE_DIR)/reports/leakage
+
+# Bad cases of the leakage report. The good case passes first, and the garbled case reads its tables with one
+# record renamed.
+BAD_LEAKAGE := tests/cases/leakage_bad
+LEAKAGE_CASE = $(PYTHON) scripts/leakage_report.py $(LEAKAGE_OPTIONS) --lane $(BAD_LEAKAGE)/lane --top $(BAD_LEAKAGE)/top \
+	--lane-module lane_case --top-module top_case --lane-sdc $(BAD_LEAKAGE)/clock.sdc --top-sdc $(BAD_LEAKAGE)/clock.sdc \
+	--work $(TEST_CHECKS)/$(1) --out $(TEST_CHECKS)/$(1)/leakage
+QUIET_MACRO := --lane-netlist $(BAD_LEAKAGE)/quiet_macro.v --macro-lef $(BAD_LEAKAGE)/quiet_macro.lef
+
+test-leakage: $(KIT)/views.tsv
+	@mkdir -p $(TEST_CHECKS)
+	@$(call LEAKAGE_CASE,leakage_good) --lanes 2 --max SS:block_cells:1 > $(TEST_CHECKS)/leakage_good.log 2>&1 \
+		|| (cat $(TEST_CHECKS)/leakage_good.log; echo "leakage_good: the unchanged case must pass"; exit 1)
+	@echo "leakage_good: passed"
+	$(call expect_failure,$(call LEAKAGE_CASE,leakage_unknown_cell) --lanes 2 --lane-netlist $(BAD_LEAKAGE)/unknown_cell.v,leakage_unknown_cell,cells that no view gives in lane: NOSUCHx1_ASAP7_75t_R (1))
+	$(call expect_failure,$(call LEAKAGE_CASE,leakage_no_netlist) --lanes 2 --lane-netlist $(BAD_LEAKAGE)/absent.v,leakage_no_netlist,missing netlist: $(BAD_LEAKAGE)/absent.v)
+	$(call expect_failure,$(call LEAKAGE_CASE,leakage_bound) --lanes 2 --max SS:block_cells:0.01,leakage_bound,SS block_cells is [0-9.]* uW above its bound of 0.01 uW)
+	$(call expect_failure,$(call LEAKAGE_CASE,leakage_no_leakage) --lanes 2 $(QUIET_MACRO) --macro-lib $(BAD_LEAKAGE)/quiet_macro.lib,leakage_no_leakage,1 instances of lane at SS without leakage in the Liberty (quiet_macro))
+	$(call expect_failure,$(call LEAKAGE_CASE,leakage_unlinked) --lanes 2 $(QUIET_MACRO),leakage_unlinked,1 instances of lane at SS not linked to a Liberty cell)
+	$(call expect_failure,$(call LEAKAGE_CASE,leakage_lanes) --lanes 3,leakage_lanes,top holds 2 copies of lane_case and not 3)
+	$(call expect_failure,$(call LEAKAGE_CASE,leakage_conditions) --lanes 2 --conditions SS:0.7:25,leakage_conditions,Liberty of the kit at SS is for 0.63 V and 100 C and not 0.7 V and 25 C)
+	@rm -rf $(TEST_CHECKS)/leakage_garbled && cp -r $(TEST_CHECKS)/leakage_good $(TEST_CHECKS)/leakage_garbled
+	@sed -i '0,/^instance\t/s/^instance\t/instanse\t/' $(TEST_CHECKS)/leakage_garbled/top_TT.tsv
+	@test "$$(diff $(TEST_CHECKS)/leakage_good/top_TT.tsv $(TEST_CHECKS)/leakage_garbled/top_TT.tsv | grep -c '^<')" = 1 \
+		|| (echo "test-leakage: the edit did not change exactly one line"; exit 1)
+	$(call expect_failure,$(call LEAKAGE_CASE,leakage_garbled) --lanes 2 --reuse,leakage_garbled,session output not understood: $(abspath $(TEST_CHECKS))/leakage_garbled/top_TT.tsv line)
+
 # Scan shift through every chain of each level's last netlist: the final one where it exists, else one written
 # from the last layout. Like the checks above, it starts no stage.
 .PHONY: scan-sim test-scan-sim $(addprefix scan-sim-,exu_lane exu_cluster exu_cluster_eco1)

@@ -4,66 +4,15 @@
 import argparse
 import re
 import sys
-from collections import Counter, deque
+from collections import Counter
 
-from check_floorplan import read_def, read_lef, unescape
+from cell_classes import CELL_NAME, CLASSES, FLAVOUR_ORDER, FLAVOURS, cell_class, clock_ports, clock_tree
+from check_floorplan import read_def, read_lef
 
 MIN_RVT_SHARE = 0.30
 
-FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
-FLAVOUR_ORDER = ["RVT", "LVT", "SLVT", "SRAM"]
-CELL_NAME = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL|SRAM)$")
 ANY_CELL = re.compile(r"\b\w+?_ASAP7_75t_(R|L|SL|SRAM)\b")
 COMPONENT = re.compile(r"^\s*-\s+\S+\s+(\S+)", re.M)
-
-CLASSES = ["sequential", "clock", "buffers and inverters", "combinational", "physical"]
-PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-PHYSICAL_LEF_CLASSES = {"WELLTAP", "SPACER"}
-SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
-CLOCK_GATE = re.compile(r"^ICG")
-BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
-
-
-def clock_ports(path):
-    with open(path) as handle:
-        text = handle.read()
-    return re.findall(r"create_clock\b[^\n]*\[get_ports \{?([^\s{}\]]+)\}?\]", text)
-
-
-def clock_tree(design, lef, ports):
-    """Buffers, inverters and clock gates that a clock port reaches before any clock pin."""
-    pins_of = {}
-    for net_name, net in design["nets"].items():
-        for term in net["terms"]:
-            pins_of[term] = net_name
-
-    cells = set()
-    pending = deque(unescape(design["pins"][port]["net"]) for port in ports)
-    seen = set()
-    while pending:
-        net_name = pending.popleft()
-        if net_name in seen or net_name not in design["nets"]:
-            continue
-        seen.add(net_name)
-        for inst, pin in design["nets"][net_name]["terms"]:
-            if inst == "PIN" or inst not in design["components"]:
-                continue
-            master = design["components"][inst]["master"]
-            match = CELL_NAME.match(master)
-            base = match.group(1) if match else ""
-            if BUFFER.match(base):
-                follow = True
-            elif CLOCK_GATE.match(base):
-                follow = pin == "CLK"
-            else:
-                continue
-            if not follow:
-                continue
-            cells.add(inst)
-            for out_pin, direction in lef.get(master, {}).get("pins", {}).items():
-                if direction == "OUTPUT" and (inst, out_pin) in pins_of:
-                    pending.append(pins_of[(inst, out_pin)])
-    return cells
 
 
 def classify(design, lef, clock_cells):
@@ -71,27 +20,13 @@ def classify(design, lef, clock_cells):
     macros = []
     unknown = []
     for inst, comp in sorted(design["components"].items()):
-        master = comp["master"]
-        lef_class = lef.get(master, {}).get("class", "")
-        match = CELL_NAME.match(master)
-        if lef_class == "BLOCK":
-            macros.append((inst, master))
-            continue
-        if not match:
+        kind = cell_class(inst, comp["master"], lef, clock_cells)
+        if kind is None:
             unknown.append(inst)
-            continue
-        base, flavour = match.group(1), FLAVOURS[match.group(2)]
-        if PHYSICAL.match(base) or lef_class in PHYSICAL_LEF_CLASSES:
-            group = "physical"
-        elif CLOCK_GATE.match(base) or inst in clock_cells:
-            group = "clock"
-        elif SEQUENTIAL.match(base):
-            group = "sequential"
-        elif BUFFER.match(base):
-            group = "buffers and inverters"
+        elif kind[0] == "macro":
+            macros.append((inst, comp["master"]))
         else:
-            group = "combinational"
-        counts[group][flavour] += 1
+            counts[kind[0]][kind[1]] += 1
     return counts, macros, unknown
 
 

@@ -1,0 +1,79 @@
+"""Instance classes and Vt flavours of the kit's cells, shared by the Vt and leakage reports."""
+
+import re
+from collections import deque
+
+from check_floorplan import unescape
+
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
+FLAVOUR_ORDER = ["RVT", "LVT", "SLVT", "SRAM"]
+CELL_NAME = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL|SRAM)$")
+
+CLASSES = ["sequential", "clock", "buffers and inverters", "combinational", "physical"]
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PHYSICAL_LEF_CLASSES = {"WELLTAP", "SPACER"}
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
+CLOCK_GATE = re.compile(r"^ICG")
+BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
+
+
+def clock_ports(path):
+    with open(path) as handle:
+        text = handle.read()
+    return re.findall(r"create_clock\b[^\n]*\[get_ports \{?([^\s{}\]]+)\}?\]", text)
+
+
+def clock_tree(design, lef, ports):
+    """Buffers, inverters and clock gates that a clock port reaches before any clock pin."""
+    pins_of = {}
+    for net_name, net in design["nets"].items():
+        for term in net["terms"]:
+            pins_of[term] = net_name
+
+    cells = set()
+    pending = deque(unescape(design["pins"][port]["net"]) for port in ports)
+    seen = set()
+    while pending:
+        net_name = pending.popleft()
+        if net_name in seen or net_name not in design["nets"]:
+            continue
+        seen.add(net_name)
+        for inst, pin in design["nets"][net_name]["terms"]:
+            if inst == "PIN" or inst not in design["components"]:
+                continue
+            master = design["components"][inst]["master"]
+            match = CELL_NAME.match(master)
+            base = match.group(1) if match else ""
+            if BUFFER.match(base):
+                follow = True
+            elif CLOCK_GATE.match(base):
+                follow = pin == "CLK"
+            else:
+                continue
+            if not follow:
+                continue
+            cells.add(inst)
+            for out_pin, direction in lef.get(master, {}).get("pins", {}).items():
+                if direction == "OUTPUT" and (inst, out_pin) in pins_of:
+                    pending.append(pins_of[(inst, out_pin)])
+    return cells
+
+
+def cell_class(inst, master, lef, clock_cells):
+    """(class, flavour) of a kit cell, ("macro", None) for a block, and None for a master that is neither."""
+    lef_class = lef.get(master, {}).get("class", "")
+    if lef_class == "BLOCK":
+        return "macro", None
+    match = CELL_NAME.match(master)
+    if not match:
+        return None
+    base, flavour = match.group(1), FLAVOURS[match.group(2)]
+    if PHYSICAL.match(base) or lef_class in PHYSICAL_LEF_CLASSES:
+        return "physical", flavour
+    if CLOCK_GATE.match(base) or inst in clock_cells:
+        return "clock", flavour
+    if SEQUENTIAL.match(base):
+        return "sequential", flavour
+    if BUFFER.match(base):
+        return "buffers and inverters", flavour
+    return "combinational", flavour
