@@ -1023,3 +1023,100 @@ eco-drc-window:
 	done
 	@diff $(ECO)/reports/drc_window_exu_cluster.tsv $(ECO)/reports/drc_window_exu_cluster_eco1.tsv \
 		| tee $(ECO)/reports/drc_window_diff.txt || true
+
+# Release 1.2, a leakage recovery at both levels: LVT cells take their RVT twins where slack allows, on each level's
+# routed database before fill, with every wire, place and clock cell kept. The lane recovers first, from release
+# 1.0's routed lane, and the top then recovers from release 1.1's routed ECO, timed against the recovered lane.
+LANE_LKG := $(BUILD)/exu_lane_lkg
+TOP_LKG := $(BUILD)/exu_cluster_lkg
+LANE_LKG_VIEWS := $(LANE_LKG)/views
+DESIGN_exu_lane_lkg := exu_lane
+DESIGN_exu_cluster_lkg := exu_cluster
+MACRO_LEFS_exu_lane_lkg := $(MACRO_LEFS_exu_lane)
+MACRO_LIBS_exu_lane_lkg := $(MACRO_LIBS_exu_lane)
+MACRO_LEFS_exu_cluster_lkg := $(LANE_LKG_VIEWS)/exu_lane.lef
+MACRO_LIBS_exu_cluster_lkg := $(LANE_LKG_VIEWS)/exu_lane_SS.lib
+RECOVER_START_exu_lane_lkg := $(LANE)/9_route.odb
+RECOVER_START_exu_cluster_lkg := $(ECO)/9_route.odb
+exu_lane_lkg_ENV = $(exu_lane_ENV) LEVEL_DIR=$(LANE_LKG) PNR_OPTIONS=$(PNR_OPTIONS)
+exu_cluster_lkg_ENV = $(exu_cluster_ENV) LEVEL_DIR=$(TOP_LKG) PNR_OPTIONS=$(PNR_OPTIONS) \
+	MACRO_LEFS="$(MACRO_LEFS_exu_cluster_lkg)" MACRO_LIBS_SS="$(MACRO_LIBS_exu_cluster_lkg)" \
+	MACRO_LIBS_TT="$(subst _SS,_TT,$(MACRO_LIBS_exu_cluster_lkg))" MACRO_LIBS_FF="$(subst _SS,_FF,$(MACRO_LIBS_exu_cluster_lkg))"
+
+# Each LVT cell of the kit with its RVT twin, whose abstract differs only in its Vt implant layers
+$(KIT)/vt_twins.tsv: $(KIT)/views.tsv scripts/vt_twins.py
+	$(PYTHON) scripts/vt_twins.py --views $< --out $@
+
+# The recovery decides in a session with the layout's parasitics, and its swaps are then made on a fresh copy of
+# the start, since extraction drops the router's patches from the database in memory
+RECOVER_FLOW := flow/recover.tcl flow/recover_settings.tcl $(ROUTE_FLOW) $(PNR_OPTIONS) flow/common.tcl flow/settings.tcl \
+	flow/kit.tcl
+define recover_rules
+$$($(1)_DIR)/recover.stamp: $(RECOVER_START_$(1)) $(KIT)/vt_twins.tsv $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
+	$$(call stamp,$$@,$(RECOVER_START_$(1)) $(KIT)/vt_twins.tsv $(RECOVER_FLOW) \
+		$(foreach mode,$(ROUTED_MODES),constraints/$(DESIGN_$(1))/$(mode).sdc) $(MACRO_LEFS_$(1)) \
+		$(foreach corner,SS FF,$(subst _SS,_$(corner),$(MACRO_LIBS_$(1)))))
+
+$$($(1)_DIR)/recover/swaps.tsv: $$($(1)_DIR)/recover.stamp
+	@echo "$(1): recovery"
+	@mkdir -p $$($(1)_DIR)/reports
+	@start=$$$$(date +%s); $$($(1)_ENV) RECOVER_START=$(RECOVER_START_$(1)) RECOVER_TWINS=$(KIT)/vt_twins.tsv \
+		$(PNR) flow/recover.tcl > $$($(1)_DIR)/recover.log 2>&1 \
+		&& echo "recover: $$$$(( $$$$(date +%s) - start )) s" > $$($(1)_DIR)/reports/recover_time.txt \
+		|| (tail -30 $$($(1)_DIR)/recover.log; exit 1)
+	@cat $$($(1)_DIR)/reports/recovery.txt $$($(1)_DIR)/reports/recover_time.txt
+
+$$($(1)_DIR)/9_route.odb: $$($(1)_DIR)/recover/swaps.tsv flow/recover_apply.tcl
+	@$$($(1)_ENV) RECOVER_START=$(RECOVER_START_$(1)) $(PNR) flow/recover_apply.tcl > $$($(1)_DIR)/recover_apply.log 2>&1 \
+		|| (tail -30 $$($(1)_DIR)/recover_apply.log; exit 1)
+	@grep -h '^recover:' $$($(1)_DIR)/recover_apply.log
+
+$$($(1)_DIR)/final.stamp: $$($(1)_DIR)/9_route.odb FORCE
+	$$(call stamp,$$@,$$($(1)_DIR)/9_route.odb flow/final.tcl $(ROUTE_FLOW) $(PNR_OPTIONS) flow/common.tcl flow/settings.tcl flow/kit.tcl)
+
+$$($(1)_DIR)/10_final.odb: $$($(1)_DIR)/final.stamp
+	@echo "$(1): final"
+	@$$($(1)_ENV) $(PNR) flow/final.tcl > $$($(1)_DIR)/10_final.log 2>&1 || (tail -30 $$($(1)_DIR)/10_final.log; exit 1)
+	@grep -h '^final:' $$($(1)_DIR)/10_final.log
+
+$$($(1)_DIR)/reports/final_timing_%.txt: $$($(1)_DIR)/10_final.odb constraints/$(DESIGN_$(1))/%.sdc flow/report_routed.tcl $(ROUTE_FLOW) $(PNR_OPTIONS)
+	@echo "$(1): final timing in $$*"
+	@$$($(1)_ENV) FLOW_SDC=constraints/$(DESIGN_$(1))/$$*.sdc MODE=$$* $(PNR) flow/report_routed.tcl \
+		> $$($(1)_DIR)/report_final_$$*.log 2>&1 || (tail -30 $$($(1)_DIR)/report_final_$$*.log; exit 1)
+	@cat $$@
+
+$(1)-recover: $$($(1)_DIR)/10_final.odb $(foreach mode,$(ROUTED_MODES),$$($(1)_DIR)/reports/final_timing_$(mode).txt)
+.PHONY: $(1)-recover
+endef
+exu_lane_lkg_DIR := $(LANE_LKG)
+exu_cluster_lkg_DIR := $(TOP_LKG)
+$(eval $(call recover_rules,exu_lane_lkg))
+$(eval $(call recover_rules,exu_cluster_lkg))
+
+# The top's recovery times the recovered lane
+$(TOP_LKG)/recover.stamp: $(LANE_LKG_VIEWS)/exu_lane_FF.lib
+
+# The estimate that the recovery's target was derived from, ahead of any recovery: every LVT cell's slack and the
+# delay of its twin on release 1.1's routed levels, each endpoint's worst path, and each instance's leakage from
+# `make leakage` on release 1.1
+ESTIMATE := $(BUILD)/recovery_estimate
+RECOVERY_GUARD = $(shell sed -n 's/^set recovery_guard \([0-9.]*\)$$/\1/p' flow/recover_settings.tcl)
+.PHONY: recovery-estimate
+recovery-estimate: $(KIT)/vt_twins.tsv
+	@test -n "$(RECOVERY_GUARD)" || (echo "recovery-estimate: no guard band in flow/recover_settings.tcl"; exit 1)
+	@mkdir -p $(ESTIMATE)/exu_lane $(ESTIMATE)/exu_cluster
+	$(exu_lane_ENV) LEVEL_DIR=$(ESTIMATE)/exu_lane PNR_OPTIONS=$(PNR_OPTIONS) RECOVER_START=$(LANE)/9_route.odb \
+		RECOVER_TWINS=$(KIT)/vt_twins.tsv RECOVER_MEASURE_ONLY=1 $(PNR) flow/recover.tcl > $(ESTIMATE)/exu_lane.log 2>&1 \
+		|| (tail -20 $(ESTIMATE)/exu_lane.log; exit 1)
+	$(exu_cluster_ENV) LEVEL_DIR=$(ESTIMATE)/exu_cluster PNR_OPTIONS=$(PNR_OPTIONS) RECOVER_START=$(ECO)/9_route.odb \
+		RECOVER_TWINS=$(KIT)/vt_twins.tsv RECOVER_MEASURE_ONLY=1 $(PNR) flow/recover.tcl > $(ESTIMATE)/exu_cluster.log 2>&1 \
+		|| (tail -20 $(ESTIMATE)/exu_cluster.log; exit 1)
+	$(PYTHON) scripts/recovery_estimate.py --twins $(KIT)/vt_twins.tsv --guard $(RECOVERY_GUARD) --out $(ESTIMATE)/estimate.txt \
+		--level exu_lane:$(LANES):$(ESTIMATE)/exu_lane/recover/cells.tsv:$(ESTIMATE)/exu_lane/recover/paths.tsv:$(ECO)/leakage/exu_lane_SS.tsv:$(ECO)/leakage/exu_lane_TT.tsv \
+		--level exu_cluster:1:$(ESTIMATE)/exu_cluster/recover/cells.tsv:$(ESTIMATE)/exu_cluster/recover/paths.tsv:$(ECO)/leakage/exu_cluster_eco1_SS.tsv:$(ECO)/leakage/exu_cluster_eco1_TT.tsv
+
+# Release 1.2's standard-cell leakage of the block at SS, held to the target derived in r19 before the first recovery
+LEAKAGE_TARGET_SS := 290.50
+.PHONY: leakage-lkg
+leakage-lkg:
+	@$(MAKE) --no-print-directory leakage LEAKAGE_LANE=$(LANE_LKG) LEAKAGE_TOP=$(TOP_LKG) LEAKAGE_MAX=SS:block_cells:$(LEAKAGE_TARGET_SS)

@@ -6,3 +6,10 @@ design = "design.json"
 synth = "build/exu_cluster/synth/netlist.v"
 def = "build/exu_cluster/10_final.def"
 gds = "build/exu_cluster/exu_cluster.gds"
+
+# The lanes as released in 1.0
+[[macro]]
+name = "exu_lane"
+lef = "build/exu_lane/views/exu_lane.lef"
+gds = "build/exu_lane/views/exu_lane.gds"
+lib = { slow = "build/exu_lane/views/exu_lane_SS.lib", typical = "build/exu_lane/views/exu_lane_TT.lib", fast = "build/exu_lane/views/exu_lane_FF.lib" }

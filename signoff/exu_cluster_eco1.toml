@@ -7,6 +7,13 @@ synth = "build/exu_cluster_eco1/synth/netlist.v"
 def = "build/exu_cluster_eco1/10_final.def"
 gds = "build/exu_cluster_eco1/exu_cluster.gds"
 
+# The lanes as released in 1.0
+[[macro]]
+name = "exu_lane"
+lef = "build/exu_lane/views/exu_lane.lef"
+gds = "build/exu_lane/views/exu_lane.gds"
+lib = { slow = "build/exu_lane/views/exu_lane_SS.lib", typical = "build/exu_lane/views/exu_lane_TT.lib", fast = "build/exu_lane/views/exu_lane_FF.lib" }
+
 # The start is release 1.0's routed top before fill. The ECO places its new cells in the free sites that fill would
 # take, so a start with fill would count the fill cells that they displace as moved or removed start cells.
 [frozen]

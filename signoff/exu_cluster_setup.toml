@@ -1,14 +1,8 @@
-# Creedite-EXU top level: macros, modes, port budgets, power and crossings, shared by release 1.0 and its ECO
+# Creedite-EXU top level: the SRAM model, modes, port budgets, power and crossings, shared by every release
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["model/exu_fault_pkg.sv", "model/fakeregfile_32x46.sv"]
-
-[[macro]]
-name = "exu_lane"
-lef = "build/exu_lane/views/exu_lane.lef"
-gds = "build/exu_lane/views/exu_lane.gds"
-lib = { slow = "build/exu_lane/views/exu_lane_SS.lib", typical = "build/exu_lane/views/exu_lane_TT.lib", fast = "build/exu_lane/views/exu_lane_FF.lib" }
 
 [[mode]]
 name = "func"

@@ -1,0 +1,128 @@
+r19: leakage recovery, release 1.2
+==================================
+
+While the car is parked the block's rails stay up, and its power is its leakage at the hot end of the range. Release
+1.2 swaps LVT cells for their RVT twins on the routed databases of both levels, wherever slack allows, and changes
+nothing else: no cell moves, no wire is rerouted and the clock trees stay as they are. The lane recovers from
+release 1.0's routed lane, and the top from release 1.1's routed ECO, timed against the recovered lane.
+
+Every LVT cell of the kit has an RVT twin whose abstract differs only in its Vt implant layers (LVTN and LVTP
+against RVTN and RVTP): ``scripts/vt_twins.py`` compares the 202 pairs in the LEF after taking those layers out,
+and finds none that differs in size, pins or other obstructions. The deck's only Vt rule (VT.AUX.2) forbids
+overlapping Vt layers, which a swap cannot make.
+
+Leakage of release 1.1
+----------------------
+
+``make leakage`` on release 1.1's final netlists (the lane of release 1.0 and the ECO's top), at SS (0.63 V, 100 C)
+and TT (0.7 V, 25 C), with the timing engine's own leakage of each instance at its default state probabilities.
+Standard cells only, in uW; the 24 SRAMs of each lane stand apart at their Liberty's 128.9 uW each, which is a
+typical-only estimate and the same at every corner.
+
+========================== ========= ========= ========= ========= =========
+Standard cells             Lane, SS  Top, SS   Block, SS Lane, TT  Block, TT
+========================== ========= ========= ========= ========= =========
+RVT                        37.296    39.274    113.866   2.721     8.291
+LVT                        132.750   7.962     273.461   13.695    28.216
+sequential                 30.532    20.925    81.990    2.706     6.968
+clock                      1.377     0.953     3.706     0.106     0.280
+buffers and inverters      29.462    13.711    72.635    2.880     6.881
+combinational              108.674   11.647    228.996   10.724    22.378
+all                        170.046   47.236    387.327   16.416    36.507
+========================== ========= ========= ========= ========= =========
+
+The block is two lanes and the top. LVT is 42% of the lane's cells and 78% of its standard-cell leakage at SS. The
+SRAMs add 3,093.6 uW for each lane, 6,187.2 uW for the block, so that at the Liberty's word the block leaks
+6.57 mW at SS of which 0.39 mW are standard cells.
+
+Sign-off's power check gave ``leakage_power_mw`` 3.1167 for the lane at TT in the release run of de09055 (r18).
+The report's lane total at TT is 3.1100 mW, 0.2% below it. The SRAMs are the same 3,093.6 uW in both, so the
+difference lies in the standard cells: 16.42 uW here against 23.10 uW in sign-off, which sums its per-instance
+table the same way. The kit states each cell's leakage under conditions that name the output pin as well as the
+inputs (an inverter's ``A * !Y``), and at the default duty of 0.5 the engine weighs each pin apart, so such states
+count for a quarter where they hold half the time. Sign-off weighs the states by its simulated workload, in which
+most nets sit near 0 or 1. The flops, whose conditions name only inputs, agree within 0.5% (2.706 against 2.718
+uW). The report's own column of each cell's mean over its Liberty states gives 27.42 uW, 19% above sign-off. The
+recovery's figures are compared here in the report's own terms, before against after, and only converted to
+sign-off's where a sign-off goal needs them.
+
+Guard band
+----------
+
+The recovery judges each swap with the timing engine at SS in both modes, with propagated clocks and the layout's
+extracted parasitics. Its guard band is the largest difference between the flow's timing and sign-off's in the
+records. The flow's own final report reads setup at SS against sign-off's on the same layout as follows.
+
+============================ ============ ============ ============
+Layout                       Flow         Sign-off     Difference
+============================ ============ ============ ============
+lane, r07 (6ccbd49)          +7.9 ps      +12.0 ps     4.1 ps
+lane, release 1.0 (r14)      +6.2 ps      +10.5 ps     4.3 ps
+top, release 1.0 (r14)       +76.5 ps     +89.7 ps     13.2 ps
+top, release 1.1 (r18)       +76.5 ps     +89.7 ps     13.2 ps
+============================ ============ ============ ============
+
+Hold at FF differs by 0.7 ps at most (flow +18.1 ps against sign-off +18.8 ps on the ECO, and 10.9 against 10.7
+ps in r07, where the flow was the more hopeful). The guard band is 13.2 ps (flow/recover_settings.tcl). The
+recovery's own session, with one scene for each mode and corner, reads +11.0 ps on the lane and +97.5 ps on the top
+at the start, 0.5 and 7.8 ps above sign-off, both inside the guard band.
+
+A swap adds delay, so hold can only lose through a flop's own hold time or through a driver that sees less load
+(an RVT input is about 4% lighter). Each swap must leave hold at the cell's pins at the flow's repair margin (10 ps
+in the lane, 20 ps at the top) or where it was, and the stage fails if any scene's worst hold falls below that.
+
+The lane keeps every cell on a path through its ports: 19 cells, found by tracing from its inputs (but scan_en,
+which reaches every scan flop) and back from its outputs. The top's flat paths across the lanes' ports then keep
+their lane delay, while flat setup inside a lane stands at only +6.3 ps.
+
+Derivation
+----------
+
+``make recovery-estimate`` measures, on release 1.1's routed levels before fill, each LVT cell's worst setup slack
+at SS over both modes and the delay that its twin adds in place (swapped, timed and swapped back), with each
+endpoint's worst path and the LVT cells on it. The four clock-tree cells in the lane stay out.
+
+================================== ============== ==============
+                                   Lane           Top
+================================== ============== ==============
+LVT cells                          17,411         465
+kept: clock tree, port paths       4, 19          0, 0
+slack at SS, least                 +11.0 ps       +97.5 ps
+slack at SS, median                +75.3 ps       +171.4 ps
+no timed path                      1,159          4
+delay of the twin, median / 90%    12.1 / 24.9 ps 14.4 / 25.6 ps
+================================== ============== ==============
+
+A cell counts as swapped in the estimate when its own slack keeps the guard band after its twin's delay, and every
+worst path that it lies on keeps that much after the cells taken before it, in the recovery's own order: most
+leakage saved for each ps of added delay first. The saving of each cell is its leakage in the report above times
+the share that its twin saves on the Liberty's mean.
+
+=============== ======== ========= ======== ======== ======= ======= ======== ============ ============
+Level           Copies   LVT       Alone    Taken    Seq.    Buf.    Comb.    SS saving    TT saving
+=============== ======== ========= ======== ======== ======= ======= ======== ============ ============
+exu_lane        2        17,411    16,947   14,942   418     4,030   10,494   94.391 uW    10.220 uW
+exu_cluster     1        465       465      455      17      130     308      6.728 uW     0.734 uW
+=============== ======== ========= ======== ======== ======= ======= ======== ============ ============
+
+"Alone" counts the cells whose own slack allows the swap, "taken" those that their worst paths also allow. The
+block would save 195.5 uW at SS, 50.5% of its 387.3 uW, and 21.2 uW at TT, 58.0%. The estimate sees only each
+endpoint's worst path, and a cell on a second path near the guard band may yet be refused, so it is an upper
+figure of a kind. The slack can give a quarter with room, so the target is the aim.
+
+Target
+------
+
+- The block's standard cells at SS: at most 290.50 uW, a quarter below 387.327 uW. ``make signoff-checks`` holds the
+  recovered netlists to it through the leakage report.
+- Sign-off's goals at TT scale each level's estimated saving by the same factor (0.4953) that brings the block to
+  the target at SS, and carry the level's ratio of after to before over to sign-off's own figure of release 1.1:
+
+  ============ ================ ============ ================= =================== =================
+  Level        TT before        TT target    Ratio             Sign-off, 1.1       Goal
+  ============ ================ ============ ================= =================== =================
+  exu_lane     16.416 uW        11.354 uW    0.6917            23.102 uW cells     3.1096 mW with SRAMs
+  exu_cluster  3.676 uW         3.312 uW     0.9011            4.167 uW            0.003755 mW
+  ============ ================ ============ ================= =================== =================
+
+These bounds were committed before the first recovery run.

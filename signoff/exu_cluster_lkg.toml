@@ -1,0 +1,47 @@
+# Creedite-EXU top level, release 1.2: leakage recovery on release 1.1's routed top, with the recovered lanes
+include = ["signoff/exu_cluster.limits.toml", "signoff/exu_cluster_setup.toml"]
+design = "designs/exu_cluster_eco1.json"
+
+[files]
+synth = "build/exu_cluster_eco1/synth/netlist.v"
+def = "build/exu_cluster_lkg/10_final.def"
+gds = "build/exu_cluster_lkg/exu_cluster.gds"
+
+# The lanes of release 1.2
+[[macro]]
+name = "exu_lane"
+lef = "build/exu_lane_lkg/views/exu_lane.lef"
+gds = "build/exu_lane_lkg/views/exu_lane.gds"
+lib = { slow = "build/exu_lane_lkg/views/exu_lane_SS.lib", typical = "build/exu_lane_lkg/views/exu_lane_TT.lib", fast = "build/exu_lane_lkg/views/exu_lane_FF.lib" }
+
+# The start is release 1.1's routed top before fill, which the final stage adds after the recovery
+[frozen]
+start = "build/exu_cluster_eco1/9_route.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+reason = "the recovery only swaps LVT cells for their RVT twins, which have the same size and pins"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+# The start's LVT cells (r19)
+[[goal]]
+figure = "cells_resized"
+max = 465
+
+# The top's standard cells at TT, the target derived in r19. The lanes' leakage is counted at their own level.
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.003755
