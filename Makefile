@@ -583,7 +583,7 @@ test-leakage: $(KIT)/views.tsv
 
 # Scan shift through every chain of each level's last netlist: the final one where it exists, else one written
 # from the last layout. Like the checks above, it starts no stage.
-.PHONY: scan-sim test-scan-sim $(addprefix scan-sim-,exu_lane exu_cluster exu_cluster_eco1)
+.PHONY: scan-sim test-scan-sim $(addprefix scan-sim-,exu_lane exu_cluster exu_cluster_eco1 exu_lane_lkg exu_cluster_lkg)
 SIM_CELLS := $(BUILD)/sim/cells.v
 SIM_MODELS := model/ICGx1_ASAP7_75t_R.sv model/exu_fault_pkg.sv model/fakeregfile_32x46.sv
 last_layout = $(lastword $(wildcard $(addprefix $(BUILD)/$(1)/,6_placed.odb 9_route.odb 10_final.odb)))
@@ -621,7 +621,7 @@ scan-sim-exu_lane: $(filter %/sim/netlist.v,$(SCAN_NETLISTS_exu_lane))
 scan-sim-exu_cluster: $(filter %/sim/netlist.v,$(SCAN_NETLISTS_exu_cluster))
 test-scan-sim: $(filter %/sim/netlist.v,$(call sim_netlist,exu_lane))
 
-$(addprefix scan-sim-,exu_lane exu_cluster exu_cluster_eco1): scan-sim-%: $(SIM_CELLS) $(BUILD)/%/sim/scan_chains.svh $(KIT)/views.tsv
+$(addprefix scan-sim-,exu_lane exu_cluster exu_cluster_eco1 exu_lane_lkg exu_cluster_lkg): scan-sim-%: $(SIM_CELLS) $(BUILD)/%/sim/scan_chains.svh $(KIT)/views.tsv
 	@mkdir -p $(BUILD)/$*/reports
 	@echo "$*: scan shift on $(SCAN_NETLISTS_$*)"
 	@$(call sim_gate,scan_shift_tb,$(BUILD)/$*/sim,$(SCAN_DEFINES_$*),tb/scan/scan_shift_tb.sv $(SIM_CELLS) \
@@ -694,14 +694,15 @@ check-clocks-%: $(KIT)/views.tsv
 
 # The top timed flat, each lane copy from the lane's final netlist and SPEF, against the top on the lane views
 FLAT_DIR ?= $(TOP)
+FLAT_LANE ?= $(LANE)
 flat-timing: $(KIT)/views.tsv
 	@mkdir -p $(FLAT_DIR)/measure $(FLAT_DIR)/reports
 	@for mode in $(FINAL_MODES); do for corner in $(FINAL_CORNERS); do for kind in flat views; do \
 		echo "$(notdir $(FLAT_DIR)): $$kind timing in $$mode at $$corner"; \
 		KIT_DIR=$(KIT) THREADS=$(THREADS) CORNER=$$corner KIND=$$kind TOP=exu_cluster LANE_MODULE=exu_lane \
 		MACRO_LIBS=$(FAKERAM_LIB) TOP_NETLIST=$(FLAT_DIR)/$(FINAL_STAGE).v TOP_SPEF=$(FLAT_DIR)/$(FINAL_STAGE)_$$corner.spef \
-		LANE_NETLIST=$(LANE)/$(FINAL_STAGE).v LANE_SPEF=$(LANE)/$(FINAL_STAGE)_$$corner.spef \
-		LANE_LIBS=$(LANE_VIEWS)/exu_lane_$$corner.lib SDC=constraints/exu_cluster/$$mode.sdc \
+		LANE_NETLIST=$(FLAT_LANE)/$(FINAL_STAGE).v LANE_SPEF=$(FLAT_LANE)/$(FINAL_STAGE)_$$corner.spef \
+		LANE_LIBS=$(FLAT_LANE)/views/exu_lane_$$corner.lib SDC=constraints/exu_cluster/$$mode.sdc \
 		OUT=$(FLAT_DIR)/measure/timing_$${kind}_$${mode}_$$corner.tsv $(PNR) flow/flat_timing.tcl \
 		> $(FLAT_DIR)/measure/timing_$${kind}_$${mode}_$$corner.log 2>&1 \
 		|| { tail -20 $(FLAT_DIR)/measure/timing_$${kind}_$${mode}_$$corner.log; echo "FAIL flat timing: not timed"; exit 1; }; \
@@ -724,21 +725,23 @@ SIGNOFF_CHECKS := vt-report check-refill check-floorplan check-clocks flat-timin
 	$(SIGNOFF_SIMULATIONS)
 signoff-checks:
 	@mkdir -p $(BUILD)/signoff_checks
-	@failed=0; for check in $(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_ECO); do \
+	@failed=0; for check in $(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_ECO) $(SIGNOFF_CHECKS_LKG); do \
 		if $(MAKE) -k --no-print-directory $$check > $(BUILD)/signoff_checks/$$check.log 2>&1; then echo "PASS $$check"; \
 		else echo "FAIL $$check (see $(BUILD)/signoff_checks/$$check.log)"; failed=1; fi; \
 	done; exit $$failed
 
-# Both levels to GDS and release 1.1's ECO on the top, the whole sign-off run on the lane, the top, which reads the
-# lane's verdict, and the ECO, and the project's own checks. Each step runs even when one before it fails, and any
-# failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release holds each run to the
-# release bars.
+# Both levels to GDS, release 1.1's ECO on the top and release 1.2's recovery at both levels, the whole sign-off run
+# on each of the five configurations, each top after the lane whose verdict it reads, and the project's own checks.
+# Each step runs even when one before it fails, and any failure fails the target. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, and --release holds each run to the release bars.
 SIGNOFF_FLAGS ?=
-signoff: gds route top-route eco-signoff-inputs
+signoff: gds route top-route eco-signoff-inputs lkg-signoff-inputs
 	@status=0; \
 	$(SIGNOFF) run signoff/exu_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_lane || status=1; \
 	$(SIGNOFF) run signoff/exu_cluster.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_cluster || status=1; \
 	$(SIGNOFF) run signoff/exu_cluster_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_cluster_eco1 || status=1; \
+	$(SIGNOFF) run signoff/exu_lane_lkg.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_lane_lkg || status=1; \
+	$(SIGNOFF) run signoff/exu_cluster_lkg.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_cluster_lkg || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
 
@@ -1120,3 +1123,39 @@ LEAKAGE_TARGET_SS := 290.50
 .PHONY: leakage-lkg
 leakage-lkg:
 	@$(MAKE) --no-print-directory leakage LEAKAGE_LANE=$(LANE_LKG) LEAKAGE_TOP=$(TOP_LKG) LEAKAGE_MAX=SS:block_cells:$(LEAKAGE_TARGET_SS)
+
+# The project's checks on release 1.2's layouts: Vt mix over each level's netlists, recovered stages and GDS, clocks,
+# flat timing with the recovered lanes, views, abstracts, scan shift and the leakage target. The RTL is release
+# 1.0's in the lane and release 1.1's at the top, whose four-state runs stand.
+SUPPLY_LAYER_exu_lane_lkg := $(LANE_OPEN_LAYER)
+SUPPLY_LAYER_exu_cluster_lkg := M9
+.PHONY: vt-report-lkg flat-timing-lkg
+vt-report-lkg: $(KIT)/views.tsv
+	@mkdir -p $(LANE_LKG)/reports $(TOP_LKG)/reports
+	@status=0; \
+	$(KLAYOUT_PYTHON) scripts/vt_report.py --level exu_lane_lkg --def $(LANE_LKG)/10_final.def \
+		--sdc constraints/exu_lane/func.sdc --netlist $(LANE)/synth/netlist.v --netlist $(LANE_LKG)/10_final.v \
+		--stage $(LANE_LKG)/9_route.def --stage $(LANE_LKG)/10_final.def --gds $(LANE_LKG)/exu_lane.gds \
+		$(KIT_LEFS) --lef $(FAKERAM_LEF) --out $(LANE_LKG)/reports/vt_report.txt || status=1; \
+	$(KLAYOUT_PYTHON) scripts/vt_report.py --level exu_cluster_lkg --def $(TOP_LKG)/10_final.def \
+		--sdc constraints/exu_cluster/func.sdc --netlist $(ECO)/synth/netlist.v --netlist $(TOP_LKG)/10_final.v \
+		--stage $(TOP_LKG)/9_route.def --stage $(TOP_LKG)/10_final.def --gds $(TOP_LKG)/exu_cluster.gds \
+		$(KIT_LEFS) --lef $(LANE_LKG_VIEWS)/exu_lane.lef --out $(TOP_LKG)/reports/vt_report.txt || status=1; \
+	exit $$status
+
+flat-timing-lkg:
+	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(TOP_LKG) FLAT_LANE=$(LANE_LKG)
+
+SCAN_DEFINES_exu_cluster_lkg := SCAN_TOP
+SCAN_NETLISTS_exu_lane_lkg = $(LANE_LKG)/10_final.v
+SCAN_NETLISTS_exu_cluster_lkg = $(LANE_LKG_VIEWS)/exu_lane.v $(TOP_LKG)/10_final.v
+$(LANE_LKG)/sim/scan_chains.svh: $(LANE)/reports/scan_chains.txt scripts/scan_chains.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/scan_chains.py --report $< --out $@
+$(TOP_LKG)/sim/scan_chains.svh: $(TOP)/reports/scan_chains.txt $(LANE)/reports/scan_chains.txt scripts/scan_chains.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/scan_chains.py --report $< --block-report $(LANE)/reports/scan_chains.txt --out $@
+
+SIGNOFF_CHECKS_LKG := vt-report-lkg check-clocks-exu_lane_lkg check-clocks-exu_cluster_lkg flat-timing-lkg \
+	check-views-exu_lane_lkg check-views-exu_cluster_lkg check-abstract-exu_lane_lkg check-abstract-exu_cluster_lkg \
+	scan-sim-exu_lane_lkg scan-sim-exu_cluster_lkg leakage-lkg

@@ -22,10 +22,13 @@ foreach corner {SS FF} {
   }
 }
 
-# Start, modes and the layout's parasitics
+# Start, modes with the built tree's clocks, and the layout's parasitics
+set ::clock_tree_built 1
 read_db $start
 foreach mode $recovery_modes {
   read_sdc -mode $mode constraints/$level/$mode.sdc
+  set_mode $mode
+  set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -99,12 +102,14 @@ proc scene_figures {} {
   return $figures
 }
 
+# Standard cells' leakage at SS in uW: the total without the macros
 proc leakage_ss {} {
   with_output_to_variable text {report_power -scene [lindex $::recovery_modes 0]_SS -digits 6}
-  if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leakage total]} {
-    error "recover: no Total line in the power report"
+  if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)} $text -> total]
+      || ![regexp -line {^Macro\s+\S+\s+\S+\s+(\S+)} $text -> macros]} {
+    error "recover: no Total or Macro line in the power report"
   }
-  return [expr {$leakage * 1e6}]
+  return [expr {($total - $macros) * 1e6}]
 }
 
 # Endpoint slack: register data pins and output ports, at their worst over the scenes
@@ -120,6 +125,11 @@ proc endpoint_slacks {} {
 set before [scene_figures]
 set before_slacks [endpoint_slacks]
 set before_leakage [leakage_ss]
+dict for {scene figures} $before {
+  dict for {kind slack} $figures {
+    puts [format "recover: start %s %s worst %.2f ps" $scene $kind $slack]
+  }
+}
 
 # Cells that keep their flavour: the clock tree, and in the lane every cell on a path through its ports
 set kept {}
@@ -246,12 +256,12 @@ close $handle
 set lines {}
 lappend lines "recover: start $start"
 lappend lines [format "recover: %d LVT cells, %d candidates, %d swapped, %d left" \
-  [llength [split [string trim [exec cat $work/cells.tsv]] "\n"]] [llength $candidates] [llength $swapped] $rejected]
+  [expr {[llength [split [string trim [exec cat $work/cells.tsv]] "\n"]] - 1}] [llength $candidates] [llength $swapped] $rejected]
 foreach class {sequential clock "buffers and inverters" combinational} {
   set count [llength [lsearch -all -exact -index 3 $swapped $class]]
   lappend lines [format "recover: swapped %-22s %6d" $class $count]
 }
-lappend lines [format "recover: leakage at SS %.3f uW before, %.3f uW after (%.1f%%)" $before_leakage $after_leakage \
+lappend lines [format "recover: standard cells' leakage at SS %.3f uW before, %.3f uW after (%.1f%%)" $before_leakage $after_leakage \
   [expr {100.0 * ($after_leakage - $before_leakage) / $before_leakage}]]
 dict for {scene figures} $after {
   dict for {kind slack} $figures {

@@ -64,8 +64,9 @@ top, release 1.1 (r18)       +76.5 ps     +89.7 ps     13.2 ps
 
 Hold at FF differs by 0.7 ps at most (flow +18.1 ps against sign-off +18.8 ps on the ECO, and 10.9 against 10.7
 ps in r07, where the flow was the more hopeful). The guard band is 13.2 ps (flow/recover_settings.tcl). The
-recovery's own session, with one scene for each mode and corner, reads +11.0 ps on the lane and +97.5 ps on the top
-at the start, 0.5 and 7.8 ps above sign-off, both inside the guard band.
+recovery's own session, with one scene for each mode and corner and the clocks propagated through the built trees,
+reads +6.24 ps on the lane and +74.09 ps on the top at the start, the flow's own figure on the lane and 2.4 ps
+below it on the top, so it is below sign-off at both levels.
 
 A swap adds delay, so hold can only lose through a flop's own hold time or through a driver that sees less load
 (an RVT input is about 4% lighter). Each swap must leave hold at the cell's pins at the flow's repair margin (10 ps
@@ -87,10 +88,10 @@ endpoint's worst path and the LVT cells on it. The four clock-tree cells in the 
 ================================== ============== ==============
 LVT cells                          17,411         465
 kept: clock tree, port paths       4, 19          0, 0
-slack at SS, least                 +11.0 ps       +97.5 ps
-slack at SS, median                +75.3 ps       +171.4 ps
+slack at SS, least                 +6.2 ps        +76.5 ps
+slack at SS, median                +52.2 ps       +137.6 ps
 no timed path                      1,159          4
-delay of the twin, median / 90%    12.1 / 24.9 ps 14.4 / 25.6 ps
+delay of the twin, median / 90%    12.1 / 25.9 ps 14.1 / 25.6 ps
 ================================== ============== ==============
 
 A cell counts as swapped in the estimate when its own slack keeps the guard band after its twin's delay, and every
@@ -101,12 +102,12 @@ the share that its twin saves on the Liberty's mean.
 =============== ======== ========= ======== ======== ======= ======= ======== ============ ============
 Level           Copies   LVT       Alone    Taken    Seq.    Buf.    Comb.    SS saving    TT saving
 =============== ======== ========= ======== ======== ======= ======= ======== ============ ============
-exu_lane        2        17,411    16,947   14,942   418     4,030   10,494   94.391 uW    10.220 uW
-exu_cluster     1        465       465      455      17      130     308      6.728 uW     0.734 uW
+exu_lane        2        17,411    15,171   13,623   198     3,908   9,517    81.876 uW    8.875 uW
+exu_cluster     1        465       465      449      17      129     303      6.680 uW     0.728 uW
 =============== ======== ========= ======== ======== ======= ======= ======== ============ ============
 
 "Alone" counts the cells whose own slack allows the swap, "taken" those that their worst paths also allow. The
-block would save 195.5 uW at SS, 50.5% of its 387.3 uW, and 21.2 uW at TT, 58.0%. The estimate sees only each
+block would save 170.4 uW at SS, 44.0% of its 387.3 uW, and 18.5 uW at TT, 50.6%. The estimate sees only each
 endpoint's worst path, and a cell on a second path near the guard band may yet be refused, so it is an upper
 figure of a kind. The slack can give a quarter with room, so the target is the aim.
 
@@ -115,14 +116,20 @@ Target
 
 - The block's standard cells at SS: at most 290.50 uW, a quarter below 387.327 uW. ``make signoff-checks`` holds the
   recovered netlists to it through the leakage report.
-- Sign-off's goals at TT scale each level's estimated saving by the same factor (0.4953) that brings the block to
+- Sign-off's goals at TT scale each level's estimated saving by the same factor (0.5682) that brings the block to
   the target at SS, and carry the level's ratio of after to before over to sign-off's own figure of release 1.1:
 
   ============ ================ ============ ================= =================== =================
   Level        TT before        TT target    Ratio             Sign-off, 1.1       Goal
   ============ ================ ============ ================= =================== =================
-  exu_lane     16.416 uW        11.354 uW    0.6917            23.102 uW cells     3.1096 mW with SRAMs
-  exu_cluster  3.676 uW         3.312 uW     0.9011            4.167 uW            0.003755 mW
+  exu_lane     16.416 uW        11.374 uW    0.6928            23.102 uW cells     3.1097 mW with SRAMs
+  exu_cluster  3.676 uW         3.262 uW     0.8875            4.167 uW            0.003698 mW
   ============ ================ ============ ================= =================== =================
 
-These bounds were committed before the first recovery run.
+The first derivation (b2d29a0) was committed before the first recovery run, but its session timed the clocks as
+ideal: the constraints leave propagation to the stage that reads them, and the recovery's session did not ask for
+it. It read +11.0 ps on the lane and estimated 50.5% at SS. The first recovery run, with the same fault, swapped
+10,144 lane cells and left the lane at -36.1 ps of setup at SS in the flow's final report, so the fault showed
+there. The recovery now propagates the clocks of each mode, the estimate above was made again with it before the
+second run, and the target and guard band are unchanged. The goals at TT moved with the estimate, from 3.1096 to
+3.1097 mW for the lane and from 0.003755 to 0.003698 mW for the top.

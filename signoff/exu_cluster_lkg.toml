@@ -44,4 +44,4 @@ max = 465
 # The top's standard cells at TT, the target derived in r19. The lanes' leakage is counted at their own level.
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.003755
+max = 0.003698

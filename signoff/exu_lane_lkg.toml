@@ -37,4 +37,4 @@ max = 17411
 # The 24 SRAMs at their Liberty's 128.9 uW, 3.0936 mW, and the standard cells' target at TT derived in r19
 [[goal]]
 figure = "leakage_power_mw"
-max = 3.1096
+max = 3.1097
