@@ -27,16 +27,23 @@ LANE := $(BUILD)/exu_lane
 TOP := $(BUILD)/exu_cluster
 LANE_VIEWS := $(LANE)/views
 
-# The design that a build folder holds, where the two names differ
-DESIGN_exu_cluster_eco1 := exu_cluster
+# The design that a configuration's folder holds, where the two names differ
 design_of = $(or $(DESIGN_$(1)),$(1))
 
-# Macros of each level
+# Macros of each level, and the blocks' GDS that its own takes in
 MACRO_LEFS_exu_lane := $(FAKERAM_LEF)
 MACRO_LIBS_exu_lane := $(FAKERAM_LIB)
 MACRO_LEFS_exu_cluster := $(LANE_VIEWS)/exu_lane.lef
 MACRO_LIBS_exu_cluster := $(LANE_VIEWS)/exu_lane_SS.lib
+CHILD_GDS_exu_cluster := $(LANE_VIEWS)/exu_lane.gds
 BOXES_exu_cluster := exu_lane
+
+# The abstract blocks every layer that the lane uses but M7, the layer above its routing, where the top crosses it
+OPEN_LAYER_exu_lane := M7
+
+# Macro views for the stage scripts, each corner's Liberty named as the SS one is
+macro_env = MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS_SS="$(MACRO_LIBS_$(1))" \
+	MACRO_LIBS_TT="$(subst _SS,_TT,$(MACRO_LIBS_$(1)))" MACRO_LIBS_FF="$(subst _SS,_FF,$(MACRO_LIBS_$(1)))"
 
 # A stamp is rewritten only when the content of its inputs changes, so that a touched file starts nothing. Each
 # make writes its own temporary file, so that two makes in one build folder can't mix theirs.
@@ -86,9 +93,7 @@ $$($(1)_DIR)/views.sdc: $$($(1)_DIR)/flow.sdc
 	@test "$$$$(diff $$< $$@ | grep -c '^<')" = 1 || (echo "views.sdc: expected exactly one set_driving_cell"; rm $$@; exit 1)
 
 $(1)_ENV = LEVEL=$(1) LEVEL_DIR=$$($(1)_DIR) KIT_DIR=$(KIT) FLOW_SDC=$$($(1)_DIR)/flow.sdc \
-	NETLIST=$$($(1)_DIR)/synth/netlist.v THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS_SS="$(MACRO_LIBS_$(1))" \
-	MACRO_LIBS_TT="$(subst _SS,_TT,$(MACRO_LIBS_$(1)))" MACRO_LIBS_FF="$(subst _SS,_FF,$(MACRO_LIBS_$(1)))" \
+	NETLIST=$$($(1)_DIR)/synth/netlist.v THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(call macro_env,$(1)) \
 	LANE_FLOORPLAN=$(LANE)/reports/floorplan.tcl TOP_TRIAL_AREA=$(TOP)/trial/area.txt RTL_DIR=$(RTL_DIR)
 endef
 $(eval $(call level_rules,exu_lane))
@@ -133,68 +138,6 @@ $(LANE)/reports/timing.txt $(TOP)/reports/timing.txt: $(BUILD)/%/reports/timing.
 	@echo "$*: timing report"
 	@$($*_ENV) $(PNR) flow/report.tcl > $(BUILD)/$*/report.log 2>&1 || (tail -30 $(BUILD)/$*/report.log; exit 1)
 	@cat $(BUILD)/$*/reports/timing.txt
-
-# The lane's views from its final layout, one Liberty corner a session
-$(LANE_VIEWS)/exu_lane_%.lib: $(LANE)/10_final.odb $(LANE)/views.sdc flow/views.tcl flow/common.tcl
-	@echo "exu_lane: views at $*"
-	@$(exu_lane_ENV) CORNER=$* VIEWS_SDC=$(LANE)/views.sdc VIEWS_DIR=$(LANE_VIEWS) $(PNR) flow/views.tcl > $(LANE)/views_$*.log 2>&1 || (tail -30 $(LANE)/views_$*.log; exit 1)
-
-# The abstract blocks every layer that the lane uses but M7, the layer above its routing, where the top crosses it
-LANE_OPEN_LAYER := M7
-$(LANE_VIEWS)/exu_lane.lef: $(LANE)/10_final.odb flow/abstract.tcl flow/common.tcl scripts/abstract_open_layer.py
-	@echo "exu_lane: abstract"
-	@$(exu_lane_ENV) ABSTRACT_BLOCKED=$(LANE)/abstract/blocked.lef ABSTRACT_SHAPES=$(LANE)/abstract/shapes.lef \
-		$(PNR) flow/abstract.tcl > $(LANE)/abstract.log 2>&1 || (tail -30 $(LANE)/abstract.log; exit 1)
-	$(PYTHON) scripts/abstract_open_layer.py --blocked $(LANE)/abstract/blocked.lef --shapes $(LANE)/abstract/shapes.lef \
-		--open-layer $(LANE_OPEN_LAYER) --out $@
-
-# Copies for the top: netlist, parasitics, constraints and layout
-$(LANE_VIEWS)/exu_lane.v: $(LANE)/10_final.odb
-	@mkdir -p $(dir $@)
-	cp $(LANE)/10_final.v $@
-$(LANE_VIEWS)/exu_lane_%.spef: $(LANE)/10_final.odb
-	@mkdir -p $(dir $@)
-	cp $(LANE)/10_final_$*.spef $@
-$(LANE_VIEWS)/exu_lane.sdc: $(LANE)/views.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
-$(LANE_VIEWS)/exu_lane.gds: $(LANE)/exu_lane.gds
-	@mkdir -p $(dir $@)
-	cp $< $@
-LANE_HANDOFF := $(addprefix $(LANE_VIEWS)/exu_lane,.lef .gds .v .sdc $(foreach corner,$(CORNERS),_$(corner).lib) _SS.spef _FF.spef)
-
-# The top's hand-off views for the chip, built as the lane's are: Liberty a corner a session, the abstract with
-# every layer in use blocked whole, and copies of the netlist, parasitics, constraints and layout
-TOP_VIEWS := $(TOP)/views
-$(TOP_VIEWS)/exu_cluster_%.lib: $(TOP)/10_final.odb $(TOP)/views.sdc flow/views.tcl flow/common.tcl
-	@echo "exu_cluster: views at $*"
-	@$(exu_cluster_ENV) CORNER=$* VIEWS_SDC=$(TOP)/views.sdc VIEWS_DIR=$(TOP_VIEWS) $(PNR) flow/views.tcl > $(TOP)/views_$*.log 2>&1 || (tail -30 $(TOP)/views_$*.log; exit 1)
-$(TOP_VIEWS)/exu_cluster.lef: $(TOP)/10_final.odb flow/abstract.tcl flow/common.tcl
-	@echo "exu_cluster: abstract"
-	@mkdir -p $(TOP)/abstract
-	@$(exu_cluster_ENV) ABSTRACT_BLOCKED=$@ ABSTRACT_SHAPES=$(TOP)/abstract/shapes.lef \
-		$(PNR) flow/abstract.tcl > $(TOP)/abstract.log 2>&1 || (tail -30 $(TOP)/abstract.log; exit 1)
-$(TOP_VIEWS)/exu_cluster.v: $(TOP)/10_final.odb
-	@mkdir -p $(dir $@)
-	cp $(TOP)/10_final.v $@
-$(TOP_VIEWS)/exu_cluster_%.spef: $(TOP)/10_final.odb
-	@mkdir -p $(dir $@)
-	cp $(TOP)/10_final_$*.spef $@
-$(TOP_VIEWS)/exu_cluster.sdc: $(TOP)/views.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
-$(TOP_VIEWS)/exu_cluster.gds: $(TOP)/exu_cluster.gds
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-# Each mode's constraints for the chip, without port drivers like the views' own SDC
-HANDOFF_MODES := func shift
-$(foreach mode,$(HANDOFF_MODES),$(TOP_VIEWS)/exu_cluster_$(mode).sdc): $(TOP_VIEWS)/exu_cluster_%.sdc: constraints/exu_cluster/%.sdc
-	@mkdir -p $(dir $@)
-	grep -v '^set_driving_cell ' $< > $@
-	@test "$$(diff $< $@ | grep -c '^<')" = 1 || (echo "$@: expected exactly one set_driving_cell"; rm $@; exit 1)
-TOP_HANDOFF := $(addprefix $(TOP_VIEWS)/exu_cluster,.lef .gds .v .sdc $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
-	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 
 # Sign-off's early checks on each placed level
 early: $(LANE)/6_placed.odb $(TOP)/6_placed.odb $(foreach corner,$(CORNERS),$(LANE_VIEWS)/exu_lane_$(corner).lib)
@@ -305,36 +248,128 @@ $(eval $(call route_stage_rule,exu_cluster,8_grt,$(TOP)/7_cts.odb))
 $(eval $(call route_stage_rule,exu_cluster,9_route,$(TOP)/8_grt.odb))
 $(eval $(call route_stage_rule,exu_cluster,10_final,$(TOP)/9_route.odb))
 
-# Timing of the final layout in each mode, on each corner's parasitics
-ROUTED_MODES := func shift
-$(LANE)/reports/final_timing_%.txt: $(LANE)/10_final.odb constraints/exu_lane/%.sdc flow/report_routed.tcl $(ROUTE_FLOW) $(PNR_OPTIONS)
-	@echo "exu_lane: final timing in $*"
-	@$(exu_lane_ENV) FLOW_SDC=constraints/exu_lane/$*.sdc MODE=$* PNR_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/report_routed.tcl \
-		> $(LANE)/report_final_$*.log 2>&1 || (tail -30 $(LANE)/report_final_$*.log; exit 1)
-	@cat $@
-
-$(TOP)/reports/final_timing_%.txt: $(TOP)/10_final.odb constraints/exu_cluster/%.sdc flow/report_routed.tcl $(ROUTE_FLOW) $(PNR_OPTIONS)
-	@echo "exu_cluster: final timing in $*"
-	@$(exu_cluster_ENV) FLOW_SDC=constraints/exu_cluster/$*.sdc MODE=$* PNR_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/report_routed.tcl \
-		> $(TOP)/report_final_$*.log 2>&1 || (tail -30 $(TOP)/report_final_$*.log; exit 1)
-	@cat $@
-
-# GDS of a level: its final DEF with the kit's cell layouts and those of its blocks. The register file has no
-# layout in the kit and stays an empty cell.
+# GDS merge. The register file has no layout in the kit and stays an empty cell.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_GDS = $$(awk '$$2 == "gds" {print "--gds", $$3}' $(KIT)/views.tsv)
 GDS_ALLOW_EMPTY := fakeregfile_.*
-define gds_rule
-$$($(1)_DIR)/$(1).gds: $$($(1)_DIR)/10_final.odb scripts/gds_merge.py $(2)
+
+# Modes of the routed timing reports and of the chip's constraints
+ROUTED_MODES := func shift
+HANDOFF_MODES := func shift
+
+# An abstract blocks every layer in use whole. Where a configuration names an open layer, only the supply straps
+# stay blocked on it.
+abstract_step = $(if $(OPEN_LAYER_$(1)),$(PYTHON) scripts/abstract_open_layer.py --blocked $(2)/abstract/blocked.lef \
+	--shapes $(2)/abstract/shapes.lef --open-layer $(OPEN_LAYER_$(1)) --out $(2)/views/$(3).lef,cp $(2)/abstract/blocked.lef \
+	$(2)/views/$(3).lef)
+
+# Sources of a four-state run, unless a configuration names its own
+xprop_files = $(or $(XPROP_FILES_$(1)),$(RTL) $(XPROP_MODELS) tb/xprop/$(XPROP_BENCH_$(call design_of,$(1))).sv)
+
+# Rules of a configuration: $(1) its name, $(2) its folder, $(3) the design it holds. They make its timing
+# reports, GDS and views from its final layout, and its four-state run. The variables named after it (macros,
+# blocks' GDS, open layer, four-state sources and $(1)_ENV) are read with $$ because derived_rules sets some of
+# them in the same expansion.
+define config_rules
+$(1)_DIR := $(2)
+DESIGN_$(1) := $(3)
+
+# Timing in each mode
+$(2)/reports/final_timing_%.txt: $(2)/10_final.odb constraints/$(3)/%.sdc flow/report_routed.tcl $(ROUTE_FLOW) $(PNR_OPTIONS)
+	@echo "$(1): final timing in $$*"
+	@$$($(1)_ENV) FLOW_SDC=constraints/$(3)/$$*.sdc MODE=$$* PNR_OPTIONS=$(PNR_OPTIONS) $(PNR) flow/report_routed.tcl \
+		> $(2)/report_final_$$*.log 2>&1 || (tail -30 $(2)/report_final_$$*.log; exit 1)
+	@cat $$@
+
+# GDS
+$(2)/$(3).gds: $(2)/10_final.odb scripts/gds_merge.py $$(CHILD_GDS_$(1))
 	@echo "$(1): GDS"
-	@$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $$($(1)_DIR)/10_final.def --top $(1) \
-		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt $$(KIT_LEFS) $(addprefix --lef ,$(MACRO_LEFS_$(1))) \
-		$$(KIT_GDS) $(addprefix --gds ,$(2)) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $$@ \
-		> $$($(1)_DIR)/gds.log 2>&1 || (tail -20 $$($(1)_DIR)/gds.log; exit 1)
-	@grep -h '^gds:' $$($(1)_DIR)/gds.log
+	@$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(2)/10_final.def --top $(3) \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt $$(KIT_LEFS) $$(addprefix --lef ,$$(MACRO_LEFS_$(1))) \
+		$$(KIT_GDS) $$(addprefix --gds ,$$(CHILD_GDS_$(1))) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $$@ \
+		> $(2)/gds.log 2>&1 || (tail -20 $(2)/gds.log; exit 1)
+	@grep -h '^gds:' $(2)/gds.log
+
+# Liberty, one corner a session
+$(2)/views/$(3)_%.lib: $(2)/10_final.odb $(2)/views.sdc flow/views.tcl flow/common.tcl
+	@echo "$(1): views at $$*"
+	@$$($(1)_ENV) CORNER=$$* VIEWS_SDC=$(2)/views.sdc VIEWS_DIR=$(2)/views $(PNR) flow/views.tcl \
+		> $(2)/views_$$*.log 2>&1 || (tail -30 $(2)/views_$$*.log; exit 1)
+
+# Abstract
+$(2)/views/$(3).lef: $(2)/10_final.odb flow/abstract.tcl flow/common.tcl $$(if $$(OPEN_LAYER_$(1)),scripts/abstract_open_layer.py)
+	@echo "$(1): abstract"
+	@mkdir -p $(2)/abstract $(2)/views
+	@$$($(1)_ENV) ABSTRACT_BLOCKED=$(2)/abstract/blocked.lef ABSTRACT_SHAPES=$(2)/abstract/shapes.lef \
+		$(PNR) flow/abstract.tcl > $(2)/abstract.log 2>&1 || (tail -30 $(2)/abstract.log; exit 1)
+	$$(call abstract_step,$(1),$(2),$(3))
+
+# Copies of the netlist, parasitics, constraints and layout
+$(2)/views/$(3).v: $(2)/10_final.odb
+	@mkdir -p $$(dir $$@)
+	cp $(2)/10_final.v $$@
+$(2)/views/$(3)_%.spef: $(2)/10_final.odb
+	@mkdir -p $$(dir $$@)
+	cp $(2)/10_final_$$*.spef $$@
+$(2)/views/$(3).sdc: $(2)/views.sdc
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+$(2)/views/$(3).gds: $(2)/$(3).gds
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+# Each mode's constraints for the chip, without port drivers like the views' own SDC
+$(foreach mode,$(HANDOFF_MODES),$(2)/views/$(3)_$(mode).sdc): $(2)/views/$(3)_%.sdc: constraints/$(3)/%.sdc
+	@mkdir -p $$(dir $$@)
+	grep -v '^set_driving_cell ' $$< > $$@
+	@test "$$$$(diff $$< $$@ | grep -c '^<')" = 1 || (echo "$$@: expected exactly one set_driving_cell"; rm $$@; exit 1)
+
+# Four-state run from an unknown start
+$(2)/reports/xprop_sim.txt: $$(XPROP_DEPENDS_$(1)) FORCE
+	@mkdir -p $$(dir $$@) $(2)/sim
+	@echo "$(1): four-state run"
+	@$$(call sim_bench,$$(XPROP_BENCH_$(3)),,,$$(call xprop_files,$(1)),$(2)/sim/xprop.log); \
+	status=$$$$?; grep -E '^(xprop|FAIL|PASS)' $(2)/sim/xprop.log > $$@; cat $$@; \
+	test $$$$status -eq 0 && grep -q '^PASS xprop' $$@ || (tail -20 $(2)/sim/xprop.log; echo "$(1): xprop failed"; exit 1)
 endef
-$(eval $(call gds_rule,exu_lane,))
-$(eval $(call gds_rule,exu_cluster,$(LANE_VIEWS)/exu_lane.gds))
+
+# A configuration built on a copy of another's routed database, before fill: $(1) its name, $(2) its folder, $(3)
+# the configuration it starts from. Its own stage writes 9_route.odb from start.odb. It takes the other's macros,
+# blocks and layers unless it sets its own, and its final stage and views run with the other's constraints.
+define derived_rules
+MACRO_LEFS_$(1) ?= $(MACRO_LEFS_$(3))
+MACRO_LIBS_$(1) ?= $(MACRO_LIBS_$(3))
+CHILD_GDS_$(1) ?= $(CHILD_GDS_$(3))
+OPEN_LAYER_$(1) ?= $(OPEN_LAYER_$(3))
+SUPPLY_LAYER_$(1) ?= $(SUPPLY_LAYER_$(3))
+$(1)_ENV = $$($(3)_ENV) LEVEL_DIR=$(2) PNR_OPTIONS=$(PNR_OPTIONS) $$(call macro_env,$(1))
+
+$(2)/start.odb: $(BUILD)/$(3)/9_route.odb
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(2)/views.sdc: $(BUILD)/$(3)/views.sdc
+	cp $$< $$@
+
+$(2)/final.stamp: $(2)/9_route.odb FORCE
+	$$(call stamp,$$@,$(2)/9_route.odb flow/final.tcl $(ROUTE_FLOW) $(PNR_OPTIONS) flow/common.tcl flow/settings.tcl flow/kit.tcl)
+
+$(2)/10_final.odb: $(2)/final.stamp
+	@echo "$(1): final"
+	@$$($(1)_ENV) $(PNR) flow/final.tcl > $(2)/10_final.log 2>&1 || (tail -30 $(2)/10_final.log; exit 1)
+	@grep -h '^final:' $(2)/10_final.log
+
+$(call config_rules,$(1),$(2),$(call design_of,$(3)))
+endef
+
+$(eval $(call config_rules,exu_lane,$(LANE),exu_lane))
+$(eval $(call config_rules,exu_cluster,$(TOP),exu_cluster))
+
+# Views that the top reads of the lane, and the top's own
+LANE_HANDOFF := $(addprefix $(LANE_VIEWS)/exu_lane,.lef .gds .v .sdc $(foreach corner,$(CORNERS),_$(corner).lib) _SS.spef _FF.spef)
+TOP_VIEWS := $(TOP)/views
+TOP_HANDOFF := $(addprefix $(TOP_VIEWS)/exu_cluster,.lef .gds .v .sdc $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
+	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 
 .PHONY: lane-route route top-route gds
 lane-route: $(foreach mode,$(ROUTED_MODES),$(LANE)/reports/final_timing_$(mode).txt) $(LANE_HANDOFF)
@@ -342,21 +377,25 @@ route: lane-route
 top-route: $(foreach mode,$(ROUTED_MODES),$(TOP)/reports/final_timing_$(mode).txt) $(TOP_HANDOFF)
 gds: $(LANE)/exu_lane.gds $(TOP)/exu_cluster.gds
 
-# The top's hand-off set for the chip in one folder, copied from its views once the GDS shows its cell tree: the
-# top cell alone, the lanes as child cells, and every cell defined once
-HANDOFF := $(BUILD)/handoff
+# A hand-off set for the chip in one folder, copied from a top's views once the GDS shows its cell tree: the top
+# cell alone, the lanes as child cells, and every cell defined once. $(1) is the target, $(2) the configuration,
+# $(3) the folder and $(4) what the set waits for.
 HANDOFF_FILES := $(addprefix exu_cluster,.gds .lef .v $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
 	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 LANES := $(shell sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' $(RTL_DIR)/exu_pkg.sv)
 
-.PHONY: handoff
-handoff: top-route gds
-	@test -n "$(LANES)" || (echo "handoff: LANES not found in $(RTL_DIR)/exu_pkg.sv"; exit 1)
-	$(KLAYOUT_PYTHON) scripts/check_gds.py --gds $(TOP_VIEWS)/exu_cluster.gds --top exu_cluster --child exu_lane:$(LANES) \
-		--allow-empty '$(GDS_ALLOW_EMPTY)'
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(addprefix $(TOP_VIEWS)/,$(HANDOFF_FILES)) $(HANDOFF)/
-	@ls -l $(HANDOFF)
+define handoff_rule
+.PHONY: $(1)
+$(1): $(4)
+	@test -n "$(LANES)" || (echo "$(1): LANES not found in $(RTL_DIR)/exu_pkg.sv"; exit 1)
+	$(KLAYOUT_PYTHON) scripts/check_gds.py --gds $(BUILD)/$(2)/views/exu_cluster.gds --top exu_cluster \
+		--child exu_lane:$(LANES) --allow-empty '$(GDS_ALLOW_EMPTY)'
+	@rm -rf $(3) && mkdir -p $(3)
+	cp $(addprefix $(BUILD)/$(2)/views/,$(HANDOFF_FILES)) $(3)/
+	@ls -l $(3)
+endef
+HANDOFF := $(BUILD)/handoff
+$(eval $(call handoff_rule,handoff,exu_cluster,$(HANDOFF),top-route gds))
 
 # Each level's timing model against the level's own port timing on its final layout, one corner a session. A
 # sound model differs by about 1 ps, from rounding and from reading its tables. The bound of 5 ps stays under the
@@ -384,7 +423,7 @@ check-views-%: $(KIT)/views.tsv
 
 # Each level's abstract against its GDS. The chip joins the top's grid on M9, and the top joins each lane's
 # straps on M7.
-SUPPLY_LAYER_exu_lane := $(LANE_OPEN_LAYER)
+SUPPLY_LAYER_exu_lane := $(OPEN_LAYER_exu_lane)
 SUPPLY_LAYER_exu_cluster := M9
 check-abstract: check-abstract-exu_lane check-abstract-exu_cluster
 check-abstract-%:
@@ -648,12 +687,6 @@ XPROP_BENCH_exu_cluster := exu_xprop_tb
 XPROP_BENCH_exu_lane := exu_lane_xprop_tb
 
 xprop-sim: $(TOP)/reports/xprop_sim.txt $(LANE)/reports/xprop_sim.txt
-$(TOP)/reports/xprop_sim.txt $(LANE)/reports/xprop_sim.txt: $(BUILD)/%/reports/xprop_sim.txt: FORCE
-	@mkdir -p $(dir $@) $(BUILD)/$*/sim
-	@echo "$*: four-state run of the RTL"
-	@$(call sim_bench,$(XPROP_BENCH_$*),,,$(RTL) $(XPROP_MODELS) tb/xprop/$(XPROP_BENCH_$*).sv,$(BUILD)/$*/sim/xprop.log); \
-	status=$$?; grep -E '^(xprop|FAIL|PASS)' $(BUILD)/$*/sim/xprop.log > $@; cat $@; \
-	test $$status -eq 0 && grep -q '^PASS xprop' $@ || (tail -20 $(BUILD)/$*/sim/xprop.log; echo "$*: xprop failed"; exit 1)
 
 # The top with the sleep controller's asleep flags unreset must fail on pm_pdn_req
 BAD_XPROP := tests/cases/xprop_sim_bad
@@ -866,100 +899,37 @@ $(ECO)/synth/netlist.v: $(ECO)/synth.stamp $(ECO)/rtl.txt
 		"$(MACRO_LIBS_exu_cluster)" "$(BOXES_exu_cluster)" > $(ECO)/synth/log.txt 2>&1 || (tail -20 $(ECO)/synth/log.txt; exit 1)
 	@grep -h 'FLOW-040' $(ECO)/synth/log.txt
 
+# The four-state run on the patched copy of the RTL and models
+XPROP_FILES_exu_cluster_eco1 = $(ECO_RTL) $(addprefix $(ECO_SRC)/,$(XPROP_MODELS) tb/xprop/exu_xprop_tb.sv)
+XPROP_DEPENDS_exu_cluster_eco1 := $(ECO_SRC)/patched.txt
+
 # The ECO stage starts from a copy of the released top's routed database, before fill, and writes its own routed
 # database. The fill, final checks, netlist and parasitics are the final stage's, run in the ECO's folder.
-ECO_ENV = $(exu_cluster_ENV) LEVEL_DIR=$(ECO) PNR_OPTIONS=$(PNR_OPTIONS)
-
-$(ECO)/start.odb: $(TOP)/9_route.odb
-	@mkdir -p $(dir $@)
-	cp $< $@
+$(eval $(call derived_rules,exu_cluster_eco1,$(ECO),exu_cluster))
 
 $(ECO)/eco.stamp: $(ECO)/start.odb $(TOP)/flow.sdc $(MACRO_LEFS_exu_cluster) FORCE
 	$(call stamp,$@,$(ECO)/start.odb $(TOP)/flow.sdc flow/eco.tcl $(ROUTE_FLOW) $(PNR_OPTIONS) flow/common.tcl flow/settings.tcl flow/kit.tcl $(MACRO_LEFS_exu_cluster))
 
 $(ECO)/9_route.odb: $(ECO)/eco.stamp
 	@echo "exu_cluster_eco1: eco"
-	@$(ECO_ENV) $(PNR) flow/eco.tcl > $(ECO)/eco.log 2>&1 || (tail -30 $(ECO)/eco.log; exit 1)
+	@$(exu_cluster_eco1_ENV) $(PNR) flow/eco.tcl > $(ECO)/eco.log 2>&1 || (tail -30 $(ECO)/eco.log; exit 1)
 	@grep -h '^eco:' $(ECO)/eco.log
-
-$(ECO)/final.stamp: $(ECO)/9_route.odb FORCE
-	$(call stamp,$@,$(ECO)/9_route.odb flow/final.tcl $(ROUTE_FLOW) $(PNR_OPTIONS) flow/common.tcl flow/settings.tcl flow/kit.tcl)
-
-$(ECO)/10_final.odb: $(ECO)/final.stamp
-	@echo "exu_cluster_eco1: final"
-	@$(ECO_ENV) $(PNR) flow/final.tcl > $(ECO)/10_final.log 2>&1 || (tail -30 $(ECO)/10_final.log; exit 1)
-	@grep -h '^final:' $(ECO)/10_final.log
 
 .PHONY: eco
 eco: $(ECO)/10_final.odb $(ECO)/synth/netlist.v
 
-# The ECO's timing in each mode, its GDS, and the changed registers' paths before and after
-$(ECO)/reports/final_timing_%.txt: $(ECO)/10_final.odb constraints/exu_cluster/%.sdc flow/report_routed.tcl $(ROUTE_FLOW) $(PNR_OPTIONS)
-	@echo "exu_cluster_eco1: final timing in $*"
-	@$(ECO_ENV) FLOW_SDC=constraints/exu_cluster/$*.sdc MODE=$* $(PNR) flow/report_routed.tcl \
-		> $(ECO)/report_final_$*.log 2>&1 || (tail -30 $(ECO)/report_final_$*.log; exit 1)
-	@cat $@
-
-$(ECO)/exu_cluster.gds: $(ECO)/10_final.odb scripts/gds_merge.py $(LANE_VIEWS)/exu_lane.gds
-	@echo "exu_cluster_eco1: GDS"
-	@$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(ECO)/10_final.def --top exu_cluster \
-		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(KIT_LEFS) $(addprefix --lef ,$(MACRO_LEFS_exu_cluster)) \
-		$(KIT_GDS) --gds $(LANE_VIEWS)/exu_lane.gds --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ \
-		> $(ECO)/gds.log 2>&1 || (tail -20 $(ECO)/gds.log; exit 1)
-	@grep -h '^gds:' $(ECO)/gds.log
-
+# The ECO's timing in each mode and its GDS
 .PHONY: eco-route
 eco-route: $(foreach mode,$(ROUTED_MODES),$(ECO)/reports/final_timing_$(mode).txt) $(ECO)/exu_cluster.gds
 
-# The ECO's hand-off views, built as the released top's are, and its hand-off set beside release 1.0's
+# The ECO's hand-off views and its hand-off set beside release 1.0's
 ECO_VIEWS := $(ECO)/views
-MACRO_LEFS_exu_cluster_eco1 := $(MACRO_LEFS_exu_cluster)
-MACRO_LIBS_exu_cluster_eco1 := $(MACRO_LIBS_exu_cluster)
-SUPPLY_LAYER_exu_cluster_eco1 := M9
-
-$(ECO)/views.sdc: $(TOP)/views.sdc
-	cp $< $@
-
-$(ECO_VIEWS)/exu_cluster_%.lib: $(ECO)/10_final.odb $(ECO)/views.sdc flow/views.tcl flow/common.tcl
-	@echo "exu_cluster_eco1: views at $*"
-	@$(ECO_ENV) CORNER=$* VIEWS_SDC=$(ECO)/views.sdc VIEWS_DIR=$(ECO_VIEWS) $(PNR) flow/views.tcl \
-		> $(ECO)/views_$*.log 2>&1 || (tail -30 $(ECO)/views_$*.log; exit 1)
-
-$(ECO_VIEWS)/exu_cluster.lef: $(ECO)/10_final.odb flow/abstract.tcl flow/common.tcl
-	@echo "exu_cluster_eco1: abstract"
-	@mkdir -p $(ECO)/abstract
-	@$(ECO_ENV) ABSTRACT_BLOCKED=$@ ABSTRACT_SHAPES=$(ECO)/abstract/shapes.lef \
-		$(PNR) flow/abstract.tcl > $(ECO)/abstract.log 2>&1 || (tail -30 $(ECO)/abstract.log; exit 1)
-
-$(ECO_VIEWS)/exu_cluster.v: $(ECO)/10_final.odb
-	@mkdir -p $(dir $@)
-	cp $(ECO)/10_final.v $@
-$(ECO_VIEWS)/exu_cluster_%.spef: $(ECO)/10_final.odb
-	@mkdir -p $(dir $@)
-	cp $(ECO)/10_final_$*.spef $@
-$(ECO_VIEWS)/exu_cluster.sdc: $(ECO)/views.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
-$(foreach mode,$(HANDOFF_MODES),$(ECO_VIEWS)/exu_cluster_$(mode).sdc): $(ECO_VIEWS)/exu_cluster_%.sdc: $(TOP_VIEWS)/exu_cluster_%.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
-$(ECO_VIEWS)/exu_cluster.gds: $(ECO)/exu_cluster.gds
-	@mkdir -p $(dir $@)
-	cp $< $@
-
 ECO_HANDOFF := $(addprefix $(ECO_VIEWS)/,$(HANDOFF_FILES) exu_cluster.sdc)
 HANDOFF_1_1 := $(BUILD)/handoff_1.1
 
-.PHONY: eco-views handoff-1.1
+.PHONY: eco-views
 eco-views: $(ECO_HANDOFF)
-
-handoff-1.1: eco-route eco-views
-	@test -n "$(LANES)" || (echo "handoff-1.1: LANES not found in $(RTL_DIR)/exu_pkg.sv"; exit 1)
-	$(KLAYOUT_PYTHON) scripts/check_gds.py --gds $(ECO_VIEWS)/exu_cluster.gds --top exu_cluster --child exu_lane:$(LANES) \
-		--allow-empty '$(GDS_ALLOW_EMPTY)'
-	@rm -rf $(HANDOFF_1_1) && mkdir -p $(HANDOFF_1_1)
-	cp $(addprefix $(ECO_VIEWS)/,$(HANDOFF_FILES)) $(HANDOFF_1_1)/
-	@ls -l $(HANDOFF_1_1)
+$(eval $(call handoff_rule,handoff-1.1,exu_cluster_eco1,$(HANDOFF_1_1),eco-route eco-views))
 
 # The project's checks on the ECO's layout, as on the released levels: Vt mix over its netlists, stages and GDS,
 # clocks, flat timing, views, abstract, scan shift through its netlist, and a four-state run of the patched RTL
@@ -980,13 +950,7 @@ $(ECO)/sim/scan_chains.svh: $(TOP)/reports/scan_chains.txt $(LANE)/reports/scan_
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/scan_chains.py --report $< --block-report $(LANE)/reports/scan_chains.txt --out $@
 
-xprop-sim-eco: $(ECO_SRC)/patched.txt
-	@mkdir -p $(ECO)/reports $(ECO)/sim
-	@echo "exu_cluster_eco1: four-state run of the patched RTL"
-	@$(call sim_bench,exu_xprop_tb,,,$(ECO_RTL) $(addprefix $(ECO_SRC)/,$(XPROP_MODELS) tb/xprop/exu_xprop_tb.sv),$(ECO)/sim/xprop.log); \
-	status=$$?; grep -E '^(xprop|FAIL|PASS)' $(ECO)/sim/xprop.log > $(ECO)/reports/xprop_sim.txt; cat $(ECO)/reports/xprop_sim.txt; \
-	test $$status -eq 0 && grep -q '^PASS xprop' $(ECO)/reports/xprop_sim.txt \
-		|| (tail -20 $(ECO)/sim/xprop.log; echo "exu_cluster_eco1: xprop failed"; exit 1)
+xprop-sim-eco: $(ECO)/reports/xprop_sim.txt
 
 SIGNOFF_CHECKS_ECO := vt-report-eco check-clocks-exu_cluster_eco1 flat-timing-eco check-views-exu_cluster_eco1 \
 	check-abstract-exu_cluster_eco1 scan-sim-exu_cluster_eco1 xprop-sim-eco

@@ -1,4 +1,4 @@
-# Equivalence of each level's last netlist with the RTL, by eqcheck
+# Equivalence of each configuration's last netlist with its RTL, by eqcheck
 
 # The Makefile sets its defaults after this include, so the build folder's default is repeated here
 BUILD ?= build
@@ -7,13 +7,64 @@ EQUIV_LEVELS := exu_lane exu_cluster
 EQUIV_BUDGET ?= 1800
 EQUIV_STAGE ?= 10_final
 
-# Libraries: the whole SS cell list and the level's macros
+# Libraries: the whole SS cell list and the configuration's macros
 equiv_libs = $(shell awk '$$2 == "lib_SS" {print $$3}' $(BUILD)/kit/views.tsv) $(MACRO_LIBS_$(1))
 
-.PHONY: equiv test-equiv $(addprefix equiv-,$(EQUIV_LEVELS))
+.PHONY: equiv test-equiv
 equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
 
+# Reference and pass rule of a configuration: $(1) its name, $(2) the RTL of its reference and $(3) the stamp
+# that stands for that RTL
 define equiv_rules
+# Reference from the RTL, without the scan outputs that the RTL ties off
+$$($(1)_EQUIV)/in/ref.v: $(3) $(BUILD)/kit/views.tsv
+	@mkdir -p $$(dir $$@)
+	@echo "$(1): reference"
+	@$(SYNTH) ref --top $$(call design_of,$(1)) $$(addprefix --lib ,$$(call equiv_libs,$(1))) \
+		$$(addprefix --blackbox ,$$(BOXES_$$(call design_of,$(1)))) --remove-port scan_out \
+		--findings $$($(1)_EQUIV)/findings.txt -o $$@ $(2) > $$($(1)_EQUIV)/ref.log 2>&1 \
+		|| (tail -30 $$($(1)_EQUIV)/ref.log; exit 1)
+
+# The checker reads no path through a link and no input beside its job, so it runs in the real folder
+$$($(1)_EQUIV)/pass.txt: $$($(1)_EQUIV)/job.yaml $$($(1)_EQUIV)/in/ref.v $$($(1)_EQUIV)/in/netlist.v \
+		$$($(1)_EQUIV)/in/st/hints.lec
+	@rm -f $$@
+	@echo "$(1): equivalence"
+	@cd "$$$$(realpath -e $$($(1)_EQUIV))" || exit 1; \
+	start=$$$$(date +%s); \
+	$(EQUIV) --config job.yaml > run.txt 2>&1; status=$$$$?; \
+	echo "exit $$$$status after $$$$(($$$$(date +%s) - start)) s" >> run.txt; \
+	tail -5 run.txt; \
+	test $$$$status -eq 0 && cp run.txt pass.txt
+
+.PHONY: equiv-$(1)
+equiv-$(1): $$($(1)_EQUIV)/pass.txt
+endef
+
+# A configuration laid out on a copy of another's routed database: $(1) its name, $(2) the other's. Its own stage
+# leaves the scan chains as they were, so the other's report of them serves for its netlist. The job and hints
+# are the other's.
+define equiv_derived_rules
+$(1)_EQUIV := $(BUILD)/$(1)/equiv
+
+$$($(1)_EQUIV)/in/netlist.v: $(BUILD)/$(1)/$(EQUIV_STAGE).odb flow/write_netlist.tcl $(BUILD)/$(2)/reports/scan_chains.txt
+	@mkdir -p $$($(1)_EQUIV)/in $(BUILD)/$(1)/reports
+	@cp $(BUILD)/$(2)/reports/scan_chains.txt $(BUILD)/$(1)/reports/scan_chains.txt
+	@echo "$(1): netlist of $(EQUIV_STAGE)"
+	@$$($(1)_ENV) NETLIST_STAGE=$(EQUIV_STAGE) FUNCTIONAL_NETLIST=$$($(1)_EQUIV)/in/netlist.v $(PNR) flow/write_netlist.tcl \
+		> $$($(1)_EQUIV)/netlist.log 2>&1 || (tail -30 $$($(1)_EQUIV)/netlist.log; exit 1)
+
+$$($(1)_EQUIV)/job.yaml: $$($(2)_EQUIV)/job.yaml
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$$($(1)_EQUIV)/in/st/hints.lec: $$($(2)_EQUIV)/in/st/hints.lec
+	@rm -rf $$($(1)_EQUIV)/in/st && mkdir -p $$($(1)_EQUIV)/in
+	cp -r $$($(2)_EQUIV)/in/st $$($(1)_EQUIV)/in/st
+endef
+
+# A synthesized level: its netlist, job and hints
+define equiv_level_rules
 $(1)_EQUIV := $(BUILD)/$(1)/equiv
 
 # The last layout's netlist, with the scan outputs off and the blocks' scan inputs back on their ports
@@ -22,14 +73,6 @@ $$($(1)_EQUIV)/in/netlist.v: $(BUILD)/$(1)/$(EQUIV_STAGE).odb flow/write_netlist
 	@echo "$(1): netlist of $(EQUIV_STAGE)"
 	@$$($(1)_ENV) NETLIST_STAGE=$(EQUIV_STAGE) FUNCTIONAL_NETLIST=$$($(1)_EQUIV)/in/netlist.v $(PNR) flow/write_netlist.tcl \
 		> $$($(1)_EQUIV)/netlist.log 2>&1 || (tail -30 $$($(1)_EQUIV)/netlist.log; exit 1)
-
-# Reference from the RTL, without the scan outputs that the RTL ties off
-$$($(1)_EQUIV)/in/ref.v: $(BUILD)/$(1)/synth.stamp $(BUILD)/kit/views.tsv
-	@mkdir -p $$(dir $$@)
-	@echo "$(1): reference"
-	@$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(call equiv_libs,$(1))) $$(addprefix --blackbox ,$$(BOXES_$(1))) \
-		--remove-port scan_out --findings $$($(1)_EQUIV)/findings.txt -o $$@ $$(RTL) \
-		> $$($(1)_EQUIV)/ref.log 2>&1 || (tail -30 $$($(1)_EQUIV)/ref.log; exit 1)
 
 # Job file, with every library by its real path. The synthesis stamp stands for the macros' views, which the
 # top's job needs before it is written.
@@ -51,22 +94,9 @@ $$($(1)_EQUIV)/in/st/hints.lec: $(BUILD)/$(1)/synth/netlist.v
 		> $$($(1)_EQUIV)/synth/log.txt 2>&1 || (tail -20 $$($(1)_EQUIV)/synth/log.txt; exit 1)
 	@cmp $$($(1)_EQUIV)/synth/netlist.v $(BUILD)/$(1)/synth/netlist.v \
 		|| (echo "equiv: the stages' run gave another netlist"; exit 1)
-
-# The checker reads no path through a link and no input beside its job, so it runs in the real folder
-$$($(1)_EQUIV)/pass.txt: $$($(1)_EQUIV)/job.yaml $$($(1)_EQUIV)/in/ref.v $$($(1)_EQUIV)/in/netlist.v \
-		$$($(1)_EQUIV)/in/st/hints.lec
-	@rm -f $$@
-	@echo "$(1): equivalence"
-	@cd "$$$$(realpath -e $$($(1)_EQUIV))" || exit 1; \
-	start=$$$$(date +%s); \
-	$(EQUIV) --config job.yaml > run.txt 2>&1; status=$$$$?; \
-	echo "exit $$$$status after $$$$(($$$$(date +%s) - start)) s" >> run.txt; \
-	tail -5 run.txt; \
-	test $$$$status -eq 0 && cp run.txt pass.txt
-
-equiv-$(1): $$($(1)_EQUIV)/pass.txt
 endef
-$(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_rules,$(level))))
+$(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_level_rules,$(level))))
+$(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_rules,$(level),$$(RTL),$(BUILD)/$(level)/synth.stamp)))
 
 # The check must reject a netlist with one gate changed. Only exit 1 counts, since any other code is no answer.
 BAD_EQUIV := $(BUILD)/exu_cluster/equiv_bad
@@ -86,39 +116,9 @@ test-equiv: $(exu_cluster_EQUIV)/job.yaml $(exu_cluster_EQUIV)/in/ref.v $(exu_cl
 
 # Release 1.1: the ECO's final netlist against the patched RTL. The ECO's netlist is release 1.0's with the
 # change written in, so the hints are the stages of release 1.0's synthesis.
-ECO_EQUIV := $(BUILD)/exu_cluster_eco1/equiv
-
-$(ECO_EQUIV)/in/netlist.v: $(BUILD)/exu_cluster_eco1/10_final.odb flow/write_netlist.tcl $(BUILD)/exu_cluster/reports/scan_chains.txt
-	@mkdir -p $(ECO_EQUIV)/in $(BUILD)/exu_cluster_eco1/reports
-	@cp $(BUILD)/exu_cluster/reports/scan_chains.txt $(BUILD)/exu_cluster_eco1/reports/scan_chains.txt
-	@echo "exu_cluster_eco1: netlist of $(EQUIV_STAGE)"
-	@$(ECO_ENV) NETLIST_STAGE=$(EQUIV_STAGE) FUNCTIONAL_NETLIST=$(ECO_EQUIV)/in/netlist.v $(PNR) flow/write_netlist.tcl \
-		> $(ECO_EQUIV)/netlist.log 2>&1 || (tail -30 $(ECO_EQUIV)/netlist.log; exit 1)
-
-$(ECO_EQUIV)/in/ref.v: $(BUILD)/exu_cluster_eco1/synth.stamp $(BUILD)/kit/views.tsv
-	@mkdir -p $(dir $@)
-	@echo "exu_cluster_eco1: reference"
-	@$(SYNTH) ref --top exu_cluster $(addprefix --lib ,$(call equiv_libs,exu_cluster)) $(addprefix --blackbox ,$(BOXES_exu_cluster)) \
-		--remove-port scan_out --findings $(ECO_EQUIV)/findings.txt -o $@ $(ECO_RTL) \
-		> $(ECO_EQUIV)/ref.log 2>&1 || (tail -30 $(ECO_EQUIV)/ref.log; exit 1)
-
-$(ECO_EQUIV)/job.yaml: $(exu_cluster_EQUIV)/job.yaml
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-$(ECO_EQUIV)/in/st/hints.lec: $(exu_cluster_EQUIV)/in/st/hints.lec
-	@rm -rf $(ECO_EQUIV)/in/st && mkdir -p $(ECO_EQUIV)/in
-	cp -r $(exu_cluster_EQUIV)/in/st $(ECO_EQUIV)/in/st
-
-$(ECO_EQUIV)/pass.txt: $(ECO_EQUIV)/job.yaml $(ECO_EQUIV)/in/ref.v $(ECO_EQUIV)/in/netlist.v $(ECO_EQUIV)/in/st/hints.lec
-	@rm -f $@
-	@echo "exu_cluster_eco1: equivalence"
-	@cd "$$(realpath -e $(ECO_EQUIV))" || exit 1; \
-	start=$$(date +%s); \
-	$(EQUIV) --config job.yaml > run.txt 2>&1; status=$$?; \
-	echo "exit $$status after $$(($$(date +%s) - start)) s" >> run.txt; \
-	tail -5 run.txt; \
-	test $$status -eq 0 && cp run.txt pass.txt
+$(eval $(call equiv_derived_rules,exu_cluster_eco1,exu_cluster))
+$(eval $(call equiv_rules,exu_cluster_eco1,$$(ECO_RTL),$(BUILD)/exu_cluster_eco1/synth.stamp))
+ECO_EQUIV := $(exu_cluster_eco1_EQUIV)
 
 .PHONY: equiv-eco
 equiv-eco: $(ECO_EQUIV)/pass.txt
@@ -138,3 +138,11 @@ test-equiv-eco: $(ECO_EQUIV)/in/netlist.v $(exu_cluster_EQUIV)/job.yaml $(exu_cl
 	tail -5 run.txt; \
 	if [ $$status -eq 1 ]; then echo "test-equiv-eco: the ECO's netlist differs from release 1.0's RTL, as it must"; \
 	else echo "test-equiv-eco: expected exit 1 (not equivalent), got $$status"; exit 1; fi
+
+# Release 1.2's recovered levels against the RTL of the release that each one recovers
+$(eval $(call equiv_derived_rules,exu_lane_lkg,exu_lane))
+$(eval $(call equiv_rules,exu_lane_lkg,$$(RTL),$(BUILD)/exu_lane/synth.stamp))
+$(eval $(call equiv_derived_rules,exu_cluster_lkg,exu_cluster_eco1))
+$(eval $(call equiv_rules,exu_cluster_lkg,$$(ECO_RTL),$(BUILD)/exu_cluster_eco1/synth.stamp))
+.PHONY: equiv-lkg
+equiv-lkg: equiv-exu_lane_lkg equiv-exu_cluster_lkg
