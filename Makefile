@@ -997,18 +997,11 @@ eco-drc-window:
 LANE_LKG := $(BUILD)/exu_lane_lkg
 TOP_LKG := $(BUILD)/exu_cluster_lkg
 LANE_LKG_VIEWS := $(LANE_LKG)/views
-DESIGN_exu_lane_lkg := exu_lane
-DESIGN_exu_cluster_lkg := exu_cluster
-MACRO_LEFS_exu_lane_lkg := $(MACRO_LEFS_exu_lane)
-MACRO_LIBS_exu_lane_lkg := $(MACRO_LIBS_exu_lane)
 MACRO_LEFS_exu_cluster_lkg := $(LANE_LKG_VIEWS)/exu_lane.lef
 MACRO_LIBS_exu_cluster_lkg := $(LANE_LKG_VIEWS)/exu_lane_SS.lib
-RECOVER_START_exu_lane_lkg := $(LANE)/9_route.odb
-RECOVER_START_exu_cluster_lkg := $(ECO)/9_route.odb
-exu_lane_lkg_ENV = $(exu_lane_ENV) LEVEL_DIR=$(LANE_LKG) PNR_OPTIONS=$(PNR_OPTIONS)
-exu_cluster_lkg_ENV = $(exu_cluster_ENV) LEVEL_DIR=$(TOP_LKG) PNR_OPTIONS=$(PNR_OPTIONS) \
-	MACRO_LEFS="$(MACRO_LEFS_exu_cluster_lkg)" MACRO_LIBS_SS="$(MACRO_LIBS_exu_cluster_lkg)" \
-	MACRO_LIBS_TT="$(subst _SS,_TT,$(MACRO_LIBS_exu_cluster_lkg))" MACRO_LIBS_FF="$(subst _SS,_FF,$(MACRO_LIBS_exu_cluster_lkg))"
+CHILD_GDS_exu_cluster_lkg := $(LANE_LKG_VIEWS)/exu_lane.gds
+$(eval $(call derived_rules,exu_lane_lkg,$(LANE_LKG),exu_lane))
+$(eval $(call derived_rules,exu_cluster_lkg,$(TOP_LKG),exu_cluster_eco1))
 
 # Each LVT cell of the kit with its RVT twin, whose abstract differs only in its Vt implant layers
 $(KIT)/vt_twins.tsv: $(KIT)/views.tsv scripts/vt_twins.py
@@ -1019,49 +1012,41 @@ $(KIT)/vt_twins.tsv: $(KIT)/views.tsv scripts/vt_twins.py
 RECOVER_FLOW := flow/recover.tcl flow/recover_settings.tcl $(ROUTE_FLOW) $(PNR_OPTIONS) flow/common.tcl flow/settings.tcl \
 	flow/kit.tcl
 define recover_rules
-$$($(1)_DIR)/recover.stamp: $(RECOVER_START_$(1)) $(KIT)/vt_twins.tsv $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
-	$$(call stamp,$$@,$(RECOVER_START_$(1)) $(KIT)/vt_twins.tsv $(RECOVER_FLOW) \
-		$(foreach mode,$(ROUTED_MODES),constraints/$(DESIGN_$(1))/$(mode).sdc) $(MACRO_LEFS_$(1)) \
+$(2)/recover.stamp: $(2)/start.odb $(KIT)/vt_twins.tsv $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
+	$$(call stamp,$$@,$(2)/start.odb $(KIT)/vt_twins.tsv $(RECOVER_FLOW) \
+		$(foreach mode,$(ROUTED_MODES),constraints/$(3)/$(mode).sdc) $(MACRO_LEFS_$(1)) \
 		$(foreach corner,SS FF,$(subst _SS,_$(corner),$(MACRO_LIBS_$(1)))))
 
-$$($(1)_DIR)/recover/swaps.tsv: $$($(1)_DIR)/recover.stamp
+$(2)/recover/swaps.tsv: $(2)/recover.stamp
 	@echo "$(1): recovery"
-	@mkdir -p $$($(1)_DIR)/reports
-	@start=$$$$(date +%s); $$($(1)_ENV) RECOVER_START=$(RECOVER_START_$(1)) RECOVER_TWINS=$(KIT)/vt_twins.tsv \
-		$(PNR) flow/recover.tcl > $$($(1)_DIR)/recover.log 2>&1 \
-		&& echo "recover: $$$$(( $$$$(date +%s) - start )) s" > $$($(1)_DIR)/reports/recover_time.txt \
-		|| (tail -30 $$($(1)_DIR)/recover.log; exit 1)
-	@cat $$($(1)_DIR)/reports/recovery.txt $$($(1)_DIR)/reports/recover_time.txt
+	@mkdir -p $(2)/reports
+	@start=$$$$(date +%s); $$($(1)_ENV) RECOVER_START=$(2)/start.odb RECOVER_TWINS=$(KIT)/vt_twins.tsv \
+		$(PNR) flow/recover.tcl > $(2)/recover.log 2>&1 \
+		&& echo "recover: $$$$(( $$$$(date +%s) - start )) s" > $(2)/reports/recover_time.txt \
+		|| (tail -30 $(2)/recover.log; exit 1)
+	@cat $(2)/reports/recovery.txt $(2)/reports/recover_time.txt
 
-$$($(1)_DIR)/9_route.odb: $$($(1)_DIR)/recover/swaps.tsv flow/recover_apply.tcl
-	@$$($(1)_ENV) RECOVER_START=$(RECOVER_START_$(1)) $(PNR) flow/recover_apply.tcl > $$($(1)_DIR)/recover_apply.log 2>&1 \
-		|| (tail -30 $$($(1)_DIR)/recover_apply.log; exit 1)
-	@grep -h '^recover:' $$($(1)_DIR)/recover_apply.log
+$(2)/9_route.odb: $(2)/recover/swaps.tsv flow/recover_apply.tcl
+	@$$($(1)_ENV) RECOVER_START=$(2)/start.odb $(PNR) flow/recover_apply.tcl > $(2)/recover_apply.log 2>&1 \
+		|| (tail -30 $(2)/recover_apply.log; exit 1)
+	@grep -h '^recover:' $(2)/recover_apply.log
 
-$$($(1)_DIR)/final.stamp: $$($(1)_DIR)/9_route.odb FORCE
-	$$(call stamp,$$@,$$($(1)_DIR)/9_route.odb flow/final.tcl $(ROUTE_FLOW) $(PNR_OPTIONS) flow/common.tcl flow/settings.tcl flow/kit.tcl)
-
-$$($(1)_DIR)/10_final.odb: $$($(1)_DIR)/final.stamp
-	@echo "$(1): final"
-	@$$($(1)_ENV) $(PNR) flow/final.tcl > $$($(1)_DIR)/10_final.log 2>&1 || (tail -30 $$($(1)_DIR)/10_final.log; exit 1)
-	@grep -h '^final:' $$($(1)_DIR)/10_final.log
-
-$$($(1)_DIR)/reports/final_timing_%.txt: $$($(1)_DIR)/10_final.odb constraints/$(DESIGN_$(1))/%.sdc flow/report_routed.tcl $(ROUTE_FLOW) $(PNR_OPTIONS)
-	@echo "$(1): final timing in $$*"
-	@$$($(1)_ENV) FLOW_SDC=constraints/$(DESIGN_$(1))/$$*.sdc MODE=$$* $(PNR) flow/report_routed.tcl \
-		> $$($(1)_DIR)/report_final_$$*.log 2>&1 || (tail -30 $$($(1)_DIR)/report_final_$$*.log; exit 1)
-	@cat $$@
-
-$(1)-recover: $$($(1)_DIR)/10_final.odb $(foreach mode,$(ROUTED_MODES),$$($(1)_DIR)/reports/final_timing_$(mode).txt)
 .PHONY: $(1)-recover
+$(1)-recover: $(foreach mode,$(ROUTED_MODES),$(2)/reports/final_timing_$(mode).txt) $(2)/$(3).gds \
+	$(addprefix $(2)/views/$(3),.lef .gds .v .sdc $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 endef
-exu_lane_lkg_DIR := $(LANE_LKG)
-exu_cluster_lkg_DIR := $(TOP_LKG)
-$(eval $(call recover_rules,exu_lane_lkg))
-$(eval $(call recover_rules,exu_cluster_lkg))
+$(eval $(call recover_rules,exu_lane_lkg,$(LANE_LKG),exu_lane))
+$(eval $(call recover_rules,exu_cluster_lkg,$(TOP_LKG),exu_cluster))
 
 # The top's recovery times the recovered lane
 $(TOP_LKG)/recover.stamp: $(LANE_LKG_VIEWS)/exu_lane_FF.lib
+
+# Release 1.2's hand-off set, and what its sign-off runs read
+HANDOFF_1_2 := $(BUILD)/handoff_1.2
+$(eval $(call handoff_rule,handoff-1.2,exu_cluster_lkg,$(HANDOFF_1_2),exu_lane_lkg-recover exu_cluster_lkg-recover \
+	$(addprefix $(TOP_LKG)/views/exu_cluster_,$(addsuffix .sdc,$(HANDOFF_MODES)))))
+.PHONY: lkg-signoff-inputs
+lkg-signoff-inputs: eco-src $(ECO)/synth/netlist.v exu_lane_lkg-recover exu_cluster_lkg-recover
 
 # The estimate that the recovery's target was derived from, ahead of any recovery: every LVT cell's slack and the
 # delay of its twin on release 1.1's routed levels, each endpoint's worst path, and each instance's leakage from
