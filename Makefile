@@ -1076,8 +1076,6 @@ leakage-lkg:
 # The project's checks on release 1.2's layouts: Vt mix over each level's netlists, recovered stages and GDS, clocks,
 # flat timing with the recovered lanes, views, abstracts, scan shift and the leakage target. The RTL is release
 # 1.0's in the lane and release 1.1's at the top, whose four-state runs stand.
-SUPPLY_LAYER_exu_lane_lkg := $(LANE_OPEN_LAYER)
-SUPPLY_LAYER_exu_cluster_lkg := M9
 .PHONY: vt-report-lkg flat-timing-lkg
 vt-report-lkg: $(KIT)/views.tsv
 	@mkdir -p $(LANE_LKG)/reports $(TOP_LKG)/reports

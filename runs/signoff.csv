@@ -37,6 +37,25 @@ exu_cluster_eco1,setup_slack_ns,0.089667
 exu_cluster_eco1,synth_cells,14641
 exu_cluster_eco1,timed_endpoints,23708
 exu_cluster_eco1,wire_length_um,246640
+exu_cluster_lkg,bench_chain_throughput_pct,97.5
+exu_cluster_lkg,bench_cycles,12893
+exu_cluster_lkg,bench_load_rate_pct,48.5
+exu_cluster_lkg,bench_unit_throughput_pct,98.7
+exu_cluster_lkg,bench_wake_overhead_cycles,5
+exu_cluster_lkg,cell_area_um2,3618.46
+exu_cluster_lkg,core_area_um2,27461.7
+exu_cluster_lkg,die_area_um2,28226.9
+exu_cluster_lkg,die_aspect_ratio,2
+exu_cluster_lkg,excepted_endpoints,528
+exu_cluster_lkg,exceptions,18
+exu_cluster_lkg,hold_slack_ns,0.018788
+exu_cluster_lkg,max_delays_ns,10.938
+exu_cluster_lkg,period_ns,0.938
+exu_cluster_lkg,power_mw,84.6334
+exu_cluster_lkg,setup_slack_ns,0.015294
+exu_cluster_lkg,synth_cells,14641
+exu_cluster_lkg,timed_endpoints,23708
+exu_cluster_lkg,wire_length_um,246640
 exu_lane,bench_chain_throughput_pct,97.5
 exu_lane,bench_cycles,13778
 exu_lane,bench_load_rate_pct,48.5
@@ -54,3 +73,20 @@ exu_lane,setup_slack_ns,0.01051
 exu_lane,synth_cells,35276
 exu_lane,timed_endpoints,21442
 exu_lane,wire_length_um,306259
+exu_lane_lkg,bench_chain_throughput_pct,97.5
+exu_lane_lkg,bench_cycles,13778
+exu_lane_lkg,bench_load_rate_pct,48.5
+exu_lane_lkg,bench_unit_throughput_pct,98.7
+exu_lane_lkg,bench_wake_overhead_cycles,5
+exu_lane_lkg,cell_area_um2,5630.8
+exu_lane_lkg,core_area_um2,10459.7
+exu_lane_lkg,die_area_um2,10908.8
+exu_lane_lkg,excepted_endpoints,0
+exu_lane_lkg,exceptions,2
+exu_lane_lkg,hold_slack_ns,0.011419
+exu_lane_lkg,period_ns,0.938
+exu_lane_lkg,power_mw,151.217
+exu_lane_lkg,setup_slack_ns,0.010065
+exu_lane_lkg,synth_cells,35276
+exu_lane_lkg,timed_endpoints,21442
+exu_lane_lkg,wire_length_um,306259
