@@ -204,8 +204,21 @@ if {[info exists ::env(RECOVER_MEASURE_ONLY)] && $::env(RECOVER_MEASURE_ONLY)} {
   exit
 }
 
+# The data pins of the cells that a cell drives, whose other paths its output slew reaches too
+proc load_pins {inst} {
+  set outputs [get_pins -of_objects $inst -filter "direction==output"]
+  set pins {}
+  foreach load [get_fanout -from $outputs -levels 1 -only_cells] {
+    if {[get_full_name $load] ne "" && $load ne $inst} {
+      lappend pins {*}[data_pins $load]
+    }
+  }
+  return $pins
+}
+
 # Swaps, most leakage saved for each ps of added delay first. Each stands only if every path through the cell
-# keeps the guard band at SS, and hold at its pins keeps the hold guard or what it had.
+# keeps the guard band at SS, the paths through the cells that it drives keep the guard band or what they had,
+# and hold at its pins keeps the hold guard or what it had.
 set swapped {}
 set rejected 0
 foreach candidate [lsort -real -decreasing -index 6 $candidates] {
@@ -217,16 +230,75 @@ foreach candidate [lsort -real -decreasing -index 6 $candidates] {
     continue
   }
   set hold [hold_slack $pins]
+  set loads [load_pins $inst]
+  set load_floors {}
+  foreach pin $loads {
+    set slack [get_property $pin slack_max]
+    lappend load_floors [expr {$slack eq "" ? -1e30 : min($recovery_guard, $slack) - 0.01}]
+  }
   replace_cell $inst $twin
-  set setup_after [setup_slack $pins]
-  set hold_after [hold_slack $pins]
-  if {$setup_after < $recovery_guard || $hold_after < min($hold, $recovery_hold_guard)} {
+  set fails [expr {[setup_slack $pins] < $recovery_guard || [hold_slack $pins] < min($hold, $recovery_hold_guard)}]
+  foreach pin $loads floor $load_floors {
+    if {$fails} {
+      break
+    }
+    set slack [get_property $pin slack_max]
+    set fails [expr {$slack ne "" && $slack < $floor}]
+  }
+  if {$fails} {
     replace_cell $inst $master
     incr rejected
     continue
   }
   lappend swapped [list $name $master $twin $class $saving]
 }
+
+# A swapped cell also slows the paths of the cells that it drives through their output slew, which the timer takes
+# as the worst over all of a pin's inputs. Every endpoint that ends below the guard band and below where it started
+# gets back the LVT cells that drive its worst path or lie on it, until none does.
+set swapped_names {}
+foreach swap $swapped {
+  dict set swapped_names [lindex $swap 0] $swap
+}
+set undone 0
+for {set round 1} {$round <= 20} {incr round} {
+  set culprits {}
+  foreach pin $endpoints {setup hold} $before_slacks {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $setup eq "" || $slack >= min($recovery_guard, $setup) - 0.01} {
+      continue
+    }
+    foreach path_end [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] {
+      foreach path_pin [[$path_end path] pins] {
+        set path_inst [get_property $path_pin instance]
+        foreach driver [get_fanin -to [get_pins -of_objects $path_inst -filter "direction==input"] -levels 1 -only_cells] {
+          set name [get_full_name $driver]
+          if {[dict exists $swapped_names $name]} {
+            dict set culprits $name 1
+          }
+        }
+        set name [get_full_name $path_inst]
+        if {[dict exists $swapped_names $name]} {
+          dict set culprits $name 1
+        }
+      }
+    }
+  }
+  if {![dict size $culprits]} {
+    break
+  }
+  foreach name [dict keys $culprits] {
+    lassign [dict get $swapped_names $name] - master
+    replace_cell [get_cells $name] $master
+    dict unset swapped_names $name
+    incr undone
+  }
+  puts "recover: round $round gave back [dict size $culprits] cells"
+}
+if {[dict size $culprits]} {
+  error "recover: endpoints still below the guard band after $round rounds"
+}
+set swapped [dict values $swapped_names]
 
 # The whole level against its start: no scene may lose setup below the guard band or below where it started, and
 # no scene may lose hold below the hold guard or below where it started
@@ -255,8 +327,9 @@ close $handle
 # Report
 set lines {}
 lappend lines "recover: start $start"
-lappend lines [format "recover: %d LVT cells, %d candidates, %d swapped, %d left" \
-  [expr {[llength [split [string trim [exec cat $work/cells.tsv]] "\n"]] - 1}] [llength $candidates] [llength $swapped] $rejected]
+lappend lines [format "recover: %d LVT cells, %d candidates, %d swapped, %d refused, %d given back at endpoints" \
+  [expr {[llength [split [string trim [exec cat $work/cells.tsv]] "\n"]] - 1}] [llength $candidates] \
+  [llength $swapped] $rejected $undone]
 foreach class {sequential clock "buffers and inverters" combinational} {
   set count [llength [lsearch -all -exact -index 3 $swapped $class]]
   lappend lines [format "recover: swapped %-22s %6d" $class $count]

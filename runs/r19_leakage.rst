@@ -133,3 +133,16 @@ it. It read +11.0 ps on the lane and estimated 50.5% at SS. The first recovery r
 there. The recovery now propagates the clocks of each mode, the estimate above was made again with it before the
 second run, and the target and guard band are unchanged. The goals at TT moved with the estimate, from 3.1096 to
 3.1097 mW for the lane and from 0.003755 to 0.003698 mW for the top.
+
+Rules as templates
+------------------
+
+Before the recovered configurations were added, the Makefile's rules for one configuration (timing reports, GDS,
+Liberty a corner a session, abstract, the copies into views/, the mode SDCs, the four-state run, the final stage
+of a configuration laid out on another's database, and the hand-off set) were written once as templates, and the
+equivalence rules in tools/ likewise. Release 1.0's and 1.1's outputs were then removed and rebuilt with the new
+rules and compared with those of the old rules: 223 files (each configuration's Liberty, abstracts, copies, mode
+SDCs, merged GDS, four-state reports, timing reports, the equivalence inputs and results, the ECO's final stage,
+and both hand-off sets). 214 are byte-identical. The other 9 are GDS files that differ only in the write time in
+their headers, and hash the same once it is zeroed. The equivalence results were compared without their timing
+lines.
