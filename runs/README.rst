@@ -258,3 +258,13 @@ run has a short record beside this table.
      - 0
      - 0
      - 237.6 x 118.8 die
+   * - `r19 <r19_leakage.rst>`__
+     - 8a973d4
+     - exu_lane_lkg, exu_cluster_lkg (release 1.2)
+     - leakage recovery at both levels, whole sign-off runs
+     - +10.9 / +15.3
+     - 0
+     - +11.4 / +18.8 (FF)
+     - 0
+     - 0
+     - 237.6 x 118.8 die

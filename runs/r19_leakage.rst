@@ -146,3 +146,108 @@ SDCs, merged GDS, four-state reports, timing reports, the equivalence inputs and
 and both hand-off sets). 214 are byte-identical. The other 9 are GDS files that differ only in the write time in
 their headers, and hash the same once it is zeroed. The equivalence results were compared without their timing
 lines.
+
+Recovery
+--------
+
+``make exu_lane_lkg-recover exu_cluster_lkg-recover`` at 8a973d4 (8 minutes on 4 threads, of which the lane's
+decisions take 5). The lane's session measures each candidate as the estimate did, then takes them in the same
+order. A swap stands if the cell's own paths keep the guard band, the paths through the cells that it drives keep
+the guard band or what they had (a slower output slew reaches their other inputs' arcs too, since the timer
+takes the worst slew at a pin), and hold at its pins keeps the hold guard or what it had. Endpoints that still end
+below the guard band and below their start then get back the swapped cells on their worst path and driving it:
+97 cells in a first round and 15 in a second in the lane, none at the top.
+
+=========================== ====================== ======================
+                            Lane                   Top
+=========================== ====================== ======================
+LVT cells, candidates       17,411, 17,388         465, 465
+swapped                     8,950                  419
+  sequential                47                     14
+  buffers and inverters     2,985                  124
+  combinational             5,918                  281
+refused, given back         8,326, 112             46, 0
+RVT share                   58.0% to 79.6%         97.8% to 99.8%
+=========================== ====================== ======================
+
+The recovered lane and top then ran the final stage (fill, checks, netlist and parasitics), their views, GDS and
+hand-off set as release 1.0's and 1.1's do.
+
+Leakage after
+-------------
+
+``make leakage-lkg``, in uW of standard cells, against release 1.1:
+
+============== ================ ================ ================ ================
+Level          SS, 1.1          SS, 1.2          TT, 1.1          TT, 1.2
+============== ================ ================ ================ ================
+exu_lane       170.046          119.212 (-29.9%) 16.416           10.900 (-33.6%)
+exu_cluster    47.236           40.811 (-13.6%)  3.676            2.975 (-19.1%)
+block          387.327          279.235 (-27.9%) 36.507           24.775 (-32.1%)
+============== ================ ================ ================ ================
+
+The block's standard cells at SS are 279.2 uW against the target of 290.50 uW. The estimate's 44.0% was not
+reached: it saw only each endpoint's worst path, and 8,326 of the lane's candidates were refused on paths that
+it did not see, or on the slew of the cells that they drive. With the SRAMs the block leaks 6,466 uW at SS, down
+from 6,575 uW. Sign-off's power check at TT gives 3.1088 mW for the lane (goal 3.1097), whose standard cells are
+then 15.23 uW against 23.10 uW in release 1.1 (-34.1%), and 0.003389 mW for the top (goal 0.003698), against
+0.004167 (-18.7%).
+
+Timing
+------
+
+Sign-off (``signoff run --record`` on both configurations at 8a973d4), and the project's flat timing of the top
+with both recovered lanes:
+
+=============================== ==================== ====================
+                                Release 1.0 / 1.1    Release 1.2
+=============================== ==================== ====================
+lane setup at SS                +10.5 ps             +10.9 ps
+lane hold at FF                 +11.4 ps             +11.4 ps
+top setup at SS                 +89.7 ps             +15.3 ps
+top hold at FF                  +18.8 ps             +18.8 ps
+flat setup at SS (in a lane)    +6.3 ps              +6.7 ps
+flat hold at FF (in a lane)     +11.1 ps             +11.1 ps
+=============================== ==================== ====================
+
+The recovery session's own endpoint counts at SS (setup, both modes) and FF (hold), by slack in ps:
+
+====================== ===== ====== ======= ======= ======== ========= =======
+Endpoints              < 0   0-10   10-25   25-50   50-100   100-200   >= 200
+====================== ===== ====== ======= ======= ======== ========= =======
+lane setup, before     0     2      94      314     487      999       8,821
+lane setup, after      0     1      612     394     430      895       8,385
+lane hold, before      0     0      1,616   5,047   3,467    587       0
+lane hold, after       0     0      1,608   4,896   3,512    701       0
+top setup, before      0     0      0       0       11       1,692     10,151
+top setup, after       0     0      72      248     506      976       10,052
+top hold, before       0     0      1,461   8,076   2,099    214       0
+top hold, after        0     0      1,461   8,068   2,097    224       0
+====================== ===== ====== ======= ======= ======== ========= =======
+
+Against release 1.0's lane, the port timing of ``make check-views`` moves later by at most 0.03 ps on any arc at
+SS, TT and FF (the setup checks of a few inputs), and earlier by up to 1.14 ps (the clock to scan_out[0]), where
+the port flops' other loads are now lighter RVT inputs. The top's flat timing, which holds every such path, stays
+non-negative in both modes at both corners. Both recovered views are within 1.06 ps of their layouts. Clock trees, insertion (226.4 ps in the lane)
+and port-register skew are unchanged.
+
+IR drop and layout
+------------------
+
+Static drop at the sign-off power: lane 1.2456% / 1.0823% (VDD / VSS) against 1.2459% / 1.0829% before, top
+0.4716% / 0.5573% as before. Sign-off's frozen check finds no cell added, removed or moved and no net rerouted,
+with 8,950 cells resized in the lane and 419 at the top, and DRC, LVS and routing pass. The swaps change only the
+Vt implant layers, so the masks that change are LVT's, and with them the fill that the final stage puts beside
+the swapped cells.
+
+Failed tries
+------------
+
+- First run (at b2d29a0): the session timed the clocks as ideal. It swapped 10,144 lane cells, and the flow's
+  final report then read -36.1 ps of setup at SS in the lane. The derivation was made again with propagated
+  clocks before the second run.
+- Second run (at 7c974e4): 9,109 lane cells swapped, and the final report read +6.6 ps, but one endpoint
+  (u_fadd.s1_y_field_res[12]) went from +9.65 to +7.14 ps in the flow's timing, below the guard band and below its
+  start, with every cell of its path unchanged: the swapped cells that drove the side inputs of its adders gave
+  those adders a slower output slew. Sign-off read the lane at +10.1 ps. The load check and the endpoint give-back
+  above came from it.

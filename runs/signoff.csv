@@ -85,8 +85,8 @@ exu_lane_lkg,excepted_endpoints,0
 exu_lane_lkg,exceptions,2
 exu_lane_lkg,hold_slack_ns,0.011419
 exu_lane_lkg,period_ns,0.938
-exu_lane_lkg,power_mw,151.217
-exu_lane_lkg,setup_slack_ns,0.010065
+exu_lane_lkg,power_mw,151.218
+exu_lane_lkg,setup_slack_ns,0.010933
 exu_lane_lkg,synth_cells,35276
 exu_lane_lkg,timed_endpoints,21442
 exu_lane_lkg,wire_length_um,306259

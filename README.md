@@ -10,7 +10,8 @@ on ASAP7 with RVT and LVT cells only (no SLVT) for 1,066 MHz (938 ps) at SS, 0.6
 
 The lane `exu_lane` is hardened once and placed twice (`LANES` = 2) under the top `exu_cluster`. The
 [specification](doc/plan.rst) derives the lane count and the outline, and [runs/](runs/README.rst) holds a record of
-every run that decided something. Releases 1.0 and 1.1 are signed off, and release 1.2 is in progress.
+every run that decided something. Releases 1.0 and 1.1 are signed off, and release 1.2 passes sign-off, with its
+release run in progress.
 
 <img src="doc/images/exu_cluster_routed.png" width="560" alt="exu_cluster final layout, two lanes">
 
@@ -19,30 +20,34 @@ controller, ring node) and the south band (load and store buffers, refill stages
 
 ## Targets and results
 
-Results are release 1.1's, on the ECO's layout with the lanes as released. Release 1.0's figure is given in
-parentheses where it differs. The runs are r02 (d2923c6), r10 (af29813), r13 (e51ea7e), r16 (53eccf0) and
-r18 (de09055). The lane's figures come from r13 and the top's from r16, which r18 repeated from a clean checkout.
+Results are release 1.2's, on the recovered layouts. Release 1.1's figure is given in parentheses where it
+differs, and release 1.0's lanes and 1.1's top are release 1.2's starts. The runs are r02 (d2923c6), r10 (af29813),
+r13 (e51ea7e), r16 (53eccf0), r18 (de09055) and r19 (8a973d4).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Size | 2 to 4 lanes, about 84,000 instances plus 48 SRAMs | 2 lanes, 84,700 synthesized cells, 48 SRAMs | r02 |
-| Outline | 2:1 (1.98 to 2.02), long edges north and south, 62% starting utilization, die at most 28,400 um2 | 237.6 x 118.8 um, 2.00:1, 28,227 um2, 62.2%, kept by the ECO | r10, r16 |
-| ECO | at most 22 cells added and 96 nets rerouted, no cell removed, resized or moved | 16 cells added, 44 nets rerouted, none removed, resized or moved | r16 |
+| Outline | 2:1 (1.98 to 2.02), long edges north and south, 62% starting utilization, die at most 28,400 um2 | 237.6 x 118.8 um, 2.00:1, 28,227 um2, 62.2%, kept by the ECO and the recovery | r10, r16, r19 |
+| Leakage, standard cells of the block at SS | a quarter below release 1.1, at most 290.50 uW (r19) | 279.2 uW (387.3 uW), 27.9% less; 24.8 uW (36.5 uW) at TT | r19 |
+| Recovery | no cell added, removed or moved, no net rerouted, at most the start's LVT cells resized | lane 8,950 of 17,411 LVT cells swapped, top 419 of 465, nothing else changed | r19 |
+| No SLVT, RVT share | no SLVT cell, at least 30% RVT | no SLVT, RVT lane 79.6% (58.0%), top 99.8% (97.8%) | r19 |
 | Unit throughput | at least 95% | 98.7% | r16 |
 | Wake overhead | at most 5 cycles | 5 cycles | r16 |
-| Setup at SS, func and shift, 5% OCV, 28 ps uncertainty | not negative | lane +10.5 ps, top +89.7 ps, flat +6.3 ps | r13, r16, r18 |
-| Hold at FF, 8 ps uncertainty | not negative | lane +11.4 ps, top +18.8 ps (+18.3 ps), flat +11.1 ps | r13, r16 |
+| Setup at SS, func and shift, 5% OCV, 28 ps uncertainty | not negative | lane +10.9 ps (+10.5 ps), top +15.3 ps (+89.7 ps), flat +6.7 ps (+6.3 ps) | r19 |
+| Hold at FF, 8 ps uncertainty | not negative | lane +11.4 ps, top +18.8 ps, flat +11.1 ps | r19 |
 | Clock-path slew | at most 60 ps at every clock pin, corner and mode | worst at SS, lane 52.4 ps (an SRAM clock buffer), top 50.7 ps | r13, r16, r18 |
 | Port-register skew | within 46.9 ps of the mean (30 ps in the project's check) | lane 8.6 ps, top 7.6 ps | r13, r16 |
-| Lane insertion delay | at most 280 ps at SS | 226.4 ps | r13 |
-| No SLVT, RVT share | no SLVT cell, at least 30% RVT | no SLVT, RVT lane 58.0%, top 97.8% | r18 |
-| Static IR drop, VDD / VSS | lane 1.4%, top 0.6% | lane 1.246% / 1.083%, top 0.472% / 0.557% (0.471% / 0.557%) | r13, r16 |
-| Router violations, DRC, LVS | none, the kit's decks | 0, pass, pass | r13, r16 |
-| Timing model against the layout | the model stands for the block | within 1.06 ps at SS, TT and FF | r13, r18 |
+| Lane insertion delay | at most 280 ps at SS | 226.4 ps | r13, r19 |
+| Static IR drop, VDD / VSS | lane 1.4%, top 0.6% | lane 1.246% / 1.082% (1.246% / 1.083%), top 0.472% / 0.557% | r19 |
+| Router violations, DRC, LVS | none, the kit's decks | 0, pass, pass | r19 |
+| Timing model against the layout | the model stands for the block | within 1.06 ps at SS, TT and FF | r13, r18, r19 |
 | Coverage, lines / branches | 90% | lane 99.8% / 99.4%, top 99.9% / 99.7% | r13, r16 |
 | Mutants, all / control | 85% of 30 / 70% of 20 | lane 30 of 30 / 17 of 20, top 30 of 30 / 19 of 20 | r13, r16 |
-| Equivalence | final netlist equal to the RTL | the ECO's netlist equal to the patched RTL | r16 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on all three configurations | r18 |
+| Equivalence | final netlist equal to the RTL | each recovered netlist equal to the RTL of the release that it recovers | r19 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on all five configurations | r19 |
+
+The SRAMs add 3,093.6 uW to each lane at their Liberty's typical-only figure, which the recovery cannot change:
+the block leaks 6.47 mW at SS (6.57 mW in release 1.1), of which 0.28 mW are standard cells.
 
 ## Releases
 
@@ -50,35 +55,41 @@ r18 (de09055). The lane's figures come from r13 and the top's from r16, which r1
 |---|---|---|---|
 | 1.0 | 912e327 | both levels from RTL to GDS | SIGNOFF PASS at both levels, also with `--release` ([r14](runs/r14_release.rst)) |
 | 1.1 | de09055 | functional ECO of the top on 1.0's routed database, 16 cells added | SIGNOFF PASS at the release bars at both levels and on the ECO ([r18](runs/r18_release.rst)) |
-| 1.2 | in progress | leakage recovery at both levels | not yet run |
+| 1.2 | in progress | leakage recovery at both levels, LVT cells swapped to their RVT twins | SIGNOFF PASS on both recovered levels ([r19](runs/r19_leakage.rst)); the release run is in progress |
 
 In release 1.1, `pm_pdn_req[u]` rises in the second cycle of a sleep and the ID register reads 0x0E12. The lanes
 are as released. The change is a patch in eco/ applied by its own ECO stage, so `make` still rebuilds release 1.0.
 
-## Release 1.2
-
-Release 1.2 swaps LVT cells to RVT on the routed databases of both levels to recover leakage, and will be signed
-off under the configurations `exu_lane_lkg` and `exu_cluster_lkg`. It is in progress.
+Release 1.2 keeps release 1.1's function. Its recovery stage swaps LVT cells to their RVT twins on each level's
+routed database before fill, where the slack at SS keeps a 13.2 ps guard band in both modes, and changes no place,
+wire or clock cell. The lane keeps every cell on a path through its ports, so the top's flat paths across them keep
+their delay. Its configurations are `exu_lane_lkg` and `exu_cluster_lkg`, and r19 holds the derivation of the
+target, the recovery and its failed tries.
 
 ## What is closed and what is open
 
-Closed, with the figures above (the lane's from e51ea7e, the top's from 53eccf0, both repeated at de09055): the
-specification and review table (doc/), the RTL of both levels (frozen at 11f8603, see r06), the reference model,
-the testbench and unit benches, the flow from RTL to GDS at both levels with scan, clock trees, routing and fill,
-the outline and both levels' IR drop within their shares, M4.W.3 at the SRAM supply bars (r13), equivalence, the
-project's own checks, and both hand-off sets with their timing models and abstracts held to the layouts. For
-release 1.1 also the specification of both changes, the patched benches seen to reject release 1.0, and the ECO
-within its bounds (r16, r18). The commits after de09055 change documents and run records only.
+Closed, with the figures above: the specification and review table (doc/), the RTL of both levels (frozen at
+11f8603, see r06), the reference model, the testbench and unit benches (locked since release 1.2), the flow from
+RTL to GDS at both levels with scan, clock trees, routing and fill, the outline and both levels' IR drop within
+their shares, M4.W.3 at the SRAM supply bars (r13), equivalence, the project's own checks, and the hand-off sets
+with their timing models and abstracts held to the layouts. For release 1.1 also the specification of both
+changes, the patched benches seen to reject release 1.0, and the ECO within its bounds (r16, r18). For release 1.2
+the leakage report, the derivation of its target before the recovery, the recovery at both levels within its
+frozen goals, and the block's standard-cell leakage at SS under its target (r19).
 
 Open:
-- One control mutant at the top and three in the lane survive in both releases. None can change a port under
+- One control mutant at the top and three in the lane survive in every release. None can change a port under
   legal inputs ([r15](runs/r15_mutant_survivors.rst)).
 - Release 1.0's bench keeps its racing-wake case, which never meets the decision cycle (review finding E1-2).
   Release 1.1's bench covers that cycle.
-- The top's VSS drop has 0.3 mV of margin (3.9 mV against 4.2 mV at TT, r13 and r18), in both releases.
+- The top's VSS drop has 0.3 mV of margin (3.9 mV against 4.2 mV at TT, r13, r18 and r19), in every release.
 - The SRAM's Liberty is typical only and the kit's register file has no layout, so every figure that involves the
-  SRAMs is an estimate.
-- Release 1.2, which is in progress.
+  SRAMs is an estimate. They are 96% of the block's leakage.
+- The leakage report's engine weighs the kit's leakage states apart from the workload: its lane figure at TT is 29%
+  below sign-off's for the standard cells, though the level totals agree within 0.2% (r19).
+- Release 1.2's top keeps +15.3 ps of setup at SS where release 1.1 had +89.7 ps, since the recovery spends the
+  slack down to its guard band.
+- Release 1.2's release run from a clean checkout is in progress.
 
 ## Using it
 
@@ -89,13 +100,14 @@ list of make targets is in [Building and checking](doc/flow.rst).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command that CI calls, which passed 35 of 35 steps at de09055 (r18) |
-| `make signoff` | both levels to GDS and the ECO, sign-off on all three, then `make signoff-checks` |
+| `bash .ci/run` | the test command that CI calls, which passed 43 of 43 steps at ac33de0 (r19) |
+| `make signoff` | both levels to GDS, the ECO and the recovery, sign-off on all five, then `make signoff-checks` |
 | `make signoff SIGNOFF_FLAGS=--release` | the same, held to the release bars |
-| `make handoff`, `make handoff-1.1` | the hand-off set of release 1.0 (build/handoff) and of 1.1 (build/handoff_1.1) |
+| `make handoff`, `make handoff-1.1`, `make handoff-1.2` | the hand-off set of each release (build/handoff, build/handoff_1.1, build/handoff_1.2) |
 | `make place`, `make route`, `make top-route`, `make gds` | the flow up to placement, the routed lane, the routed top, GDS |
-| `make eco` | the ECO stage on release 1.0's routed top |
-| `make equiv`, `make equiv-eco` | equivalence of each final netlist with its RTL |
+| `make eco`, `make exu_lane_lkg-recover exu_cluster_lkg-recover` | the ECO stage on release 1.0's routed top, the recovery at both levels |
+| `make leakage`, `make leakage-lkg` | the leakage report of release 1.1, and of release 1.2 against its target |
+| `make equiv`, `make equiv-eco`, `make equiv-lkg` | equivalence of each final netlist with its RTL |
 | `make signoff-checks` | the project's own checks, one PASS or FAIL line each |
 
 `build/` is a scratch folder, and every result rebuilds from committed files. The thread count is pinned at 4
