@@ -3,7 +3,9 @@ Building and checking
 
 Both levels are built from RTL to GDS by make, from the repository's root. The lane is built first, because the top
 places it from its abstract and its timing model in ``build/exu_lane/views``. Release 1.1 is built by an ECO stage
-on release 1.0's routed top from patched copies of the sources, so ``make`` alone still gives release 1.0.
+on release 1.0's routed top from patched copies of the sources, so ``make`` alone still gives release 1.0. Release
+1.2 is built by a leakage-recovery stage on release 1.0's routed lane and release 1.1's routed top, in
+``build/exu_lane_lkg`` and ``build/exu_cluster_lkg``.
 ``build/`` is a scratch folder, and every result rebuilds from committed files. The thread count is pinned at 4
 (``THREADS``), at which the flow repeats exactly.
 
@@ -49,13 +51,24 @@ Commands
        reject
    * - ``make eco-registers``, ``make eco-drc-window``
      - slack at the six changed registers, and the kit's DRC deck on a window around the new cells, in both releases
+   * - ``make leakage``
+     - standard-cell leakage of the lane, the top and the block at SS and TT, by Vt and class, for release 1.1
+       (``LEAKAGE_LANE`` and ``LEAKAGE_TOP`` name other levels)
+   * - ``make recovery-estimate``
+     - the estimate that release 1.2's target was derived from, on release 1.1's routed levels
+   * - ``make exu_lane_lkg-recover``, ``make exu_cluster_lkg-recover``
+     - release 1.2's recovery of the lane, then of the top, each with its final stage, timing, GDS and views
+   * - ``make handoff-1.2``, ``make equiv-lkg``, ``make leakage-lkg``
+     - release 1.2's hand-off set in ``build/handoff_1.2``, equivalence of its netlists, and its leakage held to
+       the target
    * - ``make signoff``
-     - both levels to GDS and the ECO, the whole sign-off run on the lane, the top and the ECO, then ``make signoff-
-       checks``
+     - both levels to GDS, the ECO and the recovery, the whole sign-off run on all five configurations, then
+       ``make signoff-checks``
    * - ``make signoff SIGNOFF_FLAGS=--release``
      - the same, with each run held to the release bars (``--record`` renews ``runs/signoff.csv``)
    * - ``make signoff-checks``
-     - the project's own checks on the final layouts, the ECO's included, one PASS or FAIL line each
+     - the project's own checks on the final layouts, the ECO's and the recovered levels' included, one PASS or
+       FAIL line each
    * - ``make check-clocks``, ``make flat-timing``
      - clock figures of each final layout, and the top timed flat with both lanes
    * - ``make check-views``, ``make check-abstract``
@@ -64,8 +77,8 @@ Commands
      - the same clock, flat timing and timing model checks on the ECO's layout
    * - ``make scan-sim``, ``make xprop-sim``
      - the scan shift through every chain, and the four-state runs from reset
-   * - ``make vt-report``, ``make vt-report-eco``
-     - the Vt mix of every netlist, stage and GDS, for release 1.0's levels and for the ECO
+   * - ``make vt-report``, ``make vt-report-eco``, ``make vt-report-lkg``
+     - the Vt mix of every netlist, stage and GDS, for release 1.0's levels, the ECO and the recovered levels
    * - ``make check-refill``, ``make check-floorplan``
      - refill pins and stages, floorplan and scan targets
    * - ``make refill-pins``
@@ -83,10 +96,11 @@ Continuous integration
 CI calls ``bash .ci/run``. It runs sign-off's function checks with coverage and mutants at both levels and on
 release 1.1's patched sources, the unit benches and the benches' bad cases, and both levels to GDS with sign-off's
 early checks on the placed levels. On the final layouts it runs sign-off's constraint, macro, supply, routing and
-slack checks, then the ECO on the routed top with its frozen and slack checks, the project's own checks on release
-1.0's layouts with their bad cases, and equivalence of both levels and of the ECO. The flow is the longest path,
-and the sign-off runs, benches and equivalence run beside it at a lower priority. Its time at the release of 1.1
-is recorded in run r18.
+slack checks, then the ECO on the routed top and the leakage recovery at both levels, each with its frozen and
+slack checks, the leakage reports of releases 1.1 and 1.2, the project's own checks on release 1.0's layouts with
+their bad cases, and equivalence of both levels, the ECO and the recovered levels. The flow is the longest path,
+and the sign-off runs, benches and equivalence run beside it at a lower priority. Its times are recorded in runs
+r18 (release 1.1) and r19 (release 1.2).
 
 
 Layouts
@@ -98,7 +112,7 @@ Layouts
 The top as routed in run r13 (e51ea7e), on a 237.6 x 118.8 um die. The two lane macros sit between the north band
 (sequencer, sleep controller, ring node) and the south band (load and store buffers, refill stages), and the three
 darker boxes in the south band are the refill stages' regions. Release 1.1 keeps it but for 16 cells in the north
-band and their wiring. The supply grid, fill and taps are not drawn, and of the routing only the clock nets are,
+band and their wiring, and release 1.2 keeps it with 419 of its cells in their RVT twins. The supply grid, fill and taps are not drawn, and of the routing only the clock nets are,
 because the signal wiring would cover the cells at this size. Each lane shows as its abstract.
 
 .. image:: images/exu_lane_routed.png

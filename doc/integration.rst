@@ -154,6 +154,11 @@ in its first cycle raises no request. The kit has no power switches, so the rail
 bit only reports that the type's clock is gated. The block expects no answer, and the power manager must not remove
 or lower the supply for it.
 
+Release 1.2 has release 1.1's ports, pins, behaviour and insertion delays. Its leakage is lower, since many LVT cells
+are now RVT, and its top keeps less setup slack inside the block at SS (+15.3 ps where release 1.1 keeps +89.7 ps,
+r19). The port budgets above are unchanged, so the chip's paths to and from the block are timed against the same
+figures, and its hand-off set (``make handoff-1.2``) holds the Liberty of the recovered top.
+
 
 Power hookup
 ------------
