@@ -251,3 +251,6 @@ Failed tries
   start, with every cell of its path unchanged: the swapped cells that drove the side inputs of its adders gave
   those adders a slower output slew. Sign-off read the lane at +10.1 ps. The load check and the endpoint give-back
   above came from it.
+
+The sign-off runs' check lines, frozen items, goals and drop, the project's checks and the leakage and Vt reports
+are excerpted in r19_excerpts.txt.
