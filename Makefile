@@ -1041,6 +1041,12 @@ $(eval $(call recover_rules,exu_cluster_lkg,$(TOP_LKG),exu_cluster))
 # The top's recovery times the recovered lane
 $(TOP_LKG)/recover.stamp: $(LANE_LKG_VIEWS)/exu_lane_FF.lib
 
+# The lane's LVT implant before and after the recovery, for r19
+doc/images/exu_lane_lvt.png: $(LANE)/exu_lane.gds $(LANE_LKG)/exu_lane.gds scripts/vt_picture.py
+	$(KLAYOUT_PYTHON) scripts/vt_picture.py --gds "release 1.0:$(LANE)/exu_lane.gds" \
+		--gds "release 1.2:$(LANE_LKG)/exu_lane.gds" --top exu_lane --width 900 --out $@
+pictures: doc/images/exu_lane_lvt.png
+
 # Release 1.2's hand-off set, and what its sign-off runs read
 HANDOFF_1_2 := $(BUILD)/handoff_1.2
 $(eval $(call handoff_rule,handoff-1.2,exu_cluster_lkg,$(HANDOFF_1_2),exu_lane_lkg-recover exu_cluster_lkg-recover \

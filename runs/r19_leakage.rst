@@ -234,6 +234,14 @@ and port-register skew are unchanged.
 IR drop and layout
 ------------------
 
+.. image:: ../doc/images/exu_lane_lvt.png
+   :alt: the lane's LVT implant in release 1.0 and in release 1.2
+
+The lane's LVT implant in release 1.0 (left) and 1.2 (right), drawn from the GDS by ``scripts/vt_picture.py``
+(``make doc/images/exu_lane_lvt.png``). It covers 2,494 um2 before and 1,409 um2 after, fill included, which takes
+the implant of its neighbours. The white field in the upper half is the SRAM array. What stays LVT lies mostly in
+the logic below the SRAM field and along its top edge, on paths whose slack is below the guard band.
+
 Static drop at the sign-off power: lane 1.2456% / 1.0823% (VDD / VSS) against 1.2459% / 1.0829% before, top
 0.4716% / 0.5573% as before. Sign-off's frozen check finds no cell added, removed or moved and no net rerouted,
 with 8,950 cells resized in the lane and 419 at the top, and DRC, LVS and routing pass. The swaps change only the
