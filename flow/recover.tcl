@@ -50,21 +50,11 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-proc setup_slack {pins} {
+# Worst slack at any of the pins: slack_max for setup, slack_min for hold
+proc pin_slack {pins property} {
   set worst 1e30
   foreach pin $pins {
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-proc hold_slack {pins} {
-  set worst 1e30
-  foreach pin $pins {
-    set slack [get_property $pin slack_min]
+    set slack [get_property $pin $property]
     if {$slack ne "" && $slack < $worst} {
       set worst $slack
     }
@@ -143,6 +133,7 @@ if {$recovery_keep_port_paths} {
 
 # Each LVT cell: its worst slack, and what its twin costs in place
 set candidates {}
+set lvt_cells 0
 set measured [open $work/cells.tsv w]
 puts $measured "instance\tmaster\tclass\tstatus\tsetup_ps\tadded_ps\thold_ps\tsaving_ss_pw"
 foreach inst [get_cells *] {
@@ -150,11 +141,12 @@ foreach inst [get_cells *] {
   if {![string match *_ASAP7_75t_L $master]} {
     continue
   }
+  incr lvt_cells
   set name [get_full_name $inst]
   set class [cell_class $inst $master]
   set pins [data_pins $inst]
-  set setup [setup_slack $pins]
-  set hold [hold_slack $pins]
+  set setup [pin_slack $pins slack_max]
+  set hold [pin_slack $pins slack_min]
   if {![dict exists $twins $master]} {
     set status "no twin"
   } elseif {$class eq "clock"} {
@@ -169,7 +161,7 @@ foreach inst [get_cells *] {
   if {$status eq "candidate"} {
     lassign [dict get $twins $master] twin saving
     replace_cell $inst $twin
-    set added [expr {$setup >= 1e29 ? 0.0 : $setup - [setup_slack $pins]}]
+    set added [expr {$setup >= 1e29 ? 0.0 : $setup - [pin_slack $pins slack_max]}]
     replace_cell $inst $master
     lappend candidates [list $inst $name $master $twin $class $saving [expr {$saving / max($added, 0.1)}] $added]
   }
@@ -197,7 +189,8 @@ if {[info exists ::env(RECOVER_MEASURE_ONLY)] && $::env(RECOVER_MEASURE_ONLY)} {
           lappend names $name
         }
       }
-      puts $handle [join [list $mode [get_full_name [$path_end pin]] [format %.2f [get_property $path_end slack]] [join $names " "]] "\t"]
+      set slack [format %.2f [get_property $path_end slack]]
+      puts $handle [join [list $mode [get_full_name [$path_end pin]] $slack [join $names " "]] "\t"]
     }
   }
   close $handle
@@ -224,12 +217,12 @@ set rejected 0
 foreach candidate [lsort -real -decreasing -index 6 $candidates] {
   lassign $candidate inst name master twin class saving ratio added
   set pins [data_pins $inst]
-  set setup [setup_slack $pins]
+  set setup [pin_slack $pins slack_max]
   if {$setup < 1e29 && $setup - $added < $recovery_guard} {
     incr rejected
     continue
   }
-  set hold [hold_slack $pins]
+  set hold [pin_slack $pins slack_min]
   set loads [load_pins $inst]
   set load_floors {}
   foreach pin $loads {
@@ -237,7 +230,8 @@ foreach candidate [lsort -real -decreasing -index 6 $candidates] {
     lappend load_floors [expr {$slack eq "" ? -1e30 : min($recovery_guard, $slack) - 0.01}]
   }
   replace_cell $inst $twin
-  set fails [expr {[setup_slack $pins] < $recovery_guard || [hold_slack $pins] < min($hold, $recovery_hold_guard)}]
+  set fails [expr {[pin_slack $pins slack_max] < $recovery_guard
+                    || [pin_slack $pins slack_min] < min($hold, $recovery_hold_guard)}]
   foreach pin $loads floor $load_floors {
     if {$fails} {
       break
@@ -253,9 +247,8 @@ foreach candidate [lsort -real -decreasing -index 6 $candidates] {
   lappend swapped [list $name $master $twin $class $saving]
 }
 
-# A swapped cell also slows the paths of the cells that it drives through their output slew, which the timer takes
-# as the worst over all of a pin's inputs. Every endpoint that ends below the guard band and below where it started
-# gets back the LVT cells that drive its worst path or lie on it, until none does.
+# A slower slew can reach beyond the cells that a swapped cell drives. Every endpoint that ends below the guard
+# band and below where it started gets back the LVT cells that drive its worst path or lie on it, until none does.
 set swapped_names {}
 foreach swap $swapped {
   dict set swapped_names [lindex $swap 0] $swap
@@ -271,7 +264,8 @@ for {set round 1} {$round <= 20} {incr round} {
     foreach path_end [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] {
       foreach path_pin [[$path_end path] pins] {
         set path_inst [get_property $path_pin instance]
-        foreach driver [get_fanin -to [get_pins -of_objects $path_inst -filter "direction==input"] -levels 1 -only_cells] {
+        set inputs [get_pins -of_objects $path_inst -filter "direction==input"]
+        foreach driver [get_fanin -to $inputs -levels 1 -only_cells] {
           set name [get_full_name $driver]
           if {[dict exists $swapped_names $name]} {
             dict set culprits $name 1
@@ -328,13 +322,14 @@ close $handle
 set lines {}
 lappend lines "recover: start $start"
 lappend lines [format "recover: %d LVT cells, %d candidates, %d swapped, %d refused, %d given back at endpoints" \
-  [expr {[llength [split [string trim [exec cat $work/cells.tsv]] "\n"]] - 1}] [llength $candidates] \
+  $lvt_cells [llength $candidates] \
   [llength $swapped] $rejected $undone]
 foreach class {sequential clock "buffers and inverters" combinational} {
   set count [llength [lsearch -all -exact -index 3 $swapped $class]]
   lappend lines [format "recover: swapped %-22s %6d" $class $count]
 }
-lappend lines [format "recover: standard cells' leakage at SS %.3f uW before, %.3f uW after (%.1f%%)" $before_leakage $after_leakage \
+lappend lines [format "recover: standard cells' leakage at SS %.3f uW before, %.3f uW after (%.1f%%)" \
+  $before_leakage $after_leakage \
   [expr {100.0 * ($after_leakage - $before_leakage) / $before_leakage}]]
 dict for {scene figures} $after {
   dict for {kind slack} $figures {

@@ -127,8 +127,8 @@ def main():
         rows.append([name, copies] + [figures[key] for key in
                      ("lvt", "candidates", "alone", "taken", "saving_SS", "saving_TT")])
     lines += ["", f"block saving, every copy counted: {total['SS']:.3f} uW at SS, {total['TT']:.3f} uW at TT",
-              "Each saving is the instance's leakage as the leakage report gives it, times the share of the mean over the",
-              "Liberty's states that its twin saves."]
+              "Each saving is the instance's leakage as the leakage report gives it, times the share of the mean "
+              "over the", "Liberty's states that its twin saves."]
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(args.out.rsplit(".", 1)[0] + ".tsv", "w") as handle:

@@ -115,7 +115,8 @@ def main():
         handle.write("lvt\trvt\tlvt_ss_pw\trvt_ss_pw\tlvt_tt_pw\trvt_tt_pw\n")
         for row in rows:
             handle.write("\t".join(row) + "\n")
-    print(f"vt_twins: {len(rows)} LVT cells with an RVT twin whose abstract differs only in its Vt implant layers, {len(unlike)} without")
+    print(f"vt_twins: {len(rows)} LVT cells with an RVT twin whose abstract differs only in its Vt implant layers, "
+          f"{len(unlike)} without")
     for line in unlike:
         print(f"vt_twins: {line}")
 
