@@ -268,3 +268,13 @@ run has a short record beside this table.
      - 0
      - 0
      - 237.6 x 118.8 die
+   * - `r20 <r20_release.rst>`__
+     - 1dff3b2
+     - all five configurations (releases 1.0, 1.1 and 1.2)
+     - release 1.2: make signoff --release from a clean checkout
+     - +10.5 / +89.7 / +89.7 / +10.9 / +15.3
+     - 0
+     - +11.4 / +18.3 / +18.8 / +11.4 / +18.8 (FF)
+     - 0
+     - 0
+     - 237.6 x 118.8 die

@@ -10,8 +10,7 @@ on ASAP7 with RVT and LVT cells only (no SLVT) for 1,066 MHz (938 ps) at SS, 0.6
 
 The lane `exu_lane` is hardened once and placed twice (`LANES` = 2) under the top `exu_cluster`. The
 [specification](doc/plan.rst) derives the lane count and the outline, and [runs/](runs/README.rst) holds a record of
-every run that decided something. Releases 1.0 and 1.1 are signed off, and release 1.2 passes sign-off, with its
-release run in progress.
+every run that decided something. Releases 1.0, 1.1 and 1.2 are signed off.
 
 <img src="doc/images/exu_cluster_routed.png" width="560" alt="exu_cluster final layout, two lanes">
 
@@ -22,7 +21,8 @@ controller, ring node) and the south band (load and store buffers, refill stages
 
 Results are release 1.2's, on the recovered layouts. Release 1.1's figure is given in parentheses where it
 differs, and release 1.0's lanes and 1.1's top are release 1.2's starts. The runs are r02 (d2923c6), r10 (af29813),
-r13 (e51ea7e), r16 (53eccf0), r18 (de09055) and r19 (8a973d4).
+r13 (e51ea7e), r16 (53eccf0), r18 (de09055), r19 (8a973d4) and r20 (1dff3b2), which repeated r19's figures from a
+clean checkout.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -44,7 +44,7 @@ r13 (e51ea7e), r16 (53eccf0), r18 (de09055) and r19 (8a973d4).
 | Coverage, lines / branches | 90% | lane 99.8% / 99.4%, top 99.9% / 99.7% | r13, r16 |
 | Mutants, all / control | 85% of 30 / 70% of 20 | lane 30 of 30 / 17 of 20, top 30 of 30 / 19 of 20 | r13, r16 |
 | Equivalence | final netlist equal to the RTL | each recovered netlist equal to the RTL of the release that it recovers | r19 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on all five configurations | r19 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on all five configurations, at the release bars | r20 |
 
 The SRAMs add 3,093.6 uW to each lane at their Liberty's typical-only figure, which the recovery cannot change:
 the block leaks 6.47 mW at SS (6.57 mW in release 1.1), of which 0.28 mW are standard cells.
@@ -55,16 +55,13 @@ the block leaks 6.47 mW at SS (6.57 mW in release 1.1), of which 0.28 mW are sta
 |---|---|---|---|
 | 1.0 | 912e327 | both levels from RTL to GDS | SIGNOFF PASS at both levels, also with `--release` ([r14](runs/r14_release.rst)) |
 | 1.1 | de09055 | functional ECO of the top on 1.0's routed database, 16 cells added | SIGNOFF PASS at the release bars at both levels and on the ECO ([r18](runs/r18_release.rst)) |
-| 1.2 | in progress | leakage recovery at both levels, LVT cells swapped to their RVT twins | SIGNOFF PASS on both recovered levels ([r19](runs/r19_leakage.rst)); the release run is in progress |
+| 1.2 | 1dff3b2 | leakage recovery at both levels, LVT cells swapped to their RVT twins | SIGNOFF PASS at the release bars on all five configurations ([r19](runs/r19_leakage.rst), [r20](runs/r20_release.rst)) |
 
-In release 1.1, `pm_pdn_req[u]` rises in the second cycle of a sleep and the ID register reads 0x0E12. The lanes
-are as released. The change is a patch in eco/ applied by its own ECO stage, so `make` still rebuilds release 1.0.
-
-Release 1.2 keeps release 1.1's function. Its recovery stage swaps LVT cells to their RVT twins on each level's
-routed database before fill, where the slack at SS keeps a 13.2 ps guard band in both modes, and changes no place,
-wire or clock cell. The lane keeps every cell on a path through its ports, so the top's flat paths across them keep
-their delay. Its configurations are `exu_lane_lkg` and `exu_cluster_lkg`, and r19 holds the derivation of the
-target, the recovery and its failed tries.
+In release 1.1, `pm_pdn_req[u]` rises in the second cycle of a sleep and the ID register reads 0x0E12, by a patch
+in eco/ and an ECO stage, so `make` still rebuilds release 1.0. Release 1.2 keeps 1.1's function. Its recovery stage
+(`exu_lane_lkg`, `exu_cluster_lkg`) swaps LVT cells to their RVT twins on each routed level where the slack at SS
+keeps a 13.2 ps guard band in both modes, and moves no cell, wire or clock cell. r19 holds the derivation of its
+target and its failed tries.
 
 ## What is closed and what is open
 
@@ -75,7 +72,8 @@ their shares, M4.W.3 at the SRAM supply bars (r13), equivalence, the project's o
 with their timing models and abstracts held to the layouts. For release 1.1 also the specification of both
 changes, the patched benches seen to reject release 1.0, and the ECO within its bounds (r16, r18). For release 1.2
 the leakage report, the derivation of its target before the recovery, the recovery at both levels within its
-frozen goals, and the block's standard-cell leakage at SS under its target (r19).
+frozen goals, and the block's standard-cell leakage at SS under its target (r19, r20). The commits after 1dff3b2
+change documents, run records, a picture and one mend whose outputs came out identical.
 
 Open:
 - One control mutant at the top and three in the lane survive in every release. None can change a port under
@@ -89,7 +87,6 @@ Open:
   below sign-off's for the standard cells, though the level totals agree within 0.2% (r19).
 - Release 1.2's top keeps +15.3 ps of setup at SS where release 1.1 had +89.7 ps, since the recovery spends the
   slack down to its guard band.
-- Release 1.2's release run from a clean checkout is in progress.
 
 ## Using it
 
@@ -100,7 +97,7 @@ list of make targets is in [Building and checking](doc/flow.rst).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command that CI calls, which passed 43 of 43 steps at ac33de0 (r19) |
+| `bash .ci/run` | the test command that CI calls, which passed 43 of 43 steps at 1dff3b2 in 21 minutes (r20) |
 | `make signoff` | both levels to GDS, the ECO and the recovery, sign-off on all five, then `make signoff-checks` |
 | `make signoff SIGNOFF_FLAGS=--release` | the same, held to the release bars |
 | `make handoff`, `make handoff-1.1`, `make handoff-1.2` | the hand-off set of each release (build/handoff, build/handoff_1.1, build/handoff_1.2) |
