@@ -607,7 +607,11 @@ test-leakage: $(KIT)/views.tsv
 	@$(call LEAKAGE_CASE,leakage_good) --lanes 2 --max SS:block_cells:1 > $(TEST_CHECKS)/leakage_good.log 2>&1 \
 		|| (cat $(TEST_CHECKS)/leakage_good.log; echo "leakage_good: the unchanged case must pass"; exit 1)
 	@echo "leakage_good: passed"
-	$(call expect_failure,$(call LEAKAGE_CASE,leakage_unknown_cell) --lanes 2 --lane-netlist $(BAD_LEAKAGE)/unknown_cell.v,leakage_unknown_cell,cells that no view gives in lane: NOSUCHx1_ASAP7_75t_R (1))
+	@sed 's/^ INVx1_ASAP7_75t_R data_inverter / NOSUCHx1_ASAP7_75t_R data_inverter /' $(BAD_LEAKAGE)/lane/10_final.v \
+		> $(TEST_CHECKS)/leakage_unknown_cell.v
+	@test "$$(diff $(BAD_LEAKAGE)/lane/10_final.v $(TEST_CHECKS)/leakage_unknown_cell.v | grep -c '^>')" = 1 \
+		|| (echo "test-leakage: the edit did not change exactly one line"; exit 1)
+	$(call expect_failure,$(call LEAKAGE_CASE,leakage_unknown_cell) --lanes 2 --lane-netlist $(TEST_CHECKS)/leakage_unknown_cell.v,leakage_unknown_cell,cells that no view gives in lane: NOSUCHx1_ASAP7_75t_R (1))
 	$(call expect_failure,$(call LEAKAGE_CASE,leakage_no_netlist) --lanes 2 --lane-netlist $(BAD_LEAKAGE)/absent.v,leakage_no_netlist,missing netlist: $(BAD_LEAKAGE)/absent.v)
 	$(call expect_failure,$(call LEAKAGE_CASE,leakage_bound) --lanes 2 --max SS:block_cells:0.01,leakage_bound,SS block_cells is [0-9.]* uW above its bound of 0.01 uW)
 	$(call expect_failure,$(call LEAKAGE_CASE,leakage_no_leakage) --lanes 2 $(QUIET_MACRO) --macro-lib $(BAD_LEAKAGE)/quiet_macro.lib,leakage_no_leakage,1 instances of lane at SS without leakage in the Liberty (quiet_macro))
