@@ -512,14 +512,20 @@ vt_sources = --netlist $(BUILD)/$(1)/synth/netlist.v $(addprefix --netlist ,$(wi
 	--netlist $(BUILD)/$(1)/10_final.v $(foreach stage,$(FLOW_STAGES),--stage $(BUILD)/$(1)/$(stage).def) \
 	--gds $(BUILD)/$(1)/$(1).gds
 
+# A configuration laid out on another's database names its synthesized netlist, its final netlist, its two stages and
+# its GDS
+derived_vt_sources = --netlist $(2) --netlist $(BUILD)/$(1)/10_final.v --stage $(BUILD)/$(1)/9_route.def \
+	--stage $(BUILD)/$(1)/10_final.def --gds $(BUILD)/$(1)/$(call design_of,$(1)).gds
+
+# $(call vt_report,CONFIGURATION,LAYOUT,SOURCES,MACRO_LEF)
+vt_report = $(KLAYOUT_PYTHON) scripts/vt_report.py --level $(1) --def $(2) --sdc constraints/$(call design_of,$(1))/func.sdc \
+	$(3) $(KIT_LEFS) --lef $(4) --out $(BUILD)/$(1)/reports/vt_report.txt
+
 vt-report: $(KIT)/views.tsv
 	@mkdir -p $(LANE)/reports $(TOP)/reports
 	@status=0; \
-	$(KLAYOUT_PYTHON) scripts/vt_report.py --level exu_lane --def $(LANE_LAYOUT) --sdc constraints/exu_lane/func.sdc \
-		$(call vt_sources,exu_lane) $(KIT_LEFS) --lef $(FAKERAM_LEF) --out $(LANE)/reports/vt_report.txt || status=1; \
-	$(KLAYOUT_PYTHON) scripts/vt_report.py --level exu_cluster --def $(TOP_LAYOUT) --sdc constraints/exu_cluster/func.sdc \
-		$(call vt_sources,exu_cluster) $(KIT_LEFS) --lef $(LANE_VIEWS)/exu_lane.lef --out $(TOP)/reports/vt_report.txt \
-		|| status=1; \
+	$(call vt_report,exu_lane,$(LANE_LAYOUT),$(call vt_sources,exu_lane),$(FAKERAM_LEF)) || status=1; \
+	$(call vt_report,exu_cluster,$(TOP_LAYOUT),$(call vt_sources,exu_cluster),$(LANE_VIEWS)/exu_lane.lef) || status=1; \
 	exit $$status
 
 check-refill: $(KIT)/views.tsv
@@ -940,10 +946,7 @@ $(eval $(call handoff_rule,handoff-1.1,exu_cluster_eco1,$(HANDOFF_1_1),eco-route
 .PHONY: vt-report-eco flat-timing-eco xprop-sim-eco
 vt-report-eco: $(KIT)/views.tsv
 	@mkdir -p $(ECO)/reports
-	$(KLAYOUT_PYTHON) scripts/vt_report.py --level exu_cluster_eco1 --def $(ECO)/10_final.def \
-		--sdc constraints/exu_cluster/func.sdc --netlist $(ECO)/synth/netlist.v --netlist $(ECO)/10_final.v \
-		--stage $(ECO)/9_route.def --stage $(ECO)/10_final.def --gds $(ECO)/exu_cluster.gds \
-		$(KIT_LEFS) --lef $(LANE_VIEWS)/exu_lane.lef --out $(ECO)/reports/vt_report.txt
+	$(call vt_report,exu_cluster_eco1,$(ECO)/10_final.def,$(call derived_vt_sources,exu_cluster_eco1,$(ECO)/synth/netlist.v),$(LANE_VIEWS)/exu_lane.lef)
 
 flat-timing-eco:
 	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(ECO)
@@ -1090,14 +1093,10 @@ leakage-lkg:
 vt-report-lkg: $(KIT)/views.tsv
 	@mkdir -p $(LANE_LKG)/reports $(TOP_LKG)/reports
 	@status=0; \
-	$(KLAYOUT_PYTHON) scripts/vt_report.py --level exu_lane_lkg --def $(LANE_LKG)/10_final.def \
-		--sdc constraints/exu_lane/func.sdc --netlist $(LANE)/synth/netlist.v --netlist $(LANE_LKG)/10_final.v \
-		--stage $(LANE_LKG)/9_route.def --stage $(LANE_LKG)/10_final.def --gds $(LANE_LKG)/exu_lane.gds \
-		$(KIT_LEFS) --lef $(FAKERAM_LEF) --out $(LANE_LKG)/reports/vt_report.txt || status=1; \
-	$(KLAYOUT_PYTHON) scripts/vt_report.py --level exu_cluster_lkg --def $(TOP_LKG)/10_final.def \
-		--sdc constraints/exu_cluster/func.sdc --netlist $(ECO)/synth/netlist.v --netlist $(TOP_LKG)/10_final.v \
-		--stage $(TOP_LKG)/9_route.def --stage $(TOP_LKG)/10_final.def --gds $(TOP_LKG)/exu_cluster.gds \
-		$(KIT_LEFS) --lef $(LANE_LKG_VIEWS)/exu_lane.lef --out $(TOP_LKG)/reports/vt_report.txt || status=1; \
+	$(call vt_report,exu_lane_lkg,$(LANE_LKG)/10_final.def,$(call derived_vt_sources,exu_lane_lkg,$(LANE)/synth/netlist.v),$(FAKERAM_LEF)) \
+		|| status=1; \
+	$(call vt_report,exu_cluster_lkg,$(TOP_LKG)/10_final.def,$(call derived_vt_sources,exu_cluster_lkg,$(ECO)/synth/netlist.v),$(LANE_LKG_VIEWS)/exu_lane.lef) \
+		|| status=1; \
 	exit $$status
 
 flat-timing-lkg:
