@@ -650,11 +650,16 @@ $(BUILD)/%/sim/netlist.v: FORCE
 		$(PNR) scripts/write_sim_netlist.tcl > $(BUILD)/$*/sim/netlist.log 2>&1 || (tail -20 $(BUILD)/$*/sim/netlist.log; exit 1)
 	@grep -h '^write_sim_netlist' $(BUILD)/$*/sim/netlist.log
 
-$(BUILD)/exu_lane/sim/scan_chains.svh: $(LANE)/reports/scan_chains.txt scripts/scan_chains.py
+# The chains of each configuration, a top's with the lanes' inside it. The ECO and the recovery keep release 1.0's
+# stitching, so its reports serve every release.
+SCAN_LANES := exu_lane exu_lane_lkg
+SCAN_TOPS := exu_cluster exu_cluster_eco1 exu_cluster_lkg
+$(foreach config,$(SCAN_LANES),$(BUILD)/$(config)/sim/scan_chains.svh): $(LANE)/reports/scan_chains.txt scripts/scan_chains.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/scan_chains.py --report $< --out $@
 
-$(BUILD)/exu_cluster/sim/scan_chains.svh: $(TOP)/reports/scan_chains.txt $(LANE)/reports/scan_chains.txt scripts/scan_chains.py
+$(foreach config,$(SCAN_TOPS),$(BUILD)/$(config)/sim/scan_chains.svh): $(TOP)/reports/scan_chains.txt \
+		$(LANE)/reports/scan_chains.txt scripts/scan_chains.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/scan_chains.py --report $< --block-report $(LANE)/reports/scan_chains.txt --out $@
 
@@ -953,9 +958,6 @@ flat-timing-eco:
 
 SCAN_DEFINES_exu_cluster_eco1 := SCAN_TOP
 SCAN_NETLISTS_exu_cluster_eco1 = $(LANE_SIM_NETLIST) $(ECO)/10_final.v
-$(ECO)/sim/scan_chains.svh: $(TOP)/reports/scan_chains.txt $(LANE)/reports/scan_chains.txt scripts/scan_chains.py
-	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/scan_chains.py --report $< --block-report $(LANE)/reports/scan_chains.txt --out $@
 
 xprop-sim-eco: $(ECO)/reports/xprop_sim.txt
 
@@ -1105,12 +1107,6 @@ flat-timing-lkg:
 SCAN_DEFINES_exu_cluster_lkg := SCAN_TOP
 SCAN_NETLISTS_exu_lane_lkg = $(LANE_LKG)/10_final.v
 SCAN_NETLISTS_exu_cluster_lkg = $(LANE_LKG_VIEWS)/exu_lane.v $(TOP_LKG)/10_final.v
-$(LANE_LKG)/sim/scan_chains.svh: $(LANE)/reports/scan_chains.txt scripts/scan_chains.py
-	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/scan_chains.py --report $< --out $@
-$(TOP_LKG)/sim/scan_chains.svh: $(TOP)/reports/scan_chains.txt $(LANE)/reports/scan_chains.txt scripts/scan_chains.py
-	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/scan_chains.py --report $< --block-report $(LANE)/reports/scan_chains.txt --out $@
 
 SIGNOFF_CHECKS_LKG := vt-report-lkg check-clocks-exu_lane_lkg check-clocks-exu_cluster_lkg flat-timing-lkg \
 	check-views-exu_lane_lkg check-views-exu_cluster_lkg check-abstract-exu_lane_lkg check-abstract-exu_cluster_lkg \
