@@ -735,7 +735,7 @@ check-clocks-%: $(KIT)/views.tsv
 		> $(BUILD)/$*/measure/clocks_$${mode}_$$corner.log 2>&1 \
 		|| { tail -20 $(BUILD)/$*/measure/clocks_$${mode}_$$corner.log; echo "FAIL clocks: $* not measured"; exit 1; }; \
 	done; done
-	$(PYTHON) scripts/check_clocks.py --level $* --settings flow/route_settings.tcl --out $(BUILD)/$*/reports/clocks.txt \
+	$(PYTHON) scripts/check_clocks.py --level $(call design_of,$*) --settings flow/route_settings.tcl --out $(BUILD)/$*/reports/clocks.txt \
 		$(foreach mode,$(FINAL_MODES),--sdc $(mode):constraints/$(call design_of,$*)/$(mode).sdc \
 		$(foreach corner,$(FINAL_CORNERS),--table $(mode):$(corner):$(BUILD)/$*/measure/clocks_$(mode)_$(corner).tsv)) \
 		$(CHECK_CLOCKS_OPTIONS)
