@@ -262,3 +262,7 @@ Failed tries
 
 The sign-off runs' check lines, frozen items, goals and drop, the project's checks and the leakage and Vt reports
 are excerpted in r19_excerpts.txt.
+
+After the release run (r20) the project's clock check was found to look up the lane's insertion limit by the
+configuration's name, so on ``exu_lane_lkg`` it had only noted that no limit was set. It now takes the design's
+settings (78199c0), and the recovered lane is held to 280 ps: 226.4 ps, as before.

@@ -35,8 +35,8 @@ clean checkout.
 | Wake overhead | at most 5 cycles | 5 cycles | r16 |
 | Setup at SS, func and shift, 5% OCV, 28 ps uncertainty | not negative | lane +10.9 ps (+10.5 ps), top +15.3 ps (+89.7 ps), flat +6.7 ps (+6.3 ps) | r19 |
 | Hold at FF, 8 ps uncertainty | not negative | lane +11.4 ps, top +18.8 ps, flat +11.1 ps | r19 |
-| Clock-path slew | at most 60 ps at every clock pin, corner and mode | worst at SS, lane 52.4 ps (an SRAM clock buffer), top 50.7 ps | r13, r16, r18 |
-| Port-register skew | within 46.9 ps of the mean (30 ps in the project's check) | lane 8.6 ps, top 7.6 ps | r13, r16 |
+| Clock-path slew | at most 60 ps at every clock pin, corner and mode | worst at SS, lane 52.4 ps (an SRAM clock buffer), top 50.7 ps | r13, r16, r19 |
+| Port-register skew | within 46.9 ps of the mean (30 ps in the project's check) | sign-off lane 9.4 ps, top 7.6 ps; the project's check 8.6 and 6.7 ps | r19, r20 |
 | Lane insertion delay | at most 280 ps at SS | 226.4 ps | r13, r19 |
 | Static IR drop, VDD / VSS | lane 1.4%, top 0.6% | lane 1.246% / 1.082% (1.246% / 1.083%), top 0.472% / 0.557% | r19 |
 | Router violations, DRC, LVS | none, the kit's decks | 0, pass, pass | r19 |
