@@ -25,8 +25,10 @@ the Vt reports find no SLVT in any source, with RVT at 79.6% in the lane and 99.
 
 ``bash .ci/run`` passed 43 of 43 steps at 1dff3b2 in a clean clone with an empty HOME, in 1,269 s (21 minutes), on
 the same machine while this run was in its first third. At ac33de0 it had passed 43 of 43 in 1,561 s beside two
-sign-off runs.
+sign-off runs, and at 30c7d68, after the mends below, in 1,294 s with nothing beside it.
 
-The commits after 1dff3b2 change documents, run records, the tools table, a picture and its rule, and one mend of
-the recovery's script whose swap lists, databases and reports came out identical (bd615cb). The excerpts of the
+The commits after 1dff3b2 change documents, run records, the tools table and a picture with its rule, and mend
+the recovery's script, the Vt report and scan-chain rules and a bad case of the leakage report, each with identical
+outputs, and the clock check, which now holds the recovered lane to the lane's insertion limit (226.4 ps against
+280 ps). The excerpts of the
 run are in r20_excerpts.txt.
