@@ -1,8 +1,12 @@
 // Creedite-EXU shared sizes, encodings, pipeline offsets and residue arithmetic
 package exu_pkg;
 
-  // Sizes
+  // Sizes. The lane count is a build option: EXU_LANES, or 2 where the build defines none.
+`ifdef EXU_LANES
+  localparam int LANES = `EXU_LANES;
+`else
   localparam int LANES = 2;
+`endif
   localparam int ELEMS = 16;
   localparam int NB = ELEMS / LANES;
   localparam int BANK_W = (NB > 1) ? $clog2(NB) : 1;
@@ -118,10 +122,12 @@ package exu_pkg;
   localparam int RF_WORDS = 32;
   localparam int RF_CLEAR_CYCLES = RF_WORDS + 2;
 
-  // Load and store links
-  localparam int LD_BUF_BEATS = 8;
-  localparam int ST_CREDITS = 8;
-  localparam int ST_BUF_BEATS = 8;
+  // Load and store links. At four lanes a beat arrives every cycle, and each buffer holds the beats in flight over
+  // the credit loop (see the interface notes), so it is 16 deep there and 8 at two lanes. The pointers wrap, so the
+  // depths stay powers of two.
+  localparam int LD_BUF_BEATS = (LANES >= 4) ? 16 : 8;
+  localparam int ST_CREDITS = (LANES >= 4) ? 16 : 8;
+  localparam int ST_BUF_BEATS = (LANES >= 4) ? 16 : 8;
 
   // Ring
   localparam logic [5:0] RING_NODE_ID = 6'h11;
