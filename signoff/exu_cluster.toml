@@ -13,3 +13,9 @@ name = "exu_lane"
 lef = "build/exu_lane/views/exu_lane.lef"
 gds = "build/exu_lane/views/exu_lane.gds"
 lib = { slow = "build/exu_lane/views/exu_lane_SS.lib", typical = "build/exu_lane/views/exu_lane_TT.lib", fast = "build/exu_lane/views/exu_lane_FF.lib" }
+
+# Each lane draws its own workload power with its 24 SRAMs at the specification's 1.0 mW: 10.6 mW of cells from
+# the lane's power run on its routed layout (r10: 151.4 mW, of which 140.9 mW is the SRAMs' Liberty power) and
+# 24 mW of SRAM.
+[power]
+macro_mw.exu_lane = 34.6

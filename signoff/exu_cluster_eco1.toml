@@ -14,6 +14,12 @@ lef = "build/exu_lane/views/exu_lane.lef"
 gds = "build/exu_lane/views/exu_lane.gds"
 lib = { slow = "build/exu_lane/views/exu_lane_SS.lib", typical = "build/exu_lane/views/exu_lane_TT.lib", fast = "build/exu_lane/views/exu_lane_FF.lib" }
 
+# Each lane draws its own workload power with its 24 SRAMs at the specification's 1.0 mW: 10.6 mW of cells from
+# the lane's power run on its routed layout (r10: 151.4 mW, of which 140.9 mW is the SRAMs' Liberty power) and
+# 24 mW of SRAM.
+[power]
+macro_mw.exu_lane = 34.6
+
 # The start is release 1.0's routed top before fill. The ECO places its new cells in the free sites that fill would
 # take, so a start with fill would count the fill cells that they displace as moved or removed start cells.
 [frozen]

@@ -84,12 +84,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are added by the flow after synthesis. Each lane's scan inputs are rewired to the end of the top's segment of their chain, and with scan_en low they reach only the lane's scan multiplexers, which the lane's own run proves with scan_en low"
 
-# Each lane draws its own workload power with its 24 SRAMs at the specification's 1.0 mW: 10.6 mW of cells from
-# the lane's power run on its routed layout (r10: 151.4 mW, of which 140.9 mW is the SRAMs' Liberty power) and
-# 24 mW of SRAM.
-[power]
-macro_mw.exu_lane = 34.6
-
 # Clock-domain crossings between core_clk and ring_clk, and the two asynchronous resets
 [[crossing]]
 scheme = "reset"

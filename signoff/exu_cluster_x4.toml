@@ -1,0 +1,20 @@
+# Creedite-EXU top level of the four-lane derivative, release 2.0
+include = ["signoff/exu_cluster_x4.limits.toml", "signoff/exu_cluster_setup.toml"]
+design = "designs/exu_cluster_x4.json"
+
+[files]
+synth = "build/exu_cluster_x4/synth/netlist.v"
+def = "build/exu_cluster_x4/10_final.def"
+gds = "build/exu_cluster_x4/exu_cluster.gds"
+
+# The four-lane lanes
+[[macro]]
+name = "exu_lane"
+lef = "build/exu_lane_x4/views/exu_lane.lef"
+gds = "build/exu_lane_x4/views/exu_lane.gds"
+lib = { slow = "build/exu_lane_x4/views/exu_lane_SS.lib", typical = "build/exu_lane_x4/views/exu_lane_TT.lib", fast = "build/exu_lane_x4/views/exu_lane_FF.lib" }
+
+# Each lane counts at its own cells' workload power plus its 12 SRAMs at the specification's 1.0 mW. Until the
+# four-lane lane has a power run of its own, its cells take the two-lane lane's 10.6 mW.
+[power]
+macro_mw.exu_lane = 22.6
