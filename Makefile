@@ -64,25 +64,37 @@ kit: $(KIT)/views.tsv
 $(KIT)/views.tsv: scripts/celllist.py
 	$(PYTHON) scripts/celllist.py --platform $(PLATFORM_DIR) --out $(KIT)
 
-# One level: synthesis, constraints for the flow, stages and timing report
+# One level: synthesis, constraints for the flow, stages and timing report. $(1) is the configuration and $(2) the
+# design that it holds. A configuration may name its own sources and what makes them, defines, lane count and
+# settings file (SOURCES_, SOURCES_DEPS_, DEFINES_, LANES_, SETTINGS_), and the top trial and lane record that its
+# floorplan reads (TRIAL_AREA_, LANE_RECORD_).
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
+DESIGN_$(1) := $(2)
+SOURCES_$(1) ?= $(RTL)
+LANES_$(1) ?= $(LANES)
+TRIAL_AREA_$(1) ?= $(TOP)/trial/area.txt
+LANE_RECORD_$(1) ?= $(LANE)/reports/floorplan.tcl
 
 $$($(1)_DIR)/rtl.txt: FORCE
 	@mkdir -p $$(dir $$@)
-	@new=$$@.new.$$$$$$$$; printf '%s\n' $(abspath $(RTL)) > $$$$new && if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
+	@new=$$@.new.$$$$$$$$; printf '%s\n' $$(abspath $$(SOURCES_$(1))) > $$$$new && if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
-$$($(1)_DIR)/synth.stamp: $$($(1)_DIR)/rtl.txt $(KIT)/views.tsv $(MACRO_LIBS_$(1)) FORCE
-	$$(call stamp,$$@,$(RTL) $$($(1)_DIR)/rtl.txt $(SYNTH_SCRIPT) flow/settings.tcl flow/kit.tcl constraints/$(1)/func.sdc $(MACRO_LIBS_$(1)))
+$$($(1)_DIR)/defines.txt: FORCE
+	@mkdir -p $$(dir $$@)
+	@new=$$@.new.$$$$$$$$; printf '%s\n' $$(DEFINES_$(1)) > $$$$new && if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
+
+$$($(1)_DIR)/synth.stamp: $$($(1)_DIR)/rtl.txt $$($(1)_DIR)/defines.txt $(KIT)/views.tsv $$(SOURCES_DEPS_$(1)) $(MACRO_LIBS_$(1)) FORCE
+	$$(call stamp,$$@,$$(SOURCES_$(1)) $$($(1)_DIR)/rtl.txt $$($(1)_DIR)/defines.txt $(SYNTH_SCRIPT) flow/settings.tcl flow/kit.tcl constraints/$(2)/func.sdc $(MACRO_LIBS_$(1)))
 
 $$($(1)_DIR)/synth/netlist.v: $$($(1)_DIR)/synth.stamp
 	@mkdir -p $$(dir $$@)
-	$(SYNTH) $(SYNTH_SCRIPT) $(1) $(1) $$@ constraints/$(1)/func.sdc $(THREADS) $$($(1)_DIR)/rtl.txt $(KIT) "$(MACRO_LIBS_$(1))" "$(BOXES_$(1))" > $$($(1)_DIR)/synth/log.txt 2>&1 || (tail -20 $$($(1)_DIR)/synth/log.txt; exit 1)
+	$(SYNTH) $(SYNTH_SCRIPT) $(2) $(2) $$@ constraints/$(2)/func.sdc $(THREADS) $$($(1)_DIR)/rtl.txt $(KIT) "$(MACRO_LIBS_$(1))" "$(BOXES_$(1))" "$$(DEFINES_$(1))" > $$($(1)_DIR)/synth/log.txt 2>&1 || (tail -20 $$($(1)_DIR)/synth/log.txt; exit 1)
 	@grep -h 'FLOW-040' $$($(1)_DIR)/synth/log.txt
 	@test -f $$($(1)_DIR)/synth/first_count.txt || grep -h 'FLOW-040' $$($(1)_DIR)/synth/log.txt > $$($(1)_DIR)/synth/first_count.txt
 
 # The flow's copy leaves scan_en free, so that shift paths get hold repair. Its setup belongs to shift mode.
-$$($(1)_DIR)/flow.sdc: constraints/$(1)/func.sdc
+$$($(1)_DIR)/flow.sdc: constraints/$(2)/func.sdc
 	@mkdir -p $$(dir $$@)
 	sed 's/^set_case_analysis 0 \[get_ports scan_en\]$$$$/set_false_path -setup -from [get_ports scan_en]/' $$< > $$@
 	@test "$$$$(diff $$< $$@ | grep -c '^>')" = 1 || (echo "flow.sdc: expected exactly one case analysis on scan_en"; rm $$@; exit 1)
@@ -92,17 +104,18 @@ $$($(1)_DIR)/views.sdc: $$($(1)_DIR)/flow.sdc
 	grep -v '^set_driving_cell ' $$< > $$@
 	@test "$$$$(diff $$< $$@ | grep -c '^<')" = 1 || (echo "views.sdc: expected exactly one set_driving_cell"; rm $$@; exit 1)
 
-$(1)_ENV = LEVEL=$(1) LEVEL_DIR=$$($(1)_DIR) KIT_DIR=$(KIT) FLOW_SDC=$$($(1)_DIR)/flow.sdc \
+$(1)_ENV = LEVEL=$(2) LEVEL_DIR=$$($(1)_DIR) KIT_DIR=$(KIT) FLOW_SDC=$$($(1)_DIR)/flow.sdc \
 	NETLIST=$$($(1)_DIR)/synth/netlist.v THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(call macro_env,$(1)) \
-	LANE_FLOORPLAN=$(LANE)/reports/floorplan.tcl TOP_TRIAL_AREA=$(TOP)/trial/area.txt RTL_DIR=$(RTL_DIR)
+	LANE_FLOORPLAN=$$(LANE_RECORD_$(1)) TOP_TRIAL_AREA=$$(TRIAL_AREA_$(1)) RTL_DIR=$(RTL_DIR) LANES=$$(LANES_$(1)) \
+	CONFIG_SETTINGS=$$(SETTINGS_$(1))
 endef
-$(eval $(call level_rules,exu_lane))
-$(eval $(call level_rules,exu_cluster))
+$(eval $(call level_rules,exu_lane,exu_lane))
+$(eval $(call level_rules,exu_cluster,exu_cluster))
 
 # Stages: each depends on the one before and on the content of its own script and settings
 define stage_rule
 $$($(1)_DIR)/$(2).stamp: $(3) $$($(1)_DIR)/flow.sdc $(MACRO_LEFS_$(1)) FORCE
-	$$(call stamp,$$@,$(3) $$($(1)_DIR)/flow.sdc flow/$(STAGE_SCRIPT_$(2)).tcl flow/common.tcl flow/settings.tcl flow/kit.tcl $(MACRO_LEFS_$(1)))
+	$$(call stamp,$$@,$(3) $$($(1)_DIR)/flow.sdc flow/$(STAGE_SCRIPT_$(2)).tcl flow/common.tcl flow/settings.tcl flow/kit.tcl $(MACRO_LEFS_$(1)) $(SETTINGS_$(1)))
 
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
 	@echo "$(1): $(2)"
@@ -222,7 +235,7 @@ ROUTE_FLOW := flow/route_common.tcl flow/route_settings.tcl
 
 define route_stage_rule
 $$($(1)_DIR)/$(2).stamp: $(3) $$($(1)_DIR)/flow.sdc $(MACRO_LEFS_$(1)) FORCE
-	$$(call stamp,$$@,$(3) $$($(1)_DIR)/flow.sdc flow/$(STAGE_SCRIPT_$(2)).tcl $(ROUTE_FLOW) $(PNR_OPTIONS) flow/common.tcl flow/settings.tcl flow/kit.tcl $(MACRO_LEFS_$(1)))
+	$$(call stamp,$$@,$(3) $$($(1)_DIR)/flow.sdc flow/$(STAGE_SCRIPT_$(2)).tcl $(ROUTE_FLOW) $(PNR_OPTIONS) flow/common.tcl flow/settings.tcl flow/kit.tcl $(MACRO_LEFS_$(1)) $(SETTINGS_$(1)))
 
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
 	@echo "$(1): $(2)"
@@ -328,7 +341,7 @@ $(foreach mode,$(HANDOFF_MODES),$(2)/views/$(3)_$(mode).sdc): $(2)/views/$(3)_%.
 $(2)/reports/xprop_sim.txt: $$(XPROP_DEPENDS_$(1)) FORCE
 	@mkdir -p $$(dir $$@) $(2)/sim
 	@echo "$(1): four-state run"
-	@$$(call sim_bench,$$(XPROP_BENCH_$(3)),,,$$(call xprop_files,$(1)),$(2)/sim/xprop.log); \
+	@$$(call sim_bench,$$(XPROP_BENCH_$(3)),,$$(XPROP_DEFINES_$(1)),$$(call xprop_files,$(1)),$(2)/sim/xprop.log); \
 	status=$$$$?; grep -E '^(xprop|FAIL|PASS)' $(2)/sim/xprop.log > $$@; cat $$@; \
 	test $$$$status -eq 0 && grep -q '^PASS xprop' $$@ || (tail -20 $(2)/sim/xprop.log; echo "$(1): xprop failed"; exit 1)
 endef
@@ -1111,3 +1124,133 @@ SCAN_NETLISTS_exu_cluster_lkg = $(LANE_LKG_VIEWS)/exu_lane.v $(TOP_LKG)/10_final
 SIGNOFF_CHECKS_LKG := vt-report-lkg check-clocks-exu_lane_lkg check-clocks-exu_cluster_lkg flat-timing-lkg \
 	check-views-exu_lane_lkg check-views-exu_cluster_lkg check-abstract-exu_lane_lkg check-abstract-exu_cluster_lkg \
 	scan-sim-exu_lane_lkg scan-sim-exu_cluster_lkg leakage-lkg
+
+# Release 2.0, the four-lane derivative: release 1.1's patched sources built with EXU_LANES=4, in folders of its
+# own, with the lane's views kept apart from the two-lane ones. Its settings file holds what differs at four lanes.
+LANE_X4 := $(BUILD)/exu_lane_x4
+TOP_X4 := $(BUILD)/exu_cluster_x4
+LANE_X4_VIEWS := $(LANE_X4)/views
+X4_DEFINES := EXU_LANES=4
+$(foreach config,exu_lane_x4 exu_cluster_x4,$(eval SOURCES_$(config) := $(ECO_RTL)) \
+	$(eval SOURCES_DEPS_$(config) := $(ECO_SRC)/patched.txt) $(eval DEFINES_$(config) := $(X4_DEFINES)) \
+	$(eval LANES_$(config) := 4) $(eval SETTINGS_$(config) := flow/settings_x4.tcl) \
+	$(eval TRIAL_AREA_$(config) := $(TOP_X4)/trial/area.txt) $(eval LANE_RECORD_$(config) := $(LANE_X4)/reports/floorplan.tcl))
+MACRO_LEFS_exu_lane_x4 := $(FAKERAM_LEF)
+MACRO_LIBS_exu_lane_x4 := $(FAKERAM_LIB)
+OPEN_LAYER_exu_lane_x4 := $(OPEN_LAYER_exu_lane)
+SUPPLY_LAYER_exu_lane_x4 := $(OPEN_LAYER_exu_lane)
+MACRO_LEFS_exu_cluster_x4 := $(LANE_X4_VIEWS)/exu_lane.lef
+MACRO_LIBS_exu_cluster_x4 := $(LANE_X4_VIEWS)/exu_lane_SS.lib
+CHILD_GDS_exu_cluster_x4 := $(LANE_X4_VIEWS)/exu_lane.gds
+BOXES_exu_cluster_x4 := exu_lane
+SUPPLY_LAYER_exu_cluster_x4 := M9
+XPROP_FILES_exu_lane_x4 = $(ECO_RTL) $(addprefix $(ECO_SRC)/,$(XPROP_MODELS) tb/xprop/exu_lane_xprop_tb.sv)
+XPROP_FILES_exu_cluster_x4 = $(ECO_RTL) $(addprefix $(ECO_SRC)/,$(XPROP_MODELS) tb/xprop/exu_xprop_tb.sv)
+$(foreach config,exu_lane_x4 exu_cluster_x4,$(eval XPROP_DEPENDS_$(config) := $(ECO_SRC)/patched.txt) \
+	$(eval XPROP_DEFINES_$(config) := $(X4_DEFINES)))
+
+$(eval $(call level_rules,exu_lane_x4,exu_lane))
+$(eval $(call level_rules,exu_cluster_x4,exu_cluster))
+
+# The top's trial synthesis with the lanes as empty boxes, whose cell area the lane's floorplan reads
+$(TOP_X4)/trial.stamp: $(TOP_X4)/rtl.txt $(TOP_X4)/defines.txt $(KIT)/views.tsv $(ECO_SRC)/patched.txt FORCE
+	$(call stamp,$@,$(ECO_RTL) $(TOP_X4)/rtl.txt $(TOP_X4)/defines.txt $(SYNTH_SCRIPT) flow/settings.tcl flow/kit.tcl constraints/exu_cluster/func.sdc)
+
+$(TOP_X4)/trial/area.txt: $(TOP_X4)/trial.stamp
+	@mkdir -p $(dir $@)
+	$(SYNTH) $(SYNTH_SCRIPT) exu_cluster exu_cluster $(TOP_X4)/trial/netlist.v constraints/exu_cluster/func.sdc $(THREADS) \
+		$(TOP_X4)/rtl.txt $(KIT) "" exu_lane "$(X4_DEFINES)" > $(TOP_X4)/trial/log.txt 2>&1 || (tail -20 $(TOP_X4)/trial/log.txt; exit 1)
+	@grep -h 'FLOW-040' $(TOP_X4)/trial/log.txt
+
+# Stages
+$(eval $(call stage_rule,exu_lane_x4,1_floorplan,$$(exu_lane_x4_DIR)/synth/netlist.v $(TOP_X4)/trial/area.txt))
+$(eval $(call stage_rule,exu_cluster_x4,1_floorplan,$$(exu_cluster_x4_DIR)/synth/netlist.v $(LANE_X4)/reports/floorplan.tcl))
+$(LANE_X4)/reports/floorplan.tcl: $(LANE_X4)/1_floorplan.odb
+$(foreach config,exu_lane_x4 exu_cluster_x4,$(eval $(call stage_rule,$(config),2_scan,$$($(config)_DIR)/1_floorplan.odb)) \
+	$(eval $(call stage_rule,$(config),3_power,$$($(config)_DIR)/2_scan.odb)) \
+	$(eval $(call stage_rule,$(config),4_global,$$($(config)_DIR)/3_power.odb)) \
+	$(eval $(call stage_rule,$(config),5_stitch,$$($(config)_DIR)/4_global.odb)) \
+	$(eval $(call stage_rule,$(config),6_placed,$$($(config)_DIR)/5_stitch.odb)))
+$(eval $(call route_stage_rule,exu_lane_x4,7_cts,$(LANE_X4)/6_placed.odb))
+STAGE_SCRIPT_7_cts := cts_top
+$(eval $(call route_stage_rule,exu_cluster_x4,7_cts,$(TOP_X4)/6_placed.odb $(LANE_X4_VIEWS)/exu_lane_SS.lib $(LANE_X4_VIEWS)/exu_lane_FF.lib))
+STAGE_SCRIPT_7_cts := cts
+$(foreach config,exu_lane_x4 exu_cluster_x4,$(eval $(call route_stage_rule,$(config),8_grt,$$($(config)_DIR)/7_cts.odb)) \
+	$(eval $(call route_stage_rule,$(config),9_route,$$($(config)_DIR)/8_grt.odb)) \
+	$(eval $(call route_stage_rule,$(config),10_final,$$($(config)_DIR)/9_route.odb)))
+$(foreach config,exu_lane_x4 exu_cluster_x4,$(eval $(call config_rules,$(config),$(BUILD)/$(config),$(DESIGN_$(config)))))
+
+# Timing at placement
+$(LANE_X4)/reports/timing.txt $(TOP_X4)/reports/timing.txt: $(BUILD)/%/reports/timing.txt: $(BUILD)/%/6_placed.odb flow/report.tcl
+	@echo "$*: timing report"
+	@$($*_ENV) $(PNR) flow/report.tcl > $(BUILD)/$*/report.log 2>&1 || (tail -30 $(BUILD)/$*/report.log; exit 1)
+	@cat $(BUILD)/$*/reports/timing.txt
+
+.PHONY: synth-x4 place-x4 lane-x4-route top-x4-route gds-x4
+synth-x4: $(LANE_X4)/synth/netlist.v $(TOP_X4)/synth/netlist.v
+place-x4: $(LANE_X4)/reports/timing.txt $(TOP_X4)/reports/timing.txt
+LANE_X4_HANDOFF := $(addprefix $(LANE_X4_VIEWS)/exu_lane,.lef .gds .v .sdc $(foreach corner,$(CORNERS),_$(corner).lib) _SS.spef _FF.spef)
+lane-x4-route: $(foreach mode,$(ROUTED_MODES),$(LANE_X4)/reports/final_timing_$(mode).txt) $(LANE_X4_HANDOFF)
+top-x4-route: $(foreach mode,$(ROUTED_MODES),$(TOP_X4)/reports/final_timing_$(mode).txt) \
+	$(addprefix $(TOP_X4)/views/exu_cluster,.lef .gds .v .sdc $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
+	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
+gds-x4: $(LANE_X4)/exu_lane.gds $(TOP_X4)/exu_cluster.gds
+
+# Trial top of the derivative, before the lane is fixed: the four-lane top floorplanned, placed and given a clock tree
+# with the lanes as boxes. A box has the lane's outline, pins and straps from its power stage, and a timing view
+# from its port budgets and an assumed tree, the two-lane lane's as the top read it in release 1.0 (integration
+# notes). Its worst paths and tree set the lane's insertion limit.
+TRIAL_X4 := $(BUILD)/exu_cluster_x4_trial
+BOX_X4 := $(TRIAL_X4)/box
+BOX_INSERTION := 211.7
+BOX_BUDGET := 300
+$(eval SOURCES_exu_cluster_x4_trial := $(ECO_RTL))
+SOURCES_DEPS_exu_cluster_x4_trial := $(ECO_SRC)/patched.txt
+DEFINES_exu_cluster_x4_trial := $(X4_DEFINES)
+LANES_exu_cluster_x4_trial := 4
+SETTINGS_exu_cluster_x4_trial := flow/settings_x4.tcl
+TRIAL_AREA_exu_cluster_x4_trial := $(TOP_X4)/trial/area.txt
+LANE_RECORD_exu_cluster_x4_trial := $(LANE_X4)/reports/floorplan.tcl
+MACRO_LEFS_exu_cluster_x4_trial := $(BOX_X4)/exu_lane.lef
+MACRO_LIBS_exu_cluster_x4_trial := $(BOX_X4)/exu_lane_SS.lib
+BOXES_exu_cluster_x4_trial := exu_lane
+$(eval $(call level_rules,exu_cluster_x4_trial,exu_cluster))
+
+$(BOX_X4)/exu_lane.lef: $(LANE_X4)/3_power.odb flow/lane_box.tcl scripts/abstract_open_layer.py
+	@mkdir -p $(BOX_X4)/abstract
+	@$(exu_lane_x4_ENV) ABSTRACT_BLOCKED=$(BOX_X4)/abstract/blocked.lef ABSTRACT_SHAPES=$(BOX_X4)/abstract/shapes.lef \
+		$(PNR) flow/lane_box.tcl > $(BOX_X4)/abstract.log 2>&1 || (tail -30 $(BOX_X4)/abstract.log; exit 1)
+	$(PYTHON) scripts/abstract_open_layer.py --blocked $(BOX_X4)/abstract/blocked.lef --shapes $(BOX_X4)/abstract/shapes.lef \
+		--open-layer $(OPEN_LAYER_exu_lane) --out $@
+
+$(foreach corner,$(CORNERS),$(BOX_X4)/exu_lane_$(corner).lib): $(BOX_X4)/exu_lane_%.lib: $(LANE_X4)/synth/netlist.v \
+		$(LANE_X4)/reports/floorplan.tcl scripts/lane_box.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/lane_box.py --netlist $< --module exu_lane --clock core_clk --corner $* --insertion $(BOX_INSERTION) \
+		--input-budget $(BOX_BUDGET) --output-budget $(BOX_BUDGET) \
+		--area $$(awk '{for (i = 1; i < NF; i++) if ($$i == "die_width") w = $$(i + 1); else if ($$i == "die_height") h = $$(i + 1)} END {print w * h}' $(LANE_X4)/reports/floorplan.tcl) \
+		--out $@
+
+$(eval $(call stage_rule,exu_cluster_x4_trial,1_floorplan,$$(exu_cluster_x4_trial_DIR)/synth/netlist.v $(LANE_X4)/reports/floorplan.tcl))
+$(eval $(call stage_rule,exu_cluster_x4_trial,2_scan,$(TRIAL_X4)/1_floorplan.odb))
+$(eval $(call stage_rule,exu_cluster_x4_trial,3_power,$(TRIAL_X4)/2_scan.odb))
+$(eval $(call stage_rule,exu_cluster_x4_trial,4_global,$(TRIAL_X4)/3_power.odb))
+$(eval $(call stage_rule,exu_cluster_x4_trial,5_stitch,$(TRIAL_X4)/4_global.odb))
+$(eval $(call stage_rule,exu_cluster_x4_trial,6_placed,$(TRIAL_X4)/5_stitch.odb))
+STAGE_SCRIPT_7_cts := cts_top
+$(eval $(call route_stage_rule,exu_cluster_x4_trial,7_cts,$(TRIAL_X4)/6_placed.odb $(BOX_X4)/exu_lane_SS.lib $(BOX_X4)/exu_lane_FF.lib))
+STAGE_SCRIPT_7_cts := cts
+
+$(TRIAL_X4)/reports/timing.txt: $(TRIAL_X4)/6_placed.odb flow/report.tcl
+	@echo "exu_cluster_x4_trial: timing report"
+	@$(exu_cluster_x4_trial_ENV) $(PNR) flow/report.tcl > $(TRIAL_X4)/report.log 2>&1 || (tail -30 $(TRIAL_X4)/report.log; exit 1)
+	@cat $@
+
+.PHONY: trial-x4
+trial-x4: $(TRIAL_X4)/reports/timing.txt $(TRIAL_X4)/7_cts.odb
+
+$(TRIAL_X4)/reports/trial_paths.txt: $(TRIAL_X4)/7_cts.odb flow/trial_paths.tcl
+	@$(exu_cluster_x4_trial_ENV) PNR_OPTIONS=$(PNR_OPTIONS) TRIAL_PATHS=$@ $(PNR) flow/trial_paths.tcl \
+		> $(TRIAL_X4)/trial_paths.log 2>&1 || (tail -30 $(TRIAL_X4)/trial_paths.log; exit 1)
+	@cat $@
+trial-x4: $(TRIAL_X4)/reports/trial_paths.txt

@@ -3,6 +3,14 @@
 source flow/settings.tcl
 source flow/kit.tcl
 
+# A configuration's own settings, where they differ from its design's
+proc source_config_settings {} {
+  if {[info exists ::env(CONFIG_SETTINGS)] && $::env(CONFIG_SETTINGS) ne ""} {
+    uplevel #0 [list source $::env(CONFIG_SETTINGS)]
+  }
+}
+source_config_settings
+
 set level $::env(LEVEL)
 set level_dir $::env(LEVEL_DIR)
 set kit_dir $::env(KIT_DIR)
@@ -46,6 +54,9 @@ proc to_microns {dbu} {
 }
 
 proc lane_count {} {
+  if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
+    return $::env(LANES)
+  }
   set handle [open [file join $::env(RTL_DIR) exu_pkg.sv]]
   set text [read $handle]
   close $handle

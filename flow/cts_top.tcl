@@ -112,6 +112,9 @@ insert_buffer -buffer_cell $cts_lane_buffer -load_pins [get_pins [lmap iterm $la
   -buffer_name clkbuf_lanes -net_name clknet_lanes
 detailed_placement
 estimate_parasitics -placement
+foreach name [lane_pin_names] {
+  puts [format "cts: %s at %.1f behind its two buffers alone" $name [clock_latency [get_pins $name] SS]]
+}
 
 # Lane arrival against the top's registers
 # The top's tree is padded at its root until it is at least as late as the lanes' trees behind their buffers, and

@@ -1,6 +1,7 @@
 # Set-up of the stages from the clock tree on, with the slow and fast corners in one session
 source flow/common.tcl
 source flow/route_settings.tcl
+source_config_settings
 
 set cts_options {}
 set route_options {}
