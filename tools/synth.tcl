@@ -1,5 +1,5 @@
 # Synthesis of one level by gatesyn
-lassign $argv level top netlist sdc threads rtl_list kit_dir macro_libs boxes
+lassign $argv level top netlist sdc threads rtl_list kit_dir macro_libs boxes defines
 source flow/settings.tcl
 source flow/kit.tcl
 set out [file dirname $netlist]
@@ -25,7 +25,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Sources; a hardened level below stands as its Liberty cell
-read_rtl -top $top {*}[read_list $rtl_list]
+set define_options {}
+foreach define $defines {
+  lappend define_options -define $define
+}
+read_rtl -top $top {*}$define_options {*}[read_list $rtl_list]
 foreach box $boxes {
   read_rtl -blackbox $box
 }
