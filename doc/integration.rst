@@ -233,7 +233,7 @@ The load-store unit's obligations
 The credit links work only if the load-store unit follows the same rules as the cluster, mirrored.
 
 1. At its own reset it sets its load credit count to 8 and empties its store buffer, which must hold at least 8
-   beats. It drives ``lsu_peer_up`` low during reset and raises it when ready.
+   beats. At 4 lanes both figures are 16. It drives ``lsu_peer_up`` low during reset and raises it when ready.
 2. It sends a load beat only while both ``lsu_peer_up`` and ``lsu_link_up`` are high and it holds a credit. It
    drives ``lsu_ld_valid`` and ``lsu_ld_data`` from registers.
 3. It returns one store credit (one cycle of ``lsu_st_credit``) for every store beat it frees, only while both
@@ -241,8 +241,9 @@ The credit links work only if the load-store unit follows the same rules as the 
 4. It ignores ``lsu_ld_credit`` and ``lsu_st_valid`` while either link-up is low. The cluster can drive either of
    them in the cycle after ``lsu_peer_up`` falls, and ``lsu_st_valid`` in the first cycle of a core reset.
 5. When ``lsu_link_up`` falls after it was seen high with ``lsu_peer_up`` high, the load-store unit flushes its side.
-   It restores its load credit count to 8, drops load beats that it has not sent, discards the beats of any store
-   that it has not received completely, and completes its own outstanding operations with an error.
+   It restores its load credit count to 8 (16 at 4 lanes), drops load beats that it has not sent, discards the
+   beats of any store that it has not received completely, and completes its own outstanding operations with an
+   error.
 6. It lowers ``lsu_peer_up`` for that flush and keeps it low until the flush is done. Its flush must be done before
    it next sees ``lsu_link_up`` high with ``lsu_peer_up`` high, because the cluster does not wait for
    ``lsu_peer_up`` to fall after its own reset. ``lsu_link_up`` stays low for at least 36 ``core_clk`` cycles after
@@ -258,3 +259,9 @@ a link-down. A load that was waiting for beats completes with poisoned zeros and
 At 2 lanes each link carries at most one beat every two cycles. Loads reach that rate if the load-store unit sends a
 beat within 4 cycles of receiving a credit, and stores reach it if the load-store unit returns each store credit
 within 13 cycles of the beat, as derived in :doc:`plan`.
+
+At 4 lanes (release 2.0) the links agree on 16 load credits and 16 store credits, and each link carries up to one
+beat a cycle. Loads reach that rate if the load-store unit sends the beat that a credit buys within 8 cycles of the
+credit on ``lsu_ld_credit``, and stores reach it if its store buffer holds 16 beats and it returns each store credit
+within 13 cycles of the beat on ``lsu_st_valid``. A load-store unit that answers in the next cycle, as its
+registered outputs allow at the earliest, leaves 7 and 12 cycles of margin. Slower answers only lower the rate.

@@ -167,6 +167,25 @@ high in the cycle before, and the load-store unit must ignore them while either 
 :doc:`integration`). The links carry no addresses, so the order of memory accesses between loads and stores is the
 load-store unit's own. What happens when a link-up falls is given below under `Link-down`_.
 
+At 4 lanes (release 2.0) the links follow the same rules with the depths and cycles below. A beat is then one bank
+of every lane, and each link can carry one beat every cycle.
+
+=================================================== ================== ================
+Link figure                                         2 lanes            4 lanes
+=================================================== ================== ================
+load credits held by the load-store unit at reset   8                  16
+store credits held by the cluster at reset          8                  16
+``lsu_ld_credit`` for beat ``b`` of a load          ``D + 5 + 2b``     ``D + 4 + b``
+beat ``b`` of a store on ``lsu_st_valid``, earliest ``D + 10 + 2b``    ``D + 9 + b``
+beats on each link, at most                         one every two      one a cycle
+                                                    cycles
+=================================================== ================== ================
+
+The four-lane links run at one beat a cycle when the load-store unit sends the beat that a load credit buys within
+8 cycles of that credit on ``lsu_ld_credit`` (credit in C, beat by ``C + 8``), holds 16 store beats, and returns
+each store credit within 13 cycles of its beat on ``lsu_st_valid``. A slower load-store unit lowers the rate and
+breaks no rule. The bounds are derived in :doc:`plan`.
+
 
 Ring packets and registers
 --------------------------
@@ -369,11 +388,11 @@ Store credit and a store beat in one cycle
   ``C + 3``.
 
 Store credit beyond the agreed depth
-  Not allowed. An assertion in ``exu_lsu_store`` flags a credit that would take the count above 8.
+  Not allowed. An assertion in ``exu_lsu_store`` flags a credit that would take the count above 8 (16 at 4 lanes).
 
 Store beats waiting for credits
   They stay in the buffer in order. A store is dispatched only when the buffer has room for all its beats, so a
-  store waits at the head while earlier beats fill the 8 places.
+  store waits at the head while earlier beats fill the 8 places (16 at 4 lanes).
 
 A load and a store at the same time
   The two links and their buffers are separate, and a load and a store can be in flight together. The order of
@@ -385,8 +404,9 @@ Link-down
 When the cluster sees ``lsu_peer_up`` low in cycle P on the port, after having seen it high with ``lsu_link_up``
 high, it flushes the link and ``lsu_link_up`` is low from ``P + 2``. It stays low until the flush is over, and rises in the next cycle, even if ``lsu_peer_up`` is still low. The
 flush is over when no store beat is outstanding and the read-out of every load dispatched in ``P + 1`` or earlier
-has ended, whatever the load's length, so ``lsu_link_up`` is high again from ``D + 14`` of the last such load, or
-from ``P + 3`` if no read-out was running. The load-store unit's side of the rules is given in :doc:`integration`.
+has ended, whatever the load's length, so ``lsu_link_up`` is high again from ``D + 14`` (``D + 10`` at 4 lanes) of
+the last such load, or from ``P + 3`` if no read-out was running. The load-store unit's side of the rules is given
+in :doc:`integration`.
 
 Loads at link-down
   Claimed beats are still read out, so a load dispatched in ``P + 1`` or earlier completes normally. Every other load
@@ -397,9 +417,9 @@ Loads at link-down
   high in its own cycle.
 
 Stores at link-down
-  Store beats not yet sent are dropped without an error, and the store credit count returns to 8 and stays there
-  while the link is down. A failing element of a dropped store is still reported on ``iss_err_valid``. Stores wait
-  at the head until the flush is over.
+  Store beats not yet sent are dropped without an error, and the store credit count returns to 8 (16 at 4 lanes)
+  and stays there while the link is down. A failing element of a dropped store is still reported on
+  ``iss_err_valid``. Stores wait at the head until the flush is over.
 
 Credits and beats while a link-up is low
   Credits that arrive while either link-up is low are ignored. The cluster can still put a store beat on
@@ -474,8 +494,8 @@ Ring packet during a ring reset
 Credits at reset
   No credits are exchanged at reset. The cluster resets its store credits to 8 and its load buffer to empty, the
   load-store unit resets its load credits to 8 and its store buffer to empty, and neither sends until both link-ups
-  are high. ``lsu_ld_credit`` is cleared one cycle before the logic behind it enters reset, so no credit pulse is sent
-  for a beat that the reset then drops.
+  are high. Both counts are 16 at 4 lanes. ``lsu_ld_credit`` is cleared one cycle before the logic behind it
+  enters reset, so no credit pulse is sent for a beat that the reset then drops.
 
 Errors
 ~~~~~~

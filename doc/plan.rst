@@ -30,16 +30,16 @@ partition       exu_lane       24 register-file SRAMs, operand collection, ALU, 
 one register held by a lane. Element ``e`` lives in lane ``e mod LANES`` and bank ``e div LANES``, so element 9 is
 in lane 1, bank 4.
 
-========================================= ============
-Size                                      2 lanes
-========================================= ============
-banks per lane (``NB``)                   8
-SRAMs per lane (3 copies a bank)          24, 48 in all
-bank select in front of an operand        8:1
-cycles a unit is held by one operation    8
-cycles a load or store beat takes         2
-scan chains per lane (``LANE_CHAINS``)    4
-========================================= ============
+========================================= ============= =============
+Size                                      2 lanes       4 lanes
+========================================= ============= =============
+banks per lane (``NB``)                   8             4
+SRAMs per lane (3 copies a bank)          24, 48 in all 12, 48 in all
+bank select in front of an operand        8:1           4:1
+cycles a unit is held by one operation    8             4
+cycles a load or store beat takes         2             1
+scan chains per lane (``LANE_CHAINS``)    4             2
+========================================= ============= =============
 
 The lanes never exchange data. All operations are element-wise, and compares write 0 or 1 into each element.
 
@@ -52,6 +52,9 @@ architecture's estimate of 19,000, and a top of 15,025 cells with the lanes as e
 held about 132,000 cells, far above the planned 84,000. At 2 lanes (r02) the lane has 35,300 cells and the top
 14,103, which is 84,700 in all. We therefore build 2 lanes. The price is that a 16-element operation holds its
 unit for 8 cycles instead of 4.
+
+Release 2.0 is release 1.1 built at 4 lanes for a larger zone controller, with the define ``EXU_LANES=4``. Its sizes
+are the second column of the table above, and its load and store links are derived in `Load and store links`_.
 
 
 Pipeline
@@ -135,7 +138,8 @@ The head is dispatched in order, in a cycle D in which all of these hold:
 - its unit type is awake and its ramp is over (see `Sleep controller`_)
 - a load has all its ``ceil(vl / 4)`` beats present, counting a beat in the port register, unless it is marked
   lost, in which case it dispatches without beats
-- a store finds the reserved beats plus its own at most ``ST_BUF_BEATS`` (8), and the link is not being flushed
+- a store finds the reserved beats plus its own at most ``ST_BUF_BEATS`` (8, or 16 at 4 lanes), and the link is
+  not being flushed
 - a divide finds no divide outstanding and at least ``DIV_REISSUE_GAP`` (12) cycles since the last divide
   write-back command.
 
@@ -417,6 +421,11 @@ At 2 lanes a beat holds two banks of each lane, so a lane takes a beat's element
 store paths are each held 8 cycles by a 16-element operation of 4 beats, so one beat every two cycles is the most
 that either link carries at 2 lanes.
 
+At 4 lanes a beat holds one bank of each lane, and a lane takes its element of the beat in one cycle. A 16-element
+operation holds the load or store path for 4 cycles, so both links must carry one beat every cycle. The buffers are
+twice as deep to match, and the cluster holds twice the store credits. ``LD_BUF_BEATS``, ``ST_BUF_BEATS`` and
+``ST_CREDITS`` are 16 at 4 lanes, as derived below.
+
 Load credit loop
 ~~~~~~~~~~~~~~~~
 
@@ -447,6 +456,38 @@ two cycles as long as P is at most 4. ``+test=links`` measured a load stream at 
 a cycle is 100%. Fewer than 4 credits would deadlock a 16-element load, and with exactly 4 only one load is in the
 buffer at a time (DR-15).
 
+At 4 lanes beat ``b`` of a load is bank ``b`` of every lane and is read once. The arrival side is unchanged, and
+the credits and reads follow one beat a cycle:
+
+=============== =====================================================================================
+Cycle           Event at 4 lanes
+=============== =====================================================================================
+s + j           beat ``j`` on ``lsu_ld_valid``, from the peer's output register
+s + j + 1       beat ``j`` in the port register, counted by the dispatch check
+s + j + 2       beat ``j`` written into the buffer at the end of the cycle
+D = s + 4       last beat counted, the load is dispatched
+D + 3 + b       credit of beat ``b`` due
+D + 4 + b       ``lsu_ld_credit`` high on the port
+D + 5 + b       beat ``b`` read from the buffer, its only read
+D + 4 + b + P   the peer sends a new beat with that credit
+=============== =====================================================================================
+
+A credit leaves the peer with beat ``b`` in ``s + b`` and is back on the port 8 cycles later, in
+``D + 4 + b = s + 8 + b``. The peer spends it again P cycles after that, so the round trip is 8 + P cycles. The
+figures here assume P = 1, a peer that sends in the cycle after the credit, which is the earliest that
+:doc:`interface` allows. The round trip is then 9 cycles. One beat a cycle needs a credit, and a buffer entry
+behind it, for every cycle of the round trip, so at least 9. The buffer's write and read pointers wrap, so its
+depth must be a power of two, and we take 16. The new beat is written no earlier than the end of
+``D + 6 + b + P``, after the old beat's read.
+
+In a stream, loads are dispatched every 4 cycles and the buffer holds four loads, so a load runs on the credits of
+the load four ahead of it. The load dispatched in D returns its last credit on the port in D + 7, the beat bought
+with it is counted in D + 8 + P, and the load that needs it is due in D + 16. The 16 credits therefore keep loads
+at one beat a cycle as long as P is at most 8. With the two-lane depth of 8, the same loop would carry 8 beats in
+9 cycles (89%) at P = 1. ``+test=links`` at 4 lanes measured its load stream at 94.1% of the link, which is 256
+beats in 272 cycles, against 528 cycles (48.5%) at 2 lanes. Both lose the same 16 cycles to filling and draining
+the pipeline, so between those the four-lane stream runs at one beat a cycle.
+
 Store buffer
 ~~~~~~~~~~~~
 
@@ -459,6 +500,38 @@ port in cycle C is counted at the end of C+1, and the beat that it allows is on 
 every 8 cycles reserve at most 8 beats, so the buffer never holds a store back. The 8 credits keep one beat every
 two cycles going while the peer returns each credit within 13 cycles of the beat.
 
+At 4 lanes beat ``b`` of a store is bank ``b`` of every lane, so it is complete in the top's registers in
+``D + 7 + b`` and needs no assembly. From dispatch to the credit and the next beat:
+
+=============== =====================================================================================
+Cycle           Event at 4 lanes
+=============== =====================================================================================
+D               store dispatched, room for all its beats reserved at the end of the cycle
+D + 7 + b       bank ``b`` in the top's registers, checked, beat ``b`` written into the buffer at the end of
+                the cycle
+D + 8 + b       beat ``b`` moves to the output register, its room is released and a credit is spent
+V = D + 9 + b   beat ``b`` on ``lsu_st_valid``
+V + Q           the peer returns the credit on ``lsu_st_credit``
+V + Q + 1       the credit is counted at the end of the cycle
+V + Q + 2       a waiting beat moves to the output register on that credit
+V + Q + 3       that beat on ``lsu_st_valid``
+=============== =====================================================================================
+
+Q is the peer's delay from a beat on its input to the credit on its output, at least 1 with a registered output. A
+store credit is away for Q + 3 cycles at any lane count, 4 cycles for a peer with Q = 1. At one beat a cycle the
+16 store credits keep the link busy while Q is at most 13. That is the two-lane bound again, where 8 credits cover
+the same 16 cycles at one beat every two, so a peer built for the two-lane block also keeps the four-lane link
+full. The credits stand for places in the peer's store buffer, which must hold 16 beats at 4 lanes.
+
+The store buffer's depth follows from the reservation. A store's room is held from the end of its dispatch cycle
+until each of its beats leaves in ``D + 8 + b``. Stores at one beat a cycle are dispatched every 4 cycles, so a
+store at the head finds the two stores before it still holding all 8 of their places (the first beat of the older
+one leaves in that cycle and frees its place at the end of it). With its own 4 beats a store needs 12 places, and
+the next power of two is 16. A store behind a store therefore finds room at once, is dispatched 4 cycles after
+it, and its beats follow the earlier store's on ``lsu_st_valid`` without a gap. With the two-lane depth of 8,
+every second store would wait 4 cycles at the head, holding up every operation behind it, and stores would move
+8 beats in 12 cycles.
+
 Link down and up
 ~~~~~~~~~~~~~~~~
 
@@ -467,9 +540,10 @@ fall after having seen it high with ``lsu_link_up`` high, it flushes the link (R
 the port in cycle P, the cluster sees it in P+1 and ``lsu_link_up`` is low from P+2. Then:
 
 - load beats not yet claimed by a dispatched load are discarded, and claimed beats are still read out. The flush
-  waits until the read-out of every load dispatched by then is over, whatever its length (``D + 14``)
-- store beats not yet sent are dropped without an error, and the store credit count returns to 8 and stays there
-  while the link is down
+  waits until the read-out of every load dispatched by then is over, whatever its length (``D + 14``, or
+  ``D + 10`` at 4 lanes)
+- store beats not yet sent are dropped without an error, and the store credit count returns to 8 (16 at 4 lanes)
+  and stays there while the link is down
 - credits that arrive while either link-up is low are ignored
 - every load not dispatched when the drop is seen, or accepted while the link is lost, dispatches without waiting
   for beats, writes poisoned zeros (``ld_poison``) and raises one error with source ``SRC_LOAD`` on

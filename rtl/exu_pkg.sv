@@ -122,9 +122,9 @@ package exu_pkg;
   localparam int RF_WORDS = 32;
   localparam int RF_CLEAR_CYCLES = RF_WORDS + 2;
 
-  // Load and store links. At four lanes a beat arrives every cycle, and each buffer holds the beats in flight over
-  // the credit loop (see the interface notes), so it is 16 deep there and 8 at two lanes. The pointers wrap, so the
-  // depths stay powers of two.
+  // Load and store links. At four lanes a beat moves every cycle, so the load buffer must cover a 9-cycle credit
+  // loop and the store buffer the 12 places that back-to-back stores reserve. Both are 16 deep there and 8 at two
+  // lanes, powers of two because the pointers wrap.
   localparam int LD_BUF_BEATS = (LANES >= 4) ? 16 : 8;
   localparam int ST_CREDITS = (LANES >= 4) ? 16 : 8;
   localparam int ST_BUF_BEATS = (LANES >= 4) ? 16 : 8;
