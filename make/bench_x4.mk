@@ -1,0 +1,91 @@
+# Benches of the four-lane derivative on release 1.1's patched sources
+
+.PHONY: bench-x4 unit-x4 links-x4 test-links-x4
+
+# Runs of the top bench, as the derivative's design file lists them
+X4_RUNS := workload directed faults sleep ring resets links random_1 random_2 random_3
+$(foreach run,$(filter-out random_%,$(X4_RUNS)),$(eval X4_PLUSARGS_$(run) := +test=$(run)))
+$(foreach seed,1 2 3,$(eval X4_PLUSARGS_random_$(seed) := +test=random +seed=$(seed)))
+X4_BENCH_LOGS := $(addprefix $(TOP_X4)/bench/,$(addsuffix .log,$(X4_RUNS)))
+
+# A run keeps its exit status beside its log and never stops make, so that the summary reports every run
+$(X4_BENCH_LOGS): $(TOP_X4)/bench/%.log: $(ECO_SRC)/patched.txt FORCE
+	@mkdir -p $(dir $@)
+	@echo "bench-x4: $*"
+	@$(call sim_bench,exu_tb,$(ECO_SRC)/tb,$(X4_DEFINES),$(ECO_RTL) $(ECO_BENCH_FILES) $(X4_PLUSARGS_$*),$@); \
+		echo $$? > $(TOP_X4)/bench/$*.status
+
+# A run passes with exit 0 and its BENCH PASS line
+bench-x4: $(X4_BENCH_LOGS)
+	@mkdir -p $(TOP_X4)/reports
+	@passed=0; failed=0; for run in $(X4_RUNS); do \
+		log=$(TOP_X4)/bench/$$run.log; status=$$(cat $(TOP_X4)/bench/$$run.status 2>/dev/null || echo none); \
+		if [ "$$status" = 0 ] && grep -q '^BENCH PASS$$' $$log; then verdict=PASS; passed=$$((passed + 1)); \
+		else verdict="FAIL (exit $$status)"; failed=$$((failed + 1)); fi; \
+		echo "$$run: $$verdict, $$log"; \
+		grep -E '^(BENCH FAIL:|FIGURE) ' $$log | sed 's/^/  /'; \
+	done > $(TOP_X4)/reports/bench_x4.txt; \
+	echo "$$passed passed, $$failed failed" >> $(TOP_X4)/reports/bench_x4.txt; \
+	cat $(TOP_X4)/reports/bench_x4.txt; test $$failed -eq 0
+
+# Unit benches that read the package. The FP adder's bench runs in the other simulator, whose helper takes no
+# defines, so the lane count reaches it through a one-line source read ahead of the package.
+X4_UNIT_DIR := $(TOP_X4)/unit
+X4_UNIT_BENCHES := exu_ref_pkg_tb exu_alu_tb exu_mul_tb exu_div_tb exu_fmul_tb exu_ring_tb
+X4_UNIT_BENCHES_ALT := exu_fadd_tb
+X4_LANES_SOURCE := $(X4_UNIT_DIR)/lanes.sv
+x4_unit_files = $(ECO_SRC)/rtl/exu_pkg.sv \
+	$(subst $(RTL_DIR)/,$(ECO_SRC)/rtl/,$(subst model/,$(ECO_SRC)/model/,$(UNIT_FILES_$(1)))) $(ECO_SRC)/tb/unit/$(1).sv
+
+unit-x4: $(addprefix $(X4_UNIT_DIR)/,$(addsuffix .log,$(X4_UNIT_BENCHES) $(X4_UNIT_BENCHES_ALT)))
+	@grep -H -E '^[0-9]+ passed, [0-9]+ failed' $^
+
+$(X4_LANES_SOURCE):
+	@mkdir -p $(dir $@)
+	echo '`define EXU_LANES 4' > $@
+
+$(addprefix $(X4_UNIT_DIR)/,$(addsuffix .log,$(X4_UNIT_BENCHES))): $(X4_UNIT_DIR)/%.log: $(ECO_SRC)/patched.txt FORCE
+	@mkdir -p $(X4_UNIT_DIR)
+	@echo "unit-x4: $*"
+	@$(call sim_bench,$*,,$(X4_DEFINES),$(call x4_unit_files,$*),$@) || (tail -20 $@; exit 1)
+	@grep -q -E '^[0-9]+ passed, 0 failed' $@ || (tail -20 $@; echo "unit-x4: $* did not report a clean summary"; exit 1)
+
+$(addprefix $(X4_UNIT_DIR)/,$(addsuffix .log,$(X4_UNIT_BENCHES_ALT))): $(X4_UNIT_DIR)/%.log: $(ECO_SRC)/patched.txt \
+		$(X4_LANES_SOURCE) FORCE
+	@mkdir -p $(X4_UNIT_DIR)/$*
+	@echo "unit-x4: $*"
+	@$(call sim_unit_alt,$*,$(X4_LANES_SOURCE) $(call x4_unit_files,$*),$@,$(X4_UNIT_DIR)/$*) || (tail -20 $@; exit 1)
+	@grep -q -E '^[0-9]+ passed, 0 failed' $@ || (tail -20 $@; echo "unit-x4: $* did not report a clean summary"; exit 1)
+
+# The derivative's own link bench
+X4_LINKS_BENCH := tb_x4/exu_x4_links_tb.sv
+X4_LINKS = $(call sim_bench,exu_x4_links_tb,,$(X4_DEFINES),$(1) $(addprefix $(ECO_SRC)/,$(XPROP_MODELS)) \
+	$(X4_LINKS_BENCH) $(2),$(3))
+
+links-x4: $(ECO_SRC)/patched.txt
+	@mkdir -p $(TOP_X4)/links $(TOP_X4)/reports
+	@$(call X4_LINKS,$(ECO_RTL),,$(TOP_X4)/links/links.log); status=$$?; \
+	grep -E '^(BENCH|FIGURE) ' $(TOP_X4)/links/links.log > $(TOP_X4)/reports/links_x4.txt; cat $(TOP_X4)/reports/links_x4.txt; \
+	test $$status -eq 0 && grep -q '^BENCH PASS$$' $(TOP_X4)/reports/links_x4.txt \
+		|| (tail -20 $(TOP_X4)/links/links.log; echo "links-x4: failed, see $(TOP_X4)/links/links.log"; exit 1)
+
+# The link bench must reject the patched RTL with the two-lane buffer and credit depths, once in each part
+X4_SHALLOW := $(TEST_CHECKS)/links_x4_shallow
+X4_SHALLOW_RTL := $(subst $(ECO_SRC)/rtl/exu_pkg.sv,$(X4_SHALLOW)/exu_pkg.sv,$(ECO_RTL))
+X4_SHALLOW_RUN = ($(call X4_LINKS,$(X4_SHALLOW_RTL),+test=$(1),$(TEST_CHECKS)/$(2).log); status=$$?; \
+	sed -n 's/^BENCH FAIL: /FAIL /p' $(TEST_CHECKS)/$(2).log; exit $$status)
+
+test-links-x4: links-x4
+	@rm -rf $(X4_SHALLOW) && mkdir -p $(X4_SHALLOW) $(TEST_CHECKS)
+	@sed -e 's/^\(  localparam int LD_BUF_BEATS = \).*;$$/\18;/' \
+		-e 's/^\(  localparam int ST_CREDITS = \).*;$$/\18;/' \
+		-e 's/^\(  localparam int ST_BUF_BEATS = \).*;$$/\18;/' \
+		$(ECO_SRC)/rtl/exu_pkg.sv > $(X4_SHALLOW)/exu_pkg.sv
+	@diff $(ECO_SRC)/rtl/exu_pkg.sv $(X4_SHALLOW)/exu_pkg.sv | grep '^[<>]' > $(X4_SHALLOW)/edit.txt; \
+	test "$$(grep -c -E '^> +localparam int (LD_BUF_BEATS|ST_CREDITS|ST_BUF_BEATS) = 8;$$' $(X4_SHALLOW)/edit.txt)" = 3 \
+		&& test "$$(grep -c -E '^< +localparam int (LD_BUF_BEATS|ST_CREDITS|ST_BUF_BEATS) = ' $(X4_SHALLOW)/edit.txt)" = 3 \
+		&& test "$$(wc -l < $(X4_SHALLOW)/edit.txt)" = 6 \
+		|| { cat $(X4_SHALLOW)/edit.txt; echo "test-links-x4: the edit did not change exactly the three depths"; exit 1; }
+	$(call expect_failure,$(call X4_SHALLOW_RUN,loads,links_x4_loads_run),links_x4_loads,load stream)
+	$(call expect_failure,$(call X4_SHALLOW_RUN,stores,links_x4_stores_run),links_x4_stores,store stream)
+	$(call expect_failure,$(call X4_SHALLOW_RUN,behind,links_x4_behind_run),links_x4_behind,store behind)
