@@ -645,7 +645,7 @@ test-leakage: $(KIT)/views.tsv
 
 # Scan shift through every chain of each level's last netlist: the final one where it exists, else one written
 # from the last layout. Like the checks above, it starts no stage.
-.PHONY: scan-sim test-scan-sim $(addprefix scan-sim-,exu_lane exu_cluster exu_cluster_eco1 exu_lane_lkg exu_cluster_lkg)
+.PHONY: scan-sim test-scan-sim $(addprefix scan-sim-,exu_lane exu_cluster exu_cluster_eco1 exu_lane_lkg exu_cluster_lkg exu_lane_x4 exu_cluster_x4)
 SIM_CELLS := $(BUILD)/sim/cells.v
 SIM_MODELS := model/ICGx1_ASAP7_75t_R.sv model/exu_fault_pkg.sv model/fakeregfile_32x46.sv
 last_layout = $(lastword $(wildcard $(addprefix $(BUILD)/$(1)/,6_placed.odb 9_route.odb 10_final.odb)))
@@ -688,7 +688,7 @@ scan-sim-exu_lane: $(filter %/sim/netlist.v,$(SCAN_NETLISTS_exu_lane))
 scan-sim-exu_cluster: $(filter %/sim/netlist.v,$(SCAN_NETLISTS_exu_cluster))
 test-scan-sim: $(filter %/sim/netlist.v,$(call sim_netlist,exu_lane))
 
-$(addprefix scan-sim-,exu_lane exu_cluster exu_cluster_eco1 exu_lane_lkg exu_cluster_lkg): scan-sim-%: $(SIM_CELLS) $(BUILD)/%/sim/scan_chains.svh $(KIT)/views.tsv
+$(addprefix scan-sim-,exu_lane exu_cluster exu_cluster_eco1 exu_lane_lkg exu_cluster_lkg exu_lane_x4 exu_cluster_x4): scan-sim-%: $(SIM_CELLS) $(BUILD)/%/sim/scan_chains.svh $(KIT)/views.tsv
 	@mkdir -p $(BUILD)/$*/reports
 	@echo "$*: scan shift on $(SCAN_NETLISTS_$*)"
 	@$(call sim_gate,scan_shift_tb,$(BUILD)/$*/sim,$(SCAN_DEFINES_$*),tb/scan/scan_shift_tb.sv $(SIM_CELLS) \
@@ -748,7 +748,7 @@ check-clocks-%: $(KIT)/views.tsv
 		> $(BUILD)/$*/measure/clocks_$${mode}_$$corner.log 2>&1 \
 		|| { tail -20 $(BUILD)/$*/measure/clocks_$${mode}_$$corner.log; echo "FAIL clocks: $* not measured"; exit 1; }; \
 	done; done
-	$(PYTHON) scripts/check_clocks.py --level $(call design_of,$*) --settings flow/route_settings.tcl --out $(BUILD)/$*/reports/clocks.txt \
+	$(PYTHON) scripts/check_clocks.py --level $(call design_of,$*) --settings $(or $(SETTINGS_$*),flow/route_settings.tcl) --out $(BUILD)/$*/reports/clocks.txt \
 		$(foreach mode,$(FINAL_MODES),--sdc $(mode):constraints/$(call design_of,$*)/$(mode).sdc \
 		$(foreach corner,$(FINAL_CORNERS),--table $(mode):$(corner):$(BUILD)/$*/measure/clocks_$(mode)_$(corner).tsv)) \
 		$(CHECK_CLOCKS_OPTIONS)
@@ -1133,7 +1133,7 @@ LANE_X4_VIEWS := $(LANE_X4)/views
 X4_DEFINES := EXU_LANES=4
 $(foreach config,exu_lane_x4 exu_cluster_x4,$(eval SOURCES_$(config) := $(ECO_RTL)) \
 	$(eval SOURCES_DEPS_$(config) := $(ECO_SRC)/patched.txt) $(eval DEFINES_$(config) := $(X4_DEFINES)) \
-	$(eval LANES_$(config) := 4) $(eval SETTINGS_$(config) := flow/settings_x4.tcl) \
+	$(eval LANES_$(config) := 4) $(eval SETTINGS_$(config) := flow/settings_x4_$(if $(findstring lane,$(config)),lane,top).tcl) \
 	$(eval TRIAL_AREA_$(config) := $(TOP_X4)/trial/area.txt) $(eval LANE_RECORD_$(config) := $(LANE_X4)/reports/floorplan.tcl))
 MACRO_LEFS_exu_lane_x4 := $(FAKERAM_LEF)
 MACRO_LIBS_exu_lane_x4 := $(FAKERAM_LIB)
@@ -1208,7 +1208,7 @@ $(eval SOURCES_exu_cluster_x4_trial := $(ECO_RTL))
 SOURCES_DEPS_exu_cluster_x4_trial := $(ECO_SRC)/patched.txt
 DEFINES_exu_cluster_x4_trial := $(X4_DEFINES)
 LANES_exu_cluster_x4_trial := 4
-SETTINGS_exu_cluster_x4_trial := flow/settings_x4.tcl
+SETTINGS_exu_cluster_x4_trial := flow/settings_x4_top.tcl
 TRIAL_AREA_exu_cluster_x4_trial := $(TOP_X4)/trial/area.txt
 LANE_RECORD_exu_cluster_x4_trial := $(LANE_X4)/reports/floorplan.tcl
 MACRO_LEFS_exu_cluster_x4_trial := $(BOX_X4)/exu_lane.lef
@@ -1254,3 +1254,55 @@ $(TRIAL_X4)/reports/trial_paths.txt: $(TRIAL_X4)/7_cts.odb flow/trial_paths.tcl
 		> $(TRIAL_X4)/trial_paths.log 2>&1 || (tail -30 $(TRIAL_X4)/trial_paths.log; exit 1)
 	@cat $@
 trial-x4: $(TRIAL_X4)/reports/trial_paths.txt
+
+# The project's checks on the derivative's layouts: Vt mix over its netlists, stages and GDS, the refill
+# pass-through, floorplan, clocks against the four-lane limit, flat timing with its four lanes, views, abstracts, scan
+# shift and four-state runs at four lanes
+.PHONY: vt-report-x4 check-refill-x4 check-floorplan-x4 flat-timing-x4 xprop-sim-x4
+x4_vt_sources = --netlist $(BUILD)/$(1)/synth/netlist.v --netlist $(BUILD)/$(1)/10_final.v \
+	$(foreach stage,$(FLOW_STAGES),--stage $(BUILD)/$(1)/$(stage).def) --gds $(BUILD)/$(1)/$(call design_of,$(1)).gds
+vt-report-x4: $(KIT)/views.tsv
+	@mkdir -p $(LANE_X4)/reports $(TOP_X4)/reports
+	@status=0; \
+	$(call vt_report,exu_lane_x4,$(LANE_X4)/10_final.def,$(call x4_vt_sources,exu_lane_x4),$(FAKERAM_LEF)) || status=1; \
+	$(call vt_report,exu_cluster_x4,$(TOP_X4)/10_final.def,$(call x4_vt_sources,exu_cluster_x4),$(LANE_X4_VIEWS)/exu_lane.lef) \
+		|| status=1; \
+	exit $$status
+
+check-refill-x4: $(KIT)/views.tsv
+	$(PYTHON) scripts/check_refill.py --def $(TOP_X4)/10_final.def --netlist $(TOP_X4)/10_final.v --top exu_cluster \
+		--clock core_clk $(KIT_LEFS) --lef $(LANE_X4_VIEWS)/exu_lane.lef
+
+check-floorplan-x4: $(KIT)/views.tsv
+	$(PYTHON) scripts/check_floorplan.py --level exu_lane --floorplan $(LANE_X4)/1_floorplan.def --placed $(LANE_X4)/6_placed.def \
+		--record $(LANE_X4)/reports/floorplan.tcl --settings flow/settings.tcl $(KIT_LEFS) --lef $(FAKERAM_LEF)
+	$(PYTHON) scripts/check_floorplan.py --level exu_cluster --floorplan $(TOP_X4)/1_floorplan.def --placed $(TOP_X4)/6_placed.def \
+		--record $(TOP_X4)/reports/floorplan.tcl --settings flow/settings.tcl $(KIT_LEFS) --lef $(LANE_X4_VIEWS)/exu_lane.lef
+
+flat-timing-x4:
+	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(TOP_X4) FLAT_LANE=$(LANE_X4)
+
+xprop-sim-x4: $(LANE_X4)/reports/xprop_sim.txt $(TOP_X4)/reports/xprop_sim.txt
+
+$(LANE_X4)/sim/scan_chains.svh: $(LANE_X4)/reports/scan_chains.txt scripts/scan_chains.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/scan_chains.py --report $< --out $@
+$(TOP_X4)/sim/scan_chains.svh: $(TOP_X4)/reports/scan_chains.txt $(LANE_X4)/reports/scan_chains.txt scripts/scan_chains.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/scan_chains.py --report $< --block-report $(LANE_X4)/reports/scan_chains.txt --out $@
+SCAN_DEFINES_exu_cluster_x4 := SCAN_TOP
+SCAN_NETLISTS_exu_lane_x4 = $(LANE_X4)/10_final.v
+SCAN_NETLISTS_exu_cluster_x4 = $(LANE_X4_VIEWS)/exu_lane.v $(TOP_X4)/10_final.v
+
+SIGNOFF_CHECKS_X4 := vt-report-x4 check-refill-x4 check-floorplan-x4 check-clocks-exu_lane_x4 check-clocks-exu_cluster_x4 \
+	flat-timing-x4 check-views-exu_lane_x4 check-views-exu_cluster_x4 check-abstract-exu_lane_x4 check-abstract-exu_cluster_x4 \
+	scan-sim-exu_lane_x4 scan-sim-exu_cluster_x4 xprop-sim-x4
+
+# Layout pictures of the derivative
+PICTURE_WIDTH_exu_cluster_x4 := 900
+PICTURE_WIDTH_exu_lane_x4 := 300
+$(foreach config,exu_cluster_x4 exu_lane_x4,$(eval $(call picture_rule,$(config),placed,6_placed)) \
+	$(eval $(call picture_rule,$(config),routed,10_final)))
+
+# Benches of the derivative
+include make/bench_x4.mk

@@ -110,10 +110,28 @@ insert_buffer -buffer_cell $cts_lane_buffer -load_pins [get_pins [lmap iterm $la
     string cat [[driver_inst $iterm] getName] /A
   }]] -location [list [to_microns [$port_box xMin]] [expr {[to_microns [$port_box yMin]] - 2 * $macro_halo}]] \
   -buffer_name clkbuf_lanes -net_name clknet_lanes
+
+# A lane farther from that buffer than the repeat distance gets a repeater halfway, since at four lanes one net to
+# the outer lanes' buffers broke the clock slew limit
+if {[info exists cts_lane_repeat_distance]} {
+  foreach iterm $lane_pins index [lsearch -all $lane_pins *] {
+    set buffer [driver_inst $iterm]
+    set input [$buffer findITerm A]
+    lassign [$input getAvgXY] found buffer_x buffer_y
+    lassign [[[driver_inst $input] findITerm Y] getAvgXY] found source_x source_y
+    set distance [to_microns [expr {abs($buffer_x - $source_x)}]]
+    if {$distance > $cts_lane_repeat_distance} {
+      insert_buffer -buffer_cell $cts_lane_buffer -load_pins [get_pins "[$buffer getName]/A"] \
+        -location [list [to_microns [expr {($buffer_x + $source_x) / 2}]] [to_microns $buffer_y]] \
+        -buffer_name clkbuf_repeat$index -net_name clknet_repeat$index
+      puts [format "cts: repeater halfway to %s, %.1f um from the buffer beside the pin" [$buffer getName] $distance]
+    }
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 foreach name [lane_pin_names] {
-  puts [format "cts: %s at %.1f behind its two buffers alone" $name [clock_latency [get_pins $name] SS]]
+  puts [format "cts: %s at %.1f before any pad" $name [clock_latency [get_pins $name] SS]]
 }
 
 # Lane arrival against the top's registers
@@ -165,10 +183,16 @@ foreach name [lane_pin_names] index [lsearch -all $lane_pins *] {
     replace_cell [$last getName] $cell
     estimate_parasitics -placement
     set offset [lindex [lane_offsets SS] $index]
+    if {[info exists cts_trim_slew] && [get_property [get_pins $name] slew_max] > $cts_trim_slew} {
+      continue
+    }
     if {$best eq "" || abs($offset) < abs($best_offset)} {
       set best $cell
       set best_offset $offset
     }
+  }
+  if {$best eq ""} {
+    error "cts_top: no buffer before $name keeps its slew under $cts_trim_slew ps"
   }
   replace_cell [$last getName] $best
   puts "cts: [$last getName] before $name is a $best"

@@ -1,7 +1,8 @@
-# Flow settings of the four-lane derivative, where they differ from the two-lane block's
+# Flow settings of the four-lane derivative's top, where they differ from the two-lane top's
 
 # Clock tree
-# The lane's limit comes from the trial top (specification, Floorplan for four lanes): its registers see core_clk
-# 383.3 ps after the pin at SS, and the longest chain to a lane's pin, lane 0's at the west end, is 127.2 ps. A lane
-# tree of up to 256.1 ps as the top reads it fits, plus 12 ps for the lane's own figure and one 30 ps root pad.
-set cts_insertion_limit {exu_lane 298}
+# The lane buffers farther than this from the buffer beside the clock pin get a repeater halfway
+set cts_lane_repeat_distance 60
+# The last buffer of a lane's chain is chosen among those that keep the lane pin's slew at SS under this, since the
+# lane pins at four lanes took up to 71 ps from the size nearest the top's mean
+set cts_trim_slew 52
