@@ -1031,8 +1031,8 @@ $(KIT)/vt_twins.tsv: $(KIT)/views.tsv scripts/vt_twins.py
 
 # The recovery decides in a session with the layout's parasitics, and its swaps are then made on a fresh copy of
 # the start, since extraction drops the router's patches from the database in memory
-RECOVER_FLOW := flow/recover.tcl flow/recover_settings.tcl $(ROUTE_FLOW) $(PNR_OPTIONS) flow/common.tcl flow/settings.tcl \
-	flow/kit.tcl
+RECOVER_FLOW := flow/recover.tcl flow/recover_settings.tcl scripts/cell_classes.tsv $(ROUTE_FLOW) $(PNR_OPTIONS) \
+	flow/common.tcl flow/settings.tcl flow/kit.tcl
 define recover_rules
 $(2)/recover.stamp: $(2)/start.odb $(KIT)/vt_twins.tsv $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
 	$$(call stamp,$$@,$(2)/start.odb $(KIT)/vt_twins.tsv $(RECOVER_FLOW) \

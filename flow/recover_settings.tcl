@@ -13,6 +13,27 @@ set recovery_hold_guard $hold_margin
 # The lane keeps every cell on a path through its ports, so that the top's flat paths across them keep their delay
 set recovery_keep_port_paths [dict get {exu_lane 1 exu_cluster 0} $level]
 
-# Cell classes as the Vt report counts them
-set recovery_sequential {^(DFF|SDF|ASYNC_DFF|DHL|DLL)}
-set recovery_buffers {^(BUF|HB|INV|CKINV)}
+# Cell classes from the Vt report's own table. Its patterns match from the start of the name, so they serve for the
+# whole master name as well.
+set class_table scripts/cell_classes.tsv
+set handle [open $class_table]
+set lines [split [string trimright [read $handle] "\n"] "\n"]
+close $handle
+if {[lindex $lines 0] ne "class\tpattern"} {
+  error "recover: $class_table has no header line"
+}
+set class_patterns {}
+foreach line [lrange $lines 1 end] {
+  set fields [split $line "\t"]
+  if {[llength $fields] != 2 || [dict exists $class_patterns [lindex $fields 0]]} {
+    error "recover: unparsed line in $class_table: $line"
+  }
+  dict set class_patterns {*}$fields
+}
+foreach class {sequential "buffers and inverters"} {
+  if {![dict exists $class_patterns $class]} {
+    error "recover: no $class pattern in $class_table"
+  }
+}
+set recovery_sequential [dict get $class_patterns sequential]
+set recovery_buffers [dict get $class_patterns "buffers and inverters"]

@@ -1,5 +1,6 @@
 """Instance classes and Vt flavours of the kit's cells, shared by the Vt and leakage reports."""
 
+import os
 import re
 from collections import deque
 
@@ -10,11 +11,39 @@ FLAVOUR_ORDER = ["RVT", "LVT", "SLVT", "SRAM"]
 CELL_NAME = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL|SRAM)$")
 
 CLASSES = ["sequential", "clock", "buffers and inverters", "combinational", "physical"]
-PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PHYSICAL_LEF_CLASSES = {"WELLTAP", "SPACER"}
-SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
-CLOCK_GATE = re.compile(r"^ICG")
-BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
+
+# Name patterns, from the table that the leakage recovery reads too
+PATTERN_TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cell_classes.tsv")
+NAMED_CLASSES = ["physical", "clock", "sequential", "buffers and inverters"]
+
+
+def read_patterns(path):
+    """Name pattern of each class, matched from the start of a cell's base name."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0] != "class\tpattern":
+        raise ValueError("the first line is not the header 'class<tab>pattern'")
+    patterns = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 2 or fields[0] not in NAMED_CLASSES or fields[0] in patterns:
+            raise ValueError(f"unparsed line {number}: {line!r}")
+        patterns[fields[0]] = re.compile(fields[1])
+    missing = [name for name in NAMED_CLASSES if name not in patterns]
+    if missing:
+        raise ValueError(f"no pattern for {', '.join(missing)}")
+    return patterns
+
+
+try:
+    PATTERNS = read_patterns(PATTERN_TABLE)
+except (OSError, ValueError, re.error) as error:
+    raise SystemExit(f"FAIL cell classes from {PATTERN_TABLE}: {error}")
+PHYSICAL = PATTERNS["physical"]
+CLOCK_GATE = PATTERNS["clock"]
+SEQUENTIAL = PATTERNS["sequential"]
+BUFFER = PATTERNS["buffers and inverters"]
 
 
 def clock_ports(path):
