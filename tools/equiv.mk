@@ -42,8 +42,8 @@ equiv-$(1): $$($(1)_EQUIV)/pass.txt
 endef
 
 # A configuration laid out on a copy of another's routed database: $(1) its name, $(2) the other's. Its own stage
-# leaves the scan chains as they were, so the other's report of them serves for its netlist. The job and hints
-# are the other's.
+# leaves the scan chains as they were, so the other's report of them serves for its netlist. The hints are the
+# other's.
 define equiv_derived_rules
 $(1)_EQUIV := $(BUILD)/$(1)/equiv
 
@@ -54,16 +54,28 @@ $$($(1)_EQUIV)/in/netlist.v: $(BUILD)/$(1)/$(EQUIV_STAGE).odb flow/write_netlist
 	@$$($(1)_ENV) NETLIST_STAGE=$(EQUIV_STAGE) FUNCTIONAL_NETLIST=$$($(1)_EQUIV)/in/netlist.v $(PNR) flow/write_netlist.tcl \
 		> $$($(1)_EQUIV)/netlist.log 2>&1 || (tail -30 $$($(1)_EQUIV)/netlist.log; exit 1)
 
-$$($(1)_EQUIV)/job.yaml: $$($(2)_EQUIV)/job.yaml
-	@mkdir -p $$(dir $$@)
-	cp $$< $$@
-
 $$($(1)_EQUIV)/in/st/hints.lec: $$($(2)_EQUIV)/in/st/hints.lec
 	@rm -rf $$($(1)_EQUIV)/in/st && mkdir -p $$($(1)_EQUIV)/in
 	cp -r $$($(2)_EQUIV)/in/st $$($(1)_EQUIV)/in/st
 endef
 
-# A synthesized level: its netlist, job and hints
+# The other's job, for a derived configuration whose macros are the other's: $(1) its name, $(2) the other's
+define equiv_job_copy
+$$($(1)_EQUIV)/job.yaml: $$($(2)_EQUIV)/job.yaml
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+endef
+
+# Job file, with every library by its real path: $(1) the configuration, $(2) its design and $(3) the files that
+# stand for its macros' views, which must exist before the job is written
+define equiv_job_rule
+$$($(1)_EQUIV)/job.yaml: constraints/$(2)/func.sdc tools/equiv_job.tcl $(BUILD)/kit/views.tsv $(3)
+	@mkdir -p $$(dir $$@)
+	@libraries=$$$$(realpath -e $$(call equiv_libs,$(1))) || exit 1; \
+	tclsh tools/equiv_job.tcl $(2) constraints/$(2)/func.sdc $(EQUIV_BUDGET) $$(THREADS) $$@ $$$$libraries
+endef
+
+# A synthesized level: its netlist and hints
 define equiv_level_rules
 $(1)_EQUIV := $(BUILD)/$(1)/equiv
 
@@ -73,13 +85,6 @@ $$($(1)_EQUIV)/in/netlist.v: $(BUILD)/$(1)/$(EQUIV_STAGE).odb flow/write_netlist
 	@echo "$(1): netlist of $(EQUIV_STAGE)"
 	@$$($(1)_ENV) NETLIST_STAGE=$(EQUIV_STAGE) FUNCTIONAL_NETLIST=$$($(1)_EQUIV)/in/netlist.v $(PNR) flow/write_netlist.tcl \
 		> $$($(1)_EQUIV)/netlist.log 2>&1 || (tail -30 $$($(1)_EQUIV)/netlist.log; exit 1)
-
-# Job file, with every library by its real path. The synthesis stamp stands for the macros' views, which the
-# top's job needs before it is written.
-$$($(1)_EQUIV)/job.yaml: constraints/$(1)/func.sdc tools/equiv_job.tcl $(BUILD)/kit/views.tsv $(BUILD)/$(1)/synth.stamp
-	@mkdir -p $$(dir $$@)
-	@libraries=$$$$(realpath -e $$(call equiv_libs,$(1))) || exit 1; \
-	tclsh tools/equiv_job.tcl $(1) constraints/$(1)/func.sdc $(EQUIV_BUDGET) $$(THREADS) $$@ $$$$libraries
 
 # The synthesis script run again with its inner stages written, as hints for the checker. The stages leave the
 # netlist as it was, and cmp makes sure of that, since hints only fit the run that made the netlist.
@@ -96,6 +101,9 @@ $$($(1)_EQUIV)/in/st/hints.lec: $(BUILD)/$(1)/synth/netlist.v
 		|| (echo "equiv: the stages' run gave another netlist"; exit 1)
 endef
 $(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_level_rules,$(level))))
+
+# The synthesis stamp stands for the macros' views
+$(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_job_rule,$(level),$(level),$(BUILD)/$(level)/synth.stamp)))
 $(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_rules,$(level),$$(RTL),$(BUILD)/$(level)/synth.stamp)))
 
 # The check must reject a netlist with one gate changed. Only exit 1 counts, since any other code is no answer.
@@ -117,6 +125,7 @@ test-equiv: $(exu_cluster_EQUIV)/job.yaml $(exu_cluster_EQUIV)/in/ref.v $(exu_cl
 # Release 1.1: the ECO's final netlist against the patched RTL. The ECO's netlist is release 1.0's with the
 # change written in, so the hints are the stages of release 1.0's synthesis.
 $(eval $(call equiv_derived_rules,exu_cluster_eco1,exu_cluster))
+$(eval $(call equiv_job_copy,exu_cluster_eco1,exu_cluster))
 $(eval $(call equiv_rules,exu_cluster_eco1,$$(ECO_RTL),$(BUILD)/exu_cluster_eco1/synth.stamp))
 ECO_EQUIV := $(exu_cluster_eco1_EQUIV)
 
@@ -139,10 +148,13 @@ test-equiv-eco: $(ECO_EQUIV)/in/netlist.v $(exu_cluster_EQUIV)/job.yaml $(exu_cl
 	if [ $$status -eq 1 ]; then echo "test-equiv-eco: the ECO's netlist differs from release 1.0's RTL, as it must"; \
 	else echo "test-equiv-eco: expected exit 1 (not equivalent), got $$status"; exit 1; fi
 
-# Release 1.2's recovered levels against the RTL of the release that each one recovers
+# Release 1.2's recovered levels against the RTL of the release that each one recovers. The recovered lane has the
+# released lane's macros and takes its job, and the recovered top's job names the recovered lane's own Liberty.
 $(eval $(call equiv_derived_rules,exu_lane_lkg,exu_lane))
+$(eval $(call equiv_job_copy,exu_lane_lkg,exu_lane))
 $(eval $(call equiv_rules,exu_lane_lkg,$$(RTL),$(BUILD)/exu_lane/synth.stamp))
 $(eval $(call equiv_derived_rules,exu_cluster_lkg,exu_cluster_eco1))
+$(eval $(call equiv_job_rule,exu_cluster_lkg,exu_cluster,$(BUILD)/exu_lane_lkg/views/exu_lane_SS.lib))
 $(eval $(call equiv_rules,exu_cluster_lkg,$$(ECO_RTL),$(BUILD)/exu_cluster_eco1/synth.stamp))
 .PHONY: equiv-lkg
 equiv-lkg: equiv-exu_lane_lkg equiv-exu_cluster_lkg
