@@ -107,7 +107,7 @@ $$($(1)_DIR)/views.sdc: $$($(1)_DIR)/flow.sdc
 $(1)_ENV = LEVEL=$(2) LEVEL_DIR=$$($(1)_DIR) KIT_DIR=$(KIT) FLOW_SDC=$$($(1)_DIR)/flow.sdc \
 	NETLIST=$$($(1)_DIR)/synth/netlist.v THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(call macro_env,$(1)) \
 	LANE_FLOORPLAN=$$(LANE_RECORD_$(1)) TOP_TRIAL_AREA=$$(TRIAL_AREA_$(1)) RTL_DIR=$(RTL_DIR) LANES=$$(LANES_$(1)) \
-	CONFIG_SETTINGS=$$(SETTINGS_$(1))
+	CONFIG_SETTINGS="$$(SETTINGS_$(1))"
 endef
 $(eval $(call level_rules,exu_lane,exu_lane))
 $(eval $(call level_rules,exu_cluster,exu_cluster))
@@ -748,7 +748,7 @@ check-clocks-%: $(KIT)/views.tsv
 		> $(BUILD)/$*/measure/clocks_$${mode}_$$corner.log 2>&1 \
 		|| { tail -20 $(BUILD)/$*/measure/clocks_$${mode}_$$corner.log; echo "FAIL clocks: $* not measured"; exit 1; }; \
 	done; done
-	$(PYTHON) scripts/check_clocks.py --level $(call design_of,$*) --settings $(or $(SETTINGS_$*),flow/route_settings.tcl) --out $(BUILD)/$*/reports/clocks.txt \
+	$(PYTHON) scripts/check_clocks.py --level $(call design_of,$*) --settings $(or $(firstword $(SETTINGS_$*)),flow/route_settings.tcl) --out $(BUILD)/$*/reports/clocks.txt \
 		$(foreach mode,$(FINAL_MODES),--sdc $(mode):constraints/$(call design_of,$*)/$(mode).sdc \
 		$(foreach corner,$(FINAL_CORNERS),--table $(mode):$(corner):$(BUILD)/$*/measure/clocks_$(mode)_$(corner).tsv)) \
 		$(CHECK_CLOCKS_OPTIONS)
@@ -1133,7 +1133,7 @@ LANE_X4_VIEWS := $(LANE_X4)/views
 X4_DEFINES := EXU_LANES=4
 $(foreach config,exu_lane_x4 exu_cluster_x4,$(eval SOURCES_$(config) := $(ECO_RTL)) \
 	$(eval SOURCES_DEPS_$(config) := $(ECO_SRC)/patched.txt) $(eval DEFINES_$(config) := $(X4_DEFINES)) \
-	$(eval LANES_$(config) := 4) $(eval SETTINGS_$(config) := flow/settings_x4_$(if $(findstring lane,$(config)),lane,top).tcl) \
+	$(eval LANES_$(config) := 4) $(eval SETTINGS_$(config) := flow/settings_x4.tcl $(if $(findstring lane,$(config)),,flow/settings_x4_top.tcl)) \
 	$(eval TRIAL_AREA_$(config) := $(TOP_X4)/trial/area.txt) $(eval LANE_RECORD_$(config) := $(LANE_X4)/reports/floorplan.tcl))
 MACRO_LEFS_exu_lane_x4 := $(FAKERAM_LEF)
 MACRO_LIBS_exu_lane_x4 := $(FAKERAM_LIB)
@@ -1208,7 +1208,7 @@ $(eval SOURCES_exu_cluster_x4_trial := $(ECO_RTL))
 SOURCES_DEPS_exu_cluster_x4_trial := $(ECO_SRC)/patched.txt
 DEFINES_exu_cluster_x4_trial := $(X4_DEFINES)
 LANES_exu_cluster_x4_trial := 4
-SETTINGS_exu_cluster_x4_trial := flow/settings_x4_top.tcl
+SETTINGS_exu_cluster_x4_trial := flow/settings_x4.tcl flow/settings_x4_top.tcl
 TRIAL_AREA_exu_cluster_x4_trial := $(TOP_X4)/trial/area.txt
 LANE_RECORD_exu_cluster_x4_trial := $(LANE_X4)/reports/floorplan.tcl
 MACRO_LEFS_exu_cluster_x4_trial := $(BOX_X4)/exu_lane.lef

@@ -3,10 +3,12 @@
 source flow/settings.tcl
 source flow/kit.tcl
 
-# A configuration's own settings, where they differ from its design's
+# A configuration's own settings files, where they differ from its design's
 proc source_config_settings {} {
-  if {[info exists ::env(CONFIG_SETTINGS)] && $::env(CONFIG_SETTINGS) ne ""} {
-    uplevel #0 [list source $::env(CONFIG_SETTINGS)]
+  if {[info exists ::env(CONFIG_SETTINGS)]} {
+    foreach path $::env(CONFIG_SETTINGS) {
+      uplevel #0 [list source $path]
+    }
   }
 }
 source_config_settings
