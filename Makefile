@@ -20,6 +20,7 @@ STAGE_SCRIPT_1_floorplan := floorplan
 STAGE_SCRIPT_2_scan := scan_replace
 STAGE_SCRIPT_3_power := power
 STAGE_SCRIPT_4_global := place_global
+STAGE_FILES_4_global := flow/band_seeds.tcl
 STAGE_SCRIPT_5_stitch := scan_stitch
 STAGE_SCRIPT_6_placed := place_detail
 
@@ -115,7 +116,7 @@ $(eval $(call level_rules,exu_cluster,exu_cluster))
 # Stages: each depends on the one before and on the content of its own script and settings
 define stage_rule
 $$($(1)_DIR)/$(2).stamp: $(3) $$($(1)_DIR)/flow.sdc $(MACRO_LEFS_$(1)) FORCE
-	$$(call stamp,$$@,$(3) $$($(1)_DIR)/flow.sdc flow/$(STAGE_SCRIPT_$(2)).tcl flow/common.tcl flow/settings.tcl flow/kit.tcl $(MACRO_LEFS_$(1)) $(SETTINGS_$(1)))
+	$$(call stamp,$$@,$(3) $$($(1)_DIR)/flow.sdc flow/$(STAGE_SCRIPT_$(2)).tcl $(STAGE_FILES_$(2)) flow/common.tcl flow/settings.tcl flow/kit.tcl $(MACRO_LEFS_$(1)) $(SETTINGS_$(1)))
 
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
 	@echo "$(1): $(2)"
@@ -1275,9 +1276,11 @@ check-refill-x4: $(KIT)/views.tsv
 
 check-floorplan-x4: $(KIT)/views.tsv
 	$(PYTHON) scripts/check_floorplan.py --level exu_lane --floorplan $(LANE_X4)/1_floorplan.def --placed $(LANE_X4)/6_placed.def \
-		--record $(LANE_X4)/reports/floorplan.tcl --settings flow/settings.tcl $(KIT_LEFS) --lef $(FAKERAM_LEF)
+		--record $(LANE_X4)/reports/floorplan.tcl --settings flow/settings.tcl $(addprefix --settings ,$(SETTINGS_exu_lane_x4)) \
+		$(KIT_LEFS) --lef $(FAKERAM_LEF)
 	$(PYTHON) scripts/check_floorplan.py --level exu_cluster --floorplan $(TOP_X4)/1_floorplan.def --placed $(TOP_X4)/6_placed.def \
-		--record $(TOP_X4)/reports/floorplan.tcl --settings flow/settings.tcl $(KIT_LEFS) --lef $(LANE_X4_VIEWS)/exu_lane.lef
+		--record $(TOP_X4)/reports/floorplan.tcl --settings flow/settings.tcl $(addprefix --settings ,$(SETTINGS_exu_cluster_x4)) \
+		$(KIT_LEFS) --lef $(LANE_X4_VIEWS)/exu_lane.lef
 
 flat-timing-x4:
 	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(TOP_X4) FLAT_LANE=$(LANE_X4)

@@ -310,6 +310,15 @@ if {$level eq "exu_cluster"} {
     }
   }
   puts "floorplan: $removed rows beside the lanes removed"
+
+  # The global placer sees no rows, only free room, so it can still move cells through the channels between the
+  # bands. At four lanes timing pulled a few hundred cells from one band to the other that way (r22), and the
+  # legalizer then set them in the far band's rows. A configuration can close the whole field to cells.
+  if {[info exists top_field_blockage] && $top_field_blockage} {
+    odb::dbBlockage_create [ord::get_db_block] [to_dbu $core_x] [to_dbu $lane_y] [to_dbu [expr {$core_x + $core_width}]] \
+      [to_dbu $lane_top]
+    puts "floorplan: field closed to cells from [format %.2f $lane_y] to [format %.2f $lane_top] um"
+  }
 }
 
 # Taps

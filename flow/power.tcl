@@ -172,7 +172,9 @@ if {$level eq "exu_cluster"} {
   set pair_offset [expr {fmod($pair_start, $strap_pitch_top)}]
   add_pdn_stripe -grid core -layer M8 -width $strap_width_top -pitch $strap_pitch_top -spacing $strap_spacing_m8_top \
     -offset [to_microns [to_dbu $pair_offset]]
-  add_pdn_stripe -grid core -layer M9 -width $strap_width_top -pitch $strap_pitch_m9_top \
+  # A configuration may give M9 its own width, since its straps stand closer than M8's pairs
+  set width_m9 [expr {[info exists ::strap_width_m9_top] ? $::strap_width_m9_top : $strap_width_top}]
+  add_pdn_stripe -grid core -layer M9 -width $width_m9 -pitch $strap_pitch_m9_top \
     -offset [expr {$strap_pitch_m9_top / 2}]
 
   # The lanes cut M5 and M6, so the bands' cells reach M7 only through the bands' own M5 and M6

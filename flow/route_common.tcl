@@ -45,3 +45,11 @@ proc timing_summary {label corners} {
   }
   return $lines
 }
+
+# Gcell edges over capacity in a global router's congestion report
+proc congestion_edges {report} {
+  set handle [open $report]
+  set count [regexp -all -line {^violation type: \w+ congestion$} [read $handle]]
+  close $handle
+  return $count
+}

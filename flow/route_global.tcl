@@ -7,9 +7,19 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set reports $level_dir/reports
 
-# Without -allow_congestion the router stops on overflow, and no database is saved for detailed routing.
-global_route -congestion_report_file $reports/$congestion_report -verbose
-puts "route: global overflow 0"
+# Without -allow_congestion the router stops on overflow, and no database is saved for detailed routing. A
+# configuration that allows it has its overflow reported, and its record says so.
+if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
+  set congestion_options {-allow_congestion}
+} else {
+  set congestion_options {}
+}
+global_route -congestion_report_file $reports/$congestion_report -verbose {*}$congestion_options
+if {[llength $congestion_options]} {
+  puts "route: global overflow allowed, [congestion_edges $reports/$congestion_report] gcell edges over capacity"
+} else {
+  puts "route: global overflow 0"
+}
 estimate_parasitics -global_routing
 set figures [timing_summary "route: global, before repair" $repair_corners]
 
@@ -19,7 +29,10 @@ repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/$congestion_report
+global_route -end_incremental -congestion_report_file $reports/$congestion_report {*}$congestion_options
+if {[llength $congestion_options]} {
+  puts "route: global after repair, [congestion_edges $reports/$congestion_report] gcell edges over capacity"
+}
 estimate_parasitics -global_routing
 
 lappend figures {*}[timing_summary "route: global, after repair" $repair_corners]

@@ -11,6 +11,21 @@ set cts_trim_slew 52
 # A four-lane lane has 6 VSS and 7 VDD M7 straps where the two-lane lane has 11 of each, so each strap brings in 4.7
 # mA at TT against 4.5 mA, and the first pass (r21) dropped 4.32 mV on VSS at the lanes' middle rows and 4.46 mV on
 # VDD in the full north band, over the top's 4.2 mV share. The drop at a lane sits in the M7 to M8 vias and the M8
-# run to M9, both of which scale with the straps' width. M8 and M9 carry no signals, so their straps widen to the
-# deck's 2.0 um maximum; closer M8 pairs would take M7 tracks with their vias.
+# run to M9, both of which scale with the straps' width. M8 and M9 carry no signals, so their straps widen: M8's
+# pairs, 1.1 um apart, to 2.0 um, and M9, whose straps alternate every 2.7 um, to 1.68 um, which keeps the deck's
+# 1.0 um between wide M9 straps (2.0 um there left 102 spacing violations on M9 in r22).
 set strap_width_top 2.0
+set strap_width_m9_top 1.68
+
+# Placement
+# The first pass at the taller south band left 23 gcell edges over capacity on M6 and M7 along the south edge's
+# pins (r22), at the two-lane block's top density of 0.80
+set top_place_density 0.75
+
+# Global routing
+# In r22 global routing left one track over on 7 to 9 gcell edges, each on M6 or M7 in the gcells just inside a
+# lane's north or south edge, where the lane's abstract closes M2 to M6 and the band's rows beside it are full with
+# the lanes' pins and the nets that cross the field on M7. The detailed router took those routes without a signal
+# violation. The first pass therefore goes on to detailed routing with them; its record lists them.
+set grt_allow_congestion 1
+

@@ -137,13 +137,15 @@ def read_def(path):
     return design
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Reads the settings files in order, a later file's value standing for an earlier one's, as the flow sources them"""
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip("{}").split()
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2).strip("{}").split()
     return settings
 
 
@@ -443,7 +445,8 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--record", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="the flow's settings, then a configuration's own, in the order the flow sources them")
     parser.add_argument("--lef", action="append", default=[])
     args = parser.parse_args()
 
