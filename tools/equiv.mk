@@ -21,7 +21,7 @@ $$($(1)_EQUIV)/in/ref.v: $(3) $(BUILD)/kit/views.tsv
 	@mkdir -p $$(dir $$@)
 	@echo "$(1): reference"
 	@$(SYNTH) ref --top $$(call design_of,$(1)) $$(addprefix --lib ,$$(call equiv_libs,$(1))) \
-		$$(addprefix --blackbox ,$$(BOXES_$$(call design_of,$(1)))) --remove-port scan_out \
+		$$(addprefix --blackbox ,$$(BOXES_$$(call design_of,$(1)))) $$(addprefix -D ,$$(DEFINES_$(1))) --remove-port scan_out \
 		--findings $$($(1)_EQUIV)/findings.txt -o $$@ $(2) > $$($(1)_EQUIV)/ref.log 2>&1 \
 		|| (tail -30 $$($(1)_EQUIV)/ref.log; exit 1)
 
@@ -158,3 +158,53 @@ $(eval $(call equiv_job_rule,exu_cluster_lkg,exu_cluster,$(BUILD)/exu_lane_lkg/v
 $(eval $(call equiv_rules,exu_cluster_lkg,$$(ECO_RTL),$(BUILD)/exu_cluster_eco1/synth.stamp))
 .PHONY: equiv-lkg
 equiv-lkg: equiv-exu_lane_lkg equiv-exu_cluster_lkg
+
+# Release 2.0, the four-lane derivative: each level against release 1.1's patched RTL built with the derivative's
+# defines, with the hints of its own synthesis. $(1) is the configuration, $(2) its design.
+define equiv_build_option_rules
+$(1)_EQUIV := $(BUILD)/$(1)/equiv
+
+$$($(1)_EQUIV)/in/netlist.v: $(BUILD)/$(1)/$(EQUIV_STAGE).odb flow/write_netlist.tcl
+	@mkdir -p $$($(1)_EQUIV)/in
+	@echo "$(1): netlist of $(EQUIV_STAGE)"
+	@$$($(1)_ENV) NETLIST_STAGE=$(EQUIV_STAGE) FUNCTIONAL_NETLIST=$$($(1)_EQUIV)/in/netlist.v $(PNR) flow/write_netlist.tcl \
+		> $$($(1)_EQUIV)/netlist.log 2>&1 || (tail -30 $$($(1)_EQUIV)/netlist.log; exit 1)
+
+$$($(1)_EQUIV)/in/st/hints.lec: $(BUILD)/$(1)/synth/netlist.v
+	@rm -rf $$($(1)_EQUIV)/in/st $$($(1)_EQUIV)/synth && mkdir -p $$($(1)_EQUIV)/synth
+	@echo "$(1): synthesis stages"
+	@sed 's|^synthesize$$$$|synthesize -stages $$($(1)_EQUIV)/in/st|' $$(SYNTH_SCRIPT) > $$($(1)_EQUIV)/synth/script.tcl
+	@test "$$$$(diff $$(SYNTH_SCRIPT) $$($(1)_EQUIV)/synth/script.tcl | grep -c '^>')" = 1 \
+		|| (echo "equiv: no plain synthesize line in $$(SYNTH_SCRIPT)"; exit 1)
+	@$(SYNTH) $$($(1)_EQUIV)/synth/script.tcl $(2) $(2) $$($(1)_EQUIV)/synth/netlist.v constraints/$(2)/func.sdc \
+		$$(THREADS) $(BUILD)/$(1)/rtl.txt $(BUILD)/kit "$$(MACRO_LIBS_$(1))" "$$(BOXES_$(1))" "$$(DEFINES_$(1))" \
+		> $$($(1)_EQUIV)/synth/log.txt 2>&1 || (tail -20 $$($(1)_EQUIV)/synth/log.txt; exit 1)
+	@cmp $$($(1)_EQUIV)/synth/netlist.v $(BUILD)/$(1)/synth/netlist.v \
+		|| (echo "equiv: the stages' run gave another netlist"; exit 1)
+
+$$(eval $$(call equiv_job_rule,$(1),$(2),$(BUILD)/$(1)/synth.stamp))
+$$(eval $$(call equiv_rules,$(1),$$$$(ECO_RTL),$(BUILD)/$(1)/synth.stamp))
+endef
+$(eval $(call equiv_build_option_rules,exu_lane_x4,exu_lane))
+$(eval $(call equiv_build_option_rules,exu_cluster_x4,exu_cluster))
+.PHONY: equiv-x4
+equiv-x4: equiv-exu_lane_x4 equiv-exu_cluster_x4
+
+# The derivative's check must reject its lane's netlist with one gate changed. Only exit 1 counts, since any other
+# code is no answer. (Against the two-lane RTL the lane's ports differ in width, which the checker refuses with
+# another code, so that is no test of it.)
+X4_EQUIV_BAD := $(BUILD)/exu_lane_x4/equiv_bad
+.PHONY: test-equiv-x4
+test-equiv-x4: $(exu_lane_x4_EQUIV)/job.yaml $(exu_lane_x4_EQUIV)/in/ref.v $(exu_lane_x4_EQUIV)/in/netlist.v \
+		$(exu_lane_x4_EQUIV)/in/st/hints.lec
+	@rm -rf $(X4_EQUIV_BAD) && mkdir -p $(X4_EQUIV_BAD)/in
+	cp $(exu_lane_x4_EQUIV)/job.yaml $(X4_EQUIV_BAD)/
+	cp -r $(exu_lane_x4_EQUIV)/in/ref.v $(exu_lane_x4_EQUIV)/in/ref.v.boxes $(exu_lane_x4_EQUIV)/in/st $(X4_EQUIV_BAD)/in/
+	sed '0,/^ AND2x2_ASAP7_75t_\([RL]\) /s// OR2x2_ASAP7_75t_\1 /' $(exu_lane_x4_EQUIV)/in/netlist.v > $(X4_EQUIV_BAD)/in/netlist.v
+	@test "$$(diff $(exu_lane_x4_EQUIV)/in/netlist.v $(X4_EQUIV_BAD)/in/netlist.v | grep -c '^>')" = 1 \
+		|| (echo "test-equiv-x4: no AND2x2 to change"; exit 1)
+	@cd "$$(realpath -e $(X4_EQUIV_BAD))" || exit 1; \
+	$(EQUIV) --config job.yaml > run.txt 2>&1; status=$$?; \
+	tail -5 run.txt; \
+	if [ $$status -eq 1 ]; then echo "test-equiv-x4: the changed netlist was rejected, as it must be"; \
+	else echo "test-equiv-x4: expected exit 1 (not equivalent), got $$status"; exit 1; fi
