@@ -787,23 +787,28 @@ SIGNOFF_CHECKS := vt-report check-refill check-floorplan check-clocks flat-timin
 	$(SIGNOFF_SIMULATIONS)
 signoff-checks:
 	@mkdir -p $(BUILD)/signoff_checks
-	@failed=0; for check in $(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_ECO) $(SIGNOFF_CHECKS_LKG); do \
+	@failed=0; for check in $(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_ECO) $(SIGNOFF_CHECKS_LKG) $(SIGNOFF_CHECKS_X4); do \
 		if $(MAKE) -k --no-print-directory $$check > $(BUILD)/signoff_checks/$$check.log 2>&1; then echo "PASS $$check"; \
 		else echo "FAIL $$check (see $(BUILD)/signoff_checks/$$check.log)"; failed=1; fi; \
 	done; exit $$failed
 
 # Both levels to GDS, release 1.1's ECO on the top and release 1.2's recovery at both levels, the whole sign-off run
-# on each of the five configurations, each top after the lane whose verdict it reads, and the project's own checks.
-# Each step runs even when one before it fails, and any failure fails the target. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv, and --release holds each run to the release bars.
+# on each of the five configurations, each top after the lane whose verdict it reads, and the project's own checks;
+# then the four-lane derivative's two levels and their sign-off runs. Each step runs even when one before it fails,
+# and any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release holds each run to
+# the release bars. The derivative is not released, so its runs take the flags without --release: what it misses is
+# listed in signoff/pending, which leaves its runs OPEN.
 SIGNOFF_FLAGS ?=
-signoff: gds route top-route eco-signoff-inputs lkg-signoff-inputs
+SIGNOFF_FLAGS_X4 ?= $(filter-out --release,$(SIGNOFF_FLAGS))
+signoff: gds route top-route eco-signoff-inputs lkg-signoff-inputs x4-signoff-inputs
 	@status=0; \
 	$(SIGNOFF) run signoff/exu_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_lane || status=1; \
 	$(SIGNOFF) run signoff/exu_cluster.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_cluster || status=1; \
 	$(SIGNOFF) run signoff/exu_cluster_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_cluster_eco1 || status=1; \
 	$(SIGNOFF) run signoff/exu_lane_lkg.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_lane_lkg || status=1; \
 	$(SIGNOFF) run signoff/exu_cluster_lkg.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_cluster_lkg || status=1; \
+	$(SIGNOFF) run signoff/exu_lane_x4.toml $(SIGNOFF_FLAGS_X4) --out $(BUILD)/signoff/exu_lane_x4 || status=1; \
+	$(SIGNOFF) run signoff/exu_cluster_x4.toml $(SIGNOFF_FLAGS_X4) --out $(BUILD)/signoff/exu_cluster_x4 || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
 
@@ -1187,7 +1192,7 @@ $(LANE_X4)/reports/timing.txt $(TOP_X4)/reports/timing.txt: $(BUILD)/%/reports/t
 	@$($*_ENV) $(PNR) flow/report.tcl > $(BUILD)/$*/report.log 2>&1 || (tail -30 $(BUILD)/$*/report.log; exit 1)
 	@cat $(BUILD)/$*/reports/timing.txt
 
-.PHONY: synth-x4 place-x4 lane-x4-route top-x4-route gds-x4
+.PHONY: synth-x4 place-x4 lane-x4-route top-x4-route gds-x4 x4-signoff-inputs
 synth-x4: $(LANE_X4)/synth/netlist.v $(TOP_X4)/synth/netlist.v
 place-x4: $(LANE_X4)/reports/timing.txt $(TOP_X4)/reports/timing.txt
 LANE_X4_HANDOFF := $(addprefix $(LANE_X4_VIEWS)/exu_lane,.lef .gds .v .sdc $(foreach corner,$(CORNERS),_$(corner).lib) _SS.spef _FF.spef)
@@ -1196,6 +1201,7 @@ top-x4-route: $(foreach mode,$(ROUTED_MODES),$(TOP_X4)/reports/final_timing_$(mo
 	$(addprefix $(TOP_X4)/views/exu_cluster,.lef .gds .v .sdc $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
 	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 gds-x4: $(LANE_X4)/exu_lane.gds $(TOP_X4)/exu_cluster.gds
+x4-signoff-inputs: eco-src synth-x4 lane-x4-route top-x4-route gds-x4
 
 # Trial top of the derivative, before the lane is fixed: the four-lane top floorplanned, placed and given a clock tree
 # with the lanes as boxes. A box has the lane's outline, pins and straps from its power stage, and a timing view
@@ -1299,7 +1305,7 @@ SCAN_NETLISTS_exu_cluster_x4 = $(LANE_X4_VIEWS)/exu_lane.v $(TOP_X4)/10_final.v
 
 SIGNOFF_CHECKS_X4 := vt-report-x4 check-refill-x4 check-floorplan-x4 check-clocks-exu_lane_x4 check-clocks-exu_cluster_x4 \
 	flat-timing-x4 check-views-exu_lane_x4 check-views-exu_cluster_x4 check-abstract-exu_lane_x4 check-abstract-exu_cluster_x4 \
-	scan-sim-exu_lane_x4 scan-sim-exu_cluster_x4 xprop-sim-x4
+	scan-sim-exu_lane_x4 scan-sim-exu_cluster_x4 xprop-sim-x4 equiv-x4
 
 # Layout pictures of the derivative
 PICTURE_WIDTH_exu_cluster_x4 := 900

@@ -1,12 +1,14 @@
 # Creedite-EXU top level of the four-lane derivative, release 2.0
 include = ["signoff/exu_cluster_x4.limits.toml", "signoff/exu_cluster_setup.toml"]
+name = "exu_cluster_x4-$runs_set"
 design = "designs/exu_cluster_x4$runs.json"
 
 # The locked bench's links run fails at four lanes (its link-up check expects the two-lane cycle), and mutants and
-# coverage need every run to pass. With -D runs=_passing they are scored on the nine runs that pass; the run of
-# record keeps all ten.
+# coverage need every run to pass. With -D runs=_passing -D runs_set=passing they are scored on the nine runs that
+# pass, as the variant "-passing"; the run of record, "-all", keeps all ten, and signoff/pending lists its misses.
 [vars]
 runs = ""
+runs_set = "all"
 
 [files]
 synth = "build/exu_cluster_x4/synth/netlist.v"
@@ -20,8 +22,8 @@ lef = "build/exu_lane_x4/views/exu_lane.lef"
 gds = "build/exu_lane_x4/views/exu_lane.gds"
 lib = { slow = "build/exu_lane_x4/views/exu_lane_SS.lib", typical = "build/exu_lane_x4/views/exu_lane_TT.lib", fast = "build/exu_lane_x4/views/exu_lane_FF.lib" }
 
-# Each lane counts at its own cells' workload power plus its 12 SRAMs at the specification's 1.0 mW: 7.7 mW of cells
-# from the four-lane lane's power run on its first routed layout (r21: 78.2 mW, of which 70.5 mW is the SRAMs'
-# Liberty power) and 12 mW of SRAM.
+# Each lane counts at its own cells' workload power plus its 12 SRAMs at the specification's 1.0 mW: 7.6 mW of cells
+# from the four-lane lane's power run on its routed layout (r22: 78.09 mW, of which 70.47 mW is the SRAMs' Liberty
+# power) and 12 mW of SRAM.
 [power]
-macro_mw.exu_lane = 19.7
+macro_mw.exu_lane = 19.6
