@@ -5,7 +5,8 @@ The architecture plan was reviewed against the requirements before design work, 
 finding (DR-01 to DR-23). A second reading of the fixed plan found R2-1 to R2-6. When the top's outline became a
 limit, the lanes' shape was derived from it again, and a reading of that derivation found R3-1 to R3-7. Release 1.1
 changes the power-down request after a failing case found in release 1.0 (E1-1), and the bench written for it found
-a case of release 1.0's bench that misses its cycle (E1-2). The table
+a case of release 1.0's bench that misses its cycle (E1-2). A reading of the four-lane derivative's plan (release
+2.0) against the requirements, the rest of the plan and the RTL found X4-1 to X4-5. The table
 gives each failing case, its severity, what the design now does, and the test or run that covers it. A test named
 ``+test=NAME`` is a run of the top-level testbench in ``tb/``, and all of them pass at 2 lanes (``random`` with
 seeds 1 to 3). Flow runs are named as in ``runs/``.
@@ -248,3 +249,54 @@ seeds 1 to 3). Flow runs are named as in ``runs/``.
      - Release 1.0's bench stays as released. Release 1.1's bench keeps the case and adds the directed one of
        E1-1, which places requests in S, S+1 and S+2 and checks that each lands there
      - ``+test=sleep`` of release 1.1's bench
+   * - X4-1
+     - At four lanes the load and store buffers keep the two-lane depth of 8 beats: a credit is away for 8 cycles
+       plus the peer's turnaround, so loads run at most 8 beats in 9 cycles, and two stores in flight fill the
+       store buffer, so a third store and everything behind it waits about four cycles
+     - serious
+     - The buffers and the store credits are 16 beats deep at four lanes and 8 at two (the two-lane netlists are
+       unchanged), and the agreed credit depths are derived cycle by cycle in the interface and integration notes.
+       The south band is sized for the added flops ("Floorplan for four lanes")
+     - The derivative's link bench (``make links-x4``): loads and stores streaming 256 beats at one beat a cycle in
+       264 and 267 cycles with no gap, and a store behind two and three stores with no stall; ``make
+       test-links-x4``, in which the same bench rejects the RTL with the two-lane depths (295 and 391 cycles, a
+       4-cycle stall). The locked bench's load rate runs as it is (94.1%, r22); its links run fails at four lanes
+       on its link-up cycle, a listed miss (r22)
+   * - X4-2
+     - The top's shared sign-off settings count each lane at its cells' power plus 24 SRAMs at 1.0 mW, so at four
+       lanes, with 12 SRAMs a lane, the top's grid would be sized and checked against about 55% too much lane
+       current
+     - moderate
+     - The four-lane top has its own sign-off settings, in which each lane counts at the four-lane lane's own
+       cells' power from its power run (7.6 mW at TT in r22) plus 12 SRAMs at 1.0 mW, 19.6 mW; its M8 and M9 grid
+       is sized for four lanes
+     - The top's power and IR checks at four lanes with those settings (r22)
+   * - X4-3
+     - At four lanes a unit's latency plus one equals ``RAW_DISTANCE``, so one stage added to any unit drops every
+       dependent chain to about 80% while the unit throughput figure stays near 97%
+     - moderate
+     - The units keep a latency of 3 at four lanes, and the top's locked limits hold ``chain_throughput_pct`` to at
+       least 90
+     - ``+test=workload`` at four lanes: chain rate 95.2%, unit throughput 97.5%, wake overhead 5 (r22); the
+       unit benches at four lanes (``make unit-x4``, latency 3)
+   * - X4-4
+     - The lane's 280 ps insertion limit comes from the two-lane top, with lanes 59 um from the clock pins; at four
+       lanes the outer lanes are about 105 um away and the top's tree spans a 280 um die
+     - serious
+     - A trial top with the lanes as boxes and a trial clock tree, before the lane was fixed, gives the four-lane
+       lane's limit the same way, 275 ps ("Floorplan for four lanes"), which the lane's clock-tree stage and the
+       clock check hold
+     - The trial top (``make trial-x4``, r22): registers at 367.7 ps, lane 0's chain 134.7 ps, output ports with
+       +107.0 to +289.4 ps at that insertion; the four-lane lane's final insertion 197.7 ps against 275 ps
+       (``make check-clocks-exu_lane_x4``, r22)
+   * - X4-5
+     - The dispatch decision is combinational from the sleep controller's usable bits and the buffers' state into
+       one register a lane, now up to 105 um from the middle, and no register can be added, since the wake overhead
+       is at its bound of 5
+     - serious
+     - The trial placement with the lanes as boxes was read before the outline was fixed. The decision's inputs from
+       the load-store unit start by the sequencer's head in the top's placement; its last gating is not copied,
+       since every lane met the decision with more than 70 ps to spare; no stage is added
+     - The trial top's worst paths after its tree (r22): dispatch into lanes 0 to 3 at +72.4, +105.0, +102.0 and
+       +83.6 ps; the final top meets setup at SS with +101.3 ps (r22)
+

@@ -62,8 +62,8 @@ Commands
      - release 1.2's hand-off set in ``build/handoff_1.2``, equivalence of its netlists, and its leakage held to
        the target
    * - ``make signoff``
-     - both levels to GDS, the ECO and the recovery, the whole sign-off run on all five configurations, then
-       ``make signoff-checks``
+     - both levels to GDS, the ECO and the recovery, the whole sign-off run on all five configurations, the
+       four-lane derivative's levels to GDS and their sign-off runs, then ``make signoff-checks``
    * - ``make signoff SIGNOFF_FLAGS=--release``
      - the same, with each run held to the release bars (``--record`` renews ``runs/signoff.csv``)
    * - ``make signoff-checks``
@@ -89,6 +89,23 @@ Commands
      - each check's bad inputs, which it must reject
    * - ``make pictures``
      - the layout pictures below
+   * - ``make synth-x4``, ``make trial-x4``
+     - release 2.0, the four-lane derivative: synthesis of both levels from release 1.1's patched sources with
+       ``EXU_LANES=4`` (the top's reads the four-lane lane's views), and the trial top with the lanes as boxes, its
+       trial clock tree and its worst paths (``build/exu_cluster_x4_trial/reports/trial_paths.txt``)
+   * - ``make place-x4``, ``make lane-x4-route``, ``make top-x4-route``, ``make gds-x4``
+     - the derivative's levels to placement, to their final stages with timing and views, and to GDS, in
+       ``build/exu_lane_x4`` and ``build/exu_cluster_x4``
+   * - ``make bench-x4``, ``make unit-x4``, ``make links-x4``, ``make test-links-x4``
+     - the locked testbench's runs and the unit benches at four lanes, the derivative's own load-store bench, and
+       that bench on the two-lane depths, which it must reject
+   * - ``make equiv-x4``, ``make test-equiv-x4``
+     - equivalence of the derivative's final netlists with the patched RTL at four lanes, and a lane netlist with
+       one gate changed, which must fail
+   * - ``make vt-report-x4``, ``make check-refill-x4``, ``make check-floorplan-x4``, ``make flat-timing-x4``,
+       ``make xprop-sim-x4``, ``make check-clocks-exu_lane_x4``, ``make check-clocks-exu_cluster_x4`` and the other
+       checks in ``SIGNOFF_CHECKS_X4``
+     - the project's own checks on the derivative, which ``make signoff-checks`` runs too
 
 Continuous integration
 ----------------------
@@ -98,9 +115,14 @@ release 1.1's patched sources, the unit benches and the benches' bad cases, and 
 early checks on the placed levels. On the final layouts it runs sign-off's constraint, macro, supply, routing and
 slack checks, then the ECO on the routed top and the leakage recovery at both levels, each with its frozen and
 slack checks, the leakage reports of releases 1.1 and 1.2, the project's own checks on release 1.0's layouts with
-their bad cases, and equivalence of both levels, the ECO and the recovered levels. The flow is the longest path,
-and the sign-off runs, benches and equivalence run beside it at a lower priority. Its times are recorded in runs
-r18 (release 1.1) and r19 (release 1.2).
+their bad cases, and equivalence of both levels, the ECO and the recovered levels. For the four-lane derivative it
+runs the locked testbench's ten runs at four lanes through sign-off, the unit benches at four lanes, the
+derivative's own load-store bench with its bad case, the synthesis of both levels (the lane laid out to its
+views, which the top's synthesis reads), the trial top, both levels placed, sign-off's early checks on them and the
+floorplan check. CI lays out the two-lane levels, the ECO and the recovery to GDS, and the derivative's lane to
+GDS and its top to placement; the derivative's routed top, its whole sign-off runs and its other checks run in
+``make signoff``. The flow is the longest path, and the sign-off runs, benches and equivalence run beside it at a
+lower priority. Its times are recorded in runs r18 (release 1.1), r19 (release 1.2) and r22 (release 2.0, part 1).
 
 
 Layouts
@@ -127,3 +149,23 @@ The lane as routed in the same run, with its eight columns of three SRAMs above 
    :alt: exu_lane after placement
 
 Both levels after placement.
+
+.. image:: images/exu_cluster_x4_routed.png
+   :alt: exu_cluster of the four-lane derivative, final layout
+
+The four-lane derivative's top as routed in run r22, on a 281.34 x 140.67 um die, with its four lanes between the
+north band (11.07 um) and the south band (17.28 um). Only the clock nets are drawn.
+
+.. image:: images/exu_lane_x4_routed.png
+   :alt: exu_lane of the four-lane derivative, final layout
+
+The four-lane lane as routed in r22, 67.878 x 110.16 um, with its four columns of three SRAMs in two facing pairs.
+
+.. image:: images/exu_cluster_x4_placed.png
+   :alt: exu_cluster of the four-lane derivative after placement
+
+.. image:: images/exu_lane_x4_placed.png
+   :alt: exu_lane of the four-lane derivative after placement
+
+Both levels of the derivative after placement (r22).
+

@@ -711,6 +711,150 @@ M4, and it blocks M1 to M4 over its area, so the lane's wires cross the field on
 track grid, so that their pins are on tracks.
 
 
+Floorplan for four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 builds the same RTL with ``EXU_LANES=4`` (``LANES`` = 4) into a top of its own. The outline follows the
+same rule as at two lanes: a 2:1 rectangle, long edges north and south, holding the synthesized cells and SRAMs of
+all four lanes and the top at 62% starting utilization. The floorplan script makes the same sum from the
+synthesized netlists of the four-lane build (r22).
+
+================================================= ==================
+Synthesized content, four lanes                   um\ :sup:`2`
+================================================= ==================
+lane cells, one lane (scan flops counted)         3,816.7
+12 SRAMs of 6.08 x 16.8 um, one lane              1,225.7
+top cells (synthesis with the lanes as boxes)     3,816.7
+both levels, four lanes                           23,986.3
+================================================= ==================
+
+The lane has 28,387 cells and 3,550 registers, and the top 22,953 cells and 8,031 registers (22,962 with the lanes
+as empty boxes), both with the released synthesis settings. The block is 4 x 28,387 + 22,953 = 136,501 cells
+against the plan's 138,000. The parts are further apart than the sum: the lane is 5% under the plan's 30,000, since
+it has half the two-lane lane's SRAM banks and their write-back and read logic, and the top is 28% over its 18,000,
+since the 16-beat load and store buffers hold 4,096 data flops and the four lanes' command and link registers
+double.
+
+At 62% the core is 38,687.5 um\ :sup:`2`. With the core margin of 1.08 um the die height ``h`` solves
+``(2h - 2.16)(h - 2.16) = 38,687.5``, which gives 140.70 um, or 521.12 rows of 0.27 um. The script takes the
+nearest whole row, 521 rows (140.67 um), and twice that as the width, 281.34 um. The die is 39,576.1
+um\ :sup:`2` and the core 279.18 x 138.51 um, at 62.0%. Rounding up would add 152 um\ :sup:`2` of die.
+
+=============== ================ ==========================================================================
+Level           Die (um)         Contents
+=============== ================ ==========================================================================
+exu_cluster     281.34 x 140.67  north band 11.07 um, four lanes side by side, south band 17.28 um
+exu_lane        67.878 x 110.16  12 SRAMs and the lane's cells, 1.08 um core margin all round
+=============== ================ ==========================================================================
+
+**Lane field.** Across the core are the four lanes in R0, lane 0 at the west, with a 2.16 um channel between each
+pair and 0.54 um at each end: (279.18 - 3 x 2.16 - 2 x 0.54) / 4 = 67.905 um a lane, rounded down to the site,
+67.878 um (1,257 sites). The field is 140.67 - 2.16 - 11.07 - 17.28 = 110.16 um tall, so the lane's core is
+65.718 x 108.00 um (7,097.5 um\ :sup:`2`) and its synthesized content fills 71.0% of it. The channels carry the
+top's clock and power and have no placement rows. The global placer sees room, not rows, so the top also closes
+the whole field to cells with a placement blockage: without it, cells that timing pulled across the field were
+legalized into the far band (r22).
+
+**Inside the lane.** Control and the SRAM address registers keep the north band of 8.64 um. The 12 SRAMs stand in
+four bank columns of three copies, 50.4 um tall, in two facing pairs: the west column of a pair in MY and the east
+one in R0, each pair around a logic channel that holds the write-back, held copy, bypass and bank select of its two
+banks. Each channel serves two banks as at two lanes, so it keeps the two-lane width, 9.72 um (180 sites), for
+about 390 wires. The field is 4 x 6.08 + 2 x 9.72 + 8 x 1.0 (halos) = 51.76 um wide, each pair centred in one half
+of the 65.718 um core, and takes 8.64 + 50.4 + 2.0 = 61.04 um of the core's height. Below it the units have the
+lane's whole width and 46.96 um of height (3,086 um\ :sup:`2`), with the multipliers nearest the operand registers
+and the load and store slices at the south edge. The lane's M7 carries 11 supply straps along the columns, which
+leaves the rest of its M7 to the top.
+
+**Bands.** The bands hold the top's cells at about 73% of their free rows at the end, less the lanes' 1.0 um halo,
+as at two lanes. The first full pass (r21), with bands of 8.64 and 14.04 um, ended with 2,025 um\ :sup:`2` of
+cells in the north band and 3,153 um\ :sup:`2` in the south band, 95% and 87% of their free rows, since the 16-beat
+buffers (X4-1) and the four lanes' command registers double. The top's first placement also split the load-store
+unit between the bands (below), which the heights are sized without. Taller bands came in two steps: 10.8 and
+16.47 um, then, after global routing overflowed by one track on 7 to 23 gcell edges at the bands' rows beside the
+lanes and along the south edge's pins, where the refill bus, the buffers' ports and the field's crossings meet,
+four more rows in the south band.
+
+- North band, 11.07 um (41 rows): the final top of r22 has 1,846 um\ :sup:`2` there, 1,846 / (279.18 x 10.07) =
+  66%.
+- South band, 17.28 um (64 rows): 3,319 um\ :sup:`2`, 3,319 / (279.18 x 16.28) = 73%. The 288 refill wires still
+  need 9.9 um of the band on M4 and M6.
+
+The lanes' edges, where their pins are, fall in the lower part of a 0.57 um global-route cell. With the south edge
+0.04 um below a cell's boundary the router overflowed the cells just inside the lanes (r22). Global routing of the
+final top still leaves one track over on 9 such edges, each in a gcell just inside a lane's edge, and the detailed
+router routes them without a violation (r22); this is open for the closure of release 2.0.
+
+**Where the top's cells go.** The lanes fill the field, and the placer's first, wire-length-only placement puts
+many cells over it, from where spreading pushes each to the nearer band. At four lanes that split paths between
+the bands: the store's write pointer sat in the north band and its slices' write enables in the south band, and
+the path crossed the 111 um field five times (-484.7 ps at placement, r22). The top's first placement therefore
+starts every register in its own band: the load-store unit, the refill stages, the lanes' load data, store data
+and error registers in the south band, under their own lane where they belong to one, and the rest in the north
+band. The dispatch decision's inputs from the load-store unit, the load buffer's count and the store buffer's
+reservations, start by the sequencer's head in the north band (X4-5), where they stay. Every other cell starts in
+the band of most of its neighbours. The placed top's worst path is then -77.7 ps (8.3% of the period), a store
+word's fan-out to the 16 entries of a slice, which the clock-tree stage's repair closes (+89.9 ps after it, r22).
+
+**Pins.** The lane keeps the two-lane lane's pins and edges: 77 on its north edge on M5 (clock, reset, scan, the
+command and the clock enables, the clock pin at the middle) and 78 on its south edge on M5 (load and store data,
+poison, store error and the error report), each lane's load-store pins above its own slice of the south band. The
+top's pins keep their edges and order: issue, ring and power-manager pins in the middle half of the north edge
+with the clock pins at its centre, each lane's 32 bits of load and store data on the south edge directly under it,
+and the refill pins on the west and east edges in the same order, spread over the south band.
+
+**Clock budget.** Before the lane was fixed, the top was floorplanned and placed with the lanes as boxes (the
+lane's outline, pins and straps from its power stage, and a timing view from its port budgets with the two-lane
+lane's tree of 211.7 ps as the top read it in release 1.0), and given a trial clock tree. On the final outline the
+trial's registers see ``core_clk`` 367.7 ps after the pin at SS, and the longest chain to a lane's clock pin, lane
+0's at the west end with a repeater halfway, is 134.7 ps; the middle lanes' chains are 97.7 ps. A lane whose tree,
+as the top reads it, takes up to 367.7 - 134.7 = 233.0 ps therefore fits the top as it is, and with 12 ps for the
+lane's own figure and one 30 ps root pad, as at two lanes, the four-lane lane's clock-tree stage stops above
+**275 ps**, and the clock check holds its final layout to the same limit. The trial tree's figure moves with its
+placement: the same outline with M9 straps of 1.68 um in place of 2.0 um gave 412.6 ps and a chain of 138.2 ps,
+and the final top itself came out at 334.9 ps (r22), so the lower trial figure is taken. The four-lane lane's own
+figure is 197.7 ps at SS (r22), under both.
+
+The trial's worst paths after its tree, at SS with the boxes' budgets (r22):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Paths
+     - Setup (ps), 2.0 um M9
+     - Setup (ps), 1.68 um M9
+   * - dispatch decision into lanes 0, 1, 2, 3
+     - +72.4, +105.0, +102.0, +83.6
+     - +106.0, +163.1, +120.8, +96.4
+   * - into the load-store unit
+     - +50.3
+     - +70.0
+   * - across the south band (refill, first stage)
+     - +133.1
+     - +132.1
+   * - outputs ``iss_*``, ``lsu_*``, ``refill_out_*``
+     - +227.0, +128.0, +109.1
+     - +176.9, +107.0, +127.0
+   * - outputs ``pm_*``
+     - +344.2
+     - +289.4
+   * - whole top, setup and hold
+     - +50.3, +37.8
+     - +61.4, +34.7
+
+The dispatch decision reaches every lane with more than 70 ps to spare, so its last gating is not copied for each
+pair of lanes, and no stage is added to it, since the wake overhead is at its bound of 5 (X4-5).
+
+**Power grid.** The four-lane top has its own sign-off settings, in which each lane counts at the four-lane lane's
+own cells' power plus 12 SRAMs at 1.0 mW (X4-2). A four-lane lane has 6 VSS and 7 VDD M7 straps where the two-lane
+lane has 11 of each, and the first pass (r21), on the two-lane grid, dropped 4.32 mV on VSS at the lanes' middle
+rows and 4.46 mV on VDD in the north band, over the top's 4.2 mV share. That drop sits in the M7 to M8 vias and
+the M8 run to M9, which scale with the straps' width, and M8 and M9 carry no signals. So the four-lane top widens
+M8's pairs to 2.0 um (the pair's 1.1 um gap stays) and M9 to 1.68 um at its 5.4 um pitch, which keeps the deck's
+1.0 um between wide M9 straps (2.0 um there broke it on every strap, r22). The south band has one more M6 strap,
+seven in all, for its extra height.
+
+
 Clocking
 --------
 
@@ -741,7 +885,8 @@ The lane's own figure is its mean register latency at SS, with its SDC driving t
 is about 12 ps later than the figure the top reads (221.2 against 209.1 ps in r10). The lane's clock-tree stage
 therefore stops when its mean is over 238 + 12 + 30 = 280 ps, and the clock check holds the final layout to the
 same limit. There is no lower limit, and the lane adds no delay of its own. A fixed limit is needed because the
-lane is built before the top. The top's own stop checks the same budget on the layout itself.
+lane is built before the top. The top's own stop checks the same budget on the layout itself. The four-lane lane's limit, 275 ps, is derived the same way from a
+trial top in "Floorplan for four lanes".
 
 The SRAM's Liberty is typical only. Its 218 ps access, 50 ps setup and 50 ps hold are taken at every corner with a
 10% derate. The read path at SS is then about 240 ps of access, a 3:1 bypass, the 8:1 bank select and up to
@@ -787,6 +932,7 @@ at 10.8 um, one pair across the lanes' middle row, where the drop analysis feeds
 straps, and one more VDD strap low in the south band under the refill stages. M9 runs at 5.4 um, so that a lane's
 strap reaches M9 over at most 2.7 um of M8. M8 and M9 are 1.6 um wide. Denser M5, M6 or M7 everywhere took the
 tracks that the lanes' pins and the refill bus need, and global routing overflowed (r12).
+The four-lane top's grid differs in M8, M9 and the south band's M6 ("Floorplan for four lanes").
 
 
 Scan and Vt

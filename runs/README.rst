@@ -278,3 +278,23 @@ run has a short record beside this table.
      - 0
      - 0
      - 237.6 x 118.8 die
+   * - `r21 <r21_x4_first_outline.rst>`__
+     - 24e704d to dbb67dc
+     - exu_lane_x4, exu_cluster_x4 (release 2.0, 4 lanes)
+     - first outline: trial top, both levels to GDS, the lane's sign-off run, the top's power and drop
+     - +16.5 / +77.2
+     - 0
+     - +9.5 / +14.4 (FF)
+     - 0
+     - 0
+     - 281.34 x 140.67 die
+   * - `r22 <r22_x4_first_pass.rst>`__
+     - cc99159, 9761c6c
+     - exu_lane_x4, exu_cluster_x4 (release 2.0, 4 lanes)
+     - first full pass: trial top, both levels to GDS, whole sign-off runs (OPEN), the project's checks
+     - +16.8 / +109.2
+     - 0
+     - +10.5 / +7.7 (FF)
+     - 9 edges over at the top's global route; 0 after detailed route
+     - 0
+     - 281.34 x 140.67 die

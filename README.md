@@ -10,7 +10,8 @@ on ASAP7 with RVT and LVT cells only (no SLVT) for 1,066 MHz (938 ps) at SS, 0.6
 
 The lane `exu_lane` is hardened once and placed twice (`LANES` = 2) under the top `exu_cluster`. The
 [specification](doc/plan.rst) derives the lane count and the outline, and [runs/](runs/README.rst) holds a record of
-every run that decided something. Releases 1.0, 1.1 and 1.2 are signed off.
+every run that decided something. Releases 1.0, 1.1 and 1.2 are signed off. Release 2.0, a derivative with four
+lanes built from the same RTL, is open: its first full pass is done (below).
 
 <img src="doc/images/exu_cluster_routed.png" width="560" alt="exu_cluster final layout, two lanes">
 
@@ -49,6 +50,28 @@ clean checkout.
 The SRAMs add 3,093.6 uW to each lane at their Liberty's typical-only figure, which the recovery cannot change:
 the block leaks 6.47 mW at SS (6.57 mW in release 1.1), of which 0.28 mW are standard cells.
 
+## Release 2.0, four lanes (open)
+
+The derivative builds release 1.1's RTL with `EXU_LANES=4` (`LANES` = 4) in build/exu_lane_x4 and
+build/exu_cluster_x4, with 16-beat load and store buffers, its own outline, lane shape, trial top and sign-off
+settings (`signoff/exu_lane_x4.toml`, `signoff/exu_cluster_x4.toml`). Part 1, the build option, the trial top,
+synthesis, the outline and a first full pass at both levels, is done; closure to SIGNOFF PASS, the leakage recovery
+and the release follow. Figures are from the first full pass, r22: layouts of cc99159, sign-off runs at 9761c6c.
+The two-lane releases rebuild to the same outputs after the build option (r22, "Two-lane outputs").
+
+| Figure | Result at four lanes | Run |
+|---|---|---|
+| Cells, synthesized | lane 28,387 (3,550 registers), top 22,953 (8,031); block 136,501 against the plan's 138,000 | r22 |
+| Outline at 62% | die 281.34 x 140.67 um, **39,576.1 um2**, 2.00:1; lane 67.878 x 110.16 um | r22 |
+| Trial top | registers at 367.7 ps at SS, lane 0's chain 134.7 ps: lane insertion limit 275 ps; dispatch into the four lanes +72.4 to +105.0 ps | r22 |
+| Placement, worst setup at SS | lane -13.3 ps, top -77.7 ps (from -484.7 ps before the cells started in their bands) | r22 |
+| Setup at SS / hold at FF | lane +16.8 / +10.5 ps, top +109.2 / +7.7 ps, flat +12.9 ps (SS) / +10.6 ps (FF) | r22 |
+| Clock insertion at SS, port skew | lane 197.7 ps (limit 275), top 320.9 ps; port registers within 13.9 and 8.8 ps | r22 |
+| IR drop VDD / VSS | lane 1.097% / 1.270% (1.4%), top **0.616%** / 0.594% (0.6%), lanes at 19.6 mW each | r22 |
+| Router violations, DRC, LVS | 0 at both levels, pass, pass; global route leaves 9 edges one track over at the top | r22 |
+| Throughput, chain, wake, load rate | 97.5%, 95.2%, 5 cycles, 94.1%; own bench: 256 beats in 264 (loads) and 267 (stores) cycles | r22 |
+| Sign-off | OPEN at both levels: the locked links run (bench, coverage, mutants, gatesim), and at the top IR on VDD, 2 slew pins and levels | r22 |
+
 ## Releases
 
 | Release | Commit | Contents | Sign-off |
@@ -56,6 +79,7 @@ the block leaks 6.47 mW at SS (6.57 mW in release 1.1), of which 0.28 mW are sta
 | 1.0 | 912e327 | both levels from RTL to GDS | SIGNOFF PASS at both levels, also with `--release` ([r14](runs/r14_release.rst)) |
 | 1.1 | de09055 | functional ECO of the top on 1.0's routed database, 16 cells added | SIGNOFF PASS at the release bars at both levels and on the ECO ([r18](runs/r18_release.rst)) |
 | 1.2 | 1dff3b2 | leakage recovery at both levels, LVT cells swapped to their RVT twins | SIGNOFF PASS at the release bars on all five configurations ([r19](runs/r19_leakage.rst), [r20](runs/r20_release.rst)) |
+| 2.0 | open | four lanes from the same RTL: part 1 to a first full pass | OPEN at both levels ([r21](runs/r21_x4_first_outline.rst), [r22](runs/r22_x4_first_pass.rst)) |
 
 In release 1.1, `pm_pdn_req[u]` rises in the second cycle of a sleep and the ID register reads 0x0E12, by a patch
 in eco/ and an ECO stage, so `make` still rebuilds release 1.0. Release 1.2 keeps 1.1's function. Its recovery stage
@@ -73,9 +97,28 @@ with their timing models and abstracts held to the layouts. For release 1.1 also
 changes, the patched benches seen to reject release 1.0, and the ECO within its bounds (r16, r18). For release 1.2
 the leakage report, the derivation of its target before the recovery, the recovery at both levels within its
 frozen goals, and the block's standard-cell leakage at SS under its target (r19, r20). The commits after 1dff3b2
-change documents, run records, a picture and one mend whose outputs came out identical.
+add the four-lane derivative beside the two-lane block, change documents, run records, a picture and mends, and
+the two-lane releases' outputs came out identical (r22).
 
-Open:
+Closed for release 2.0, part 1 (r22): the build option (`EXU_LANES`, two-lane netlists unchanged), the
+16-beat links with their derivation and tests, the trial top and the lane's limit, synthesis and the outline, the
+four-lane floorplan, a first full pass of both levels to GDS with sign-off judged in both modes, the project's
+checks and equivalence on the derivative, and the review findings X4-1 to X4-5 with their tests.
+
+Open for release 2.0:
+- The locked bench's links run fails at four lanes: it expects `lsu_link_up` in D+14, the two-lane cycle, where
+  the four-lane block raises it in D+10 as the interface specifies. Coverage and mutants are therefore scored on
+  the other nine runs (the variant `-passing`), and gate simulation fails the same run.
+- The top's VDD drop, 0.616% against 0.6%, in the north band's top row; two pins over the slew limit on one net
+  across the lane field; the top therefore also fails `levels` on the lane's OPEN run.
+- The placed top misses by 77.7 ps (8.3% of the period, over the 5% aim); the tree stage's repair closes it.
+- Global routing of the top leaves one track over on 9 gcell edges just inside the lanes' edges; the derivative's
+  flow goes on to detailed routing, which leaves no violation.
+- The trial tree's insertion moves by tens of ps with its placement (327 to 413 ps on the outlines tried); the
+  lane's limit takes the lower figure on the final outline.
+- The die area, 39,576.1 um2, goes into the top's locked limits before closure.
+
+Open for releases 1.0 to 1.2:
 - One control mutant at the top and three in the lane survive in every release. None can change a port under
   legal inputs ([r15](runs/r15_mutant_survivors.rst)).
 - Release 1.0's bench keeps its racing-wake case, which never meets the decision cycle (review finding E1-2).
@@ -98,14 +141,20 @@ list of make targets is in [Building and checking](doc/flow.rst).
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command that CI calls, which passed 43 of 43 steps at 30c7d68 in 22 minutes (r20) |
-| `make signoff` | both levels to GDS, the ECO and the recovery, sign-off on all five, then `make signoff-checks` |
+| `make signoff` | both levels to GDS, the ECO and the recovery, sign-off on all five, the derivative's two levels to GDS with their sign-off runs, then `make signoff-checks` |
 | `make signoff SIGNOFF_FLAGS=--release` | the same, held to the release bars |
 | `make handoff`, `make handoff-1.1`, `make handoff-1.2` | the hand-off set of each release (build/handoff, build/handoff_1.1, build/handoff_1.2) |
 | `make place`, `make route`, `make top-route`, `make gds` | the flow up to placement, the routed lane, the routed top, GDS |
 | `make eco`, `make exu_lane_lkg-recover exu_cluster_lkg-recover` | the ECO stage on release 1.0's routed top, the recovery at both levels |
 | `make leakage`, `make leakage-lkg` | the leakage report of release 1.1, and of release 1.2 against its target |
-| `make equiv`, `make equiv-eco`, `make equiv-lkg` | equivalence of each final netlist with its RTL |
+| `make equiv`, `make equiv-eco`, `make equiv-lkg`, `make equiv-x4` | equivalence of each final netlist with its RTL |
+| `make synth-x4`, `make trial-x4`, `make place-x4`, `make lane-x4-route`, `make top-x4-route`, `make gds-x4` | the four-lane derivative's flow, with its trial top |
+| `make bench-x4`, `make unit-x4`, `make links-x4` | the locked testbench, the unit benches and the derivative's own link bench at four lanes |
 | `make signoff-checks` | the project's own checks, one PASS or FAIL line each |
+
+CI lays out the two-lane levels to GDS with release 1.1's ECO and release 1.2's recovery, and of the derivative its
+lane to GDS (the top's synthesis reads its views) and its top to placement, with the trial top; the derivative's
+routed top and its whole sign-off runs are in `make signoff`.
 
 `build/` is a scratch folder, and every result rebuilds from committed files. The thread count is pinned at 4
 (`THREADS`), at which the flow repeats exactly.
