@@ -96,9 +96,11 @@ Commands
    * - ``make place-x4``, ``make lane-x4-route``, ``make top-x4-route``, ``make gds-x4``
      - the derivative's levels to placement, to their final stages with timing and views, and to GDS, in
        ``build/exu_lane_x4`` and ``build/exu_cluster_x4``
-   * - ``make bench-x4``, ``make unit-x4``, ``make links-x4``, ``make test-links-x4``
-     - the locked testbench's runs and the unit benches at four lanes, the derivative's own load-store bench, and
-       that bench on the two-lane depths, which it must reject
+   * - ``make bench-x4``, ``make unit-x4``, ``make links-x4``, ``make test-links-x4``, ``make test-mutants-x4``
+     - the locked testbench's runs and the unit benches at four lanes, the derivative's own bench (link streams, a
+       store behind stores, a full store buffer, loads poisoned at a link-down and their poison carried into a
+       store), and that bench on the two-lane depths and on the three mutants that the locked bench lets through at
+       four lanes, each of which it must reject
    * - ``make equiv-x4``, ``make test-equiv-x4``
      - equivalence of the derivative's final netlists with the patched RTL at four lanes, and a lane netlist with
        one gate changed, which must fail
@@ -117,7 +119,7 @@ slack checks, then the ECO on the routed top and the leakage recovery at both le
 slack checks, the leakage reports of releases 1.1 and 1.2, the project's own checks on release 1.0's layouts with
 their bad cases, and equivalence of both levels, the ECO and the recovered levels. For the four-lane derivative it
 runs the locked testbench's ten runs at four lanes through sign-off, the unit benches at four lanes, the
-derivative's own load-store bench with its bad case, the synthesis of both levels (the lane laid out to its
+derivative's own bench with its bad cases, the synthesis of both levels (the lane laid out to its
 views, which the top's synthesis reads), the trial top, both levels placed, sign-off's early checks on them and the
 floorplan check. CI lays out the two-lane levels, the ECO and the recovery to GDS, and the derivative's lane to
 GDS and its top to placement; the derivative's routed top, its whole sign-off runs and its other checks run in

@@ -89,3 +89,28 @@ test-links-x4: links-x4
 	$(call expect_failure,$(call X4_SHALLOW_RUN,loads,links_x4_loads_run),links_x4_loads,load stream)
 	$(call expect_failure,$(call X4_SHALLOW_RUN,stores,links_x4_stores_run),links_x4_stores,store stream)
 	$(call expect_failure,$(call X4_SHALLOW_RUN,behind,links_x4_behind_run),links_x4_behind,store behind)
+
+# The link bench's own cases must catch the three mutants that the locked bench lets through at four lanes, each an
+# edit of one line of a copy of the patched RTL: the sources' poison dropped from an operation's result (lane), a
+# poisoned load's length misread where it names its lanes, and the store buffer written at its write pointer in
+# every cycle (top)
+X4_MUTANT := $(TEST_CHECKS)/links_x4_mutant
+x4_mutant_rtl = $(subst $(ECO_SRC)/rtl/$(1).sv,$(X4_MUTANT)_$(2)/$(1).sv,$(ECO_RTL))
+# $(1) RTL file, $(2) case name, $(3) sed edit, $(4) bench test, $(5) expected failure
+define x4_mutant_case
+	@rm -rf $(X4_MUTANT)_$(2) && mkdir -p $(X4_MUTANT)_$(2) $(TEST_CHECKS)
+	@sed -e '$(3)' $(ECO_SRC)/rtl/$(1).sv > $(X4_MUTANT)_$(2)/$(1).sv
+	@test "$$(diff $(ECO_SRC)/rtl/$(1).sv $(X4_MUTANT)_$(2)/$(1).sv | grep -c '^>')" = 1 \
+		|| { echo "test-mutants-x4: the edit $(2) did not change exactly one line of $(1).sv"; exit 1; }
+	$(call expect_failure,($(call X4_LINKS,$(call x4_mutant_rtl,$(1),$(2)),+test=$(4),$(TEST_CHECKS)/links_x4_$(2)_run.log); \
+		status=$$?; sed -n 's/^BENCH FAIL: /FAIL /p' $(TEST_CHECKS)/links_x4_$(2)_run.log; exit $$status),links_x4_$(2),$(5))
+endef
+
+.PHONY: test-mutants-x4
+X4_EDIT_poison_sources := s/^\(      tag_a_poison\[p\] = \)operand_a\[p\]\.poison || operand_b\[p\]\.poison$$/\11\x27b0/
+X4_EDIT_load_lanes := s/^\(      err_lanes\[l\] = (5.(l) < \)read_length);$$/\1(read_length ^ 5\x27b01000));/
+X4_EDIT_store_write := s/^\(        write_enable\[i\] <= \)beat_done_next \&\& /\11\x27b1 \&\& /
+test-mutants-x4: $(ECO_SRC)/patched.txt
+	$(call x4_mutant_case,exu_lane,poison_sources,$(X4_EDIT_poison_sources),poison,lsu_st_err 0 on a store beat)
+	$(call x4_mutant_case,exu_lsu_load,load_lanes,$(X4_EDIT_load_lanes),poison,poisoned load of v22)
+	$(call x4_mutant_case,exu_lsu_store,store_write,$(X4_EDIT_store_write),full,store beat)

@@ -134,6 +134,36 @@ The top's electrical misses are one net: an ``OA332x1`` in the south band drives
 across the 111 um field (0.374 and 0.367 ns at SS against 0.32 ns). The top's drop is over its share on VDD only,
 at a clock buffer in the north band's top row.
 
+Coverage and mutants at four lanes
+----------------------------------
+
+Coverage and the mutants need every run to pass, so they were scored on the nine locked runs that pass at four
+lanes, in the variant ``-passing`` (``signoff run ... -D runs=_passing -D runs_set=passing --only
+bench,coverage,mutants``; all nine runs pass there):
+
+============== ======================================= =======================================
+Figure         exu_lane_x4                             exu_cluster_x4
+============== ======================================= =======================================
+lines          99.77%, 861 of 863                      99.88%, 1,721 of 1,723
+branches       99.13%, 343 of 346                      99.56%, 671 of 674
+mutants, all   29 of 30 caught (96.7%; 1 equivalent)   28 of 30 caught (93.3%; 2 equivalent)
+mutants,       18 of 20 caught (90%; 2 equivalent)     16 of 20 caught (80%; 2 equivalent)
+control
+============== ======================================= =======================================
+
+Three mutants of the "all" set survive at four lanes where none did at two, each a weakness of the locked bench
+at four lanes: in the lane, the sources' poison dropped from an operation's result (``exu_lane.sv`` line 617); at
+the top, bit 3 of a load's length inverted where the load names its failing lanes (``exu_lsu_load.sv`` line 280),
+and the store buffer written at its write pointer in every cycle (``exu_lsu_store.sv`` line 287). The
+derivative's own bench now has a case for each: a store buffer held full while the load-store unit keeps its
+credits (``+test=full``), and loads poisoned at a link-down, their error reports' lane masks for lengths 16, 2, 3
+and 9, and an addition of a poisoned register stored with ``lsu_st_err`` (``+test=poison``). Both pass on the RTL,
+and ``make test-mutants-x4`` runs them on a copy of the RTL with each mutant written in, which each rejects. The
+sign-off scores above count the locked bench alone, so the three stay survivors there. Of the control survivors, the lane's two in the
+divider's set-up and the top's one in the sequencer's reset are those of the two-lane block, which r15 found unable
+to change a port under legal inputs; the top has three more, in the store buffer's entry error, the load buffer's
+empty flag and a lane divider's finish.
+
 Benches at four lanes
 ---------------------
 
@@ -142,8 +172,19 @@ the locked links run's load rate 94.1% (the bench's own bound passes at the two-
 tell them apart). The derivative's own bench (``make links-x4``) streams 256 load beats in 264 cycles and 256 store
 beats in 267, each at one beat a cycle after its fill with no gap, and a store behind two and behind three stores
 waits 0 cycles. With the two-lane depths (``make test-links-x4``) the same bench fails every case: 295 and 391
-cycles, and a store behind three stores waits 4 cycles. The unit benches at four lanes pass (``make unit-x4``, 7
+cycles, and a store behind three stores waits 4 cycles. Its full-buffer case sends all 32 beats of eight stores as
+stored, with 16 of them held in the full buffer for 64 cycles, and its poison case (above) passes. The unit benches at four lanes pass (``make unit-x4``, 7
 benches).
+
+CI
+--
+
+``bash .ci/run`` passed 53 of 53 steps at 9761c6c from a clean clone with an empty HOME, in 1,546 s (26 minutes),
+on 4 threads, beside the derivative's sign-off runs. Of the derivative it ran the locked testbench's ten runs
+through sign-off (OPEN on the links run), the unit benches, the link bench and its bad case, synthesis of both
+levels with the lane laid out to its views, the trial top, placement of both levels and sign-off's early checks on
+them, and the floorplan check. Its placed derivative and trial top were byte-identical to those of this run on 8
+threads.
 
 Project checks on the derivative
 --------------------------------
