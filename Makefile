@@ -579,6 +579,32 @@ test-vt-report: $(KIT)/views.tsv
 	$(call expect_failure,$(call VT_BAD,vt_unparsed,good.def) --stage $(BAD_VT)/slvt.v,vt_unparsed,unreadable stage)
 	$(call expect_failure,$(call VT_BAD,vt_missing,good.def) --stage $(BAD_VT)/absent.def,vt_missing,unreadable stage)
 
+# Both readers of the cell-class table, the Vt report's and the leakage recovery's, must take the table and stop on
+# a bad one: a line with a third field, a missing header and a missing class
+BAD_CLASSES := $(TEST_CHECKS)/cell_classes
+CLASSES_PY = $(PYTHON) -c "import sys; sys.path.insert(0, 'scripts'); from cell_classes import read_patterns; \
+	read_patterns(sys.argv[1]); print('PASS cell classes')" $(1) || { echo "FAIL cell classes (Vt report)"; exit 1; }
+CLASSES_TCL = echo 'source flow/cell_classes.tcl; read_cell_classes $(1) {sequential "buffers and inverters"}; \
+	puts "PASS cell classes"' | tclsh /dev/stdin || { echo "FAIL cell classes (recovery)"; exit 1; }
+.PHONY: test-cell-classes
+test-cell-classes:
+	@mkdir -p $(BAD_CLASSES)
+	@($(call CLASSES_PY,scripts/cell_classes.tsv)) && ($(call CLASSES_TCL,scripts/cell_classes.tsv)) \
+		|| { echo "test-cell-classes: the project's table must pass"; exit 1; }
+	@sed '3s/$$/\textra/' scripts/cell_classes.tsv > $(BAD_CLASSES)/extra_field.tsv
+	@sed '1d' scripts/cell_classes.tsv > $(BAD_CLASSES)/no_header.tsv
+	@grep -v '^sequential' scripts/cell_classes.tsv > $(BAD_CLASSES)/no_sequential.tsv
+	@for table in extra_field no_header no_sequential; do \
+		test "$$(cmp -s scripts/cell_classes.tsv $(BAD_CLASSES)/$$table.tsv; echo $$?)" = 1 \
+			|| { echo "test-cell-classes: $$table.tsv is the project's table"; exit 1; }; \
+	done
+	$(call expect_failure,($(call CLASSES_PY,$(BAD_CLASSES)/extra_field.tsv)),classes_py_extra,cell classes (Vt report))
+	$(call expect_failure,($(call CLASSES_PY,$(BAD_CLASSES)/no_header.tsv)),classes_py_header,cell classes (Vt report))
+	$(call expect_failure,($(call CLASSES_PY,$(BAD_CLASSES)/no_sequential.tsv)),classes_py_class,cell classes (Vt report))
+	$(call expect_failure,($(call CLASSES_TCL,$(BAD_CLASSES)/extra_field.tsv)),classes_tcl_extra,cell classes (recovery))
+	$(call expect_failure,($(call CLASSES_TCL,$(BAD_CLASSES)/no_header.tsv)),classes_tcl_header,cell classes (recovery))
+	$(call expect_failure,($(call CLASSES_TCL,$(BAD_CLASSES)/no_sequential.tsv)),classes_tcl_class,cell classes (recovery))
+
 REFILL_BAD = $(PYTHON) scripts/check_refill.py --top exu_cluster --clock core_clk $(KIT_LEFS) \
 	--def $(BAD_REFILL)/$(1) --netlist $(BAD_REFILL)/$(2)
 REFILL_PINS = $(PYTHON) scripts/refill_pins.py --def $(BAD_REFILL)/$(1) --out $(TEST_CHECKS)/$(2).rst
@@ -1037,7 +1063,7 @@ $(KIT)/vt_twins.tsv: $(KIT)/views.tsv scripts/vt_twins.py
 
 # The recovery decides in a session with the layout's parasitics, and its swaps are then made on a fresh copy of
 # the start, since extraction drops the router's patches from the database in memory
-RECOVER_FLOW := flow/recover.tcl flow/recover_settings.tcl scripts/cell_classes.tsv $(ROUTE_FLOW) $(PNR_OPTIONS) \
+RECOVER_FLOW := flow/recover.tcl flow/recover_settings.tcl flow/cell_classes.tcl scripts/cell_classes.tsv $(ROUTE_FLOW) $(PNR_OPTIONS) \
 	flow/common.tcl flow/settings.tcl flow/kit.tcl
 define recover_rules
 $(2)/recover.stamp: $(2)/start.odb $(KIT)/vt_twins.tsv $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE

@@ -85,6 +85,9 @@ Commands
      - the generated refill pin table in doc/, from the top's final layout
    * - ``make unit``
      - the unit benches
+   * - ``make test-cell-classes``
+     - the cell-class table that the Vt report and the leakage recovery both read, and three bad tables that each
+       reader must reject
    * - ``make test-bench``, ``make test-signoff-scripts`` and the other ``test-*`` targets
      - each check's bad inputs, which it must reject
    * - ``make pictures``

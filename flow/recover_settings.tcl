@@ -15,25 +15,7 @@ set recovery_keep_port_paths [dict get {exu_lane 1 exu_cluster 0} $level]
 
 # Cell classes from the Vt report's own table. Its patterns match from the start of the name, so they serve for the
 # whole master name as well.
-set class_table scripts/cell_classes.tsv
-set handle [open $class_table]
-set lines [split [string trimright [read $handle] "\n"] "\n"]
-close $handle
-if {[lindex $lines 0] ne "class\tpattern"} {
-  error "recover: $class_table has no header line"
-}
-set class_patterns {}
-foreach line [lrange $lines 1 end] {
-  set fields [split $line "\t"]
-  if {[llength $fields] != 2 || [dict exists $class_patterns [lindex $fields 0]]} {
-    error "recover: unparsed line in $class_table: $line"
-  }
-  dict set class_patterns {*}$fields
-}
-foreach class {sequential "buffers and inverters"} {
-  if {![dict exists $class_patterns $class]} {
-    error "recover: no $class pattern in $class_table"
-  }
-}
+source flow/cell_classes.tcl
+set class_patterns [read_cell_classes scripts/cell_classes.tsv {sequential "buffers and inverters"}]
 set recovery_sequential [dict get $class_patterns sequential]
 set recovery_buffers [dict get $class_patterns "buffers and inverters"]

@@ -1,0 +1,25 @@
+# The cell classes' name patterns, from the Vt report's own table (scripts/cell_classes.tsv)
+# Each pattern matches from the start of a cell's name. A table without its header, with a line that is not a class
+# and a pattern, with a class twice, or without a class that the caller needs stops the caller.
+proc read_cell_classes {path needed} {
+  set handle [open $path]
+  set lines [split [string trimright [read $handle] "\n"] "\n"]
+  close $handle
+  if {[lindex $lines 0] ne "class\tpattern"} {
+    error "cell classes: $path has no header line"
+  }
+  set patterns {}
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line "\t"]
+    if {[llength $fields] != 2 || [dict exists $patterns [lindex $fields 0]]} {
+      error "cell classes: unparsed line in $path: $line"
+    }
+    dict set patterns {*}$fields
+  }
+  foreach class $needed {
+    if {![dict exists $patterns $class]} {
+      error "cell classes: no $class pattern in $path"
+    }
+  }
+  return $patterns
+}

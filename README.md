@@ -70,6 +70,8 @@ The two-lane releases rebuild to the same outputs after the build option (r22, "
 | IR drop VDD / VSS | lane 1.097% / 1.270% (1.4%), top **0.616%** / 0.594% (0.6%), lanes at 19.6 mW each | r22 |
 | Router violations, DRC, LVS | 0 at both levels, pass, pass; global route leaves 9 edges one track over at the top | r22 |
 | Throughput, chain, wake, load rate | 97.5%, 95.2%, 5 cycles, 94.1%; own bench: 256 beats in 264 (loads) and 267 (stores) cycles | r22 |
+| Coverage, lines / branches (nine passing runs) | lane 99.77% / 99.13%, top 99.88% / 99.56% | r22 |
+| Mutants, all / control (nine passing runs) | lane 29 of 30 / 18 of 20, top 28 of 30 / 16 of 20; the derivative's own bench catches the three "all" survivors | r22 |
 | Sign-off | OPEN at both levels: the locked links run (bench, coverage, mutants, gatesim), and at the top IR on VDD, 2 slew pins and levels | r22 |
 
 ## Releases
