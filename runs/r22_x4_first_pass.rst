@@ -211,3 +211,14 @@ lists and 8 synthesis logs and summaries (which name the checkout's path and the
 netlists made from it are identical. e906296 also writes ``defines.txt`` in two folders, which 1dff3b2 has not. At
 e906296 ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS on all five configurations and all 27 of the
 project's checks passed, in 83 minutes beside the derivative's runs.
+
+Findings from the review of release 1.2
+---------------------------------------
+
+The recovery's cell classes now come from the Vt report's own table, ``scripts/cell_classes.tsv``, which the Vt
+report (``scripts/cell_classes.py``) and the recovery (``flow/cell_classes.tcl``) both read and stop on when it is
+bad; ``make test-cell-classes`` shows both readers taking the project's table and rejecting a table with a third
+field, one without its header and one without a class. The recovered top's equivalence job is written by the
+equivalence template with the recovered lane's own Liberty. The five Vt reports of 1dff3b2 and e906296 (which has
+both changes) are byte-identical, as are both levels' swap lists and final DEFs of the recovery among the 357
+identical files above, and ``make equiv-lkg`` passed in CI at 9761c6c.
