@@ -180,7 +180,8 @@ CI
 --
 
 ``bash .ci/run`` passed 53 of 53 steps at 9761c6c from a clean clone with an empty HOME, in 1,546 s (26 minutes),
-on 4 threads, beside the derivative's sign-off runs. Of the derivative it ran the locked testbench's ten runs
+on 4 threads, beside the derivative's sign-off runs, and 55 of 55 at 10d6d6b, with the derivative's mutant cases
+and the cell-class tables added, in 1,407 s (23 minutes), beside the clean-checkout run below. Of the derivative it ran the locked testbench's ten runs
 through sign-off (OPEN on the links run), the unit benches, the link bench and its bad case, synthesis of both
 levels with the lane laid out to its views, the trial top, placement of both levels and sign-off's early checks on
 them, and the floorplan check. Its placed derivative and trial top were byte-identical to those of this run on 8
@@ -211,6 +212,11 @@ lists and 8 synthesis logs and summaries (which name the checkout's path and the
 netlists made from it are identical. e906296 also writes ``defines.txt`` in two folders, which 1dff3b2 has not. At
 e906296 ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS on all five configurations and all 27 of the
 project's checks passed, in 83 minutes beside the derivative's runs.
+
+At 10d6d6b, the last commit that changes a script, CI's clean build was compared with 1dff3b2's the same way: 375
+files in both (CI builds no ECO views or GDS), 324 identical, among them the final DEFs of all five
+configurations, both levels' synthesized netlists and the recovery's swap lists; the 51 that differ are 31
+stamps, 8 run times, 3 file lists, 8 synthesis logs and the patched package.
 
 Findings from the review of release 1.2
 ---------------------------------------
