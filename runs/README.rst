@@ -289,7 +289,7 @@ run has a short record beside this table.
      - 0
      - 281.34 x 140.67 die
    * - `r22 <r22_x4_first_pass.rst>`__
-     - cc99159, 9761c6c
+     - cc99159, 9761c6c, 0f91211
      - exu_lane_x4, exu_cluster_x4 (release 2.0, 4 lanes)
      - first full pass: trial top, both levels to GDS, whole sign-off runs (OPEN), the project's checks
      - +16.8 / +109.2

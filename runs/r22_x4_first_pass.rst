@@ -228,3 +228,17 @@ field, one without its header and one without a class. The recovered top's equiv
 equivalence template with the recovered lane's own Liberty. The five Vt reports of 1dff3b2 and e906296 (which has
 both changes) are byte-identical, as are both levels' swap lists and final DEFs of the recovery among the 357
 identical files above, and ``make equiv-lkg`` passed in CI at 9761c6c.
+
+Clean-checkout run
+------------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_FLAGS_X4=--record`` ran from a clean checkout of 0f91211 on the
+pinned 4 threads and exited 0 after 106 minutes, beside CI: SIGNOFF PASS at the release bars on all five
+two-lane configurations, SIGNOFF OPEN on ``exu_lane_x4-all`` (22 checks pass; open: bench, coverage, mutants,
+gatesim) and ``exu_cluster_x4-all`` (21 pass; open: bench, coverage, mutants, gatesim, ir, electrical, levels),
+with the lock check not applicable outside the project's own folder, and all 41 of the project's checks passing,
+the derivative's 14 among them. Its derivative's final DEFs, netlists, views and GDS are byte-identical to those of
+this run on 8 threads (the GDS without its write dates), so every figure above holds at the pinned thread count,
+and its figures are the derivative's rows of runs/signoff.csv. Its two-lane build against 1dff3b2's: 411 files in
+both, 360 identical; the 51 that differ are the kinds listed under "Two-lane outputs".
+

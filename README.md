@@ -56,8 +56,10 @@ The derivative builds release 1.1's RTL with `EXU_LANES=4` (`LANES` = 4) in buil
 build/exu_cluster_x4, with 16-beat load and store buffers, its own outline, lane shape, trial top and sign-off
 settings (`signoff/exu_lane_x4.toml`, `signoff/exu_cluster_x4.toml`). Part 1, the build option, the trial top,
 synthesis, the outline and a first full pass at both levels, is done; closure to SIGNOFF PASS, the leakage recovery
-and the release follow. Figures are from the first full pass, r22: layouts of cc99159, sign-off runs at 9761c6c.
-The two-lane releases rebuild to the same outputs after the build option (r22, "Two-lane outputs").
+and the release follow. Figures are from the first full pass, r22: layouts of cc99159, sign-off runs at 9761c6c,
+repeated byte for byte by `make signoff` from a clean checkout of 0f91211, which also gave SIGNOFF PASS on the five
+two-lane configurations at the release bars. The two-lane releases rebuild to the same outputs after the build
+option (r22, "Two-lane outputs").
 
 | Figure | Result at four lanes | Run |
 |---|---|---|
