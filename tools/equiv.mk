@@ -75,7 +75,7 @@ $$($(1)_EQUIV)/job.yaml: constraints/$(2)/func.sdc tools/equiv_job.tcl $(BUILD)/
 	tclsh tools/equiv_job.tcl $(2) constraints/$(2)/func.sdc $(EQUIV_BUDGET) $$(THREADS) $$@ $$$$libraries
 endef
 
-# A synthesized level: its netlist and hints
+# A synthesized level: its netlist and hints. $(1) is the configuration, $(2) its design where the name differs.
 define equiv_level_rules
 $(1)_EQUIV := $(BUILD)/$(1)/equiv
 
@@ -94,9 +94,9 @@ $$($(1)_EQUIV)/in/st/hints.lec: $(BUILD)/$(1)/synth/netlist.v
 	@sed 's|^synthesize$$$$|synthesize -stages $$($(1)_EQUIV)/in/st|' $$(SYNTH_SCRIPT) > $$($(1)_EQUIV)/synth/script.tcl
 	@test "$$$$(diff $$(SYNTH_SCRIPT) $$($(1)_EQUIV)/synth/script.tcl | grep -c '^>')" = 1 \
 		|| (echo "equiv: no plain synthesize line in $$(SYNTH_SCRIPT)"; exit 1)
-	@$(SYNTH) $$($(1)_EQUIV)/synth/script.tcl $(1) $(1) $$($(1)_EQUIV)/synth/netlist.v constraints/$(1)/func.sdc \
-		$$(THREADS) $(BUILD)/$(1)/rtl.txt $(BUILD)/kit "$$(MACRO_LIBS_$(1))" "$$(BOXES_$(1))" \
-		> $$($(1)_EQUIV)/synth/log.txt 2>&1 || (tail -20 $$($(1)_EQUIV)/synth/log.txt; exit 1)
+	@$(SYNTH) $$($(1)_EQUIV)/synth/script.tcl $(or $(2),$(1)) $(or $(2),$(1)) $$($(1)_EQUIV)/synth/netlist.v \
+		constraints/$(or $(2),$(1))/func.sdc $$(THREADS) $(BUILD)/$(1)/rtl.txt $(BUILD)/kit "$$(MACRO_LIBS_$(1))" \
+		"$$(BOXES_$(1))" "$$(DEFINES_$(1))" > $$($(1)_EQUIV)/synth/log.txt 2>&1 || (tail -20 $$($(1)_EQUIV)/synth/log.txt; exit 1)
 	@cmp $$($(1)_EQUIV)/synth/netlist.v $(BUILD)/$(1)/synth/netlist.v \
 		|| (echo "equiv: the stages' run gave another netlist"; exit 1)
 endef
@@ -160,28 +160,9 @@ $(eval $(call equiv_rules,exu_cluster_lkg,$$(ECO_RTL),$(BUILD)/exu_cluster_eco1/
 equiv-lkg: equiv-exu_lane_lkg equiv-exu_cluster_lkg
 
 # Release 2.0, the four-lane derivative: each level against release 1.1's patched RTL built with the derivative's
-# defines, with the hints of its own synthesis. $(1) is the configuration, $(2) its design.
+# defines, with the netlist and hints of a synthesized level. $(1) is the configuration, $(2) its design.
 define equiv_build_option_rules
-$(1)_EQUIV := $(BUILD)/$(1)/equiv
-
-$$($(1)_EQUIV)/in/netlist.v: $(BUILD)/$(1)/$(EQUIV_STAGE).odb flow/write_netlist.tcl
-	@mkdir -p $$($(1)_EQUIV)/in
-	@echo "$(1): netlist of $(EQUIV_STAGE)"
-	@$$($(1)_ENV) NETLIST_STAGE=$(EQUIV_STAGE) FUNCTIONAL_NETLIST=$$($(1)_EQUIV)/in/netlist.v $(PNR) flow/write_netlist.tcl \
-		> $$($(1)_EQUIV)/netlist.log 2>&1 || (tail -30 $$($(1)_EQUIV)/netlist.log; exit 1)
-
-$$($(1)_EQUIV)/in/st/hints.lec: $(BUILD)/$(1)/synth/netlist.v
-	@rm -rf $$($(1)_EQUIV)/in/st $$($(1)_EQUIV)/synth && mkdir -p $$($(1)_EQUIV)/synth
-	@echo "$(1): synthesis stages"
-	@sed 's|^synthesize$$$$|synthesize -stages $$($(1)_EQUIV)/in/st|' $$(SYNTH_SCRIPT) > $$($(1)_EQUIV)/synth/script.tcl
-	@test "$$$$(diff $$(SYNTH_SCRIPT) $$($(1)_EQUIV)/synth/script.tcl | grep -c '^>')" = 1 \
-		|| (echo "equiv: no plain synthesize line in $$(SYNTH_SCRIPT)"; exit 1)
-	@$(SYNTH) $$($(1)_EQUIV)/synth/script.tcl $(2) $(2) $$($(1)_EQUIV)/synth/netlist.v constraints/$(2)/func.sdc \
-		$$(THREADS) $(BUILD)/$(1)/rtl.txt $(BUILD)/kit "$$(MACRO_LIBS_$(1))" "$$(BOXES_$(1))" "$$(DEFINES_$(1))" \
-		> $$($(1)_EQUIV)/synth/log.txt 2>&1 || (tail -20 $$($(1)_EQUIV)/synth/log.txt; exit 1)
-	@cmp $$($(1)_EQUIV)/synth/netlist.v $(BUILD)/$(1)/synth/netlist.v \
-		|| (echo "equiv: the stages' run gave another netlist"; exit 1)
-
+$$(eval $$(call equiv_level_rules,$(1),$(2)))
 $$(eval $$(call equiv_job_rule,$(1),$(2),$(BUILD)/$(1)/synth.stamp))
 $$(eval $$(call equiv_rules,$(1),$$$$(ECO_RTL),$(BUILD)/$(1)/synth.stamp))
 endef
