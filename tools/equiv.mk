@@ -107,20 +107,23 @@ $(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_job_rule,$(level),$(level),$
 $(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_rules,$(level),$$(RTL),$(BUILD)/$(level)/synth.stamp)))
 
 # The check must reject a netlist with one gate changed. Only exit 1 counts, since any other code is no answer.
-BAD_EQUIV := $(BUILD)/exu_cluster/equiv_bad
-test-equiv: $(exu_cluster_EQUIV)/job.yaml $(exu_cluster_EQUIV)/in/ref.v $(exu_cluster_EQUIV)/in/netlist.v \
-		$(exu_cluster_EQUIV)/in/st/hints.lec
-	@rm -rf $(BAD_EQUIV) && mkdir -p $(BAD_EQUIV)/in
-	cp $(exu_cluster_EQUIV)/job.yaml $(BAD_EQUIV)/
-	cp -r $(exu_cluster_EQUIV)/in/ref.v $(exu_cluster_EQUIV)/in/ref.v.boxes $(exu_cluster_EQUIV)/in/st $(BAD_EQUIV)/in/
-	sed '0,/^ AND2x2_ASAP7_75t_\([RL]\) /s// OR2x2_ASAP7_75t_\1 /' $(exu_cluster_EQUIV)/in/netlist.v > $(BAD_EQUIV)/in/netlist.v
-	@test "$$(diff $(exu_cluster_EQUIV)/in/netlist.v $(BAD_EQUIV)/in/netlist.v | grep -c '^>')" = 1 \
-		|| (echo "test-equiv: no AND2x2 to change"; exit 1)
-	@cd "$$(realpath -e $(BAD_EQUIV))" || exit 1; \
-	$(EQUIV) --config job.yaml > run.txt 2>&1; status=$$?; \
+# $(1) is the target, $(2) the configuration whose job, reference, hints and netlist it copies.
+define equiv_changed_gate_rule
+.PHONY: $(1)
+$(1): $$($(2)_EQUIV)/job.yaml $$($(2)_EQUIV)/in/ref.v $$($(2)_EQUIV)/in/netlist.v $$($(2)_EQUIV)/in/st/hints.lec
+	@rm -rf $(BUILD)/$(2)/equiv_bad && mkdir -p $(BUILD)/$(2)/equiv_bad/in
+	cp $$($(2)_EQUIV)/job.yaml $(BUILD)/$(2)/equiv_bad/
+	cp -r $$($(2)_EQUIV)/in/ref.v $$($(2)_EQUIV)/in/ref.v.boxes $$($(2)_EQUIV)/in/st $(BUILD)/$(2)/equiv_bad/in/
+	sed '0,/^ AND2x2_ASAP7_75t_\([RL]\) /s// OR2x2_ASAP7_75t_\1 /' $$($(2)_EQUIV)/in/netlist.v > $(BUILD)/$(2)/equiv_bad/in/netlist.v
+	@test "$$$$(diff $$($(2)_EQUIV)/in/netlist.v $(BUILD)/$(2)/equiv_bad/in/netlist.v | grep -c '^>')" = 1 \
+		|| (echo "$(1): no AND2x2 to change"; exit 1)
+	@cd "$$$$(realpath -e $(BUILD)/$(2)/equiv_bad)" || exit 1; \
+	$(EQUIV) --config job.yaml > run.txt 2>&1; status=$$$$?; \
 	tail -5 run.txt; \
-	if [ $$status -eq 1 ]; then echo "test-equiv: the changed netlist was rejected, as it must be"; \
-	else echo "test-equiv: expected exit 1 (not equivalent), got $$status"; exit 1; fi
+	if [ $$$$status -eq 1 ]; then echo "$(1): the changed netlist was rejected, as it must be"; \
+	else echo "$(1): expected exit 1 (not equivalent), got $$$$status"; exit 1; fi
+endef
+$(eval $(call equiv_changed_gate_rule,test-equiv,exu_cluster))
 
 # Release 1.1: the ECO's final netlist against the patched RTL. The ECO's netlist is release 1.0's with the
 # change written in, so the hints are the stages of release 1.0's synthesis.
@@ -171,21 +174,6 @@ $(eval $(call equiv_build_option_rules,exu_cluster_x4,exu_cluster))
 .PHONY: equiv-x4
 equiv-x4: equiv-exu_lane_x4 equiv-exu_cluster_x4
 
-# The derivative's check must reject its lane's netlist with one gate changed. Only exit 1 counts, since any other
-# code is no answer. (Against the two-lane RTL the lane's ports differ in width, which the checker refuses with
-# another code, so that is no test of it.)
-X4_EQUIV_BAD := $(BUILD)/exu_lane_x4/equiv_bad
-.PHONY: test-equiv-x4
-test-equiv-x4: $(exu_lane_x4_EQUIV)/job.yaml $(exu_lane_x4_EQUIV)/in/ref.v $(exu_lane_x4_EQUIV)/in/netlist.v \
-		$(exu_lane_x4_EQUIV)/in/st/hints.lec
-	@rm -rf $(X4_EQUIV_BAD) && mkdir -p $(X4_EQUIV_BAD)/in
-	cp $(exu_lane_x4_EQUIV)/job.yaml $(X4_EQUIV_BAD)/
-	cp -r $(exu_lane_x4_EQUIV)/in/ref.v $(exu_lane_x4_EQUIV)/in/ref.v.boxes $(exu_lane_x4_EQUIV)/in/st $(X4_EQUIV_BAD)/in/
-	sed '0,/^ AND2x2_ASAP7_75t_\([RL]\) /s// OR2x2_ASAP7_75t_\1 /' $(exu_lane_x4_EQUIV)/in/netlist.v > $(X4_EQUIV_BAD)/in/netlist.v
-	@test "$$(diff $(exu_lane_x4_EQUIV)/in/netlist.v $(X4_EQUIV_BAD)/in/netlist.v | grep -c '^>')" = 1 \
-		|| (echo "test-equiv-x4: no AND2x2 to change"; exit 1)
-	@cd "$$(realpath -e $(X4_EQUIV_BAD))" || exit 1; \
-	$(EQUIV) --config job.yaml > run.txt 2>&1; status=$$?; \
-	tail -5 run.txt; \
-	if [ $$status -eq 1 ]; then echo "test-equiv-x4: the changed netlist was rejected, as it must be"; \
-	else echo "test-equiv-x4: expected exit 1 (not equivalent), got $$status"; exit 1; fi
+# The derivative's check must reject its lane's netlist with one gate changed. (Against the two-lane RTL the lane's
+# ports differ in width, which the checker refuses with another code, so that is no test of it.)
+$(eval $(call equiv_changed_gate_rule,test-equiv-x4,exu_lane_x4))
