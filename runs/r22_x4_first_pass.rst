@@ -181,7 +181,8 @@ CI
 
 ``bash .ci/run`` passed 53 of 53 steps at 9761c6c from a clean clone with an empty HOME, in 1,546 s (26 minutes),
 on 4 threads, beside the derivative's sign-off runs, and 55 of 55 at 10d6d6b, with the derivative's mutant cases
-and the cell-class tables added, in 1,407 s (23 minutes), beside the clean-checkout run below. Of the derivative it ran the locked testbench's ten runs
+and the cell-class tables added, in 1,407 s (23 minutes), beside the clean-checkout run below, and 55 of 55 at
+d8b2f58, after the equivalence rules were merged, in 1,582 s (26 minutes). Of the derivative it ran the locked testbench's ten runs
 through sign-off (OPEN on the links run), the unit benches, the link bench and its bad case, synthesis of both
 levels with the lane laid out to its views, the trial top, placement of both levels and sign-off's early checks on
 them, and the floorplan check. Its placed derivative and trial top were byte-identical to those of this run on 8

@@ -144,7 +144,7 @@ list of make targets is in [Building and checking](doc/flow.rst).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command that CI calls, which passed 55 of 55 steps at 10d6d6b in 23 minutes (r22) |
+| `bash .ci/run` | the test command that CI calls, which passed 55 of 55 steps at d8b2f58 in 26 minutes (r22) |
 | `make signoff` | both levels to GDS, the ECO and the recovery, sign-off on all five, the derivative's two levels to GDS with their sign-off runs, then `make signoff-checks` |
 | `make signoff SIGNOFF_FLAGS=--release` | the same, held to the release bars |
 | `make handoff`, `make handoff-1.1`, `make handoff-1.2` | the hand-off set of each release (build/handoff, build/handoff_1.1, build/handoff_1.2) |
