@@ -20,7 +20,7 @@ STAGE_SCRIPT_1_floorplan := floorplan
 STAGE_SCRIPT_2_scan := scan_replace
 STAGE_SCRIPT_3_power := power
 STAGE_SCRIPT_4_global := place_global
-STAGE_FILES_4_global := flow/band_seeds.tcl
+STAGE_FILES_4_global := flow/band_seeds.tcl scripts/band_cut.py
 STAGE_SCRIPT_5_stitch := scan_stitch
 STAGE_SCRIPT_6_placed := place_detail
 
@@ -604,6 +604,25 @@ test-cell-classes:
 	$(call expect_failure,($(call CLASSES_TCL,$(BAD_CLASSES)/extra_field.tsv)),classes_tcl_extra,cell classes (recovery))
 	$(call expect_failure,($(call CLASSES_TCL,$(BAD_CLASSES)/no_header.tsv)),classes_tcl_header,cell classes (recovery))
 	$(call expect_failure,($(call CLASSES_TCL,$(BAD_CLASSES)/no_sequential.tsv)),classes_tcl_class,cell classes (recovery))
+
+# The bands' cut on a graph worked by hand: gates 1 and 2 lie between a south and a north register only and take
+# the north band, the least-south cut; gate 4 ends in the south band only and gate 5 starts there only, so both
+# are fixed in the south band; three nets cross. A line that is not understood and a cell out of range must stop it.
+BAD_CUT := $(TEST_CHECKS)/band_cut
+BAND_CUT = $(PYTHON) scripts/band_cut.py $(BAD_CUT)/$(1).graph $(BAD_CUT)/$(1).out || { echo "FAIL band cut"; exit 1; }
+.PHONY: test-band-cut
+test-band-cut:
+	@mkdir -p $(BAD_CUT)
+	@printf 'cells 8\nanchor 0 S\nanchor 3 S\nanchor 6 S\nanchor 7 N\nnet 0 1 5\nnet 1 2\nnet 2 7\nnet 3 4\nnet 7 4\nnet 4 6\nnet 5 6 7\n' \
+		> $(BAD_CUT)/good.graph
+	@printf '0 S\n1 N\n2 N\n3 S\n4 S\n5 S\n6 S\n7 N\nfixed 2\nmoved 0\ncut 3\n' > $(BAD_CUT)/good.expected
+	@($(call BAND_CUT,good)) && cmp $(BAD_CUT)/good.out $(BAD_CUT)/good.expected \
+		|| { echo "test-band-cut: the worked graph must give its worked bands"; exit 1; }
+	@echo "band cut: the worked graph gives its worked bands"
+	@sed 's/^net 3 4$$/link 3 4/' $(BAD_CUT)/good.graph > $(BAD_CUT)/unparsed.graph
+	@sed 's/^net 4 6$$/net 4 9/' $(BAD_CUT)/good.graph > $(BAD_CUT)/range.graph
+	$(call expect_failure,($(call BAND_CUT,unparsed)),band_cut_unparsed,band cut)
+	$(call expect_failure,($(call BAND_CUT,range)),band_cut_range,band cut)
 
 REFILL_BAD = $(PYTHON) scripts/check_refill.py --top exu_cluster --clock core_clk $(KIT_LEFS) \
 	--def $(BAD_REFILL)/$(1) --netlist $(BAD_REFILL)/$(2)

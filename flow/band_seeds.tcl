@@ -181,6 +181,16 @@ proc seed_bands {south_patterns north_patterns} {
     }
   }
 
+  # A configuration may take each other cell's band from the fewest nets across the field (scripts/band_cut.py)
+  # in place of its neighbours' vote, which counts neighbours, not nets, and leaves the cells of a chain between
+  # the bands on either side: in r23's first trial a store slice's active flag in the south band reached an error
+  # register in the north band through a gate that the vote had put in the north band and three after it in the
+  # south band, and the path crossed the field three times.
+  if {[info exists ::top_seed_cut] && $::top_seed_cut} {
+    band_cut $cells [array get side] $middle
+    array set side [band_cut_read $cells]
+  }
+
   # Places, spread over the band's rows and a few microns either way, by a fixed sequence so that runs repeat
   set state 12345
   set placed(N) 0
@@ -204,4 +214,183 @@ proc seed_bands {south_patterns north_patterns} {
   }
   puts "band_seeds: $anchors registers as anchors, [llength $cells] cells seeded, $placed(N) in the north band and\
     $placed(S) in the south band after $round rounds"
+  return [array get side]
+}
+
+# The cut's graph: each cell of the top by its index, the registers as anchors in their bands, and each signal
+# net of up to top_seed_cut_pins pins with its cells, its ports by the band they stand in and its lane pins by the
+# lane's edge they stand on. Wider nets (resets, scan enable, clock enables) are buffered in trees of their own.
+proc band_cut {cells sides middle} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach inst $cells {
+    set number($inst) $index
+    incr index
+  }
+  set graph [file join $::level_dir band_cut.graph]
+  set out [open $graph w]
+  puts $out "cells [llength $cells]"
+  foreach {inst band} $sides {
+    if {[info exists number($inst)] && [string first {$_} [seed_name $inst]] >= 0} {
+      puts $out "anchor $number($inst) $band"
+    }
+  }
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    if {[llength $iterms] + [llength $bterms] > $::top_seed_cut_pins || [llength $iterms] + [llength $bterms] < 2} {
+      continue
+    }
+    set driver -
+    set sinks {}
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      if {[info exists number($inst)]} {
+        set pin $number($inst)
+      } elseif {[[$inst getMaster] getType] eq "BLOCK"} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          error "band_cut: lane pin [$inst getName]/[[$iterm getMTerm] getName] has no shape"
+        }
+        set box [$inst getBBox]
+        set pin [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? "S" : "N"}]
+      } else {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $pin
+      } else {
+        lappend sinks $pin
+      }
+    }
+    foreach bterm $bterms {
+      set bpins [$bterm getBPins]
+      if {![llength $bpins]} {
+        error "band_cut: port [$bterm getName] is not placed"
+      }
+      set box [[lindex [[lindex $bpins 0] getBoxes] 0] getBox]
+      set pin [expr {[to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] > $middle ? "N" : "S"}]
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver $pin
+      } else {
+        lappend sinks $pin
+      }
+    }
+    if {[llength $sinks] && [llength [lsort -unique [concat $sinks [list $driver]]]] >= 2} {
+      puts $out "net $driver $sinks"
+      incr nets
+    }
+  }
+  close $out
+  set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+  exec $python scripts/band_cut.py $graph [file join $::level_dir band_cut.out]
+  puts "band_cut: $nets nets among [llength $cells] cells"
+}
+
+proc band_cut_read {cells} {
+  set handle [open [file join $::level_dir band_cut.out]]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  if {[llength $lines] != [llength $cells] + 3 || ![regexp {^fixed (\d+)$} [lindex $lines end-2] -> fixed] ||
+      ![regexp {^moved (\d+)$} [lindex $lines end-1] -> moved] || ![regexp {^cut (\d+)$} [lindex $lines end] -> weight]} {
+    error "band_cut: [llength $lines] lines for [llength $cells] cells, or no count of fixed and moved gates or cut"
+  }
+  set sides {}
+  set count(N) 0
+  set count(S) 0
+  foreach inst $cells line [lrange $lines 0 end-3] {
+    lassign $line number band
+    lappend sides $inst $band
+    incr count($band)
+  }
+  puts "band_cut: $fixed gates placed by their paths' ends, $moved moves to loads' or drivers' bands, $weight nets\
+    cross the field, $count(N) cells in the north band and $count(S) in the south band"
+  return $sides
+}
+
+# Regions that hold each seeded cell in its band while the first placement spreads the cells. Spreading pushes
+# cells out of a band that is fuller than the target density, and with the field closed they land in the other
+# band: at four lanes (r22) 822 of the 6,174 registers seeded in the south band were placed in the north band, and
+# the worst paths at placement ran from a slice's entry in one band to its input gate in the other. The south
+# band's regions leave out the refill stages' own regions, since a cell belongs to one region only. The regions
+# stay through the timing-driven placement (flow/place_detail.tcl) and are removed before repair, so that the
+# buffers that repair adds have the whole core.
+proc band_regions {sides bands} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set lane_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend lane_boxes [$inst getBBox]
+    }
+  }
+  set field_y0 [tcl::mathfunc::min {*}[lmap box $lane_boxes {$box yMin}]]
+  set field_y1 [tcl::mathfunc::max {*}[lmap box $lane_boxes {$box yMax}]]
+  set halo [to_dbu $::macro_halo]
+  set south_top [expr {$field_y0 - $halo}]
+  set north_bottom [expr {$field_y1 + $halo}]
+
+  # The south band cut into rectangles along the refill regions' edges, less those inside a refill region
+  set taken {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set xs [list [$core xMin] [$core xMax]]
+  set ys [list [$core yMin] $south_top]
+  foreach box $taken {
+    lassign $box x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys [expr {min($y0, $south_top)}] [expr {min($y1, $south_top)}]
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set regions {}
+  set boxes 0
+  if {"S" in $bands} {
+    set south [odb::dbRegion_create $block band_south]
+    lappend regions $south
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+      for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+        set x0 [lindex $xs $i]
+        set x1 [lindex $xs [expr {$i + 1}]]
+        set y0 [lindex $ys $j]
+        set y1 [lindex $ys [expr {$j + 1}]]
+        set inside 0
+        foreach box $taken {
+          lassign $box tx0 ty0 tx1 ty1
+          if {$x0 >= $tx0 && $x1 <= $tx1 && $y0 >= $ty0 && $y1 <= $ty1} {
+            set inside 1
+          }
+        }
+        if {!$inside} {
+          odb::dbBox_create $south $x0 $y0 $x1 $y1
+          incr boxes
+        }
+      }
+    }
+  }
+  if {"N" in $bands} {
+    set north [odb::dbRegion_create $block band_north]
+    lappend regions $north
+    odb::dbBox_create $north [$core xMin] $north_bottom [$core xMax] [$core yMax]
+  }
+
+  set count(N) 0
+  set count(S) 0
+  foreach {inst band} $sides {
+    if {[$inst getRegion] ne "NULL" || $band ni $bands} {
+      continue
+    }
+    [expr {$band eq "S" ? $south : $north}] addInst $inst
+    incr count($band)
+  }
+  puts "band_seeds: $count(N) cells held in the north band and $count(S) in the south band ($boxes boxes) for\
+    placement"
+  return $regions
 }

@@ -8,7 +8,11 @@ set density [expr {$level eq "exu_cluster" ? $top_place_density : $place_density
 if {$level eq "exu_cluster" && [info exists top_seed_south]} {
   # A configuration that names the south band's registers starts its cells in their bands
   source flow/band_seeds.tcl
-  seed_bands $top_seed_south $top_seed_north
+  set sides [seed_bands $top_seed_south $top_seed_north]
+  # A configuration may hold the cells in their bands while they spread, here and in the timing-driven placement
+  if {[info exists top_band_regions] && [llength $top_band_regions]} {
+    band_regions $sides $top_band_regions
+  }
   global_placement -density $density -skip_initial_place
 } else {
   global_placement -density $density

@@ -21,11 +21,19 @@ set strap_width_m9_top 1.68
 # The first pass at the taller south band left 23 gcell edges over capacity on M6 and M7 along the south edge's
 # pins (r22), at the two-lane block's top density of 0.80
 set top_place_density 0.75
+# Each gate takes its band from its paths' ends and the fewest nets across the field (scripts/band_cut.py), over
+# signal nets of up to 200 pins, and placement holds every cell in the band that it starts in (flow/band_seeds.tcl,
+# flow/place_detail.tcl). In r22 the neighbours' vote and free spreading left the placed top at -77.7 ps. In the
+# trials of r23 on the same outline the cut alone gave -285.3 ps, since more cells then started in the full south
+# band and spreading pushed them into the north band; the bands held through the timing-driven placement gave
+# -24.9 ps, but -254.9 ps with another of the placer's random draws; with the placement keeping no buffers of its
+# own and a setup repair after it, all three draws met timing.
+set top_seed_cut 1
+set top_seed_cut_pins 200
+set top_band_regions {S N}
 
 # Global routing
-# In r22 global routing left one track over on 7 to 9 gcell edges, each on M6 or M7 in the gcells just inside a
-# lane's north or south edge, where the lane's abstract closes M2 to M6 and the band's rows beside it are full with
-# the lanes' pins and the nets that cross the field on M7. The detailed router took those routes without a signal
-# violation. The first pass therefore goes on to detailed routing with them; its record lists them.
-set grt_allow_congestion 1
+# In r22 global routing left one track over on 7 to 9 gcell edges just inside the lanes' north and south edges, and
+# the derivative's flow allowed that overflow. With the cells held in their bands (above) the trial of r23 routed
+# globally without overflow, so the router again stops on any.
 
