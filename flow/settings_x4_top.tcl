@@ -17,6 +17,14 @@ set cts_trim_slew 52
 set strap_width_top 2.0
 set strap_width_m9_top 1.68
 
+# The north band's rows reach M7 only through its own M5 and M6 too, and the regular straps give it one of each net
+# (VDD at 129.6 and VSS at 135.0 um from the core's bottom edge). r22 dropped 4.31 mV on VDD at a clock buffer in
+# the band's top row, 7.8 um from its VDD strap, over the top's 4.2 mV share, and r23, with the band's cells held
+# there and packed towards its top, 5.11 mV. The band gets straps of its own, as the south band has: VDD at 133.2
+# and 136.8 um, so that every row is within 1.8 um of a VDD strap, and VSS at 131.4 and 138.06 um (the highest
+# offset at which a strap fits the core), between them.
+lappend band_straps_m6_top 131.4 VSS 133.2 VDD 136.8 VDD 138.06 VSS
+
 # Placement
 # The first pass at the taller south band left 23 gcell edges over capacity on M6 and M7 along the south edge's
 # pins (r22), at the two-lane block's top density of 0.80
