@@ -288,7 +288,8 @@ seeds 1 to 3). Flow runs are named as in ``runs/``.
        clock check hold
      - The trial top (``make trial-x4``, r22): registers at 367.7 ps, lane 0's chain 134.7 ps, output ports with
        +107.0 to +289.4 ps at that insertion; the four-lane lane's final insertion 197.7 ps against 275 ps
-       (``make check-clocks-exu_lane_x4``, r22)
+       (``make check-clocks-exu_lane_x4``, r22). With the top's placement of r23 the trial gives 366.2 and
+       126.5 ps, a limit of 281.7 ps, so 275 ps holds (r23)
    * - X4-5
      - The dispatch decision is combinational from the sleep controller's usable bits and the buffers' state into
        one register a lane, now up to 105 um from the middle, and no register can be added, since the wake overhead
@@ -298,5 +299,6 @@ seeds 1 to 3). Flow runs are named as in ``runs/``.
        the load-store unit start by the sequencer's head in the top's placement; its last gating is not copied,
        since every lane met the decision with more than 70 ps to spare; no stage is added
      - The trial top's worst paths after its tree (r22): dispatch into lanes 0 to 3 at +72.4, +105.0, +102.0 and
-       +83.6 ps; the final top meets setup at SS with +101.3 ps (r22)
+       +83.6 ps; the final top meets setup at SS with +101.3 ps (r22). With the top's placement of r23: +117.9 to
+       +135.5 ps in the trial, and the final top meets setup at SS with +109.6 ps (r23)
 

@@ -88,6 +88,9 @@ Commands
    * - ``make test-cell-classes``
      - the cell-class table that the Vt report and the leakage recovery both read, and three bad tables that each
        reader must reject
+   * - ``make test-band-cut``
+     - the four-lane top's band assignment (``scripts/band_cut.py``) on a graph worked by hand, and a graph with a
+       line it cannot read and one with a cell out of range, which it must reject
    * - ``make test-bench``, ``make test-signoff-scripts`` and the other ``test-*`` targets
      - each check's bad inputs, which it must reject
    * - ``make pictures``
@@ -98,7 +101,9 @@ Commands
        trial clock tree and its worst paths (``build/exu_cluster_x4_trial/reports/trial_paths.txt``)
    * - ``make place-x4``, ``make lane-x4-route``, ``make top-x4-route``, ``make gds-x4``
      - the derivative's levels to placement, to their final stages with timing and views, and to GDS, in
-       ``build/exu_lane_x4`` and ``build/exu_cluster_x4``
+       ``build/exu_lane_x4`` and ``build/exu_cluster_x4``. The top's first placement gives each cell a band
+       (``flow/band_seeds.tcl`` with ``scripts/band_cut.py``, which writes ``band_cut.graph`` and
+       ``band_cut.out`` in the top's folder), and both placements hold the cells there
    * - ``make bench-x4``, ``make unit-x4``, ``make links-x4``, ``make test-links-x4``, ``make test-mutants-x4``
      - the locked testbench's runs and the unit benches at four lanes, the derivative's own bench (link streams, a
        store behind stores, a full store buffer, loads poisoned at a link-down and their poison carried into a
@@ -158,7 +163,7 @@ Both levels after placement.
 .. image:: images/exu_cluster_x4_routed.png
    :alt: exu_cluster of the four-lane derivative, final layout
 
-The four-lane derivative's top as routed in run r22, on a 281.34 x 140.67 um die, with its four lanes between the
+The four-lane derivative's top as routed in run r23, on a 281.34 x 140.67 um die, with its four lanes between the
 north band (11.07 um) and the south band (17.28 um). Only the clock nets are drawn.
 
 .. image:: images/exu_lane_x4_routed.png
@@ -172,5 +177,5 @@ The four-lane lane as routed in r22, 67.878 x 110.16 um, with its four columns o
 .. image:: images/exu_lane_x4_placed.png
    :alt: exu_lane of the four-lane derivative after placement
 
-Both levels of the derivative after placement (r22).
+Both levels of the derivative after placement: the top from r23, the lane from r22 (unchanged since).
 

@@ -779,21 +779,39 @@ four more rows in the south band.
 - South band, 17.28 um (64 rows): 3,319 um\ :sup:`2`, 3,319 / (279.18 x 16.28) = 73%. The 288 refill wires still
   need 9.9 um of the band on M4 and M6.
 
+These r22 shares count the cells that spreading had pushed into the north band. With every cell held in its band
+(below) the final top of r23 has 1,263.1 um\ :sup:`2` in the north band (45%) and 3,854.9 um\ :sup:`2` in the
+south band (85%), and it still routes without a violation. The heights are not split anew for part 1, since the
+trial top and the lane's limit were taken on them; a split nearer the bands' content, such as 8.91 and 19.44 um,
+is open for closure.
+
 The lanes' edges, where their pins are, fall in the lower part of a 0.57 um global-route cell. With the south edge
-0.04 um below a cell's boundary the router overflowed the cells just inside the lanes (r22). Global routing of the
-final top still leaves one track over on 9 such edges, each in a gcell just inside a lane's edge, and the detailed
-router routes them without a violation (r22); this is open for the closure of release 2.0.
+0.04 um below a cell's boundary the router overflowed the cells just inside the lanes (r22). The first pass's
+global route still left one track over on 9 such edges (r22); once the top's cells were held in their bands
+(below) it routed globally without overflow (r23), and the derivative's flow again stops on any.
 
 **Where the top's cells go.** The lanes fill the field, and the placer's first, wire-length-only placement puts
 many cells over it, from where spreading pushes each to the nearer band. At four lanes that split paths between
 the bands: the store's write pointer sat in the north band and its slices' write enables in the south band, and
-the path crossed the 111 um field five times (-484.7 ps at placement, r22). The top's first placement therefore
-starts every register in its own band: the load-store unit, the refill stages, the lanes' load data, store data
-and error registers in the south band, under their own lane where they belong to one, and the rest in the north
-band. The dispatch decision's inputs from the load-store unit, the load buffer's count and the store buffer's
-reservations, start by the sequencer's head in the north band (X4-5), where they stay. Every other cell starts in
-the band of most of its neighbours. The placed top's worst path is then -77.7 ps (8.3% of the period), a store
-word's fan-out to the 16 entries of a slice, which the clock-tree stage's repair closes (+89.9 ps after it, r22).
+the path crossed the 111 um field five times (-484.7 ps at placement, r22). So the top's first placement starts
+every register in its own band: the load-store unit, the refill stages, the lanes' load data, store data and error
+registers in the south band, under their own lane where they belong to one, and the rest in the north band. The
+dispatch decision's inputs from the load-store unit, the load buffer's count and the store buffer's reservations,
+start by the sequencer's head in the north band (X4-5).
+
+Two things still took paths across the field more than once in the first pass (-77.7 ps at placement, r22). The
+other cells took the band of most of their neighbours, which counts neighbours, not nets, and left chains of gates
+between the bands on both sides. And the south band holds three quarters of the top's cells, so spreading pushed
+822 of the 6,174 registers seeded there into the north band, among them store entries whose input gates stayed in
+the south band. Since r23 each gate whose paths all start in one band, or all end in one band, takes that band,
+so that no path through it crosses the field more often than its ends need; the others take the band that makes
+the fewest nets cross, a minimum cut between the two bands' fixed cells, and a gate of the cut moves to its loads'
+band where they all share one (``scripts/band_cut.py``). Of the top's 22,949 cells 14,789 are placed by their
+paths' ends, and 132 nets cross the field. Both placements then hold every cell in the band that it starts in,
+and the timing-driven one keeps none of the buffers that it would add, since those would join no band and find no
+room; a setup repair after the design repair does their work. The placed top then meets timing at SS (r23), and
+in trials with three of the placer's random draws all three met it, where holding the bands with the placer's own
+buffers gave -24.9, -21.3 and -254.9 ps.
 
 **Pins.** The lane keeps the two-lane lane's pins and edges: 77 on its north edge on M5 (clock, reset, scan, the
 command and the clock enables, the clock pin at the middle) and 78 on its south edge on M5 (load and store data,
@@ -812,35 +830,45 @@ lane's own figure and one 30 ps root pad, as at two lanes, the four-lane lane's 
 **275 ps**, and the clock check holds its final layout to the same limit. The trial tree's figure moves with its
 placement: the same outline with M9 straps of 1.68 um in place of 2.0 um gave 412.6 ps and a chain of 138.2 ps,
 and the final top itself came out at 334.9 ps (r22), so the lower trial figure is taken. The four-lane lane's own
-figure is 197.7 ps at SS (r22), under both.
+figure is 197.7 ps at SS (r22), under both. The trial ran again with the top's placement of r23 (cells held in
+their bands, the north band's straps): its registers see 366.2 ps and lane 0's chain is 126.5 ps, which allow a
+lane tree of 239.7 ps and a limit of 281.7 ps, so 275 ps still holds; the final top of r23 comes out at 373.3 ps.
 
-The trial's worst paths after its tree, at SS with the boxes' budgets (r22):
+The trial's worst paths after its tree, at SS with the boxes' budgets, with the first pass's placement (r22, both
+M9 widths) and with the placement of r23 (1.68 um M9, cells held in their bands):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Paths
      - Setup (ps), 2.0 um M9
      - Setup (ps), 1.68 um M9
+     - Setup (ps), r23
    * - dispatch decision into lanes 0, 1, 2, 3
      - +72.4, +105.0, +102.0, +83.6
      - +106.0, +163.1, +120.8, +96.4
+     - +120.6, +135.5, +129.8, +117.9
    * - into the load-store unit
      - +50.3
      - +70.0
+     - +64.3
    * - across the south band (refill, first stage)
      - +133.1
      - +132.1
+     - +130.7
    * - outputs ``iss_*``, ``lsu_*``, ``refill_out_*``
      - +227.0, +128.0, +109.1
      - +176.9, +107.0, +127.0
+     - +206.0, +152.2, +135.8
    * - outputs ``pm_*``
      - +344.2
      - +289.4
+     - +271.0
    * - whole top, setup and hold
      - +50.3, +37.8
      - +61.4, +34.7
+     - +43.1, +48.3
 
 The dispatch decision reaches every lane with more than 70 ps to spare, so its last gating is not copied for each
 pair of lanes, and no stage is added to it, since the wake overhead is at its bound of 5 (X4-5).
@@ -852,7 +880,10 @@ rows and 4.46 mV on VDD in the north band, over the top's 4.2 mV share. That dro
 the M8 run to M9, which scale with the straps' width, and M8 and M9 carry no signals. So the four-lane top widens
 M8's pairs to 2.0 um (the pair's 1.1 um gap stays) and M9 to 1.68 um at its 5.4 um pitch, which keeps the deck's
 1.0 um between wide M9 straps (2.0 um there broke it on every strap, r22). The south band has one more M6 strap,
-seven in all, for its extra height.
+seven in all, for its extra height. The north band had only the regular 10.8 um pitch's one strap of each net,
+and its top row dropped 0.616% on VDD (r22), 0.729% once its cells were held in the band (r23); it now has four
+straps of its own, VSS at 131.4 and 138.06 um and VDD at 133.2 and 136.8 um from the core's bottom edge, so that
+every row is within 1.8 um of a VDD strap, and the top drops 0.550% on VDD and 0.594% on VSS (r23).
 
 
 Clocking

@@ -298,3 +298,14 @@ run has a short record beside this table.
      - 9 edges over at the top's global route; 0 after detailed route
      - 0
      - 281.34 x 140.67 die
+   * - `r23 <r23_x4_placement.rst>`__
+     - fe82ecc, 6920b8c
+     - exu_cluster_x4 (release 2.0, 4 lanes)
+     - the top's cells given and held in their bands, placed within the aim; top to GDS, its sign-off run (OPEN),
+       the derivative's checks
+     - met at placement; +109.6 at sign-off
+     - 0
+     - +15.4 (FF)
+     - 0 at the top's global route
+     - 0
+     - 281.34 x 140.67 die

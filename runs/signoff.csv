@@ -60,20 +60,20 @@ exu_cluster_x4-all,bench_chain_throughput_pct,95.2
 exu_cluster_x4-all,bench_cycles,8192
 exu_cluster_x4-all,bench_unit_throughput_pct,97.5
 exu_cluster_x4-all,bench_wake_overhead_cycles,5
-exu_cluster_x4-all,cell_area_um2,5165.14
+exu_cluster_x4-all,cell_area_um2,5118.03
 exu_cluster_x4-all,core_area_um2,38669.2
 exu_cluster_x4-all,die_area_um2,39576.1
 exu_cluster_x4-all,die_aspect_ratio,2
 exu_cluster_x4-all,excepted_endpoints,528
 exu_cluster_x4-all,exceptions,18
-exu_cluster_x4-all,hold_slack_ns,0.007681
+exu_cluster_x4-all,hold_slack_ns,0.015402
 exu_cluster_x4-all,max_delays_ns,10.938
 exu_cluster_x4-all,period_ns,0.938
-exu_cluster_x4-all,power_mw,98.6816
-exu_cluster_x4-all,setup_slack_ns,0.109188
+exu_cluster_x4-all,power_mw,101.524
+exu_cluster_x4-all,setup_slack_ns,0.109587
 exu_cluster_x4-all,synth_cells,22949
 exu_cluster_x4-all,timed_endpoints,33944
-exu_cluster_x4-all,wire_length_um,345640
+exu_cluster_x4-all,wire_length_um,261552
 exu_lane,bench_chain_throughput_pct,97.5
 exu_lane,bench_cycles,13778
 exu_lane,bench_load_rate_pct,48.5

@@ -11,7 +11,7 @@ on ASAP7 with RVT and LVT cells only (no SLVT) for 1,066 MHz (938 ps) at SS, 0.6
 The lane `exu_lane` is hardened once and placed twice (`LANES` = 2) under the top `exu_cluster`. The
 [specification](doc/plan.rst) derives the lane count and the outline, and [runs/](runs/README.rst) holds a record of
 every run that decided something. Releases 1.0, 1.1 and 1.2 are signed off. Release 2.0, a derivative with four
-lanes built from the same RTL, is open: its first full pass is done (below).
+lanes built from the same RTL, is open: its first full pass is done, and its top placed within its aim (below).
 
 <img src="doc/images/exu_cluster_routed.png" width="560" alt="exu_cluster final layout, two lanes">
 
@@ -56,25 +56,27 @@ The derivative builds release 1.1's RTL with `EXU_LANES=4` (`LANES` = 4) in buil
 build/exu_cluster_x4, with 16-beat load and store buffers, its own outline, lane shape, trial top and sign-off
 settings (`signoff/exu_lane_x4.toml`, `signoff/exu_cluster_x4.toml`). Part 1, the build option, the trial top,
 synthesis, the outline and a first full pass at both levels, is done; closure to SIGNOFF PASS, the leakage recovery
-and the release follow. Figures are from the first full pass, r22: layouts of cc99159, sign-off runs at 9761c6c,
-repeated byte for byte by `make signoff` from a clean checkout of 0f91211, which also gave SIGNOFF PASS on the five
-two-lane configurations at the release bars. The two-lane releases rebuild to the same outputs after the build
-option (r22, "Two-lane outputs").
+and the release follow. The first full pass is r22 (layouts of cc99159, sign-off runs at 9761c6c, repeated byte for
+byte by `make signoff` from a clean checkout of 0f91211, which also gave SIGNOFF PASS on the five two-lane
+configurations at the release bars). r23 placed the top within its aim: each of its cells now takes its band from
+its paths' ends and the fewest nets across the lane field, and placement holds it there (layouts of 6920b8c; the
+lane is r22's, unchanged). Figures marked r23 are the top's, from that run. The two-lane releases rebuild to the
+same outputs after the build option (r22, "Two-lane outputs"; r23).
 
 | Figure | Result at four lanes | Run |
 |---|---|---|
 | Cells, synthesized | lane 28,387 (3,550 registers), top 22,953 (8,031); block 136,501 against the plan's 138,000 | r22 |
 | Outline at 62% | die 281.34 x 140.67 um, **39,576.1 um2**, 2.00:1; lane 67.878 x 110.16 um | r22 |
-| Trial top | registers at 367.7 ps at SS, lane 0's chain 134.7 ps: lane insertion limit 275 ps; dispatch into the four lanes +72.4 to +105.0 ps | r22 |
-| Placement, worst setup at SS | lane -13.3 ps, top -77.7 ps (from -484.7 ps before the cells started in their bands) | r22 |
-| Setup at SS / hold at FF | lane +16.8 / +10.5 ps, top +109.2 / +7.7 ps, flat +12.9 ps (SS) / +10.6 ps (FF) | r22 |
-| Clock insertion at SS, port skew | lane 197.7 ps (limit 275), top 320.9 ps; port registers within 13.9 and 8.8 ps | r22 |
-| IR drop VDD / VSS | lane 1.097% / 1.270% (1.4%), top **0.616%** / 0.594% (0.6%), lanes at 19.6 mW each | r22 |
-| Router violations, DRC, LVS | 0 at both levels, pass, pass; global route leaves 9 edges one track over at the top | r22 |
+| Trial top | registers at 367.7 ps at SS, lane 0's chain 134.7 ps: lane insertion limit 275 ps; dispatch into the four lanes +72.4 to +105.0 ps; with r23's placement 366.2 and 126.5 ps (limit 281.7, so 275 holds), dispatch +117.9 to +135.5 ps | r22, r23 |
+| Placement, worst setup at SS | lane -13.3 ps (r22); top meets timing (r23; -77.7 ps in r22, -484.7 ps before the cells started in their bands) | r22, r23 |
+| Setup at SS / hold at FF | lane +16.8 / +10.5 ps (r22), top +109.6 / +15.4 ps, flat +12.9 ps (SS) / +11.0 ps (FF) | r22, r23 |
+| Clock insertion at SS, port skew | lane 197.7 ps (limit 275, r22), top 373.3 ps; top's port registers within 11.3 ps at SS | r22, r23 |
+| IR drop VDD / VSS | lane 1.097% / 1.270% (1.4%, r22), top 0.550% / 0.594% (0.6%), lanes at 19.6 mW each | r22, r23 |
+| Router violations, DRC, LVS | 0 at both levels, pass, pass; the top's global route has no overflow | r22, r23 |
 | Throughput, chain, wake, load rate | 97.5%, 95.2%, 5 cycles, 94.1%; own bench: 256 beats in 264 (loads) and 267 (stores) cycles | r22 |
 | Coverage, lines / branches (nine passing runs) | lane 99.77% / 99.13%, top 99.88% / 99.56% | r22 |
 | Mutants, all / control (nine passing runs) | lane 29 of 30 / 18 of 20, top 28 of 30 / 16 of 20; the derivative's own bench catches the three "all" survivors | r22 |
-| Sign-off | OPEN at both levels: the locked links run (bench, coverage, mutants, gatesim), and at the top IR on VDD, 2 slew pins and levels | r22 |
+| Sign-off | OPEN at both levels on the locked links run (bench, coverage, mutants, gatesim), and at the top on levels, since the lane's run is OPEN | r22, r23 |
 
 ## Releases
 
@@ -83,7 +85,7 @@ option (r22, "Two-lane outputs").
 | 1.0 | 912e327 | both levels from RTL to GDS | SIGNOFF PASS at both levels, also with `--release` ([r14](runs/r14_release.rst)) |
 | 1.1 | de09055 | functional ECO of the top on 1.0's routed database, 16 cells added | SIGNOFF PASS at the release bars at both levels and on the ECO ([r18](runs/r18_release.rst)) |
 | 1.2 | 1dff3b2 | leakage recovery at both levels, LVT cells swapped to their RVT twins | SIGNOFF PASS at the release bars on all five configurations ([r19](runs/r19_leakage.rst), [r20](runs/r20_release.rst)) |
-| 2.0 | open | four lanes from the same RTL: part 1 to a first full pass | OPEN at both levels ([r21](runs/r21_x4_first_outline.rst), [r22](runs/r22_x4_first_pass.rst)) |
+| 2.0 | open | four lanes from the same RTL: part 1 to a first full pass | OPEN at both levels ([r21](runs/r21_x4_first_outline.rst), [r22](runs/r22_x4_first_pass.rst), [r23](runs/r23_x4_placement.rst)) |
 
 In release 1.1, `pm_pdn_req[u]` rises in the second cycle of a sleep and the ID register reads 0x0E12, by a patch
 in eco/ and an ECO stage, so `make` still rebuilds release 1.0. Release 1.2 keeps 1.1's function. Its recovery stage
@@ -104,22 +106,23 @@ frozen goals, and the block's standard-cell leakage at SS under its target (r19,
 add the four-lane derivative beside the two-lane block, change documents, run records, a picture and mends, and
 the two-lane releases' outputs came out identical (r22).
 
-Closed for release 2.0, part 1 (r22): the build option (`EXU_LANES`, two-lane netlists unchanged), the
+Closed for release 2.0, part 1 (r22, r23): the build option (`EXU_LANES`, two-lane netlists unchanged), the
 16-beat links with their derivation and tests, the trial top and the lane's limit, synthesis and the outline, the
-four-lane floorplan, a first full pass of both levels to GDS with sign-off judged in both modes, the project's
-checks and equivalence on the derivative, and the review findings X4-1 to X4-5 with their tests.
+four-lane floorplan, placement of both levels within about 5% of the period (the top meets timing, r23), a first
+full pass of both levels to GDS with sign-off judged in both modes, the project's checks and equivalence on the
+derivative, and the review findings X4-1 to X4-5 with their tests. r23 also closed three items that r22 had left
+for closure: the top's VDD drop (north band straps), its two slew pins, and the global route's overflow.
 
 Open for release 2.0:
 - The locked bench's links run fails at four lanes: it expects `lsu_link_up` in D+14, the two-lane cycle, where
   the four-lane block raises it in D+10 as the interface specifies. Coverage and mutants are therefore scored on
   the other nine runs (the variant `-passing`), and gate simulation fails the same run.
-- The top's VDD drop, 0.616% against 0.6%, in the north band's top row; two pins over the slew limit on one net
-  across the lane field; the top therefore also fails `levels` on the lane's OPEN run.
-- The placed top misses by 77.7 ps (8.3% of the period, over the 5% aim); the tree stage's repair closes it.
-- Global routing of the top leaves one track over on 9 gcell edges just inside the lanes' edges; the derivative's
-  flow goes on to detailed routing, which leaves no violation.
+- The top therefore fails `levels` on the lane's OPEN run.
+- With its cells held in their bands the top's south band holds 85% of its free rows and the north band 45%
+  (r23); it routes without a violation, and a split of the rows nearer that content is open for closure.
+- The top's VSS drop, 4.16 mV (0.594%) against its 4.2 mV share (0.6%), leaves 0.04 mV (r22, r23).
 - The trial tree's insertion moves by tens of ps with its placement (327 to 413 ps on the outlines tried); the
-  lane's limit takes the lower figure on the final outline.
+  lane's limit takes the lower figure on the final outline, and r23's trial allows it too.
 - The die area, 39,576.1 um2, goes into the top's locked limits before closure.
 
 Open for releases 1.0 to 1.2:
