@@ -183,9 +183,9 @@ proc seed_bands {south_patterns north_patterns} {
 
   # A configuration may take each other cell's band from the fewest nets across the field (scripts/band_cut.py)
   # in place of its neighbours' vote, which counts neighbours, not nets, and leaves the cells of a chain between
-  # the bands on either side: in r23's first trial a store slice's active flag in the south band reached an error
-  # register in the north band through a gate that the vote had put in the north band and three after it in the
-  # south band, and the path crossed the field three times.
+  # the bands on either side: in a trial of r23 with the bands held, a store slice's active flag in the south band
+  # reached an error register in the north band through a gate that the vote had put in the north band and a run
+  # of gates after it in the south band, and the path crossed the field three times.
   if {[info exists ::top_seed_cut] && $::top_seed_cut} {
     band_cut $cells [array get side] $middle
     array set side [band_cut_read $cells]
