@@ -142,5 +142,16 @@ both levels, the four-state runs and equivalence of both final netlists with the
 Two-lane outputs
 ----------------
 
-The changed placement scripts take their two-lane branches unchanged at both two-lane levels (no seeds, no band
-regions), so the two-lane block's commands are those of r22.
+The changed placement scripts take their two-lane branches at both two-lane levels (no seeds, no band regions).
+CI's clean build of 1d3e781 was compared with release 1.2's build (1dff3b2) by ``scripts/compare_builds.py``:
+375 files in both (logs left out), 323 identical, among them the first and final placements and the final DEFs of
+both two-lane levels and of the recovery's levels; the 52 that differ are 31 stage stamps, 9 run times, 3 RTL file
+lists, 8 synthesis logs and the patched copy of the package, the kinds of r22. 78b128e, after CI, changes a
+comment in ``flow/band_seeds.tcl`` only: the derivative's first placement reran and came out byte-identical.
+
+CI
+--
+
+``bash .ci/run`` passed 56 of 56 steps at 1d3e781 from a clean clone with an empty HOME, in 1,541 s (26 minutes),
+on 4 threads, with ``make test-band-cut`` as its new step. Its derivative's first and timing-driven placements of
+the top, its trial top's placement and its lane's placement are byte-identical to this run's.

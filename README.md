@@ -61,7 +61,7 @@ byte by `make signoff` from a clean checkout of 0f91211, which also gave SIGNOFF
 configurations at the release bars). r23 placed the top within its aim: each of its cells now takes its band from
 its paths' ends and the fewest nets across the lane field, and placement holds it there (layouts of 6920b8c; the
 lane is r22's, unchanged). Figures marked r23 are the top's, from that run. The two-lane releases rebuild to the
-same outputs after the build option (r22, "Two-lane outputs"; r23).
+same outputs after the build option and after r23's placement change (r22 and r23, "Two-lane outputs").
 
 | Figure | Result at four lanes | Run |
 |---|---|---|
@@ -147,7 +147,7 @@ list of make targets is in [Building and checking](doc/flow.rst).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command that CI calls, which passed 55 of 55 steps at d8b2f58 in 26 minutes (r22) |
+| `bash .ci/run` | the test command that CI calls, which passed 56 of 56 steps at 1d3e781 in 26 minutes (r23) |
 | `make signoff` | both levels to GDS, the ECO and the recovery, sign-off on all five, the derivative's two levels to GDS with their sign-off runs, then `make signoff-checks` |
 | `make signoff SIGNOFF_FLAGS=--release` | the same, held to the release bars |
 | `make handoff`, `make handoff-1.1`, `make handoff-1.2` | the hand-off set of each release (build/handoff, build/handoff_1.1, build/handoff_1.2) |
