@@ -136,8 +136,17 @@ wire length 261,550 um (345,640) and power 101.52 mW (98.68). The lane's run is 
 
 The project's checks on the derivative all pass (``make signoff-checks`` with only ``SIGNOFF_CHECKS_X4``, 14 of
 14): the Vt report, the refill pass-through, the floorplan, both levels' clocks with the lane held to 275 ps,
-flat timing, both levels' views against their layouts (the top within 0.60 ps), both abstracts, the scan shift at
+flat timing, both levels' views against their layouts (the top within 1.06 ps), both abstracts, the scan shift at
 both levels, the four-state runs and equivalence of both final netlists with the patched RTL at four lanes.
+
+Timing views a corner a session
+-------------------------------
+
+The tool notes now warn that a block's timing views written with several corners loaded give the fast view the
+slow corner's delays, which hides hold misses at the top. ``flow/views.tcl`` was read for it: each view is written
+in a session of its own, which loads only that corner's Liberty and parasitics, and ``make check-views-*`` times
+each corner's view against its layout (both derivative levels pass, the top within 1.06 ps at SS, 0.71 ps at TT
+and 0.60 ps at FF, and the two-lane levels pass in CI). Nothing needed to change.
 
 Two-lane outputs
 ----------------
