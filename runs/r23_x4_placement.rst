@@ -164,3 +164,15 @@ CI
 ``bash .ci/run`` passed 56 of 56 steps at 1d3e781 from a clean clone with an empty HOME, in 1,541 s (26 minutes),
 on 4 threads, with ``make test-band-cut`` as its new step. Its derivative's first and timing-driven placements of
 the top, its trial top's placement and its lane's placement are byte-identical to this run's.
+
+Clean-checkout run
+------------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_FLAGS_X4=--record`` ran from a clean checkout of 510298d on the
+pinned 4 threads and exited 0 after 111 minutes: SIGNOFF PASS at the release bars on all five two-lane
+configurations, SIGNOFF OPEN on ``exu_lane_x4-all`` (22 checks pass; open: bench, coverage, mutants, gatesim) and
+``exu_cluster_x4-all`` (23 pass; open: bench, coverage, mutants, gatesim, levels), with the lock check not
+applicable outside the project's own folder, and all 41 of the project's checks passing, the derivative's 14 among
+them. Its derivative's final DEFs, netlists and timing views are byte-identical to this run's, and the rows that it
+recorded for the derivative are those of runs/signoff.csv.
+

@@ -60,7 +60,8 @@ and the release follow. The first full pass is r22 (layouts of cc99159, sign-off
 byte by `make signoff` from a clean checkout of 0f91211, which also gave SIGNOFF PASS on the five two-lane
 configurations at the release bars). r23 placed the top within its aim: each of its cells now takes its band from
 its paths' ends and the fewest nets across the lane field, and placement holds it there (layouts of 6920b8c; the
-lane is r22's, unchanged). Figures marked r23 are the top's, from that run. The two-lane releases rebuild to the
+lane is r22's, unchanged). Figures marked r23 are the top's, from that run; `make signoff` from a clean checkout of
+510298d repeated them byte for byte, with SIGNOFF PASS on the five two-lane configurations at the release bars. The two-lane releases rebuild to the
 same outputs after the build option and after r23's placement change (r22 and r23, "Two-lane outputs").
 
 | Figure | Result at four lanes | Run |
