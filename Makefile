@@ -607,7 +607,8 @@ test-cell-classes:
 
 # The bands' cut on a graph worked by hand: gates 1 and 2 lie between a south and a north register only and take
 # the north band, the least-south cut; gate 4 ends in the south band only and gate 5 starts there only, so both
-# are fixed in the south band; three nets cross. A line that is not understood and a cell out of range must stop it.
+# are fixed in the south band; three nets cross. A line that is not understood, a cell and an anchor out of range
+# must stop it.
 BAD_CUT := $(TEST_CHECKS)/band_cut
 BAND_CUT = $(PYTHON) scripts/band_cut.py $(BAD_CUT)/$(1).graph $(BAD_CUT)/$(1).out || { echo "FAIL band cut"; exit 1; }
 .PHONY: test-band-cut
@@ -621,8 +622,10 @@ test-band-cut:
 	@echo "band cut: the worked graph gives its worked bands"
 	@sed 's/^net 3 4$$/link 3 4/' $(BAD_CUT)/good.graph > $(BAD_CUT)/unparsed.graph
 	@sed 's/^net 4 6$$/net 4 9/' $(BAD_CUT)/good.graph > $(BAD_CUT)/range.graph
+	@sed 's/^anchor 6 S$$/anchor 8 S/' $(BAD_CUT)/good.graph > $(BAD_CUT)/anchor.graph
 	$(call expect_failure,($(call BAND_CUT,unparsed)),band_cut_unparsed,band cut)
 	$(call expect_failure,($(call BAND_CUT,range)),band_cut_range,band cut)
+	$(call expect_failure,($(call BAND_CUT,anchor)),band_cut_anchor,band cut)
 
 REFILL_BAD = $(PYTHON) scripts/check_refill.py --top exu_cluster --clock core_clk $(KIT_LEFS) \
 	--def $(BAD_REFILL)/$(1) --netlist $(BAD_REFILL)/$(2)

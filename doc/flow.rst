@@ -90,7 +90,7 @@ Commands
        reader must reject
    * - ``make test-band-cut``
      - the four-lane top's band assignment (``scripts/band_cut.py``) on a graph worked by hand, and a graph with a
-       line it cannot read and one with a cell out of range, which it must reject
+       line it cannot read, one with a cell and one with an anchor out of range, which it must reject
    * - ``make test-bench``, ``make test-signoff-scripts`` and the other ``test-*`` targets
      - each check's bad inputs, which it must reject
    * - ``make pictures``

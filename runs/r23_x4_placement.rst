@@ -42,7 +42,8 @@ What changed (fe82ecc)
   setup repair after the design repair buffers and sizes in its place.
 - With the cells held, global routing had no overflow, so the derivative's flow no longer allows any.
 - ``make test-band-cut`` runs the cut on a graph worked by hand, which it must match, and on a graph with a line
-  that it cannot read and one with a cell out of range, which it must reject; CI runs it.
+  that it cannot read, one with a cell and one with an anchor out of range, which it must reject; CI runs it (the
+  anchor case was added after CI's run of 1d3e781, and passes).
 
 Trials
 ------

@@ -116,6 +116,9 @@ def main():
                 sys.exit(f"band_cut: line {number} not understood: {line.strip()}")
     if cells is None:
         sys.exit("band_cut: no cell count")
+    for cell in anchors:
+        if not 0 <= cell < cells:
+            sys.exit(f"band_cut: anchor {cell} out of range")
 
     # Bands that each gate's paths start from and end in, as masks (1 south, 2 north), to a fixed point
     mask = {"S": 1, "N": 2}
@@ -205,10 +208,7 @@ def main():
     # gate whose loads all stand in one band moves there, and else one whose drivers all stand in one band: a path
     # from the other band then crosses at its input in place of its output, and one from the same band not at all.
     side = ["S" if value else "N" for value in south]
-    loads = [[] for _ in range(cells)]
-    for driver, sinks in nets:
-        if driver not in mask and driver != "-":
-            loads[int(driver)].extend(sinks)
+
     def bands(pins):
         return {pin if pin in mask else side[int(pin)] for pin in pins if pin != "-"}
     moved = 0
@@ -217,7 +217,7 @@ def main():
         for cell in range(cells):
             if cell in fixed:
                 continue
-            for pins in (loads[cell], inputs[cell]):
+            for pins in (outputs[cell], inputs[cell]):
                 found = bands(pins)
                 if len(found) == 1:
                     band = found.pop()
