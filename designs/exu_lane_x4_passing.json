@@ -1,98 +1,0 @@
-{
-  "top": "exu_lane",
-  "files": [
-    "build/exu_cluster_eco1/src/rtl/exu_pkg.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_alu.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_clock_gate.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_div.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fadd.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fmul.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fp_borrow_check.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fp_lzc.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fp_mod_rows.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fp_mod_tree.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fp_operand_check.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fp_res_check.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fp_res_sum.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fp_residue.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_lane.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_lane_wb.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_mul.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_rf_sram.sv"
-  ],
-  "inc": [],
-  "defines": {
-    "EXU_LANES": "4"
-  },
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 0.938,
-      "target_ns": 0.938
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "bench": {
-    "top": "exu_tb",
-    "files": [
-      "build/exu_cluster_eco1/src/rtl/exu_cfg_shadow.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_cluster.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_err.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_lsu.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_lsu_load.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_lsu_store.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_refill.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_reset_sync.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_ring.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_ring_node.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_seq.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_seq_decode.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_sleep.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_sync.sv",
-      "build/exu_cluster_eco1/src/model/exu_fault_pkg.sv",
-      "build/exu_cluster_eco1/src/model/fakeregfile_32x46.sv",
-      "build/exu_cluster_eco1/src/model/ICGx1_ASAP7_75t_R.sv",
-      "build/exu_cluster_eco1/src/model/exu_ref_pkg.sv",
-      "build/exu_cluster_eco1/src/tb/exu_tb.sv"
-    ],
-    "inc": [
-      "build/exu_cluster_eco1/src/tb"
-    ],
-    "instance": "dut.g_lane[0].u_lane",
-    "plusargs": [
-      "+test=workload",
-      "+test=directed",
-      "+test=faults",
-      "+test=sleep",
-      "+test=ring",
-      "+test=resets",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "build/exu_cluster_eco1/src/model/exu_ref_pkg.sv",
-  "macros": [
-    "fakeregfile_32x46"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/exu_lane/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_unit_throughput_pct",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
