@@ -844,10 +844,8 @@ signoff-checks:
 # on each of the five configurations, each top after the lane whose verdict it reads, and the project's own checks;
 # then the four-lane derivative's two levels and their sign-off runs. Each step runs even when one before it fails,
 # and any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release holds each run to
-# the release bars. The derivative is not released, so its runs take the flags without --release: what it misses is
-# listed in signoff/pending, which leaves its runs OPEN.
+# the release bars.
 SIGNOFF_FLAGS ?=
-SIGNOFF_FLAGS_X4 ?= $(filter-out --release,$(SIGNOFF_FLAGS))
 signoff: gds route top-route eco-signoff-inputs lkg-signoff-inputs x4-signoff-inputs
 	@status=0; \
 	$(SIGNOFF) run signoff/exu_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_lane || status=1; \
@@ -855,8 +853,8 @@ signoff: gds route top-route eco-signoff-inputs lkg-signoff-inputs x4-signoff-in
 	$(SIGNOFF) run signoff/exu_cluster_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_cluster_eco1 || status=1; \
 	$(SIGNOFF) run signoff/exu_lane_lkg.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_lane_lkg || status=1; \
 	$(SIGNOFF) run signoff/exu_cluster_lkg.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_cluster_lkg || status=1; \
-	$(SIGNOFF) run signoff/exu_lane_x4.toml $(SIGNOFF_FLAGS_X4) --out $(BUILD)/signoff/exu_lane_x4 || status=1; \
-	$(SIGNOFF) run signoff/exu_cluster_x4.toml $(SIGNOFF_FLAGS_X4) --out $(BUILD)/signoff/exu_cluster_x4 || status=1; \
+	$(SIGNOFF) run signoff/exu_lane_x4.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_lane_x4 || status=1; \
+	$(SIGNOFF) run signoff/exu_cluster_x4.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_cluster_x4 || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
 
@@ -1249,7 +1247,7 @@ top-x4-route: $(foreach mode,$(ROUTED_MODES),$(TOP_X4)/reports/final_timing_$(mo
 	$(addprefix $(TOP_X4)/views/exu_cluster,.lef .gds .v .sdc $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
 	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 gds-x4: $(LANE_X4)/exu_lane.gds $(TOP_X4)/exu_cluster.gds
-x4-signoff-inputs: eco-src synth-x4 lane-x4-route top-x4-route gds-x4
+x4-signoff-inputs: eco-src x4-src synth-x4 lane-x4-route top-x4-route gds-x4
 
 # Trial top of the derivative, before the lane is fixed: the four-lane top floorplanned, placed and given a clock tree
 # with the lanes as boxes. A box has the lane's outline, pins and straps from its power stage, and a timing view

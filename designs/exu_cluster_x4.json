@@ -69,10 +69,10 @@
       "build/exu_cluster_eco1/src/model/fakeregfile_32x46.sv",
       "build/exu_cluster_eco1/src/model/ICGx1_ASAP7_75t_R.sv",
       "build/exu_cluster_eco1/src/model/exu_ref_pkg.sv",
-      "build/exu_cluster_eco1/src/tb/exu_tb.sv"
+      "build/exu_cluster_x4/src/tb/exu_tb.sv"
     ],
     "inc": [
-      "build/exu_cluster_eco1/src/tb"
+      "build/exu_cluster_x4/src/tb"
     ],
     "plusargs": [
       "+test=workload",

@@ -1,6 +1,22 @@
 # Benches of the four-lane derivative on release 1.1's patched sources
 
-.PHONY: bench-x4 unit-x4 links-x4 test-links-x4
+.PHONY: x4-src bench-x4 unit-x4 links-x4 test-links-x4 test-bench-x4
+
+# The derivative's copy of release 1.1's bench. Its patch computes the link-up cycles after a link reset from the
+# lane count, where release 1.1's bench has the two-lane cycles.
+X4_SRC := $(TOP_X4)/src
+X4_BENCH_PATCH := tb_x4/release_2.0_bench.patch
+X4_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(filter-out tb/%,$(BENCH_FILES))) $(addprefix $(X4_SRC)/,$(filter tb/%,$(BENCH_FILES)))
+
+$(X4_SRC)/patched.txt: $(ECO_SRC)/patched.txt $(X4_BENCH_PATCH)
+	@rm -rf $(X4_SRC) && mkdir -p $(X4_SRC)
+	@cp -r $(ECO_SRC)/tb $(X4_SRC)/
+	@patch -p1 --fuzz=0 --forward --no-backup-if-mismatch -d $(X4_SRC) < $(X4_BENCH_PATCH) > $(TOP_X4)/patch.log 2>&1 \
+		|| { cat $(TOP_X4)/patch.log; echo "x4-src: $(X4_BENCH_PATCH) does not apply"; exit 1; }
+	@cat $(TOP_X4)/patch.log
+	@echo $(X4_BENCH_PATCH) > $@
+
+x4-src: $(X4_SRC)/patched.txt
 
 # Runs of the top bench, as the derivative's design file lists them
 X4_RUNS := workload directed faults sleep ring resets links random_1 random_2 random_3
@@ -9,10 +25,10 @@ $(foreach seed,1 2 3,$(eval X4_PLUSARGS_random_$(seed) := +test=random +seed=$(s
 X4_BENCH_LOGS := $(addprefix $(TOP_X4)/bench/,$(addsuffix .log,$(X4_RUNS)))
 
 # A run keeps its exit status beside its log and never stops make, so that the summary reports every run
-$(X4_BENCH_LOGS): $(TOP_X4)/bench/%.log: $(ECO_SRC)/patched.txt FORCE
+$(X4_BENCH_LOGS): $(TOP_X4)/bench/%.log: $(X4_SRC)/patched.txt FORCE
 	@mkdir -p $(dir $@)
 	@echo "bench-x4: $*"
-	@$(call sim_bench,exu_tb,$(ECO_SRC)/tb,$(X4_DEFINES),$(ECO_RTL) $(ECO_BENCH_FILES) $(X4_PLUSARGS_$*),$@); \
+	@$(call sim_bench,exu_tb,$(X4_SRC)/tb,$(X4_DEFINES),$(ECO_RTL) $(X4_BENCH_FILES) $(X4_PLUSARGS_$*),$@); \
 		echo $$? > $(TOP_X4)/bench/$*.status
 
 # A run passes with exit 0 and its BENCH PASS line
@@ -114,3 +130,28 @@ test-mutants-x4: $(ECO_SRC)/patched.txt
 	$(call x4_mutant_case,exu_lane,poison_sources,$(X4_EDIT_poison_sources),poison,lsu_st_err 0 on a store beat)
 	$(call x4_mutant_case,exu_lsu_load,load_lanes,$(X4_EDIT_load_lanes),poison,poisoned load of v22)
 	$(call x4_mutant_case,exu_lsu_store,store_write,$(X4_EDIT_store_write),full,store beat)
+
+# The patched bench's links run: at two lanes on release 1.1's RTL, where it must still expect the two-lane cycles,
+# and at four lanes on RTL whose lsu_link_up rises a cycle early (the load buffer empty in its last read) or a cycle
+# late (the link held down a cycle after the flush), each a one-line edit in tests/cases/links_x4_bad
+X4_BAD := tests/cases/links_x4_bad
+X4_BAD_RTL := $(TEST_CHECKS)/links_x4_bad
+X4_BENCH_RUN = ($(call sim_bench,exu_tb,$(X4_SRC)/tb,$(1),$(2) $(X4_BENCH_FILES) +test=links,$(TEST_CHECKS)/$(3).log); \
+	status=$$?; sed -n 's/^BENCH FAIL: /FAIL /p' $(TEST_CHECKS)/$(3).log; exit $$status)
+# $(1) RTL file, $(2) case name
+define x4_bad_rtl
+	@rm -rf $(X4_BAD_RTL)_$(2) && mkdir -p $(X4_BAD_RTL)_$(2)
+	@sed -f $(X4_BAD)/$(2).sed $(ECO_SRC)/rtl/$(1).sv > $(X4_BAD_RTL)_$(2)/$(1).sv
+	@test "$$(diff $(ECO_SRC)/rtl/$(1).sv $(X4_BAD_RTL)_$(2)/$(1).sv | grep -c '^>')" = 1 \
+		|| { echo "test-bench-x4: the edit $(2) did not change exactly one line of $(1).sv"; exit 1; }
+endef
+
+test-bench-x4: $(X4_SRC)/patched.txt
+	@mkdir -p $(TEST_CHECKS)
+	@$(call X4_BENCH_RUN,,$(ECO_RTL),links_x4_two_lanes) > /dev/null; status=$$?; grep -E '^(test|BENCH) ' $(TEST_CHECKS)/links_x4_two_lanes.log; \
+		test $$status -eq 0 && grep -q '^BENCH PASS$$' $(TEST_CHECKS)/links_x4_two_lanes.log \
+		|| { tail -20 $(TEST_CHECKS)/links_x4_two_lanes.log; echo "test-bench-x4: the patched bench fails at two lanes"; exit 1; }
+	$(call x4_bad_rtl,exu_lsu_load,early)
+	$(call expect_failure,$(call X4_BENCH_RUN,$(X4_DEFINES),$(subst $(ECO_SRC)/rtl/exu_lsu_load.sv,$(X4_BAD_RTL)_early/exu_lsu_load.sv,$(ECO_RTL)),links_x4_early_run),links_x4_early,link reset .*: lsu_link_up rise after the dispatch)
+	$(call x4_bad_rtl,exu_lsu,late)
+	$(call expect_failure,$(call X4_BENCH_RUN,$(X4_DEFINES),$(subst $(ECO_SRC)/rtl/exu_lsu.sv,$(X4_BAD_RTL)_late/exu_lsu.sv,$(ECO_RTL)),links_x4_late_run),links_x4_late,link reset .*: lsu_link_up rise after the dispatch)
