@@ -1,14 +1,4 @@
-# Starting places for the top's first global placement, by band
-#
-# The lanes fill the field between the top's two bands, and the placer's first, wire-length-only placement puts
-# most cells over the field, from where spreading pushes each out to the north or the south band, whichever is
-# nearer. At four lanes that split registers of one path between the bands: in the first placement of r22 the
-# store's write pointer sat in the north band and its slices' write enables in the south band, and the path crossed
-# the 111 um field five times (-484.7 ps at SS). Each register whose name matches top_seed_south starts in the south
-# band and every other register in the north band, unless top_seed_north names it. A register of a lane's slice,
-# a lane's load data or its store data starts under its lane, and the rest along the band. Each other cell takes
-# the band that most of its neighbours have and the mean of their places, and all start spread over their band's
-# rows, so that the placer only refines them.
+# Starting places of the top's cells, by band, for its first global placement
 
 proc seed_name {inst} {
   return [string map {\\ {}} [$inst getName]]
@@ -23,7 +13,7 @@ proc seed_matches {name patterns} {
   return 0
 }
 
-# The lane that a register belongs to, or -1
+# Register's lane, or -1
 proc seed_lane {name} {
   if {[regexp {^g_lane\[(\d+)\]} $name -> lane] || [regexp {g_slice\[(\d+)\]} $name -> lane]} {
     return $lane
@@ -37,6 +27,9 @@ proc seed_lane {name} {
   return -1
 }
 
+# Left to the placer, spreading pushes each cell from over the lanes to the nearer band and splits the registers
+# of one path between the bands. So every register starts in its band by name, under its lane where it has one, and
+# every other cell starts in the band of most of its neighbours.
 proc seed_bands {south_patterns north_patterns} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -45,7 +38,7 @@ proc seed_bands {south_patterns north_patterns} {
   set core_y0 [to_microns [$core yMin]]
   set core_y1 [to_microns [$core yMax]]
 
-  # The lanes' outlines, west to east, and the bands above and below them
+  # Lanes and bands
   set lanes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -63,7 +56,7 @@ proc seed_bands {south_patterns north_patterns} {
   set band(S) [list $core_y0 [expr {$field_y0 - $::macro_halo - $row_height}]]
   set band(N) [list [expr {$field_y1 + $::macro_halo}] [expr {$core_y1 - $row_height}]]
 
-  # Registers are anchors: their band from their names, and their x from their lane where they have one
+  # Registers as anchors
   set cells {}
   set anchors 0
   foreach inst [$block getInsts] {
@@ -95,7 +88,7 @@ proc seed_bands {south_patterns north_patterns} {
     error "band_seeds: no register found"
   }
 
-  # Ports stand where the pin placer put them
+  # Port places
   foreach bterm [$block getBTerms] {
     set pins [$bterm getBPins]
     if {![llength $pins]} {
@@ -106,7 +99,7 @@ proc seed_bands {south_patterns north_patterns} {
     set port_y([$bterm getNet]) [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 
-  # Neighbours through nets of up to 32 pins; wider nets (resets, scan enable) say little of a place
+  # Neighbours through nets of up to 32 pins, since wider nets (resets, scan enable) say little about a place
   foreach inst $cells {
     set neighbours($inst) {}
   }
@@ -132,8 +125,7 @@ proc seed_bands {south_patterns north_patterns} {
     }
   }
 
-  # Bands and x spread from the anchors, a round at a time, each cell taking the majority band and mean x of its
-  # neighbours that have them
+  # Neighbours' vote from the anchors
   set middle [expr {($field_y0 + $field_y1) / 2}]
   for {set round 0} {$round < 12} {incr round} {
     set changed 0
@@ -181,17 +173,14 @@ proc seed_bands {south_patterns north_patterns} {
     }
   }
 
-  # A configuration may take each other cell's band from the fewest nets across the field (scripts/band_cut.py)
-  # in place of its neighbours' vote, which counts neighbours, not nets, and leaves the cells of a chain between
-  # the bands on either side: in a trial of r23 with the bands held, a store slice's active flag in the south band
-  # reached an error register in the north band through a gate that the vote had put in the north band and a run
-  # of gates after it in the south band, and the path crossed the field three times.
+  # With top_seed_cut the other cells take their bands from the fewest nets across the field (scripts/band_cut.py)
+  # in place of the vote. The vote counts neighbours, not nets, and can leave a chain of gates on both sides.
   if {[info exists ::top_seed_cut] && $::top_seed_cut} {
     band_cut $cells [array get side] $middle
     array set side [band_cut_read $cells]
   }
 
-  # Places, spread over the band's rows and a few microns either way, by a fixed sequence so that runs repeat
+  # Cells are spread over their band's rows by a fixed pseudo-random sequence, so that runs repeat.
   set state 12345
   set placed(N) 0
   set placed(S) 0
@@ -217,9 +206,9 @@ proc seed_bands {south_patterns north_patterns} {
   return [array get side]
 }
 
-# The cut's graph: each cell of the top by its index, the registers as anchors in their bands, and each signal
-# net of up to top_seed_cut_pins pins with its cells, its ports by the band they stand in and its lane pins by the
-# lane's edge they stand on. Wider nets (resets, scan enable, clock enables) are buffered in trees of their own.
+# Graph for the band cut
+# Nets of more than top_seed_cut_pins pins (resets, scan enable, clock enables) are left out, since they are
+# buffered in trees of their own.
 proc band_cut {cells sides middle} {
   set block [ord::get_db_block]
   set index 0
@@ -312,13 +301,9 @@ proc band_cut_read {cells} {
   return $sides
 }
 
-# Regions that hold each seeded cell in its band while the first placement spreads the cells. Spreading pushes
-# cells out of a band that is fuller than the target density, and with the field closed they land in the other
-# band: at four lanes (r22) 822 of the 6,174 registers seeded in the south band were placed in the north band, and
-# the worst paths at placement ran from a slice's entry in one band to its input gate in the other. The south
-# band's regions leave out the refill stages' own regions, since a cell belongs to one region only. The regions
-# stay through the timing-driven placement (flow/place_detail.tcl) and are removed before repair, so that the
-# buffers that repair adds have the whole core.
+# A region for each band holds every seeded cell in its band, because spreading pushes cells out of a band that
+# is fuller than the target density and, with the field closed, into the other band. The south band's region
+# leaves out the refill stages' own regions, since a cell belongs to one region only.
 proc band_regions {sides bands} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -334,7 +319,7 @@ proc band_regions {sides bands} {
   set south_top [expr {$field_y0 - $halo}]
   set north_bottom [expr {$field_y1 + $halo}]
 
-  # The south band cut into rectangles along the refill regions' edges, less those inside a refill region
+  # South band around the refill regions
   set taken {}
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {

@@ -1,6 +1,6 @@
-# The cell classes' name patterns, from the Vt report's own table (scripts/cell_classes.tsv)
-# Each pattern matches from the start of a cell's name. A table without its header, with a line that is not a class
-# and a pattern, with a class twice, or without a class that the caller needs stops the caller.
+# Cell class name patterns from the Vt report's table (scripts/cell_classes.tsv)
+
+# Each pattern matches from the start of a cell's name.
 proc read_cell_classes {path needed} {
   set handle [open $path]
   set lines [split [string trimright [read $handle] "\n"] "\n"]

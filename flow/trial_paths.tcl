@@ -1,5 +1,4 @@
-# Worst paths of the trial top after its clock tree: the dispatch decision into each lane's command registers, the
-# south band, and the rest
+# Worst paths of the trial top after its clock tree
 source flow/route_common.tcl
 set ::clock_tree_built 1
 load_corners 7_cts {SS}
@@ -21,7 +20,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Dispatch decision, one command register set a lane
+# Dispatch decision into each lane
 foreach lane {0 1 2 3} {
   set ends [get_pins -quiet "g_lane\\\[$lane\\\].seq_*/D"]
   if {![llength $ends]} {
@@ -32,7 +31,7 @@ foreach lane {0 1 2 3} {
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
-# South band: the load-store unit and the refill stages
+# Load-store unit and refill stages
 foreach {label pattern} {load-store u_lsu.* refill u_refill.*} {
   set ends [get_pins -quiet -hierarchical "$pattern/D"]
   if {![llength $ends]} {
@@ -45,7 +44,8 @@ foreach {label pattern} {load-store u_lsu.* refill u_refill.*} {
   line [format "%s: worst setup %.1f ps, from %s to %s" $label [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
-# Output ports, which lose what the top's tree adds to its registers' insertion
+
+# Output ports are reported too, since they lose what the top's tree adds to its registers' insertion.
 foreach pattern {iss_* lsu_* refill_out_* pm_* ring_out_*} {
   set ports [get_ports -quiet $pattern]
   set outputs [lmap port $ports {expr {[get_property $port direction] eq "output" ? $port : [continue]}}]

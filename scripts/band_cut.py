@@ -1,16 +1,6 @@
 #!/usr/bin/env python3
 """Band of each cell of the top, so that paths cross the lane field as seldom as they can and nets as few.
 
-The top's cells stand in a north and a south band with the lanes between them, so every net with pins in both
-bands crosses the 110 um field. The registers are anchored to their bands by name, ports and lane pins by their
-edge. A gate whose paths all start in one band (from registers, input ports and lane outputs there) and end in
-that band or both takes that band, and one whose paths end in one band and start in both takes that one: either
-way no path through it crosses the field more often than its ends need. The other gates, on paths from one band
-to the other only, where either band costs one crossing, or from both bands to both, take the band that makes the
-fewest nets cross: a minimum cut between the two bands' fixed cells (each net one edge of the
-hypergraph, of weight 1, after Lawler's construction), by Dinic's maximum flow. Of the cuts of least weight it
-takes the one with the fewest cells in the south band.
-
 Input, one item a line:
     cells COUNT
     anchor CELL S|N
@@ -65,7 +55,8 @@ class Flow:
                 total += pushed
 
     def augment(self, source, sink, level, nxt):
-        # One path of the level graph, iteratively, since the paths are longer than Python's recursion allows
+        # Walks one path of the level graph without recursion, since the paths are longer than Python's recursion
+        # limit allows.
         path = []
         node = source
         while node != sink:
@@ -120,7 +111,7 @@ def main():
         if not 0 <= cell < cells:
             sys.exit(f"band_cut: anchor {cell} out of range")
 
-    # Bands that each gate's paths start from and end in, as masks (1 south, 2 north), to a fixed point
+    # Start and end bands as masks (1 south, 2 north)
     mask = {"S": 1, "N": 2}
     inputs = [[] for _ in range(cells)]
     outputs = [[] for _ in range(cells)]
@@ -160,6 +151,8 @@ def main():
                 if value != masks[cell]:
                     masks[cell] = value
                     changed = True
+    # A gate whose paths all start in one band and end in that band or both, or end in one band and start in both,
+    # takes that band, so that no path through it crosses the field more often than its ends need.
     fixed = dict(anchors)
     by_ends = 0
     for cell in range(cells):
@@ -174,6 +167,8 @@ def main():
                 by_ends += 1
                 break
 
+    # The other gates take the band that makes the fewest nets cross, a minimum cut between the fixed cells of both
+    # bands with each net an edge of weight 1 (Lawler's construction), by Dinic's maximum flow.
     infinite = len(nets) + 1
     source, sink = cells, cells + 1
     flow = Flow(cells + 2 + 2 * len(nets))
@@ -199,14 +194,15 @@ def main():
                 flow.edge(leave, cell, infinite)
 
     weight = flow.maxflow(source, sink)
+    # Of the cuts of least weight, the cells reached from the source give the one with the fewest cells south.
     south = [level >= 0 for level in flow.levels(source)]
     for cell, band in fixed.items():
         if (band == "S") != south[cell]:
             sys.exit(f"band_cut: fixed cell {cell} cut from its band")
 
-    # The cut counts nets, not paths, so a path through the gates that it placed can go back and forth. Each such
-    # gate whose loads all stand in one band moves there, and else one whose drivers all stand in one band: a path
-    # from the other band then crosses at its input in place of its output, and one from the same band not at all.
+    # The cut counts nets, not paths, so a path through its gates can go back and forth. Each of its gates moves to
+    # its loads' band where they all share one, or else its drivers', so that a path crosses at the gate's input or
+    # not at all.
     side = ["S" if value else "N" for value in south]
 
     def bands(pins):

@@ -1,12 +1,9 @@
 #!/usr/bin/env python3
 """Compares two build folders file by file, for a rebuild that must give the same outputs.
 
-Every file found in both folders is compared by content, except logs and the sign-off and CI folders. GDS files
-are compared record by record with the write dates of the library and its cells left out, since a stream holds the
-time it was written. Each differing file is listed with its kind, and files kept in only one folder are counted.
-The exit status is 1 if any file outside the expected kinds differs: stamps (which hold the scripts' own content),
-run times, file lists and synthesis logs (which name the checkout's path and the run's CPU time), and the files
-named by --allow.
+Logs and the sign-off and CI folders are left out, and GDS files are compared without their write dates. The exit
+status is 1 if a file differs that is neither of an expected kind (stamps, run times, file lists, synthesis logs)
+nor named by --allow.
 """
 import argparse
 import fnmatch
