@@ -64,6 +64,38 @@ set core_area [expr {[to_microns [$core dx]] * [to_microns [$core dy]]}]
 lappend figures [format "final: %d cells of %.1f um2, %.1f%% of the core with the macros, and %d fillers" \
   $cells $cell_area [expr {100 * ($cell_area + $macro_area) / $core_area}] $fillers]
 
+# Bands' fill at the top: each band's cells against its rows, less the lanes' halo
+set field_bottom {}
+set field_top {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "exu_lane"} {
+    set box [$inst getBBox]
+    set field_bottom [expr {$field_bottom eq "" ? [$box yMin] : min($field_bottom, [$box yMin])}]
+    set field_top [expr {$field_top eq "" ? [$box yMax] : max($field_top, [$box yMax])}]
+  }
+}
+if {$field_bottom ne ""} {
+  set south 0.0
+  set north 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] in $physical} {
+      continue
+    }
+    set area [expr {[to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+    if {[lindex [$inst getLocation] 1] < $field_bottom} {
+      set south [expr {$south + $area}]
+    } else {
+      set north [expr {$north + $area}]
+    }
+  }
+  set width [to_microns [$core dx]]
+  set south_rows [expr {$width * ([to_microns [expr {$field_bottom - [$core yMin]}]] - $macro_halo)}]
+  set north_rows [expr {$width * ([to_microns [expr {[$core yMax] - $field_top}]] - $macro_halo)}]
+  lappend figures [format "final: bands' cells, north %.1f um2 (%.1f%% of its rows), south %.1f um2 (%.1f%%)" \
+    $north [expr {100 * $north / $north_rows}] $south [expr {100 * $south / $south_rows}]]
+}
+
 set handle [open $reports/final.txt w]
 puts $handle [join $figures "\n"]
 close $handle

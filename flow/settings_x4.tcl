@@ -1,18 +1,18 @@
 # Flow settings of the four-lane derivative, where they differ from the two-lane block's
 
 # Floorplan
-# The south band is sized for wiring as well as cells, because the refill bus, the link buffers' ports and the
-# field's crossings meet there. Both heights keep the lanes' edges, where their pins are, in the lower part
-# of a 0.57 um global-route cell.
-set top_band_north 11.07
-set top_band_south 17.28
-# South band's M6 straps, one pair more for its height
-set band_straps_m6_top {0.27 VDD 1.8 VSS 3.6 VDD 7.2 VDD 9.0 VSS 12.6 VSS 14.4 VDD}
+# The south band holds its cells at about 73% of its rows and the north band takes the rest of the height that the
+# lanes leave. Both heights keep the lanes' edges, where their pins are, in the lower part of a 0.57 um global-route
+# cell.
+set top_band_north 8.91
+set top_band_south 19.44
+# South band's M6 straps, more for its height
+set band_straps_m6_top {0.27 VDD 1.8 VSS 3.6 VDD 7.2 VDD 9.0 VSS 12.6 VSS 14.4 VDD 18.0 VDD}
 
 # Clock tree
 # The lane's limit is what the trial top's register insertion leaves after the longest chain to a lane's clock
 # pin, plus a margin for the lane's own figure and one root pad.
-set cts_insertion_limit {exu_lane 275}
+set cts_insertion_limit {exu_lane 253}
 
 # Placement
 # Registers' starting bands (flow/band_seeds.tcl)
