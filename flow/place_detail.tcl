@@ -4,13 +4,9 @@ load_stage 5_stitch
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# Where the first placement holds the top's cells in their bands (flow/band_seeds.tcl), the timing-driven
-# placement holds them there too and then ends the bands' regions, so that the buffers of the repairs below have
-# the whole core. The buffers that timing-driven placement itself adds join no region, and with the bands held
-# they have no room outside them: in r23's trials they were spread to the die's east and west ends, with the gates
-# that they drive, and the worst path at placement varied from -21 to -255 ps with the placer's random draw. So
-# the placement only weighs nets by timing here and keeps no buffers of its own, and a setup repair after the
-# design repair buffers and sizes for timing in its place.
+# With the top's cells held in their bands, the timing-driven placement keeps the bands and adds no buffers, since
+# its buffers join no region and would be spread to the die's ends. The regions then go, and a setup repair after
+# the design repair buffers and sizes for timing instead.
 set bands {}
 foreach region [[ord::get_db_block] getRegions] {
   if {[$region getName] in {band_north band_south}} {

@@ -164,11 +164,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 if {$level eq "exu_cluster"} {
   # The drop analysis takes each lane's current in at the middle of the lane's M7 straps. M8 therefore comes in
-  # VDD and VSS pairs, placed so that one pair straddles that row.
+  # VDD and VSS pairs, placed so that one pair straddles that row, moved towards the rail whose straps carry more.
   set lane_box [[lindex $macros end] getBBox]
   set lane_middle [to_microns [expr {([$lane_box yMin] + [$lane_box yMax]) / 2}]]
   set core_bottom [to_microns [[$block getCoreArea] yMin]]
-  set pair_start [expr {$lane_middle - $core_bottom - ($strap_width_top + $strap_spacing_m8_top) / 2}]
+  set shift [expr {[info exists ::strap_shift_m8_top] ? $::strap_shift_m8_top : 0.0}]
+  set pair_start [expr {$lane_middle - $core_bottom - ($strap_width_top + $strap_spacing_m8_top) / 2 + $shift}]
   set pair_offset [expr {fmod($pair_start, $strap_pitch_top)}]
   add_pdn_stripe -grid core -layer M8 -width $strap_width_top -pitch $strap_pitch_top -spacing $strap_spacing_m8_top \
     -offset [to_microns [to_dbu $pair_offset]]
