@@ -126,10 +126,20 @@ endef
 X4_EDIT_poison_sources := s/^\(      tag_a_poison\[p\] = \)operand_a\[p\]\.poison || operand_b\[p\]\.poison$$/\11\x27b0/
 X4_EDIT_load_lanes := s/^\(      err_lanes\[l\] = (5.(l) < \)read_length);$$/\1(read_length ^ 5\x27b01000));/
 X4_EDIT_store_write := s/^\(        write_enable\[i\] <= \)beat_done_next \&\& /\11\x27b1 \&\& /
+# Sign-off's survivors at four lanes, each as narrow as sign-off made it: slice 3's buffer written at the write
+# pointer in every cycle, entry 4's error flag written in every cycle, and lane 2's constant check left at its start
+# value. The lane is found from the instance's name, with the path functions of the fault package that the link bench
+# compiles, because the divider has no lane number of its own.
+X4_EDIT_slice_write := s/^\(        write_enable\[i\] <= \)beat_done_next \&\& /\1(l == 3 || beat_done_next) \&\& /
+X4_EDIT_entry_err := s/^\(      if (\)\(beat_done \&\& (write_ptr == PTR_W\x27(i))) begin\)$$/\1i == 4 || \2/
+X4_EDIT_constant_check := s/^\(      \)\(check_constant_ok <= zero_divisor \)/\1if (!exu_fault_pkg::has_text(exu_fault_pkg::plain($$sformatf("%m")), "g_lane_2_")) \2/
 test-mutants-x4: $(ECO_SRC)/patched.txt
 	$(call x4_mutant_case,exu_lane,poison_sources,$(X4_EDIT_poison_sources),poison,lsu_st_err 0 on a store beat)
 	$(call x4_mutant_case,exu_lsu_load,load_lanes,$(X4_EDIT_load_lanes),poison,poisoned load of v22)
 	$(call x4_mutant_case,exu_lsu_store,store_write,$(X4_EDIT_store_write),full,store beat)
+	$(call x4_mutant_case,exu_lsu_store,slice_write,$(X4_EDIT_slice_write),full,store beat)
+	$(call x4_mutant_case,exu_lsu_store,entry_err,$(X4_EDIT_entry_err),poison,lsu_st_err 0 on a store beat)
+	$(call x4_mutant_case,exu_div,constant_check,$(X4_EDIT_constant_check),divide,unknown output: iss_err_valid x)
 
 # The patched bench's links run: at two lanes on release 1.1's RTL, where it must still expect the two-lane cycles,
 # and at four lanes on RTL whose lsu_link_up rises a cycle early (the load buffer empty in its last read) or a cycle
@@ -155,3 +165,64 @@ test-bench-x4: $(X4_SRC)/patched.txt
 	$(call expect_failure,$(call X4_BENCH_RUN,$(X4_DEFINES),$(subst $(ECO_SRC)/rtl/exu_lsu_load.sv,$(X4_BAD_RTL)_early/exu_lsu_load.sv,$(ECO_RTL)),links_x4_early_run),links_x4_early,link reset .*: lsu_link_up rise after the dispatch)
 	$(call x4_bad_rtl,exu_lsu,late)
 	$(call expect_failure,$(call X4_BENCH_RUN,$(X4_DEFINES),$(subst $(ECO_SRC)/rtl/exu_lsu.sv,$(X4_BAD_RTL)_late/exu_lsu.sv,$(ECO_RTL)),links_x4_late_run),links_x4_late,link reset .*: lsu_link_up rise after the dispatch)
+
+# Mutants that cannot change a port: each written by hand into a copy of the patched RTL and run beside the
+# unmutated RTL over the ten runs of the derivative's bench, with every port of the cluster and of each lane traced
+# at every sample by a monitor bound into the design. The simulator starts registers at X, and a scoreboard count
+# that loses its reset stays X, so the monitor gives those counts start values in the first reset, in every variant.
+.PHONY: compare-mutants-x4
+X4_COMPARE := $(TOP_X4)/compare
+X4_COMPARE_EDITS := tests/cases/x4_mutants
+X4_COMPARE_CASES := div_zero div_fault raw_reset
+X4_COMPARE_FILE_div_zero := exu_div
+X4_COMPARE_FILE_div_fault := exu_div
+X4_COMPARE_FILE_raw_reset := exu_seq
+X4_TRACE := tb_x4/exu_x4_port_trace.sv
+X4_TRACE_ARGS := +port_trace +port_trace_div +port_trace_raw_start
+x4_compare_rtl = $(if $(filter reference,$(1)),$(ECO_RTL),$(subst $(ECO_SRC)/rtl/$(X4_COMPARE_FILE_$(1)).sv,$(X4_COMPARE)/$(1)/rtl/$(X4_COMPARE_FILE_$(1)).sv,$(ECO_RTL)))
+X4_COMPARE_LOGS := $(foreach variant,reference $(X4_COMPARE_CASES),$(addprefix $(X4_COMPARE)/$(variant)/,$(addsuffix .log.gz,$(X4_RUNS))))
+
+# Each edit must change exactly one line
+$(X4_COMPARE)/edits.txt: $(ECO_SRC)/patched.txt $(addprefix $(X4_COMPARE_EDITS)/,$(addsuffix .sed,$(X4_COMPARE_CASES)))
+	@rm -f $@
+	@$(foreach case,$(X4_COMPARE_CASES),rm -rf $(X4_COMPARE)/$(case)/rtl && mkdir -p $(X4_COMPARE)/$(case)/rtl && \
+		sed -f $(X4_COMPARE_EDITS)/$(case).sed $(ECO_SRC)/rtl/$(X4_COMPARE_FILE_$(case)).sv \
+			> $(X4_COMPARE)/$(case)/rtl/$(X4_COMPARE_FILE_$(case)).sv && \
+		diff $(ECO_SRC)/rtl/$(X4_COMPARE_FILE_$(case)).sv $(X4_COMPARE)/$(case)/rtl/$(X4_COMPARE_FILE_$(case)).sv \
+			> $(X4_COMPARE)/$(case)/edit.txt; \
+		test "$$(grep -c '^>' $(X4_COMPARE)/$(case)/edit.txt)" = 1 \
+			|| { echo "compare-mutants-x4: the edit $(case) did not change exactly one line"; exit 1; };)
+	@$(foreach case,$(X4_COMPARE_CASES),echo "$(case): $(X4_COMPARE_FILE_$(case)).sv" >> $@;)
+
+# A run keeps its exit status beside its log, so that the comparison reports every run
+$(X4_COMPARE_LOGS): $(X4_COMPARE)/%.log.gz: $(X4_COMPARE)/edits.txt $(X4_SRC)/patched.txt $(X4_TRACE) FORCE
+	@mkdir -p $(dir $@)
+	@echo "compare-mutants-x4: $*"
+	@$(call sim_bench,exu_tb,$(X4_SRC)/tb,$(X4_DEFINES),$(call x4_compare_rtl,$(*D)) $(X4_BENCH_FILES) $(X4_TRACE) \
+		$(X4_PLUSARGS_$(*F)) $(X4_TRACE_ARGS),$(X4_COMPARE)/$*.log); echo $$? > $(X4_COMPARE)/$*.status; \
+		gzip -f $(X4_COMPARE)/$*.log
+
+compare-mutants-x4: $(X4_COMPARE_LOGS)
+	@mkdir -p $(TOP_X4)/reports
+	@$(PYTHON) scripts/compare_port_traces.py --folder $(X4_COMPARE) --runs $(X4_RUNS) --cases $(X4_COMPARE_CASES) \
+		> $(TOP_X4)/reports/compare_mutants_x4.txt; status=$$?; cat $(TOP_X4)/reports/compare_mutants_x4.txt; \
+		exit $$status
+
+# The comparison must reject a trace that differs from the reference in one sample, and a missing run
+BAD_TRACES := tests/cases/compare_traces_bad
+TRACES_BAD_DIR := $(TEST_CHECKS)/compare_traces_bad
+.PHONY: test-compare-mutants-x4
+test-compare-mutants-x4:
+	@rm -rf $(TRACES_BAD_DIR) && mkdir -p $(TRACES_BAD_DIR)/reference $(TRACES_BAD_DIR)/same $(TRACES_BAD_DIR)/differs \
+		$(TRACES_BAD_DIR)/missing
+	@for case in reference same; do gzip -c $(BAD_TRACES)/reference.log > $(TRACES_BAD_DIR)/$$case/workload.log.gz; \
+		echo 0 > $(TRACES_BAD_DIR)/$$case/workload.status; done
+	@gzip -c $(BAD_TRACES)/differs.log > $(TRACES_BAD_DIR)/differs/workload.log.gz
+	@echo 0 > $(TRACES_BAD_DIR)/differs/workload.status
+	@$(PYTHON) scripts/compare_port_traces.py --folder $(TRACES_BAD_DIR) --runs workload --cases same \
+		> $(TEST_CHECKS)/compare_traces_same.log 2>&1 \
+		|| { cat $(TEST_CHECKS)/compare_traces_same.log; echo "compare_port_traces: the identical case must pass"; exit 1; }
+	$(call expect_failure,$(PYTHON) scripts/compare_port_traces.py --folder $(TRACES_BAD_DIR) --runs workload \
+		--cases differs,compare_traces_differs,differs workload: line 2 of cluster differs)
+	$(call expect_failure,$(PYTHON) scripts/compare_port_traces.py --folder $(TRACES_BAD_DIR) --runs workload \
+		--cases missing,compare_traces_missing,missing workload: no log or status)
