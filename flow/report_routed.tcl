@@ -14,9 +14,11 @@ set lines [timing_summary "final $mode" $routed_corners]
 # scan_en is left out, because it reaches every scan flop.
 set inputs [lmap port [all_inputs -no_clocks] {expr {[get_full_name $port] eq "scan_en" ? [continue] : $port}}]
 set port_registers {}
+# Registers only, since a macro's clock pin (a lane's or an SRAM's) sits ahead of its own tree
 foreach pin [get_fanout -from $inputs -endpoints_only] {
   if {[get_property $pin direction] ne "input"} continue
   set instance [get_property $pin instance]
+  if {[[sta::sta_to_db_inst $instance] isBlock]} continue
   foreach clock_pin [get_pins -of_objects $instance] {
     if {[get_property $clock_pin is_register_clock]} {
       dict set port_registers [get_full_name $clock_pin] $clock_pin
@@ -24,8 +26,16 @@ foreach pin [get_fanout -from $inputs -endpoints_only] {
   }
 }
 foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
-  if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+  if {![get_property $pin is_port] && [get_property $pin is_register_clock]
+      && ![[sta::sta_to_db_inst [get_property $pin instance]] isBlock]} {
     dict set port_registers [get_full_name $pin] $pin
+  }
+}
+# Only the main clock's registers count, since the mean is that clock's
+dict for {name pin} $port_registers {
+  with_output_to_variable text {report_arrival -scene [lindex $routed_corners 0] -digits 3 $pin}
+  if {![string match "*($main_clock ^)*" $text]} {
+    dict unset port_registers $name
   }
 }
 foreach corner $routed_corners {
