@@ -1361,3 +1361,4 @@ $(foreach config,exu_cluster_x4 exu_lane_x4,$(eval $(call picture_rule,$(config)
 
 # Benches of the derivative
 include make/bench_x4.mk
+include make/handoff_x4.mk
