@@ -6,7 +6,8 @@ finding (DR-01 to DR-23). A second reading of the fixed plan found R2-1 to R2-6.
 limit, the lanes' shape was derived from it again, and a reading of that derivation found R3-1 to R3-7. Release 1.1
 changes the power-down request after a failing case found in release 1.0 (E1-1), and the bench written for it found
 a case of release 1.0's bench that misses its cycle (E1-2). A reading of the four-lane derivative's plan (release
-2.0) against the requirements, the rest of the plan and the RTL found X4-1 to X4-5. The table
+2.0) against the requirements, the rest of the plan and the RTL found X4-1 to X4-5, and its closure found X4-6 to
+X4-10. The table
 gives each failing case, its severity, what the design now does, and the test or run that covers it. A test named
 ``+test=NAME`` is a run of the top-level testbench in ``tb/``, and all of them pass at 2 lanes (``random`` with
 seeds 1 to 3). Flow runs are named as in ``runs/``.
@@ -260,8 +261,8 @@ seeds 1 to 3). Flow runs are named as in ``runs/``.
      - The derivative's link bench (``make links-x4``): loads and stores streaming 256 beats at one beat a cycle in
        264 and 267 cycles with no gap, and a store behind two and three stores with no stall; ``make
        test-links-x4``, in which the same bench rejects the RTL with the two-lane depths (295 and 391 cycles, a
-       4-cycle stall). The locked bench's load rate runs as it is (94.1%, r22); its links run fails at four lanes
-       on its link-up cycle, a listed miss (r22)
+       4-cycle stall). The locked bench's load rate runs as it is (94.1%, r22); its links run passes at four lanes
+       with the derivative's patch of its link-up cycle (X4-7)
    * - X4-2
      - The top's shared sign-off settings count each lane at its cells' power plus 24 SRAMs at 1.0 mW, so at four
        lanes, with 12 SRAMs a lane, the top's grid would be sized and checked against about 55% too much lane
@@ -289,7 +290,8 @@ seeds 1 to 3). Flow runs are named as in ``runs/``.
      - The trial top (``make trial-x4``, r22): registers at 367.7 ps, lane 0's chain 134.7 ps, output ports with
        +107.0 to +289.4 ps at that insertion; the four-lane lane's final insertion 197.7 ps against 275 ps
        (``make check-clocks-exu_lane_x4``, r22). With the top's placement of r23 the trial gives 366.2 and
-       126.5 ps, a limit of 281.7 ps, so 275 ps holds (r23)
+       126.5 ps, a limit of 281.7 ps, so 275 ps holds (r23). On the bands split anew (X4-9) the trial gives 344.0
+       and 132.8 ps, and the limit is 253 ps, against the lane's 197.7 ps (r25)
    * - X4-5
      - The dispatch decision is combinational from the sleep controller's usable bits and the buffers' state into
        one register a lane, now up to 105 um from the middle, and no register can be added, since the wake overhead
@@ -301,4 +303,47 @@ seeds 1 to 3). Flow runs are named as in ``runs/``.
      - The trial top's worst paths after its tree (r22): dispatch into lanes 0 to 3 at +72.4, +105.0, +102.0 and
        +83.6 ps; the final top meets setup at SS with +101.3 ps (r22). With the top's placement of r23: +117.9 to
        +135.5 ps in the trial, and the final top meets setup at SS with +109.6 ps (r23)
-
+   * - X4-6
+     - The four-lane content table gives the lane's cells and the top's cells the same area, 3,816.7 um\ :sup:`2`,
+       from two different sources, which suggests a figure read twice, and it labels the lane's figure as counting
+       scan flops
+     - moderate
+     - Each figure was read from its own report. The lane's is its synthesis report's 4,805.621 um\ :sup:`2` less
+       988.956 of SRAM, over 28,375 cells, and equals the floorplan script's sum; the top's is the trial synthesis's
+       3,816.709 um\ :sup:`2` over 22,958 cells. They agree to 0.04 um\ :sup:`2` by chance. Neither counts the
+       scan swap, which comes after the floorplan, so the label is corrected; the outline and the die,
+       39,576.1 um\ :sup:`2`, stand, within the locked 39,800
+     - r25: the two reports and the floorplan record side by side; the lock check with the area goal
+   * - X4-7
+     - The locked bench's links run expects ``lsu_link_up`` in D+14 and the read-out to end in D+12 after a link
+       reset, the two-lane cycles; the interface gives D+10 at four lanes, since a load is read one bank a cycle and
+       a lane has 16 / ``LANES`` banks
+     - serious
+     - The RTL is unchanged. A patch of the derivative's own (``tb_x4/release_2.0_bench.patch``) computes the
+       read-out's end as D+4+16/``LANES`` and the link-up two cycles later, in a copy of release 1.1's bench that
+       the derivative simulates; release 1.1's bench and tb/ stay as they are
+     - ``make test-bench-x4``: the patched bench passes at two lanes on release 1.1's RTL and rejects a four-lane
+       link a cycle early and a cycle late; sign-off's bench and gate simulation at four lanes pass all ten runs
+       (r25)
+   * - X4-8
+     - Over the nine runs that passed at four lanes, sign-off's mutants left 1 of 30 and 2 of 20 control mutants
+       alive in the lane and 2 of 30 and 4 of 20 at the top, where the two-lane top left one
+     - moderate
+     - Over all ten runs the lane leaves two and the top four. The link bench kills the three that change a port (a
+       store slice written in every cycle, a store entry's error flag rewritten, lane 2's constant check left at
+       its start value); the other three cannot show at a port under legal inputs, as r15 found at two lanes
+     - ``make test-mutants-x4`` and ``make compare-mutants-x4`` (30 of 30 port traces identical, r24)
+   * - X4-9
+     - With every cell held in its band the north band held 45% of its rows and the south band 85%, where the
+       plan sizes each band at about 73%
+     - moderate
+     - The bands are split anew from that content, 8.91 and 19.44 um, which keeps the lanes' edges in the lower
+       part of a global-route cell and the lane's outline as it was: the south band holds 74%, the north band 56%
+     - The trial top for the lane's limit, placement met at SS and global routing without overflow; the final top
+       and its sign-off run (r25)
+   * - X4-10
+     - The top dropped 4.16 mV on VSS at lane 3 against its 4.2 mV share (0.594% against 0.6%)
+     - moderate
+     - The lane's current enters at the middle row of its M7 straps, 0.575 um from the M8 pair's VSS strap, which
+       took 2.2 mV, and a lane has five VSS straps to six VDD. The pair sits 0.13 um towards VSS
+     - Sign-off's IR check on the final top: 0.504% on VDD, 0.535% on VSS, both at most 0.57% (r25)

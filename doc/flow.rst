@@ -104,11 +104,22 @@ Commands
        ``build/exu_lane_x4`` and ``build/exu_cluster_x4``. The top's first placement gives each cell a band
        (``flow/band_seeds.tcl`` with ``scripts/band_cut.py``, which writes ``band_cut.graph`` and
        ``band_cut.out`` in the top's folder), and both placements hold the cells there
+   * - ``make x4-src``, ``make test-bench-x4``
+     - the derivative's copy of release 1.1's testbench with ``tb_x4/release_2.0_bench.patch``, which computes the
+       link-up cycles from the lane count (``build/exu_cluster_x4/src``), and that bench's links run at two lanes on
+       release 1.1's RTL, which must pass, and at four lanes on a link a cycle early and a cycle late
+       (``tests/cases/links_x4_bad``), which it must reject
    * - ``make bench-x4``, ``make unit-x4``, ``make links-x4``, ``make test-links-x4``, ``make test-mutants-x4``
      - the locked testbench's runs and the unit benches at four lanes, the derivative's own bench (link streams, a
        store behind stores, a full store buffer, loads poisoned at a link-down and their poison carried into a
-       store), and that bench on the two-lane depths and on the three mutants that the locked bench lets through at
-       four lanes, each of which it must reject
+       store, divides by zero and overflows in every lane), and that bench on the two-lane depths and on the six
+       mutants that the locked bench lets through at four lanes and that change a port, each of which it must reject
+   * - ``make compare-mutants-x4``, ``make test-compare-mutants-x4``
+     - the port traces of the three mutants that cannot show at a port, beside the unmutated RTL's over the ten
+       runs (``build/exu_cluster_x4/reports/compare_mutants_x4.txt``), and the comparison's bad cases
+   * - ``make handoff-2.0``, ``make refill-pins-x4``
+     - release 2.0's hand-off set in ``build/handoff_2.0``, and the four-lane top's refill pin order
+       (``doc/refill_pins_x4.rst``)
    * - ``make equiv-x4``, ``make test-equiv-x4``
      - equivalence of the derivative's final netlists with the patched RTL at four lanes, and a lane netlist with
        one gate changed, which must fail
@@ -163,8 +174,8 @@ Both levels after placement.
 .. image:: images/exu_cluster_x4_routed.png
    :alt: exu_cluster of the four-lane derivative, final layout
 
-The four-lane derivative's top as routed in run r23, on a 281.34 x 140.67 um die, with its four lanes between the
-north band (11.07 um) and the south band (17.28 um). Only the clock nets are drawn.
+The four-lane derivative's top as routed in run r25, on a 281.34 x 140.67 um die, with its four lanes between the
+north band (8.91 um) and the south band (19.44 um). Only the clock nets are drawn.
 
 .. image:: images/exu_lane_x4_routed.png
    :alt: exu_lane of the four-lane derivative, final layout
@@ -177,5 +188,5 @@ The four-lane lane as routed in r22, 67.878 x 110.16 um, with its four columns o
 .. image:: images/exu_lane_x4_placed.png
    :alt: exu_lane of the four-lane derivative after placement
 
-Both levels of the derivative after placement: the top from r23, the lane from r22 (unchanged since).
+Both levels of the derivative after placement: the top from r25, the lane from r22 (unchanged since).
 

@@ -260,8 +260,116 @@ At 2 lanes each link carries at most one beat every two cycles. Loads reach that
 beat within 4 cycles of receiving a credit, and stores reach it if the load-store unit returns each store credit
 within 13 cycles of the beat, as derived in :doc:`plan`.
 
-At 4 lanes (release 2.0) the links agree on 16 load credits and 16 store credits, and each link carries up to one
-beat a cycle. Loads reach that rate if the load-store unit sends the beat that a credit buys within 8 cycles of the
-credit on ``lsu_ld_credit``, and stores reach it if its store buffer holds 16 beats and it returns each store credit
-within 13 cycles of the beat on ``lsu_st_valid``. A load-store unit that answers in the next cycle, as its
-registered outputs allow at the earliest, leaves 7 and 12 cycles of margin. Slower answers only lower the rate.
+
+Four lanes (release 2.0)
+------------------------
+
+Release 2.0 is the same block with four lanes. It is built from release 1.1's sources with ``EXU_LANES=4``
+(``LANES`` = 4), so ``exu_cluster`` holds four copies of ``exu_lane`` side by side in R0, lane 0 at the west, on a
+wider die with the same 2:1 outline and the same layers. Each lane has 12 SRAMs where a two-lane lane has 24. The
+ports and their widths, the clocks and their constraints, the port budgets, the resets, the scan pins and the ring
+registers are those of release 1.1, and the sections above apply unless this one says otherwise. The lane field of
+``iss_err_info`` now uses all four of its bits.
+
+The figures of the released layouts are collected here, each with the run that made it.
+
+=============================================== ================================================= ==========
+Figure                                          Release 2.0                                       Run
+=============================================== ================================================= ==========
+die of ``exu_cluster``                          281.34 x 140.67 um                                r22
+outline of ``exu_lane``                         67.878 x 110.16 um                                r22
+``core_clk`` insertion delay at SS              289.8 to 342.2 ps                                 r25
+``ring_clk`` insertion delay at SS              137.1 to 145.5 ps                                 r25
+the lane's own clock tree at SS                 197.7 ps, against a limit of 253 ps               r22, r25
+block power at TT on the workload               98.8 mW, of which 78.4 mW are the four lanes      r25
+power of one lane in the top's sign-off         19.6 mW (7.62 mW of cells and 12 SRAMs at 1.0 mW) r22
+static IR drop at the top, VDD and VSS          0.504% and 0.535%                                 r25
+static IR drop inside a lane, VDD and VSS       1.097% and 1.270%                                 r22
+left to the chip of 2%, VDD and VSS             at least 0.40% (2.8 mV) and 0.20% (1.37 mV)       r22, r25
+M9 supply straps                                51 VDD and 52 VSS, 1.68 um wide                   r25
+scan chains 0 to 6, chain 7, chain 8            2,752, 2,750 and 217 flops                        r25
+timing models against the layout                within 0.58 ps (top) and 0.26 ps (lane)           r25
+sign-off verdict                                PASS at both levels, release bars                 r26
+=============================================== ================================================= ==========
+
+The insertion delays are read from the SS Liberty at a 20 ps clock transition, as at two lanes. They are longer
+than the two-lane ones, and the chip's registers on each interface should see the edge at these delays.
+
+Links
+~~~~~
+
+At four lanes a load or store beat is one bank of every lane, so each link can carry one beat a cycle. The
+buffers and credits are twice as deep to match, and the link-up after a link reset comes four cycles earlier,
+because a load's read-out takes one cycle a beat in place of two. The cycles count from the load's dispatch in D
+and from cycle P, in which the cluster sees ``lsu_peer_up`` low, as in :doc:`interface` ("Link-down").
+
+================================================== ======================= =======================
+Link figure                                        2 lanes                 4 lanes
+================================================== ======================= =======================
+load credits held by the load-store unit at reset  8                       16
+store credits held by the cluster at reset         8                       16
+load buffer of the cluster (``LD_BUF_BEATS``)      8 beats                 16 beats
+store buffer of the cluster (``ST_BUF_BEATS``)     8 beats                 16 beats
+store buffer of the load-store unit, at least      8 beats                 16 beats
+beats on each link, at most                        one every two cycles    one a cycle
+last read of a load's beats                        ``D + 12``              ``D + 8``
+``lsu_link_up`` high again after a link reset      ``D + 14``              ``D + 10``
+the same, with no read-out running                 ``P + 3``               ``P + 3``
+================================================== ======================= =======================
+
+The load-store unit's obligations above hold with these depths. The four-lane links run at one beat a cycle if
+the load-store unit sends the beat that a credit buys within 8 cycles of the credit on ``lsu_ld_credit`` and
+returns each store credit within 13 cycles of the beat on ``lsu_st_valid``. A load-store unit that answers in the
+next cycle, as its registered outputs allow at the earliest, leaves 7 and 12 cycles of margin, and slower answers
+only lower the rate. The store bound is the two-lane one, so a load-store unit built for the two-lane block keeps
+the four-lane store link full once its buffer holds 16 beats.
+
+A load-store unit or chip testbench that waits for ``lsu_link_up`` in ``D + 14`` will see it four cycles early.
+Release 1.1's testbench expects ``D + 14``, so the derivative runs a copy of it with a patch that computes the
+cycle from the lane count (r25). Obligation 6 is unchanged, because the link can rise in ``P + 3`` at either lane
+count.
+
+Pins
+~~~~
+
+The top has the same 1,050 signal pins as at two lanes, on the same edges and layers and in the same order (see
+"Ports by edge"). Only their places move with the wider die, in the final layout of r25:
+
+- the issue, ring, power-manager and scan pins lie in the middle half of the north edge, with ``core_clk`` and
+  ``ring_clk`` at its centre
+- on the south edge, bits ``[32l+31:32l]`` of ``lsu_ld_data`` and ``lsu_st_data`` lie under lane ``l``, and the
+  links' single-bit pins lie near the middle
+- the refill pins are spread over the south band on the west and east edges, on M4 and M6, every output at the
+  height and on the layer of its input.
+
+The lane's own pins are those of the two-lane lane, on M5 at its north and south edges, and the chip never sees
+them. The refill pin order of the four-lane layout follows (``make refill-pins-x4``).
+
+.. include:: refill_pins_x4.rst
+
+Power hookup and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are again the top's M9 straps, which run north to south across the block at a 5.4 um pitch for
+each net, VDD at x = 5.64 + 5.4 n um and VSS at x = 2.94 + 5.4 n um (left edges). The M8 pairs under them are
+2.0 um wide. The top's sign-off counts each lane at its own cells' power from the lane's power run plus its 12
+SRAMs at the specification's 1.0 mW, and the chip's grid should be planned with the same count. The drop is
+split as at two lanes, 1.4% inside a lane and 0.6% at the top, and the lane's run again counts each SRAM at its
+Liberty power (about 5.9 mW), so its figure is an upper bound. The chip may add, between its supply and the M9
+straps, what the top's and a lane's drops leave of 2% on each rail. On VSS that is far less than at two lanes.
+
+Scan keeps its nine chains, and chain ``c`` (0 to 7) now runs through a segment of the top's flops and then through
+chain ``c mod 2`` of lane ``c div 2``. Each lane has two chains, so a pattern takes about one and a half times the
+shift cycles of the two-lane block.
+
+Hand-off set
+~~~~~~~~~~~~
+
+``make handoff-2.0`` collects release 2.0's hand-off set in ``build/handoff_2.0``, with a folder for each level.
+``exu_cluster`` holds the views listed under "Views", with ``exu_lane`` placed four times in the GDS, the refill
+pin table above and the top's Vt report. ``exu_lane`` holds the same views of the four-lane lane (GDS, abstract,
+Liberty and SPEF at SS, TT and FF, netlist and the constraints of both modes) and its Vt report, for flat timing of
+the chip with the lanes' own netlists. Before it copies anything the target compares both levels' timing models
+with their layouts (``make check-views-exu_lane_x4`` and ``check-views-exu_cluster_x4``), runs the Vt report of
+both levels, writes the refill pin table and checks both GDS cell trees. Any failed check or missing file stops
+it. The models' setup arcs on ``core_rst_n`` and ``ring_rst_n`` must not be used, as at two lanes.

@@ -722,11 +722,19 @@ synthesized netlists of the four-lane build (r22).
 ================================================= ==================
 Synthesized content, four lanes                   um\ :sup:`2`
 ================================================= ==================
-lane cells, one lane (scan flops counted)         3,816.7
+lane cells, one lane, plain flops                 3,816.7
 12 SRAMs of 6.08 x 16.8 um, one lane              1,225.7
-top cells (synthesis with the lanes as boxes)     3,816.7
+top cells, plain flops, lanes as boxes            3,816.7
 both levels, four lanes                           23,986.3
 ================================================= ==================
+
+The two cell areas agree to 0.04 um\ :sup:`2` by chance. They come from different netlists and reports: the
+lane's is the floorplan script's sum over the lane's synthesized netlist, 28,375 cells and 12 SRAMs, which its
+synthesis report gives as 4,805.621 um\ :sup:`2` with 988.956 um\ :sup:`2` of SRAM, so 3,816.665 um\ :sup:`2` of
+cells; the top's is the trial synthesis's report over 22,958 cells with the lanes as empty boxes, 3,816.709
+um\ :sup:`2`. Both netlists hold plain flops (3,550 and 8,031 DFFHQN), since the scan swap comes after the
+floorplan, and neither figure counts the scan flops' larger area. After the swap the lane has 4,075.5 and the
+trial top 4,402.1 um\ :sup:`2` of cells (r25).
 
 The lane has 28,387 cells and 3,550 registers, and the top 22,953 cells and 8,031 registers (22,962 with the lanes
 as empty boxes), both with the released synthesis settings. The block is 4 x 28,387 + 22,953 = 136,501 cells
@@ -743,13 +751,13 @@ um\ :sup:`2` and the core 279.18 x 138.51 um, at 62.0%. Rounding up would add 15
 =============== ================ ==========================================================================
 Level           Die (um)         Contents
 =============== ================ ==========================================================================
-exu_cluster     281.34 x 140.67  north band 11.07 um, four lanes side by side, south band 17.28 um
+exu_cluster     281.34 x 140.67  north band 8.91 um, four lanes side by side, south band 19.44 um
 exu_lane        67.878 x 110.16  12 SRAMs and the lane's cells, 1.08 um core margin all round
 =============== ================ ==========================================================================
 
 **Lane field.** Across the core are the four lanes in R0, lane 0 at the west, with a 2.16 um channel between each
 pair and 0.54 um at each end: (279.18 - 3 x 2.16 - 2 x 0.54) / 4 = 67.905 um a lane, rounded down to the site,
-67.878 um (1,257 sites). The field is 140.67 - 2.16 - 11.07 - 17.28 = 110.16 um tall, so the lane's core is
+67.878 um (1,257 sites). The field is 140.67 - 2.16 - 8.91 - 19.44 = 110.16 um tall, so the lane's core is
 65.718 x 108.00 um (7,097.5 um\ :sup:`2`) and its synthesized content fills 71.0% of it. The channels carry the
 top's clock and power and have no placement rows. The global placer sees room, not rows, so the top also closes
 the whole field to cells with a placement blockage: without it, cells that timing pulled across the field were
@@ -765,25 +773,21 @@ lane's whole width and 46.96 um of height (3,086 um\ :sup:`2`), with the multipl
 and the load and store slices at the south edge. The lane's M7 carries 11 supply straps along the columns, which
 leaves the rest of its M7 to the top.
 
-**Bands.** The bands hold the top's cells at about 73% of their free rows at the end, less the lanes' 1.0 um halo,
-as at two lanes. The first full pass (r21), with bands of 8.64 and 14.04 um, ended with 2,025 um\ :sup:`2` of
-cells in the north band and 3,153 um\ :sup:`2` in the south band, 95% and 87% of their free rows, since the 16-beat
-buffers (X4-1) and the four lanes' command registers double. The top's first placement also split the load-store
-unit between the bands (below), which the heights are sized without. Taller bands came in two steps: 10.8 and
-16.47 um, then, after global routing overflowed by one track on 7 to 23 gcell edges at the bands' rows beside the
-lanes and along the south edge's pins, where the refill bus, the buffers' ports and the field's crossings meet,
-four more rows in the south band.
+**Bands.** The south band holds its cells at about 73% of its free rows, less the lanes' 1.0 um halo, and the north
+band takes the rest of the 28.35 um that the lanes leave. With every cell held in its band (below), the final top of
+r23 had 3,854.9 um\ :sup:`2` of cells in the south band and 1,263.1 um\ :sup:`2` in the north band. At 73% the
+south band needs 3,854.9 / 0.73 / 279.18 + 1.0 = 19.9 um, and of the row counts that keep the lanes' edges in the
+lower part of a global-route cell (below) the nearest is 72 rows:
 
-- North band, 11.07 um (41 rows): the final top of r22 has 1,846 um\ :sup:`2` there, 1,846 / (279.18 x 10.07) =
-  66%.
-- South band, 17.28 um (64 rows): 3,319 um\ :sup:`2`, 3,319 / (279.18 x 16.28) = 73%. The 288 refill wires still
-  need 9.9 um of the band on M4 and M6.
+- South band, 19.44 um (72 rows): 3,793.9 um\ :sup:`2` of cells in the final top of r25, 3,793.9 / (279.18 x
+  18.44) = 74%. The band's M6 straps come every 1.8 um, alternating, up to 18.0 um.
+- North band, 8.91 um (33 rows): 1,239.2 um\ :sup:`2`, 1,239.2 / (279.18 x 7.91) = 56%. The band carries the
+  lanes' command wiring along its length and keeps the two-lane lane's pins and the top's north-edge pins, so it
+  is not made shorter. Its four M6 straps of its own keep every row within 1.8 um of a strap of each net.
 
-These r22 shares count the cells that spreading had pushed into the north band. With every cell held in its band
-(below) the final top of r23 has 1,263.1 um\ :sup:`2` in the north band (45%) and 3,854.9 um\ :sup:`2` in the
-south band (85%), and it still routes without a violation. The heights are not split anew for part 1, since the
-trial top and the lane's limit were taken on them; a split nearer the bands' content, such as 8.91 and 19.44 um,
-is open for closure.
+Both bands together hold the top's cells at 69.6% of their rows, so the two cannot both be at 73%. The first pass
+(r21, r22) had other heights: 8.64 and 14.04 um, then 10.8 and 16.47 um, then 11.07 and 17.28 um, each step after
+cells that spreading had pushed into the north band or a global-route overflow at the bands' rows beside the lanes.
 
 The lanes' edges, where their pins are, fall in the lower part of a 0.57 um global-route cell. With the south edge
 0.04 um below a cell's boundary the router overflowed the cells just inside the lanes (r22). The first pass's
@@ -833,6 +837,9 @@ and the final top itself came out at 334.9 ps (r22), so the lower trial figure i
 figure is 197.7 ps at SS (r22), under both. The trial ran again with the top's placement of r23 (cells held in
 their bands, the north band's straps): its registers see 366.2 ps and lane 0's chain is 126.5 ps, which allow a
 lane tree of 239.7 ps and a limit of 281.7 ps, so 275 ps still holds; the final top of r23 comes out at 373.3 ps.
+With the bands split anew (r25) the lanes sit 2.16 um higher and the trial's registers see 344.0 ps, with lane 0's
+chain at 132.8 ps, which allows a lane tree of 211.2 ps. The limit is then **253 ps**, and the four-lane lane's
+197.7 ps is under it.
 
 The trial's worst paths after its tree, at SS with the boxes' budgets, with the first pass's placement (r22, both
 M9 widths) and with the placement of r23 (1.68 um M9, cells held in their bands):
@@ -874,7 +881,7 @@ The dispatch decision reaches every lane with more than 70 ps to spare, so its l
 pair of lanes, and no stage is added to it, since the wake overhead is at its bound of 5 (X4-5).
 
 **Power grid.** The four-lane top has its own sign-off settings, in which each lane counts at the four-lane lane's
-own cells' power plus 12 SRAMs at 1.0 mW (X4-2). A four-lane lane has 6 VSS and 7 VDD M7 straps where the two-lane
+own cells' power plus 12 SRAMs at 1.0 mW (X4-2). A four-lane lane has 5 VSS and 6 VDD M7 straps where the two-lane
 lane has 11 of each, and the first pass (r21), on the two-lane grid, dropped 4.32 mV on VSS at the lanes' middle
 rows and 4.46 mV on VDD in the north band, over the top's 4.2 mV share. That drop sits in the M7 to M8 vias and
 the M8 run to M9, which scale with the straps' width, and M8 and M9 carry no signals. So the four-lane top widens
@@ -883,7 +890,14 @@ M8's pairs to 2.0 um (the pair's 1.1 um gap stays) and M9 to 1.68 um at its 5.4 
 seven in all, for its extra height. The north band had only the regular 10.8 um pitch's one strap of each net,
 and its top row dropped 0.616% on VDD (r22), 0.729% once its cells were held in the band (r23); it now has four
 straps of its own, VSS at 131.4 and 138.06 um and VDD at 133.2 and 136.8 um from the core's bottom edge, so that
-every row is within 1.8 um of a VDD strap, and the top drops 0.550% on VDD and 0.594% on VSS (r23).
+every row is within 1.8 um of a VDD strap, and the top dropped 0.550% on VDD and 0.594% on VSS (r23).
+
+The drop analysis feeds each lane's current in at the middle row of its M7 straps, which lies in the 1.1 um gap of
+an M8 pair. That left the worst VSS drop at the lanes, 4.16 mV at lane 3: the current ran 0.575 um along the lane's
+0.544 um M7 strap to the pair's VSS strap, which alone took 2.2 mV, and with five VSS straps to six VDD each VSS
+strap carries about a fifth more current. Lane 3's east VSS strap carried the most, 5.24 mA, with the longest way
+on to M9. The pair therefore sits 0.13 um towards its VSS strap, which evens the two rails at the lanes, and the
+top drops 0.504% on VDD and 0.535% on VSS (r25), at least 5% under the top's share on both.
 
 
 Clocking
@@ -916,7 +930,7 @@ The lane's own figure is its mean register latency at SS, with its SDC driving t
 is about 12 ps later than the figure the top reads (221.2 against 209.1 ps in r10). The lane's clock-tree stage
 therefore stops when its mean is over 238 + 12 + 30 = 280 ps, and the clock check holds the final layout to the
 same limit. There is no lower limit, and the lane adds no delay of its own. A fixed limit is needed because the
-lane is built before the top. The top's own stop checks the same budget on the layout itself. The four-lane lane's limit, 275 ps, is derived the same way from a
+lane is built before the top. The top's own stop checks the same budget on the layout itself. The four-lane lane's limit, 253 ps, is derived the same way from a
 trial top in "Floorplan for four lanes".
 
 The SRAM's Liberty is typical only. Its 218 ps access, 50 ps setup and 50 ps hold are taken at every corner with a

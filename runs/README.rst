@@ -309,3 +309,24 @@ run has a short record beside this table.
      - 0 at the top's global route
      - 0
      - 281.34 x 140.67 die
+   * - `r24 <r24_x4_mutant_survivors.rst>`__
+     - 38f9b5d
+     - exu_lane_x4, exu_cluster_x4 (release 2.0, 4 lanes)
+     - the mutant survivors over the ten runs: three killed by the link bench, three with port traces unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r25 <r25_x4_closure.rst>`__
+     - d90e25e
+     - exu_cluster_x4 (release 2.0, 4 lanes)
+     - the links run at four lanes, the bands split from their content, the M8 pairs towards VSS; top to GDS, both
+       sign-off runs, the derivative's checks
+     - met at placement; +85.5 at sign-off
+     - 0
+     - +19.1 (FF)
+     - 0 at the top's global route
+     - 0
+     - 281.34 x 140.67 die

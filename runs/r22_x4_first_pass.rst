@@ -6,6 +6,8 @@ levels at ``EXU_LANES=4``, the trial top, placement, scan, clock trees, routing,
 on 8 threads, the whole sign-off run on ``exu_lane_x4`` and ``exu_cluster_x4`` in both modes, the project's own
 checks on the derivative and the testbench at four lanes. The layouts are those of the flow at cc99159; later
 commits change only checks, sign-off settings, documents and CI. The sign-off runs of record ran at 9761c6c.
+The derivative builds in build/exu_lane_x4 and build/exu_cluster_x4, with the 16-beat load and store buffers and
+its own sign-off settings (signoff/exu_lane_x4.toml, signoff/exu_cluster_x4.toml).
 Excerpts of the reports are in r22_excerpts.txt.
 
 Synthesis and outline

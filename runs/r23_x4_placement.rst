@@ -177,3 +177,23 @@ applicable outside the project's own folder, and all 41 of the project's checks 
 them. Its derivative's final DEFs, netlists and timing views are byte-identical to this run's, and the rows that it
 recorded for the derivative are those of runs/signoff.csv.
 
+
+Left open
+---------
+
+This run ends part 1 of release 2.0: the build option, the trial top, synthesis, the outline, a first full pass of
+both levels and the top placed within its aim. Closure to SIGNOFF PASS of ``exu_lane_x4`` and ``exu_cluster_x4``
+comes next, then the leakage recovery and the release.
+
+Both levels stay OPEN on the locked links run, which expects ``lsu_link_up`` in D + 14 where the four-lane block
+raises it in D + 10, and the top on ``levels`` as well. The other items that closure still has to settle are these.
+
+============================================ ========================================================
+Item                                         Figure
+============================================ ========================================================
+bands with every cell held                   south 85% of free rows, north 45%, so a split nearer
+                                             that content (such as 8.91 / 19.44 um) is open
+top's VSS drop                               4.16 mV against the 4.2 mV share, 0.04 mV left
+trial tree's insertion on the outlines tried 327 to 413 ps (r22), 366.2 ps here
+die area                                     39,576.1 um\ :sup:`2`, not yet in the top's locked limits
+============================================ ========================================================

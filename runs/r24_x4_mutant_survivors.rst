@@ -1,5 +1,5 @@
 r24: the surviving mutants of the four-lane derivative
-=====================================================
+======================================================
 
 Sign-off's mutant check on release 2.0 ran the locked testbench's ten runs at four lanes. It left two control
 mutants alive in the lane (30 of 30 and 18 of 20 caught) and four at the top (29 of 30 and 17 of 20). Three of

@@ -56,24 +56,25 @@ exu_cluster_lkg,setup_slack_ns,0.015294
 exu_cluster_lkg,synth_cells,14641
 exu_cluster_lkg,timed_endpoints,23708
 exu_cluster_lkg,wire_length_um,246640
-exu_cluster_x4-all,bench_chain_throughput_pct,95.2
-exu_cluster_x4-all,bench_cycles,8192
-exu_cluster_x4-all,bench_unit_throughput_pct,97.5
-exu_cluster_x4-all,bench_wake_overhead_cycles,5
-exu_cluster_x4-all,cell_area_um2,5118.03
-exu_cluster_x4-all,core_area_um2,38669.2
-exu_cluster_x4-all,die_area_um2,39576.1
-exu_cluster_x4-all,die_aspect_ratio,2
-exu_cluster_x4-all,excepted_endpoints,528
-exu_cluster_x4-all,exceptions,18
-exu_cluster_x4-all,hold_slack_ns,0.015402
-exu_cluster_x4-all,max_delays_ns,10.938
-exu_cluster_x4-all,period_ns,0.938
-exu_cluster_x4-all,power_mw,101.524
-exu_cluster_x4-all,setup_slack_ns,0.109587
-exu_cluster_x4-all,synth_cells,22949
-exu_cluster_x4-all,timed_endpoints,33944
-exu_cluster_x4-all,wire_length_um,261552
+exu_cluster_x4,bench_chain_throughput_pct,95.2
+exu_cluster_x4,bench_cycles,8192
+exu_cluster_x4,bench_load_rate_pct,94.1
+exu_cluster_x4,bench_unit_throughput_pct,97.5
+exu_cluster_x4,bench_wake_overhead_cycles,5
+exu_cluster_x4,cell_area_um2,5033.07
+exu_cluster_x4,core_area_um2,38669.2
+exu_cluster_x4,die_area_um2,39576.1
+exu_cluster_x4,die_aspect_ratio,2
+exu_cluster_x4,excepted_endpoints,528
+exu_cluster_x4,exceptions,18
+exu_cluster_x4,hold_slack_ns,0.019109
+exu_cluster_x4,max_delays_ns,10.938
+exu_cluster_x4,period_ns,0.938
+exu_cluster_x4,power_mw,98.8116
+exu_cluster_x4,setup_slack_ns,0.085499
+exu_cluster_x4,synth_cells,22949
+exu_cluster_x4,timed_endpoints,33944
+exu_cluster_x4,wire_length_um,251922
 exu_lane,bench_chain_throughput_pct,97.5
 exu_lane,bench_cycles,13778
 exu_lane,bench_load_rate_pct,48.5
@@ -108,19 +109,20 @@ exu_lane_lkg,setup_slack_ns,0.010933
 exu_lane_lkg,synth_cells,35276
 exu_lane_lkg,timed_endpoints,21442
 exu_lane_lkg,wire_length_um,306259
-exu_lane_x4-all,bench_chain_throughput_pct,95.2
-exu_lane_x4-all,bench_cycles,8192
-exu_lane_x4-all,bench_unit_throughput_pct,97.5
-exu_lane_x4-all,bench_wake_overhead_cycles,5
-exu_lane_x4-all,cell_area_um2,4379.6
-exu_lane_x4-all,core_area_um2,7097.54
-exu_lane_x4-all,die_area_um2,7477.44
-exu_lane_x4-all,excepted_endpoints,0
-exu_lane_x4-all,exceptions,2
-exu_lane_x4-all,hold_slack_ns,0.010518
-exu_lane_x4-all,period_ns,0.938
-exu_lane_x4-all,power_mw,78.0876
-exu_lane_x4-all,setup_slack_ns,0.016791
-exu_lane_x4-all,synth_cells,28375
-exu_lane_x4-all,timed_endpoints,15596
-exu_lane_x4-all,wire_length_um,183435
+exu_lane_x4,bench_chain_throughput_pct,95.2
+exu_lane_x4,bench_cycles,8192
+exu_lane_x4,bench_load_rate_pct,94.1
+exu_lane_x4,bench_unit_throughput_pct,97.5
+exu_lane_x4,bench_wake_overhead_cycles,5
+exu_lane_x4,cell_area_um2,4379.6
+exu_lane_x4,core_area_um2,7097.54
+exu_lane_x4,die_area_um2,7477.44
+exu_lane_x4,excepted_endpoints,0
+exu_lane_x4,exceptions,2
+exu_lane_x4,hold_slack_ns,0.010518
+exu_lane_x4,period_ns,0.938
+exu_lane_x4,power_mw,78.0876
+exu_lane_x4,setup_slack_ns,0.016791
+exu_lane_x4,synth_cells,28375
+exu_lane_x4,timed_endpoints,15596
+exu_lane_x4,wire_length_um,183435
