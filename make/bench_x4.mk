@@ -75,7 +75,7 @@ $(addprefix $(X4_UNIT_DIR)/,$(addsuffix .log,$(X4_UNIT_BENCHES_ALT))): $(X4_UNIT
 
 # The derivative's own link bench
 X4_LINKS_BENCH := tb_x4/exu_x4_links_tb.sv
-X4_LINKS = $(call sim_bench,exu_x4_links_tb,,$(X4_DEFINES),$(1) $(addprefix $(ECO_SRC)/,$(XPROP_MODELS)) \
+X4_LINKS = $(call sim_bench,exu_x4_links_tb,,$(X4_DEFINES),$(1) $(addprefix $(ECO_SRC)/,$(XPROP_MODELS) model/exu_ref_pkg.sv) \
 	$(X4_LINKS_BENCH) $(2),$(3))
 
 links-x4: $(ECO_SRC)/patched.txt
