@@ -119,13 +119,14 @@ Sign-off and the project's checks
 ---------------------------------
 
 Both sign-off runs pass at d90e25e, with ``--record`` (which wrote runs/signoff.csv's rows for the two names that
-the derivative's runs now have, ``exu_lane_x4`` and ``exu_cluster_x4``), and the lane's run passes again with
-``--release``: 28 checks pass and none is open. The top's run reads the lane's PASS for ``levels``.
+the derivative's runs now have, ``exu_lane_x4`` and ``exu_cluster_x4``), and both pass again with ``--release``,
+the lane with 28 checks and the top with 30, the record among them, and none open. The top's run reads the lane's
+PASS for ``levels``.
 
 ========================================= ================================ ================================
 Figure (sign-off, r25)                    ``exu_lane_x4``                  ``exu_cluster_x4``
 ========================================= ================================ ================================
-verdict                                   PASS, 27 checks (28 released)    PASS, 29 checks
+verdict                                   PASS, 27 checks (28 released)    PASS, 29 checks (30 released)
 setup at SS, hold at FF                   +16.8, +10.5 ps                  +85.5, +19.1 ps
 clock slew at TT, port-register skew SS   37.4 ps, 14.1 ps                 37.6 ps, 7.5 ps
 IR drop, VDD and VSS                      1.097%, 1.270%                   0.504%, 0.535%
