@@ -285,8 +285,8 @@ seeds 1 to 3). Flow runs are named as in ``runs/``.
        lanes the outer lanes are about 105 um away and the top's tree spans a 280 um die
      - serious
      - A trial top with the lanes as boxes and a trial clock tree, before the lane was fixed, gives the four-lane
-       lane's limit the same way, 275 ps ("Floorplan for four lanes"), which the lane's clock-tree stage and the
-       clock check hold
+       lane's limit the same way, 275 ps on the first band split and 253 ps on the final one ("Floorplan for four
+       lanes"), which the lane's clock-tree stage and the clock check hold
      - The trial top (``make trial-x4``, r22): registers at 367.7 ps, lane 0's chain 134.7 ps, output ports with
        +107.0 to +289.4 ps at that insertion; the four-lane lane's final insertion 197.7 ps against 275 ps
        (``make check-clocks-exu_lane_x4``, r22). With the top's placement of r23 the trial gives 366.2 and
