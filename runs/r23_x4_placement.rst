@@ -197,3 +197,5 @@ top's VSS drop                               4.16 mV against the 4.2 mV share, 0
 trial tree's insertion on the outlines tried 327 to 413 ps (r22), 366.2 ps here
 die area                                     39,576.1 um\ :sup:`2`, not yet in the top's locked limits
 ============================================ ========================================================
+
+r24 and r25 settle these items and take both levels to SIGNOFF PASS.
