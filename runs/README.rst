@@ -330,3 +330,14 @@ run has a short record beside this table.
      - 0 at the top's global route
      - 0
      - 281.34 x 140.67 die
+   * - `r26 <r26_release.rst>`__
+     - ec46255
+     - all seven configurations (releases 1.0 to 2.0)
+     - release 2.0: make signoff at the release bars from a clean checkout, SIGNOFF PASS on all seven, 41 of 41
+       project checks, make handoff-2.0
+     - +85.5 (top, 4 lanes)
+     - 0
+     - +19.1 (FF)
+     - 0
+     - 0
+     - 281.34 x 140.67 die

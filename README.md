@@ -16,8 +16,8 @@ The routed two-lane top of r13 (e51ea7e), 237.6 x 118.8 um, with the lanes betwe
 ## Targets and results
 
 Two-lane figures are release 1.2's (r19 at 8a973d4, repeated by r20 from a clean checkout of 1dff3b2). Four-lane
-figures are release 2.0's (r25 at d90e25e, with the lane's layout of r22 rebuilt byte for byte, to be repeated by r26
-from a clean checkout of the release commit). Older runs are r02 (d2923c6), r10 (af29813), r13 (e51ea7e) and r16 (53eccf0).
+figures are release 2.0's (r25 at d90e25e, with the lane's layout of r22 rebuilt byte for byte, repeated by r26 from
+a clean checkout of ec46255). Older runs are r02 (d2923c6), r10 (af29813), r13 (e51ea7e) and r16 (53eccf0).
 
 | Target | Limit | Two lanes | Four lanes |
 |---|---|---|---|
@@ -50,7 +50,7 @@ all (r19).
 | 1.0 | both levels from RTL to GDS | 912e327 | PASS, also with `--release` | [r14](runs/r14_release.rst) |
 | 1.1 | functional ECO of 1.0's routed top (the sleep request one cycle later, ID 0x0E12), 16 cells added | de09055 | PASS at the release bars | [r18](runs/r18_release.rst) |
 | 1.2 | leakage recovery at both levels, LVT cells swapped to their RVT twins | 1dff3b2 | PASS at the release bars | [r20](runs/r20_release.rst) |
-| 2.0 | four lanes from 1.1's RTL with `EXU_LANES=4` and 16-beat load and store buffers | r26 | PASS at the release bars (r25) | [r21](runs/r21_x4_first_outline.rst) to [r25](runs/r25_x4_closure.rst), [r26](runs/r26_release.rst) |
+| 2.0 | four lanes from 1.1's RTL with `EXU_LANES=4` and 16-beat load and store buffers | ec46255 | PASS at the release bars | [r21](runs/r21_x4_first_outline.rst) to [r25](runs/r25_x4_closure.rst), [r26](runs/r26_release.rst) |
 
 `make signoff` builds all four releases, since 1.1 is a patch in eco/ with an ECO stage, 1.2 a recovery stage and
 2.0 a build option with its own bench patch in tb_x4/, which leaves the two-lane outputs unchanged (r22, r26).
@@ -94,7 +94,7 @@ and the full list of make targets is in [Building and checking](doc/flow.rst).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command that CI calls (56 of 56 steps at 1d3e781 in 26 minutes, r23, before the derivative's new steps) |
+| `bash .ci/run` | the test command that CI calls (59 of 59 steps at ea09604 in 22 minutes, r26) |
 | `make gds`, `make gds-x4` | both levels to GDS, at two and at four lanes |
 | `make signoff` | every configuration to GDS with its sign-off run, then `make signoff-checks` |
 | `make signoff SIGNOFF_FLAGS=--release` | the same, held to the release bars |
