@@ -2,15 +2,10 @@
 
 .PHONY: handoff-2.0 refill-pins-x4
 
-# Refill pin order of the four-lane top. The script names `make refill-pins` in the table's first line, so that
-# line is rewritten to name this target.
+# Refill pin order of the four-lane top
 REFILL_PINS_X4 := doc/refill_pins_x4.rst
 refill-pins-x4:
-	@mkdir -p $(TOP_X4)/reports
-	$(PYTHON) scripts/refill_pins.py --def $(TOP_X4)/10_final.def --out $(TOP_X4)/reports/refill_pins.rst
-	sed '1s/ (make refill-pins)\. / (make refill-pins-x4). /' $(TOP_X4)/reports/refill_pins.rst > $(REFILL_PINS_X4)
-	@test "$$(diff $(TOP_X4)/reports/refill_pins.rst $(REFILL_PINS_X4) | grep -c '^>')" = 1 \
-		|| (echo "refill-pins-x4: expected the first line alone to change"; rm $(REFILL_PINS_X4); exit 1)
+	$(PYTHON) scripts/refill_pins.py --def $(TOP_X4)/10_final.def --target refill-pins-x4 --out $(REFILL_PINS_X4)
 
 # Both levels' files, each level in a folder of its own
 HANDOFF_2_0 := $(BUILD)/handoff_2.0
