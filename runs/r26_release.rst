@@ -32,8 +32,9 @@ with the bands), and now equals the one of this run.
 beside this run and a sign-off run of the top; and 59 of 59 at ea09604, which adds the link bench's change below to
 CI's inputs, in 1,300 s (22 minutes), beside only the last minutes of this run. The new steps of
 part 2 (the bench patch's cases, the mutant cases and the port-trace comparison) run in the function chains, which
-finish before the layout chain.
+finish before the layout chain. At 474a84e, after the commits below, CI passed 59 of 59 in 1,184 s (20 minutes)
+with nothing beside it.
 
-The commits after ec46255 change documents, run records, a review row and the refill pin table, and take the link
+The commits after ec46255 change documents, run records, a review row and the refill pin table, take the link
 bench's expected divider results from the reference model in place of a model of its own, with every link-bench case
-passing and rejecting as before. The excerpts of the run are in r26_excerpts.txt.
+passing and rejecting as before, and let the refill pin script name the make target in its table's first line. The excerpts of the run are in r26_excerpts.txt.

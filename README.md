@@ -94,7 +94,7 @@ and the full list of make targets is in [Building and checking](doc/flow.rst).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command that CI calls (59 of 59 steps at ea09604 in 22 minutes, r26) |
+| `bash .ci/run` | the test command that CI calls (59 of 59 steps at 474a84e in 20 minutes, r26) |
 | `make gds`, `make gds-x4` | both levels to GDS, at two and at four lanes |
 | `make signoff` | every configuration to GDS with its sign-off run, then `make signoff-checks` |
 | `make signoff SIGNOFF_FLAGS=--release` | the same, held to the release bars |
