@@ -143,7 +143,7 @@ package exu_pkg;
   localparam logic [7:0] RING_ADDR_BREAK_EVEN = 8'h04;
   localparam logic [7:0] RING_ADDR_RAMP = 8'h08;
   localparam logic [7:0] RING_ADDR_ERR_COUNT = 8'h0C;
-  localparam logic [15:0] RING_ID_VALUE = 16'h0E11;
+  localparam logic [15:0] RING_ID_VALUE = 16'h0E12;
   localparam logic [3:0] SLEEP_EN_RESET = 4'hF;
   localparam logic [7:0] MISS_WEIGHT_RESET = 8'd16;
   localparam logic [11:0] BREAK_EVEN_RESET = 12'd64;

@@ -159,7 +159,9 @@ module exu_sleep
     end else begin
       asleep <= asleep_next;
       ramping <= ramping_next;
-      pm_pdn_req <= asleep_next;
+      // The request waits for the second cycle of a sleep, so that a sleep ended by a wake in its first cycle
+      // raises none.
+      pm_pdn_req <= asleep_next & asleep;
       cleared <= wake | sleep;
       for (int u = 0; u < UNIT_TYPES; u++) begin
 
