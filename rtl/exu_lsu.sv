@@ -1,8 +1,9 @@
 // Load and store links to the load-store unit, with the link-up handshake.
 // lsu_link_up rises once the register file clear is over. When lsu_peer_up falls after it has been seen high,
 // lsu_link_up drops, unclaimed load beats and unsent store beats are discarded, credits are ignored and the store
-// credits go back to ST_CREDITS. lsu_link_up rises again once every claimed load beat has been read and no store
-// beat is still on its way, so both sides restart from the agreed depths.
+// credits go back to ST_CREDITS. lsu_link_up rises again once every load dispatched up to the flush's first cycle
+// has been read out and no store beat is still on its way, so both sides restart from the agreed depths. Loads
+// dispatched during the flush are poisoned and do not hold it.
 module exu_lsu
   import exu_pkg::*;
 (
@@ -107,6 +108,7 @@ module exu_lsu
     .accept_ok(accept_ok),
     .link_ok(link_ok),
     .flush_start(flush_start),
+    .flushing(flushing),
     .head_beats(head_beats),
     .ld_have(ld_have),
     .ld_go(ld_go),

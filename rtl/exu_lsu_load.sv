@@ -17,6 +17,7 @@ module exu_lsu_load
   input  logic               accept_ok,
   input  logic               link_ok,
   input  logic               flush_start,
+  input  logic               flushing,
 
   input  logic [2:0]         head_beats,
   output logic               ld_have,
@@ -108,7 +109,10 @@ module exu_lsu_load
   end
 
   // Dispatch delay line
+  // A load holds a link flush (stage_hold, read_hold) if it was dispatched while no flush ran or was in flight
+  // when the flush started, that is in P + 1 or earlier. A load dispatched later, poisoned, never holds it.
   logic [STAGES-1:0] stage_valid;
+  logic [STAGES-1:0] stage_hold;
   logic [2:0]        stage_beats [STAGES];
   logic [4:0]        stage_length [STAGES];
   logic [4:0]        stage_vd [STAGES];
@@ -119,6 +123,15 @@ module exu_lsu_load
       stage_valid <= '0;
     end else begin
       stage_valid <= {stage_valid[STAGES-2:0], ld_go};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_hold <= '0;
+    end else begin
+      stage_hold <= {stage_valid[STAGES-2:0] & (stage_hold[STAGES-2:0] | {(STAGES-1){flush_start}}),
+                     ld_go && !flushing};
     end
   end
 
@@ -184,6 +197,7 @@ module exu_lsu_load
   logic [4:0]         read_length;
   logic [4:0]         read_vd;
   logic               read_poison;
+  logic               read_hold;
 
   always_comb begin
     read_active_next = read_active;
@@ -201,9 +215,15 @@ module exu_lsu_load
     if (!rst_n) begin
       read_active <= 1'b0;
       read_bank <= '0;
+      read_hold <= 1'b0;
     end else begin
       read_active <= read_active_next;
       read_bank <= read_bank_next;
+      if (stage_valid[STAGES-1]) begin
+        read_hold <= stage_hold[STAGES-1] || flush_start;
+      end else if (flush_start) begin
+        read_hold <= 1'b1;
+      end
     end
   end
 
@@ -281,7 +301,8 @@ module exu_lsu_load
     end
   end
 
-  assign empty = (held == '0) && (stage_valid == '0) && !read_active;
+  // Empty of claimed beats and of every load that holds a flush
+  assign empty = (held == '0) && ((stage_valid & stage_hold) == '0) && !(read_active && read_hold);
 
   // Assertion state only. It starts clear and is set after 16 cycles in reset, by when a random start has left
   // the reset synchronizer, so that the checks never judge the state from before the first reset.
