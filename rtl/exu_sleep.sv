@@ -33,11 +33,10 @@ module exu_sleep
   localparam int FLIGHT = OFS_WB + NB;
   localparam int FLIGHT_W = $clog2(FLIGHT + 1);
 
-  // Port register and configuration copy
+  // Port register and configuration copy. SLEEP_EN and the prediction are both registered from the
+  // configuration inputs, so that each sleep decision reads SLEEP_EN, BREAK_EVEN and MISS_WEIGHT of one image.
   logic              miss;
   logic [3:0]        sleep_en;
-  logic [7:0]        miss_weight;
-  logic [IDLE_W-1:0] break_even [UNIT_TYPES];
   logic [3:0]        ramp [UNIT_TYPES];
 
   always_ff @(posedge clk) begin
@@ -51,9 +50,7 @@ module exu_sleep
   end
 
   always_ff @(posedge clk) begin
-    miss_weight <= cfg_miss_weight;
     for (int u = 0; u < UNIT_TYPES; u++) begin
-      break_even[u] <= cfg_break_even[12*u +: 12];
       ramp[u] <= cfg_ramp[4*u +: 4];
     end
   end
@@ -118,7 +115,7 @@ module exu_sleep
   // compared for both idle values so that the late dispatch only selects between them.
   logic [12:0] miss_extra;
 
-  assign miss_extra = miss ? 13'(miss_weight) : 13'd0;
+  assign miss_extra = miss ? 13'(cfg_miss_weight) : 13'd0;
 
   // A wake clears the prediction too: it was registered from the count of the long sleep, and with a ramp of 0
   // the woken unit would otherwise go straight back to sleep in the next cycle.
@@ -127,9 +124,9 @@ module exu_sleep
       if (wake[u]) begin
         predicted[u] <= 1'b0;
       end else if (idle_restart[u]) begin
-        predicted[u] <= hinted_now[u] || (miss_extra >= 13'(break_even[u]));
+        predicted[u] <= hinted_now[u] || (miss_extra >= 13'(cfg_break_even[12*u +: 12]));
       end else begin
-        predicted[u] <= hinted_now[u] || ((13'(idle_count[u]) + miss_extra) >= 13'(break_even[u]));
+        predicted[u] <= hinted_now[u] || ((13'(idle_count[u]) + miss_extra) >= 13'(cfg_break_even[12*u +: 12]));
       end
     end
   end
