@@ -167,7 +167,8 @@ check-floorplan: $(LANE)/6_placed.odb $(TOP)/6_placed.odb
 	$(PYTHON) scripts/check_floorplan.py --level exu_cluster --floorplan $(TOP)/1_floorplan.def --placed $(TOP)/6_placed.def \
 		--record $(TOP)/reports/floorplan.tcl --settings flow/settings.tcl $(KIT_LEFS) --lef $(LANE_VIEWS)/exu_lane.lef
 
-# The check must reject a floorplan that breaks its targets
+# The check must reject a floorplan that breaks its targets, and a two-lane top whose load-store data pins lie
+# under lanes in bit order rather than under the lane of their word
 BAD_FLOORPLAN := tests/cases/check_floorplan_bad
 test-check-floorplan: $(KIT)/views.tsv
 	@if $(PYTHON) scripts/check_floorplan.py --level exu_lane --floorplan $(BAD_FLOORPLAN)/placed.def \
@@ -175,6 +176,10 @@ test-check-floorplan: $(KIT)/views.tsv
 		--settings $(BAD_FLOORPLAN)/settings.tcl $(KIT_LEFS) --lef $(FAKERAM_LEF); then \
 		echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else echo "check_floorplan rejected the bad floorplan, as it must"; fi
+	@mkdir -p $(TEST_CHECKS)
+	$(call expect_failure,$(PYTHON) scripts/check_floorplan.py --level exu_cluster --floorplan $(BAD_FLOORPLAN)/top_pins.def \
+		--placed $(BAD_FLOORPLAN)/top_pins.def --record $(BAD_FLOORPLAN)/top_record.tcl --settings flow/settings.tcl \
+		$(KIT_LEFS) --lef $(BAD_FLOORPLAN)/exu_lane.lef,floorplan_top_pins,pins: 256 load-store data pins. each under the lane of its word (128 elsewhere))
 
 # Unit benches, each with the files it needs after the package
 UNIT_DIR := $(BUILD)/unit

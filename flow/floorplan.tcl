@@ -341,13 +341,16 @@ if {$level eq "exu_lane"} {
   set_io_pin_constraint -pin_names {core_clk ring_clk} -region [edge_range top [expr {$middle - 2}] [expr {$middle + 2}]]
   set_io_pin_constraint -pin_names [get_ports {core_rst_n ring_rst_n iss_* ring_in_* ring_out_* pm_pdn_req* scan_*}] \
     -region [edge_range top $quarter [expr {3 * $quarter}]]
-  set slice [expr {128 / $lanes}]
+  # Slice l of both buffers holds word w of every beat where w mod LANES = l, so each data pin goes under the
+  # lane of its word.
   foreach inst $macros {
     regexp {g_lane\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> index
     set box [$inst getBBox]
     set bits {}
-    for {set bit [expr {$index * $slice}]} {$bit < ($index + 1) * $slice} {incr bit} {
-      lappend bits "lsu_ld_data\[$bit\]" "lsu_st_data\[$bit\]"
+    for {set bit 0} {$bit < 128} {incr bit} {
+      if {($bit / 32) % $lanes == $index} {
+        lappend bits "lsu_ld_data\[$bit\]" "lsu_st_data\[$bit\]"
+      }
     }
     set_io_pin_constraint -pin_names [get_ports $bits] \
       -region [edge_range bottom [to_microns [$box xMin]] [to_microns [$box xMax]]]

@@ -295,15 +295,18 @@ def check_pins(level, design, macros, failures):
     failures.check(layers == REFILL_LAYERS, f"pins: refill bits on {' '.join(sorted(layers))}")
     lanes = {int(LANE_NAME.search(name).group(1)): comp for name, comp in macros.items() if LANE_NAME.search(name)}
     if lanes:
-        slice_width = 128 // len(lanes)
+        # Word w of a beat belongs to the slice of lane w mod LANES
+        placed = 0
         misplaced = 0
         for name, pin in signal.items():
             match = re.match(r"lsu_(?:ld|st)_data\[(\d+)\]$", name)
             if match and pin["x"] is not None:
-                lane = lanes.get(int(match.group(1)) // slice_width)
+                placed += 1
+                lane = lanes.get((int(match.group(1)) // 32) % len(lanes))
                 if lane is None or not lane["x"] <= pin["x"] <= lane["x"] + lane["width"]:
                     misplaced += 1
-        failures.check(misplaced == 0, f"pins: load-store slices under their lanes ({misplaced} elsewhere)")
+        failures.check(placed == 256 and misplaced == 0,
+                       f"pins: {placed} load-store data pins, each under the lane of its word ({misplaced} elsewhere)")
 
 
 def trace_clock(design, lef, pins_of, inst, pin):
