@@ -199,16 +199,17 @@ UNIT_BENCHES_ALT := exu_fadd_tb
 unit: $(addprefix $(UNIT_DIR)/,$(addsuffix .log,$(UNIT_BENCHES) $(UNIT_BENCHES_ALT)))
 	@grep -h -E '^[0-9]+ passed, [0-9]+ failed' $^
 
-$(addprefix $(UNIT_DIR)/,$(addsuffix .log,$(UNIT_BENCHES))): $(UNIT_DIR)/%.log: FORCE
+# The benches come from the patched copy, whose ring bench checks release 1.1's ID
+$(addprefix $(UNIT_DIR)/,$(addsuffix .log,$(UNIT_BENCHES))): $(UNIT_DIR)/%.log: $(SRC)/patched.txt FORCE
 	@mkdir -p $(UNIT_DIR)
 	@echo "unit: $*"
-	@$(call sim_unit,$*,$(RTL_DIR)/exu_pkg.sv $(UNIT_FILES_$*) tb/unit/$*.sv,$@) || (tail -20 $@; exit 1)
+	@$(call sim_unit,$*,$(RTL_DIR)/exu_pkg.sv $(UNIT_FILES_$*) $(SRC)/tb/unit/$*.sv,$@) || (tail -20 $@; exit 1)
 	@grep -q -E '^[0-9]+ passed, 0 failed' $@ || (tail -20 $@; echo "unit: $* did not report a clean summary"; exit 1)
 
-$(addprefix $(UNIT_DIR)/,$(addsuffix .log,$(UNIT_BENCHES_ALT))): $(UNIT_DIR)/%.log: FORCE
+$(addprefix $(UNIT_DIR)/,$(addsuffix .log,$(UNIT_BENCHES_ALT))): $(UNIT_DIR)/%.log: $(SRC)/patched.txt FORCE
 	@mkdir -p $(UNIT_DIR)/$*
 	@echo "unit: $*"
-	@$(call sim_unit_alt,$*,$(RTL_DIR)/exu_pkg.sv $(UNIT_FILES_$*) tb/unit/$*.sv,$@,$(UNIT_DIR)/$*) || (tail -20 $@; exit 1)
+	@$(call sim_unit_alt,$*,$(RTL_DIR)/exu_pkg.sv $(UNIT_FILES_$*) $(SRC)/tb/unit/$*.sv,$@,$(UNIT_DIR)/$*) || (tail -20 $@; exit 1)
 	@grep -q -E '^[0-9]+ passed, 0 failed' $@ || (tail -20 $@; echo "unit: $* did not report a clean summary"; exit 1)
 
 clean:
@@ -368,6 +369,7 @@ $(2)/start.odb: $(BUILD)/$(3)/9_route.odb
 	cp $$< $$@
 
 $(2)/views.sdc: $(BUILD)/$(3)/views.sdc
+	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
 $(2)/final.stamp: $(2)/9_route.odb FORCE
@@ -396,25 +398,11 @@ route: lane-route
 top-route: $(foreach mode,$(ROUTED_MODES),$(TOP)/reports/final_timing_$(mode).txt) $(TOP_HANDOFF)
 gds: $(LANE)/exu_lane.gds $(TOP)/exu_cluster.gds
 
-# A hand-off set for the chip in one folder, copied from a top's views once the GDS shows its cell tree: the top
-# cell alone, the lanes as child cells, and every cell defined once. $(1) is the target, $(2) the configuration,
-# $(3) the folder and $(4) what the set waits for.
+# Files of a top's hand-off, and the lane count that its GDS check takes
 HANDOFF_FILES := $(addprefix exu_cluster,.gds .lef .v $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
 	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 LANES := $(shell sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' $(RTL_DIR)/exu_pkg.sv)
 
-define handoff_rule
-.PHONY: $(1)
-$(1): $(4)
-	@test -n "$(LANES)" || (echo "$(1): LANES not found in $(RTL_DIR)/exu_pkg.sv"; exit 1)
-	$(KLAYOUT_PYTHON) scripts/check_gds.py --gds $(BUILD)/$(2)/views/exu_cluster.gds --top exu_cluster \
-		--child exu_lane:$(LANES) --allow-empty '$(GDS_ALLOW_EMPTY)'
-	@rm -rf $(3) && mkdir -p $(3)
-	cp $(addprefix $(BUILD)/$(2)/views/,$(HANDOFF_FILES)) $(3)/
-	@ls -l $(3)
-endef
-HANDOFF := $(BUILD)/handoff
-$(eval $(call handoff_rule,handoff,exu_cluster,$(HANDOFF),top-route gds))
 
 # Each level's timing model against the level's own port timing on its final layout, one corner a session. A
 # sound model differs by about 1 ps, from rounding and from reading its tables. The bound of 5 ps stays under the
@@ -551,11 +539,6 @@ check-refill: $(KIT)/views.tsv
 	$(PYTHON) scripts/check_refill.py --def $(TOP_LAYOUT) --netlist $(TOP_NETLIST) --top exu_cluster \
 		--clock core_clk $(KIT_LEFS) --lef $(LANE_VIEWS)/exu_lane.lef
 
-# The refill pins' table for the integration document, from the top's final layout
-.PHONY: refill-pins
-refill-pins:
-	$(PYTHON) scripts/refill_pins.py --def $(TOP)/10_final.def --out doc/refill_pins.rst
-
 # Each bad case must fail, and for its own reason: exit 1 and the expected FAIL line
 BAD_VT := tests/cases/vt_report_bad
 BAD_REFILL := tests/cases/check_refill_bad
@@ -652,7 +635,7 @@ test-check-refill: $(KIT)/views.tsv
 # Standard-cell leakage of the lane, the top and the block at the slow and typical corners, from each level's
 # final netlist. LEAKAGE_MAX takes bounds such as SS:block_cells:400 (uW), and a figure above its bound fails.
 LEAKAGE_LANE ?= $(LANE)
-LEAKAGE_TOP ?= $(BUILD)/exu_cluster_eco1
+LEAKAGE_TOP ?= $(TOP)
 LEAKAGE_DIR ?= $(LEAKAGE_TOP)
 LEAKAGE_MAX ?=
 LEAKAGE_CONDITIONS := SS:0.63:100 TT:0.7:25
@@ -699,7 +682,7 @@ test-leakage: $(KIT)/views.tsv
 
 # Scan shift through every chain of each level's last netlist: the final one where it exists, else one written
 # from the last layout. Like the checks above, it starts no stage.
-.PHONY: scan-sim test-scan-sim $(addprefix scan-sim-,exu_lane exu_cluster exu_cluster_eco1 exu_lane_lkg exu_cluster_lkg exu_lane_x4 exu_cluster_x4)
+.PHONY: scan-sim test-scan-sim $(addprefix scan-sim-,exu_lane exu_cluster exu_lane_lkg exu_cluster_lkg exu_lane_x4 exu_cluster_x4)
 SIM_CELLS := $(BUILD)/sim/cells.v
 SIM_MODELS := model/ICGx1_ASAP7_75t_R.sv model/exu_fault_pkg.sv model/fakeregfile_32x46.sv
 last_layout = $(lastword $(wildcard $(addprefix $(BUILD)/$(1)/,6_placed.odb 9_route.odb 10_final.odb)))
@@ -717,10 +700,10 @@ $(BUILD)/%/sim/netlist.v: FORCE
 		$(PNR) scripts/write_sim_netlist.tcl > $(BUILD)/$*/sim/netlist.log 2>&1 || (tail -20 $(BUILD)/$*/sim/netlist.log; exit 1)
 	@grep -h '^write_sim_netlist' $(BUILD)/$*/sim/netlist.log
 
-# The chains of each configuration, a top's with the lanes' inside it. The ECO and the recovery keep release 1.0's
-# stitching, so its reports serve every release.
+# The chains of each configuration, a top's with the lanes' inside it. The recovery keeps the stitching, so the
+# reports of the levels that it starts from serve it too.
 SCAN_LANES := exu_lane exu_lane_lkg
-SCAN_TOPS := exu_cluster exu_cluster_eco1 exu_cluster_lkg
+SCAN_TOPS := exu_cluster exu_cluster_lkg
 $(foreach config,$(SCAN_LANES),$(BUILD)/$(config)/sim/scan_chains.svh): $(LANE)/reports/scan_chains.txt scripts/scan_chains.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/scan_chains.py --report $< --out $@
@@ -742,7 +725,7 @@ scan-sim-exu_lane: $(filter %/sim/netlist.v,$(SCAN_NETLISTS_exu_lane))
 scan-sim-exu_cluster: $(filter %/sim/netlist.v,$(SCAN_NETLISTS_exu_cluster))
 test-scan-sim: $(filter %/sim/netlist.v,$(call sim_netlist,exu_lane))
 
-$(addprefix scan-sim-,exu_lane exu_cluster exu_cluster_eco1 exu_lane_lkg exu_cluster_lkg exu_lane_x4 exu_cluster_x4): scan-sim-%: $(SIM_CELLS) $(BUILD)/%/sim/scan_chains.svh $(KIT)/views.tsv
+$(addprefix scan-sim-,exu_lane exu_cluster exu_lane_lkg exu_cluster_lkg exu_lane_x4 exu_cluster_x4): scan-sim-%: $(SIM_CELLS) $(BUILD)/%/sim/scan_chains.svh $(KIT)/views.tsv
 	@mkdir -p $(BUILD)/$*/reports
 	@echo "$*: scan shift on $(SCAN_NETLISTS_$*)"
 	@$(call sim_gate,scan_shift_tb,$(BUILD)/$*/sim,$(SCAN_DEFINES_$*),tb/scan/scan_shift_tb.sv $(SIM_CELLS) \
@@ -840,22 +823,20 @@ SIGNOFF_CHECKS := vt-report check-refill check-floorplan check-clocks flat-timin
 	$(SIGNOFF_SIMULATIONS)
 signoff-checks:
 	@mkdir -p $(BUILD)/signoff_checks
-	@failed=0; for check in $(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_ECO) $(SIGNOFF_CHECKS_LKG) $(SIGNOFF_CHECKS_X4); do \
+	@failed=0; for check in $(SIGNOFF_CHECKS) $(SIGNOFF_CHECKS_LKG) $(SIGNOFF_CHECKS_X4); do \
 		if $(MAKE) -k --no-print-directory $$check > $(BUILD)/signoff_checks/$$check.log 2>&1; then echo "PASS $$check"; \
 		else echo "FAIL $$check (see $(BUILD)/signoff_checks/$$check.log)"; failed=1; fi; \
 	done; exit $$failed
 
-# Both levels to GDS, release 1.1's ECO on the top and release 1.2's recovery at both levels, the whole sign-off run
-# on each of the five configurations, each top after the lane whose verdict it reads, and the project's own checks;
-# then the four-lane derivative's two levels and their sign-off runs. Each step runs even when one before it fails,
+# Both levels to GDS and their leakage recovery, the four-lane derivative's two levels, the whole sign-off run on
+# each of the six configurations, each top after the lane whose verdict it reads, and the project's own checks. Each step runs even when one before it fails,
 # and any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release holds each run to
 # the release bars.
 SIGNOFF_FLAGS ?=
-signoff: gds route top-route eco-signoff-inputs lkg-signoff-inputs x4-signoff-inputs
+signoff: bench-src gds route top-route lkg-signoff-inputs x4-signoff-inputs
 	@status=0; \
 	$(SIGNOFF) run signoff/exu_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_lane || status=1; \
 	$(SIGNOFF) run signoff/exu_cluster.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_cluster || status=1; \
-	$(SIGNOFF) run signoff/exu_cluster_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_cluster_eco1 || status=1; \
 	$(SIGNOFF) run signoff/exu_lane_lkg.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_lane_lkg || status=1; \
 	$(SIGNOFF) run signoff/exu_cluster_lkg.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_cluster_lkg || status=1; \
 	$(SIGNOFF) run signoff/exu_lane_x4.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/exu_lane_x4 || status=1; \
@@ -868,11 +849,11 @@ signoff: gds route top-route eco-signoff-inputs lkg-signoff-inputs x4-signoff-in
 BAD_BENCH := tests/cases/bench_bad
 BENCH_BAD_RTL := $(TEST_CHECKS)/bench_bad
 BENCH_FILES := model/exu_fault_pkg.sv model/fakeregfile_32x46.sv model/ICGx1_ASAP7_75t_R.sv model/exu_ref_pkg.sv tb/exu_tb.sv
-BENCH_BAD = ($(call sim_bench,exu_tb,tb,,$(subst $(RTL_DIR)/$(2).sv,$(BENCH_BAD_RTL)/$(2).sv,$(RTL)) $(BENCH_FILES) \
+BENCH_BAD = ($(call sim_bench,exu_tb,$(SRC)/tb,,$(subst $(RTL_DIR)/$(2).sv,$(BENCH_BAD_RTL)/$(2).sv,$(RTL)) $(SRC_BENCH_FILES) \
 	+test=$(1),$(TEST_CHECKS)/bench_$(2).log); status=$$?; sed -n 's/^BENCH FAIL: /FAIL /p' $(TEST_CHECKS)/bench_$(2).log; \
 	exit $$status)
 .PHONY: test-bench
-test-bench:
+test-bench: $(SRC)/patched.txt
 	@rm -rf $(BENCH_BAD_RTL) && mkdir -p $(BENCH_BAD_RTL)
 	@for unit in exu_lsu_load exu_lsu_store; do \
 		sed -f $(BAD_BENCH)/$$unit.sed $(RTL_DIR)/$$unit.sv > $(BENCH_BAD_RTL)/$$unit.sv; \
@@ -912,56 +893,46 @@ test-flat-timing:
 
 test-signoff-scripts: test-check-clocks test-flat-timing
 
-# Release 1.1, a functional ECO of the top on release 1.0's routed database. The RTL and testbench of release 1.0
-# stay as they are, and the changes are patches that are applied to a copy of rtl/, tb/ and model/.
-ECO := $(BUILD)/exu_cluster_eco1
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/release_1.1_rtl.patch eco/release_1.1_bench.patch
-ECO_RTL := $(patsubst $(RTL_DIR)/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_SOURCES = $(RTL) $(sort $(wildcard tb/*.sv tb/*.svh tb/*/*.sv model/*.sv)) $(ECO_PATCHES)
+# Sources of the testbench runs: a copy of rtl/, tb/ and model/ with the testbench patches applied, since the
+# locked testbench stays as it is. Release 1.1's patch checks the sleep request and ID that its RTL change brought,
+# and the mends patch adds the link flush and configuration image tests.
+SRC := $(BUILD)/src
+BENCH_PATCHES := eco/release_1.1_bench.patch eco/mends_bench.patch
+SRC_RTL := $(patsubst $(RTL_DIR)/%,$(SRC)/rtl/%,$(RTL))
+SRC_SOURCES = $(RTL) $(sort $(wildcard tb/*.sv tb/*.svh tb/*/*.sv model/*.sv)) $(BENCH_PATCHES)
 
-$(ECO)/src.stamp: FORCE
-	$(call stamp,$@,$(ECO_SOURCES))
+$(BUILD)/src.stamp: FORCE
+	$(call stamp,$@,$(SRC_SOURCES))
 
-$(ECO_SRC)/patched.txt: $(ECO)/src.stamp
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r $(RTL_DIR) tb model $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-		patch -p1 --fuzz=0 --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch > $(ECO)/patch.log 2>&1 \
-			|| { cat $(ECO)/patch.log; echo "eco: $$patch does not apply"; exit 1; }; \
-		cat $(ECO)/patch.log; \
+$(SRC)/patched.txt: $(BUILD)/src.stamp
+	@rm -rf $(SRC) && mkdir -p $(SRC)
+	@cp -r $(RTL_DIR) tb model $(SRC)/
+	@for patch in $(BENCH_PATCHES); do \
+		patch -p1 --fuzz=0 --forward --no-backup-if-mismatch -d $(SRC) < $$patch > $(BUILD)/src_patch.log 2>&1 \
+			|| { cat $(BUILD)/src_patch.log; echo "bench-src: $$patch does not apply"; exit 1; }; \
+		cat $(BUILD)/src_patch.log; \
 	done
-	@printf '%s\n' $(ECO_PATCHES) > $@
+	@printf '%s\n' $(BENCH_PATCHES) > $@
 
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/patched.txt
+.PHONY: bench-src
+bench-src: $(SRC)/patched.txt
 
-# The patched ring unit bench on the patched RTL
-ECO_UNIT_BENCHES := exu_ring_tb
-ECO_UNIT_DIR := $(ECO)/unit
-
-.PHONY: eco-unit test-eco-bench
-eco-unit: $(addprefix $(ECO_UNIT_DIR)/,$(addsuffix .log,$(ECO_UNIT_BENCHES)))
-	@grep -h -E '^[0-9]+ passed, [0-9]+ failed' $^
-
-$(addprefix $(ECO_UNIT_DIR)/,$(addsuffix .log,$(ECO_UNIT_BENCHES))): $(ECO_UNIT_DIR)/%.log: $(ECO_SRC)/patched.txt FORCE
-	@mkdir -p $(ECO_UNIT_DIR)
-	@echo "eco-unit: $*"
-	@$(call sim_unit,$*,$(ECO_SRC)/rtl/exu_pkg.sv $(subst $(RTL_DIR)/,$(ECO_SRC)/rtl/,$(UNIT_FILES_$*)) \
-		$(ECO_SRC)/tb/unit/$*.sv,$@) || (tail -20 $@; exit 1)
-	@grep -q -E '^[0-9]+ passed, 0 failed' $@ || (tail -20 $@; echo "eco-unit: $* did not report a clean summary"; exit 1)
-
-# The patched benches must reject release 1.0's RTL on each check that release 1.1 changes: the request around a
-# sleep's first cycle, the sleep delays and the ID, in the top bench and in the ring unit bench
-ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
-ECO_BENCH_OLD = ($(call sim_bench,exu_tb,$(ECO_SRC)/tb,,$(RTL) $(ECO_BENCH_FILES) +test=$(1),$(TEST_CHECKS)/$(2).log); \
+# Release 1.1's bench patch must reject release 1.0's sleep request and ID, in the top bench and in the ring unit
+# bench. Release 1.0's RTL is the RTL with release 1.1's change taken out.
+RELEASE_1_0_RTL := $(TEST_CHECKS)/release_1.0/rtl
+RELEASE_1_0_FILES = $(patsubst $(RTL_DIR)/%,$(RELEASE_1_0_RTL)/%,$(RTL))
+SRC_BENCH_FILES := $(addprefix $(SRC)/,$(BENCH_FILES))
+ECO_BENCH_OLD = ($(call sim_bench,exu_tb,$(SRC)/tb,,$(RELEASE_1_0_FILES) $(SRC_BENCH_FILES) +test=$(1),$(TEST_CHECKS)/$(2).log); \
 	status=$$?; sed -n 's/^BENCH FAIL: /FAIL /p' $(TEST_CHECKS)/$(2).log; exit $$status)
-ECO_RING_OLD = ($(call sim_unit,exu_ring_tb,$(RTL_DIR)/exu_pkg.sv $(UNIT_FILES_exu_ring_tb) \
-	$(ECO_SRC)/tb/unit/exu_ring_tb.sv,$(TEST_CHECKS)/$(1).log); \
+ECO_RING_OLD = ($(call sim_unit,exu_ring_tb,$(RELEASE_1_0_RTL)/exu_pkg.sv $(subst $(RTL_DIR)/,$(RELEASE_1_0_RTL)/,$(UNIT_FILES_exu_ring_tb)) \
+	$(SRC)/tb/unit/exu_ring_tb.sv,$(TEST_CHECKS)/$(1).log); \
 	status=$$?; sed -n 's/^FAIL at [0-9]* ps: /FAIL /p' $(TEST_CHECKS)/$(1).log; exit $$status)
 
-test-eco-bench: $(ECO_SRC)/patched.txt
-	@mkdir -p $(TEST_CHECKS)
+.PHONY: test-eco-bench
+test-eco-bench: $(SRC)/patched.txt
+	@rm -rf $(RELEASE_1_0_RTL) && mkdir -p $(dir $(RELEASE_1_0_RTL)) && cp -r $(RTL_DIR) $(RELEASE_1_0_RTL)
+	@patch -R -p2 --fuzz=0 --no-backup-if-mismatch -d $(RELEASE_1_0_RTL) < eco/release_1.1_rtl.patch > $(TEST_CHECKS)/release_1.0.log 2>&1 \
+		|| { cat $(TEST_CHECKS)/release_1.0.log; echo "test-eco-bench: release 1.1's change does not come out of the RTL"; exit 1; }
 	$(call expect_failure,$(call ECO_BENCH_OLD,sleep,eco_bench_first_cycle_run),eco_bench_first_cycle,wake request in S+1 of a sleep of unit 0 (operation): pm_pdn_req 01000)
 	$(call expect_failure,$(call ECO_BENCH_OLD,sleep,eco_bench_second_cycle_run),eco_bench_second_cycle,wake request in S+2 of a sleep of unit 0 (operation): pm_pdn_req 01100)
 	$(call expect_failure,$(call ECO_BENCH_OLD,sleep,eco_bench_sleep_delay_run),eco_bench_sleep_delay,sleep delay of unit 0 beyond its break-even count: got 5)
@@ -970,109 +941,9 @@ test-eco-bench: $(ECO_SRC)/patched.txt
 	$(call expect_failure,$(call ECO_BENCH_OLD,ring,eco_bench_id_run),eco_bench_id,ring register 00 reads 0e11)
 	$(call expect_failure,$(call ECO_RING_OLD,eco_ring_id_run),eco_ring_id,ID answer)
 
-# The patched RTL's synthesis, which equivalence and sign-off take as the ECO's synthesized netlist
-$(ECO)/rtl.txt: FORCE
-	@mkdir -p $(dir $@)
-	@new=$@.new.$$$$; printf '%s\n' $(abspath $(ECO_RTL)) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
-
-$(ECO)/synth.stamp: $(ECO_SRC)/patched.txt $(KIT)/views.tsv $(MACRO_LIBS_exu_cluster) FORCE
-	$(call stamp,$@,$(ECO_RTL) $(SYNTH_SCRIPT) flow/settings.tcl flow/kit.tcl constraints/exu_cluster/func.sdc $(MACRO_LIBS_exu_cluster))
-
-$(ECO)/synth/netlist.v: $(ECO)/synth.stamp $(ECO)/rtl.txt
-	@mkdir -p $(dir $@)
-	$(SYNTH) $(SYNTH_SCRIPT) exu_cluster exu_cluster $@ constraints/exu_cluster/func.sdc $(THREADS) $(ECO)/rtl.txt $(KIT) \
-		"$(MACRO_LIBS_exu_cluster)" "$(BOXES_exu_cluster)" > $(ECO)/synth/log.txt 2>&1 || (tail -20 $(ECO)/synth/log.txt; exit 1)
-	@grep -h 'FLOW-040' $(ECO)/synth/log.txt
-
-# The four-state run on the patched copy of the RTL and models
-XPROP_FILES_exu_cluster_eco1 = $(ECO_RTL) $(addprefix $(ECO_SRC)/,$(XPROP_MODELS) tb/xprop/exu_xprop_tb.sv)
-XPROP_DEPENDS_exu_cluster_eco1 := $(ECO_SRC)/patched.txt
-
-# The ECO stage starts from a copy of the released top's routed database, before fill, and writes its own routed
-# database. The fill, final checks, netlist and parasitics are the final stage's, run in the ECO's folder.
-$(eval $(call derived_rules,exu_cluster_eco1,$(ECO),exu_cluster))
-
-$(ECO)/eco.stamp: $(ECO)/start.odb $(TOP)/flow.sdc $(MACRO_LEFS_exu_cluster) FORCE
-	$(call stamp,$@,$(ECO)/start.odb $(TOP)/flow.sdc flow/eco.tcl $(ROUTE_FLOW) $(PNR_OPTIONS) flow/common.tcl flow/settings.tcl flow/kit.tcl $(MACRO_LEFS_exu_cluster))
-
-$(ECO)/9_route.odb: $(ECO)/eco.stamp
-	@echo "exu_cluster_eco1: eco"
-	@$(exu_cluster_eco1_ENV) $(PNR) flow/eco.tcl > $(ECO)/eco.log 2>&1 || (tail -30 $(ECO)/eco.log; exit 1)
-	@grep -h '^eco:' $(ECO)/eco.log
-
-.PHONY: eco
-eco: $(ECO)/10_final.odb $(ECO)/synth/netlist.v
-
-# The ECO's timing in each mode and its GDS
-.PHONY: eco-route
-eco-route: $(foreach mode,$(ROUTED_MODES),$(ECO)/reports/final_timing_$(mode).txt) $(ECO)/exu_cluster.gds
-
-# The ECO's hand-off views and its hand-off set beside release 1.0's
-ECO_VIEWS := $(ECO)/views
-ECO_HANDOFF := $(addprefix $(ECO_VIEWS)/,$(HANDOFF_FILES) exu_cluster.sdc)
-HANDOFF_1_1 := $(BUILD)/handoff_1.1
-
-.PHONY: eco-views
-eco-views: $(ECO_HANDOFF)
-$(eval $(call handoff_rule,handoff-1.1,exu_cluster_eco1,$(HANDOFF_1_1),eco-route eco-views))
-
-# The project's checks on the ECO's layout, as on the released levels: Vt mix over its netlists, stages and GDS,
-# clocks, flat timing, views, abstract, scan shift through its netlist, and a four-state run of the patched RTL
-.PHONY: vt-report-eco flat-timing-eco xprop-sim-eco
-vt-report-eco: $(KIT)/views.tsv
-	@mkdir -p $(ECO)/reports
-	$(call vt_report,exu_cluster_eco1,$(ECO)/10_final.def,$(call derived_vt_sources,exu_cluster_eco1,$(ECO)/synth/netlist.v),$(LANE_VIEWS)/exu_lane.lef)
-
-flat-timing-eco:
-	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(ECO)
-
-SCAN_DEFINES_exu_cluster_eco1 := SCAN_TOP
-SCAN_NETLISTS_exu_cluster_eco1 = $(LANE_SIM_NETLIST) $(ECO)/10_final.v
-
-xprop-sim-eco: $(ECO)/reports/xprop_sim.txt
-
-SIGNOFF_CHECKS_ECO := vt-report-eco check-clocks-exu_cluster_eco1 flat-timing-eco check-views-exu_cluster_eco1 \
-	check-abstract-exu_cluster_eco1 scan-sim-exu_cluster_eco1 xprop-sim-eco
-
-# What the ECO's sign-off run reads: the patched sources, their synthesis, the ECO's final layout and GDS, and its
-# views for the project's checks
-.PHONY: eco-signoff-inputs
-eco-signoff-inputs: eco-src eco-route eco-views $(ECO)/synth/netlist.v
-
-# Slack at the six registers whose input the ECO changes, on release 1.0's final layout and on the ECO's
-ECO_REGISTERS := u_sleep.pm_pdn_req\[0\] u_sleep.pm_pdn_req\[1\] u_sleep.pm_pdn_req\[2\] u_sleep.pm_pdn_req\[3\] \
-	u_ring.u_node.ring_out_data\[0\] u_ring.u_node.ring_out_data\[1\]
-.PHONY: eco-registers
-eco-registers: $(KIT)/views.tsv
-	@mkdir -p $(ECO)/reports
-	@for layout in exu_cluster exu_cluster_eco1; do for corner in $(FINAL_CORNERS); do \
-		KIT_DIR=$(KIT) THREADS=$(THREADS) CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_exu_cluster)" \
-		MACRO_LIBS="$(subst _SS,_$$corner,$(MACRO_LIBS_exu_cluster))" LAYOUT=$(BUILD)/$$layout/$(FINAL_STAGE).odb \
-		SPEF=$(BUILD)/$$layout/$(FINAL_STAGE)_$$corner.spef SDC=constraints/exu_cluster/func.sdc \
-		REGISTERS='$(ECO_REGISTERS)' OUT=$(ECO)/reports/registers_$${layout}_$$corner.tsv $(PNR) scripts/register_slack.tcl \
-		> $(ECO)/reports/registers_$${layout}_$$corner.log 2>&1 \
-		|| { tail -20 $(ECO)/reports/registers_$${layout}_$$corner.log; exit 1; }; \
-		echo "$$layout at $$corner"; cat $(ECO)/reports/registers_$${layout}_$$corner.tsv; \
-	done; done
-# The kit's DRC deck on a window around the ECO's cells (placed from x = 167 to 213 um and y = 111 to 118 um), in
-# release 1.0's GDS and the ECO's. Sign-off's drc draws its windows at random. Cells cut at the window's edge give
-# markers of their own, which the two runs share.
-ECO_DRC_WINDOW := 160 106 220 118.8
-.PHONY: eco-drc-window
-eco-drc-window:
-	@mkdir -p $(ECO)/reports
-	@for layout in exu_cluster exu_cluster_eco1; do \
-		$(KLAYOUT_PYTHON) scripts/drc_window.py --gds $(BUILD)/$$layout/exu_cluster.gds --top exu_cluster \
-			--box $(ECO_DRC_WINDOW) --deck $(PLATFORM_DIR)/drc/asap7.lydrc --folder $(ECO)/drc_window/$$layout \
-			--out $(ECO)/reports/drc_window_$$layout.tsv > $(ECO)/drc_window_$$layout.log 2>&1 \
-			|| { cat $(ECO)/drc_window_$$layout.log; exit 1; }; \
-	done
-	@diff $(ECO)/reports/drc_window_exu_cluster.tsv $(ECO)/reports/drc_window_exu_cluster_eco1.tsv \
-		| tee $(ECO)/reports/drc_window_diff.txt || true
-
-# Release 1.2, a leakage recovery at both levels: LVT cells take their RVT twins where slack allows, on each level's
-# routed database before fill, with every wire, place and clock cell kept. The lane recovers first, from release
-# 1.0's routed lane, and the top then recovers from release 1.1's routed ECO, timed against the recovered lane.
+# Leakage recovery at both levels of the two-lane release: LVT cells take their RVT twins where slack allows, on
+# each level's routed database before fill, with every wire, place and clock cell kept. The lane recovers first, and the top
+# then recovers timed against the recovered lane.
 LANE_LKG := $(BUILD)/exu_lane_lkg
 TOP_LKG := $(BUILD)/exu_cluster_lkg
 LANE_LKG_VIEWS := $(LANE_LKG)/views
@@ -1080,7 +951,7 @@ MACRO_LEFS_exu_cluster_lkg := $(LANE_LKG_VIEWS)/exu_lane.lef
 MACRO_LIBS_exu_cluster_lkg := $(LANE_LKG_VIEWS)/exu_lane_SS.lib
 CHILD_GDS_exu_cluster_lkg := $(LANE_LKG_VIEWS)/exu_lane.gds
 $(eval $(call derived_rules,exu_lane_lkg,$(LANE_LKG),exu_lane))
-$(eval $(call derived_rules,exu_cluster_lkg,$(TOP_LKG),exu_cluster_eco1))
+$(eval $(call derived_rules,exu_cluster_lkg,$(TOP_LKG),exu_cluster))
 
 # Each LVT cell of the kit with its RVT twin, whose abstract differs only in its Vt implant layers
 $(KIT)/vt_twins.tsv: $(KIT)/views.tsv scripts/vt_twins.py
@@ -1126,16 +997,13 @@ doc/images/exu_lane_lvt.png: $(LANE)/exu_lane.gds $(LANE_LKG)/exu_lane.gds scrip
 		--gds "release 1.2:$(LANE_LKG)/exu_lane.gds" --top exu_lane --width 900 --out $@
 pictures: doc/images/exu_lane_lvt.png
 
-# Release 1.2's hand-off set, and what its sign-off runs read
-HANDOFF_1_2 := $(BUILD)/handoff_1.2
-$(eval $(call handoff_rule,handoff-1.2,exu_cluster_lkg,$(HANDOFF_1_2),exu_lane_lkg-recover exu_cluster_lkg-recover \
-	$(addprefix $(TOP_LKG)/views/exu_cluster_,$(addsuffix .sdc,$(HANDOFF_MODES)))))
+# What the recovered levels' sign-off runs read
 .PHONY: lkg-signoff-inputs
-lkg-signoff-inputs: eco-src $(ECO)/synth/netlist.v exu_lane_lkg-recover exu_cluster_lkg-recover
+lkg-signoff-inputs: bench-src $(TOP)/synth/netlist.v exu_lane_lkg-recover exu_cluster_lkg-recover
 
 # The estimate that the recovery's target was derived from, ahead of any recovery: every LVT cell's slack and the
-# delay of its twin on release 1.1's routed levels, each endpoint's worst path, and each instance's leakage from
-# `make leakage` on release 1.1
+# delay of its twin on the routed levels before recovery, each endpoint's worst path, and each instance's leakage
+# from `make leakage` on them
 ESTIMATE := $(BUILD)/recovery_estimate
 RECOVERY_GUARD = $(shell sed -n 's/^set recovery_guard \([0-9.]*\)$$/\1/p' flow/recover_settings.tcl)
 .PHONY: recovery-estimate
@@ -1145,29 +1013,29 @@ recovery-estimate: $(KIT)/vt_twins.tsv
 	$(exu_lane_ENV) LEVEL_DIR=$(ESTIMATE)/exu_lane PNR_OPTIONS=$(PNR_OPTIONS) RECOVER_START=$(LANE)/9_route.odb \
 		RECOVER_TWINS=$(KIT)/vt_twins.tsv RECOVER_MEASURE_ONLY=1 $(PNR) flow/recover.tcl > $(ESTIMATE)/exu_lane.log 2>&1 \
 		|| (tail -20 $(ESTIMATE)/exu_lane.log; exit 1)
-	$(exu_cluster_ENV) LEVEL_DIR=$(ESTIMATE)/exu_cluster PNR_OPTIONS=$(PNR_OPTIONS) RECOVER_START=$(ECO)/9_route.odb \
+	$(exu_cluster_ENV) LEVEL_DIR=$(ESTIMATE)/exu_cluster PNR_OPTIONS=$(PNR_OPTIONS) RECOVER_START=$(TOP)/9_route.odb \
 		RECOVER_TWINS=$(KIT)/vt_twins.tsv RECOVER_MEASURE_ONLY=1 $(PNR) flow/recover.tcl > $(ESTIMATE)/exu_cluster.log 2>&1 \
 		|| (tail -20 $(ESTIMATE)/exu_cluster.log; exit 1)
 	$(PYTHON) scripts/recovery_estimate.py --twins $(KIT)/vt_twins.tsv --guard $(RECOVERY_GUARD) --out $(ESTIMATE)/estimate.txt \
-		--level exu_lane:$(LANES):$(ESTIMATE)/exu_lane/recover/cells.tsv:$(ESTIMATE)/exu_lane/recover/paths.tsv:$(ECO)/leakage/exu_lane_SS.tsv:$(ECO)/leakage/exu_lane_TT.tsv \
-		--level exu_cluster:1:$(ESTIMATE)/exu_cluster/recover/cells.tsv:$(ESTIMATE)/exu_cluster/recover/paths.tsv:$(ECO)/leakage/exu_cluster_eco1_SS.tsv:$(ECO)/leakage/exu_cluster_eco1_TT.tsv
+		--level exu_lane:$(LANES):$(ESTIMATE)/exu_lane/recover/cells.tsv:$(ESTIMATE)/exu_lane/recover/paths.tsv:$(TOP)/leakage/exu_lane_SS.tsv:$(TOP)/leakage/exu_lane_TT.tsv \
+		--level exu_cluster:1:$(ESTIMATE)/exu_cluster/recover/cells.tsv:$(ESTIMATE)/exu_cluster/recover/paths.tsv:$(TOP)/leakage/exu_cluster_SS.tsv:$(TOP)/leakage/exu_cluster_TT.tsv
 
-# Release 1.2's standard-cell leakage of the block at SS, held to the target derived in r19 before the first recovery
+# Standard-cell leakage of the recovered block at SS, held to the target derived in r19 before the first recovery
 LEAKAGE_TARGET_SS := 290.50
 .PHONY: leakage-lkg
 leakage-lkg:
 	@$(MAKE) --no-print-directory leakage LEAKAGE_LANE=$(LANE_LKG) LEAKAGE_TOP=$(TOP_LKG) LEAKAGE_MAX=SS:block_cells:$(LEAKAGE_TARGET_SS)
 
-# The project's checks on release 1.2's layouts: Vt mix over each level's netlists, recovered stages and GDS, clocks,
-# flat timing with the recovered lanes, views, abstracts, scan shift and the leakage target. The RTL is release
-# 1.0's in the lane and release 1.1's at the top, whose four-state runs stand.
+# The project's checks on the recovered layouts: Vt mix over each level's netlists, recovered stages and GDS,
+# clocks, flat timing with the recovered lanes, views, abstracts, scan shift and the leakage target. The RTL is that
+# of the levels that they recover, whose four-state runs stand.
 .PHONY: vt-report-lkg flat-timing-lkg
 vt-report-lkg: $(KIT)/views.tsv
 	@mkdir -p $(LANE_LKG)/reports $(TOP_LKG)/reports
 	@status=0; \
 	$(call vt_report,exu_lane_lkg,$(LANE_LKG)/10_final.def,$(call derived_vt_sources,exu_lane_lkg,$(LANE)/synth/netlist.v),$(FAKERAM_LEF)) \
 		|| status=1; \
-	$(call vt_report,exu_cluster_lkg,$(TOP_LKG)/10_final.def,$(call derived_vt_sources,exu_cluster_lkg,$(ECO)/synth/netlist.v),$(LANE_LKG_VIEWS)/exu_lane.lef) \
+	$(call vt_report,exu_cluster_lkg,$(TOP_LKG)/10_final.def,$(call derived_vt_sources,exu_cluster_lkg,$(TOP)/synth/netlist.v),$(LANE_LKG_VIEWS)/exu_lane.lef) \
 		|| status=1; \
 	exit $$status
 
@@ -1182,14 +1050,12 @@ SIGNOFF_CHECKS_LKG := vt-report-lkg check-clocks-exu_lane_lkg check-clocks-exu_c
 	check-views-exu_lane_lkg check-views-exu_cluster_lkg check-abstract-exu_lane_lkg check-abstract-exu_cluster_lkg \
 	scan-sim-exu_lane_lkg scan-sim-exu_cluster_lkg leakage-lkg
 
-# Release 2.0, the four-lane derivative: release 1.1's patched sources built with EXU_LANES=4, in folders of its
-# own, with the lane's views kept apart from the two-lane ones. Its settings file holds what differs at four lanes.
+# The four-lane derivative: the RTL built with EXU_LANES=4, in folders of its own, with the lane's views kept apart from the two-lane ones. Its settings file holds what differs at four lanes.
 LANE_X4 := $(BUILD)/exu_lane_x4
 TOP_X4 := $(BUILD)/exu_cluster_x4
 LANE_X4_VIEWS := $(LANE_X4)/views
 X4_DEFINES := EXU_LANES=4
-$(foreach config,exu_lane_x4 exu_cluster_x4,$(eval SOURCES_$(config) := $(ECO_RTL)) \
-	$(eval SOURCES_DEPS_$(config) := $(ECO_SRC)/patched.txt) $(eval DEFINES_$(config) := $(X4_DEFINES)) \
+$(foreach config,exu_lane_x4 exu_cluster_x4,$(eval DEFINES_$(config) := $(X4_DEFINES)) \
 	$(eval LANES_$(config) := 4) $(eval SETTINGS_$(config) := flow/settings_x4.tcl $(if $(findstring lane,$(config)),,flow/settings_x4_top.tcl)) \
 	$(eval TRIAL_AREA_$(config) := $(TOP_X4)/trial/area.txt) $(eval LANE_RECORD_$(config) := $(LANE_X4)/reports/floorplan.tcl))
 MACRO_LEFS_exu_lane_x4 := $(FAKERAM_LEF)
@@ -1201,17 +1067,14 @@ MACRO_LIBS_exu_cluster_x4 := $(LANE_X4_VIEWS)/exu_lane_SS.lib
 CHILD_GDS_exu_cluster_x4 := $(LANE_X4_VIEWS)/exu_lane.gds
 BOXES_exu_cluster_x4 := exu_lane
 SUPPLY_LAYER_exu_cluster_x4 := M9
-XPROP_FILES_exu_lane_x4 = $(ECO_RTL) $(addprefix $(ECO_SRC)/,$(XPROP_MODELS) tb/xprop/exu_lane_xprop_tb.sv)
-XPROP_FILES_exu_cluster_x4 = $(ECO_RTL) $(addprefix $(ECO_SRC)/,$(XPROP_MODELS) tb/xprop/exu_xprop_tb.sv)
-$(foreach config,exu_lane_x4 exu_cluster_x4,$(eval XPROP_DEPENDS_$(config) := $(ECO_SRC)/patched.txt) \
-	$(eval XPROP_DEFINES_$(config) := $(X4_DEFINES)))
+$(foreach config,exu_lane_x4 exu_cluster_x4,$(eval XPROP_DEFINES_$(config) := $(X4_DEFINES)))
 
 $(eval $(call level_rules,exu_lane_x4,exu_lane))
 $(eval $(call level_rules,exu_cluster_x4,exu_cluster))
 
 # The top's trial synthesis with the lanes as empty boxes, whose cell area the lane's floorplan reads
-$(TOP_X4)/trial.stamp: $(TOP_X4)/rtl.txt $(TOP_X4)/defines.txt $(KIT)/views.tsv $(ECO_SRC)/patched.txt FORCE
-	$(call stamp,$@,$(ECO_RTL) $(TOP_X4)/rtl.txt $(TOP_X4)/defines.txt $(SYNTH_SCRIPT) flow/settings.tcl flow/kit.tcl constraints/exu_cluster/func.sdc)
+$(TOP_X4)/trial.stamp: $(TOP_X4)/rtl.txt $(TOP_X4)/defines.txt $(KIT)/views.tsv FORCE
+	$(call stamp,$@,$(RTL) $(TOP_X4)/rtl.txt $(TOP_X4)/defines.txt $(SYNTH_SCRIPT) flow/settings.tcl flow/kit.tcl constraints/exu_cluster/func.sdc)
 
 $(TOP_X4)/trial/area.txt: $(TOP_X4)/trial.stamp
 	@mkdir -p $(dir $@)
@@ -1252,7 +1115,7 @@ top-x4-route: $(foreach mode,$(ROUTED_MODES),$(TOP_X4)/reports/final_timing_$(mo
 	$(addprefix $(TOP_X4)/views/exu_cluster,.lef .gds .v .sdc $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
 	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 gds-x4: $(LANE_X4)/exu_lane.gds $(TOP_X4)/exu_cluster.gds
-x4-signoff-inputs: eco-src x4-src synth-x4 lane-x4-route top-x4-route gds-x4
+x4-signoff-inputs: bench-src x4-src synth-x4 lane-x4-route top-x4-route gds-x4
 
 # Trial top of the derivative, before the lane is fixed: the four-lane top floorplanned, placed and given a clock tree
 # with the lanes as boxes. A box has the lane's outline, pins and straps from its power stage, and a timing view
@@ -1262,8 +1125,6 @@ TRIAL_X4 := $(BUILD)/exu_cluster_x4_trial
 BOX_X4 := $(TRIAL_X4)/box
 BOX_INSERTION := 211.7
 BOX_BUDGET := 300
-$(eval SOURCES_exu_cluster_x4_trial := $(ECO_RTL))
-SOURCES_DEPS_exu_cluster_x4_trial := $(ECO_SRC)/patched.txt
 DEFINES_exu_cluster_x4_trial := $(X4_DEFINES)
 LANES_exu_cluster_x4_trial := 4
 SETTINGS_exu_cluster_x4_trial := flow/settings_x4.tcl flow/settings_x4_top.tcl
@@ -1364,6 +1225,7 @@ PICTURE_WIDTH_exu_lane_x4 := 300
 $(foreach config,exu_cluster_x4 exu_lane_x4,$(eval $(call picture_rule,$(config),placed,6_placed)) \
 	$(eval $(call picture_rule,$(config),routed,10_final)))
 
-# Benches of the derivative
+# Benches of the derivative, hand-off sets and the mends' bad cases
 include make/bench_x4.mk
-include make/handoff_x4.mk
+include make/handoff.mk
+include make/bench_mends.mk

@@ -54,10 +54,10 @@
       "model/fakeregfile_32x46.sv",
       "model/ICGx1_ASAP7_75t_R.sv",
       "model/exu_ref_pkg.sv",
-      "tb/exu_tb.sv"
+      "build/src/tb/exu_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/src/tb"
     ],
     "instance": "dut.g_lane[0].u_lane",
     "plusargs": [
@@ -68,6 +68,8 @@
       "+test=ring",
       "+test=resets",
       "+test=links",
+      "+test=link_flush",
+      "+test=sleep_image",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -1,24 +1,24 @@
 {
   "top": "exu_lane",
   "files": [
-    "build/exu_cluster_eco1/src/rtl/exu_pkg.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_alu.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_clock_gate.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_div.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fadd.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fmul.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fp_borrow_check.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fp_lzc.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fp_mod_rows.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fp_mod_tree.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fp_operand_check.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fp_res_check.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fp_res_sum.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_fp_residue.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_lane.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_lane_wb.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_mul.sv",
-    "build/exu_cluster_eco1/src/rtl/exu_rf_sram.sv"
+    "build/src/rtl/exu_pkg.sv",
+    "build/src/rtl/exu_alu.sv",
+    "build/src/rtl/exu_clock_gate.sv",
+    "build/src/rtl/exu_div.sv",
+    "build/src/rtl/exu_fadd.sv",
+    "build/src/rtl/exu_fmul.sv",
+    "build/src/rtl/exu_fp_borrow_check.sv",
+    "build/src/rtl/exu_fp_lzc.sv",
+    "build/src/rtl/exu_fp_mod_rows.sv",
+    "build/src/rtl/exu_fp_mod_tree.sv",
+    "build/src/rtl/exu_fp_operand_check.sv",
+    "build/src/rtl/exu_fp_res_check.sv",
+    "build/src/rtl/exu_fp_res_sum.sv",
+    "build/src/rtl/exu_fp_residue.sv",
+    "build/src/rtl/exu_lane.sv",
+    "build/src/rtl/exu_lane_wb.sv",
+    "build/src/rtl/exu_mul.sv",
+    "build/src/rtl/exu_rf_sram.sv"
   ],
   "inc": [],
   "defines": {
@@ -39,24 +39,24 @@
   "bench": {
     "top": "exu_tb",
     "files": [
-      "build/exu_cluster_eco1/src/rtl/exu_cfg_shadow.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_cluster.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_err.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_lsu.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_lsu_load.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_lsu_store.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_refill.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_reset_sync.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_ring.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_ring_node.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_seq.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_seq_decode.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_sleep.sv",
-      "build/exu_cluster_eco1/src/rtl/exu_sync.sv",
-      "build/exu_cluster_eco1/src/model/exu_fault_pkg.sv",
-      "build/exu_cluster_eco1/src/model/fakeregfile_32x46.sv",
-      "build/exu_cluster_eco1/src/model/ICGx1_ASAP7_75t_R.sv",
-      "build/exu_cluster_eco1/src/model/exu_ref_pkg.sv",
+      "build/src/rtl/exu_cfg_shadow.sv",
+      "build/src/rtl/exu_cluster.sv",
+      "build/src/rtl/exu_err.sv",
+      "build/src/rtl/exu_lsu.sv",
+      "build/src/rtl/exu_lsu_load.sv",
+      "build/src/rtl/exu_lsu_store.sv",
+      "build/src/rtl/exu_refill.sv",
+      "build/src/rtl/exu_reset_sync.sv",
+      "build/src/rtl/exu_ring.sv",
+      "build/src/rtl/exu_ring_node.sv",
+      "build/src/rtl/exu_seq.sv",
+      "build/src/rtl/exu_seq_decode.sv",
+      "build/src/rtl/exu_sleep.sv",
+      "build/src/rtl/exu_sync.sv",
+      "build/src/model/exu_fault_pkg.sv",
+      "build/src/model/fakeregfile_32x46.sv",
+      "build/src/model/ICGx1_ASAP7_75t_R.sv",
+      "build/src/model/exu_ref_pkg.sv",
       "build/exu_cluster_x4/src/tb/exu_tb.sv"
     ],
     "inc": [
@@ -71,13 +71,15 @@
       "+test=ring",
       "+test=resets",
       "+test=links",
+      "+test=link_flush",
+      "+test=sleep_image",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/exu_cluster_eco1/src/model/exu_ref_pkg.sv",
+  "model": "build/src/model/exu_ref_pkg.sv",
   "macros": [
     "fakeregfile_32x46"
   ],

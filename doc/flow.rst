@@ -2,10 +2,11 @@ Building and checking
 =====================
 
 Both levels are built from RTL to GDS by make, from the repository's root. The lane is built first, because the top
-places it from its abstract and its timing model in ``build/exu_lane/views``. Release 1.1 is built by an ECO stage
-on release 1.0's routed top from patched copies of the sources, so ``make`` alone still gives release 1.0. Release
-1.2 is built by a leakage-recovery stage on release 1.0's routed lane and release 1.1's routed top, in
-``build/exu_lane_lkg`` and ``build/exu_cluster_lkg``.
+places it from its abstract and its timing model in ``build/exu_lane/views``. The two-lane release is then made by a
+leakage-recovery stage on both routed levels, in ``build/exu_lane_lkg`` and ``build/exu_cluster_lkg``, and the
+four-lane derivative is the same RTL built with ``EXU_LANES=4`` in ``build/exu_lane_x4`` and
+``build/exu_cluster_x4``. The testbench runs take a copy of ``tb/`` with the bench patches in ``eco/`` applied
+(``make bench-src``, in ``build/src``).
 ``build/`` is a scratch folder, and every result rebuilds from committed files. The thread count is pinned at 4
 (``THREADS``), at which the flow repeats exactly.
 
@@ -33,56 +34,39 @@ Commands
      - the GDS of both levels, the top with the lane as a child cell
    * - ``make equiv``
      - equivalence of each level's final netlist with the RTL
-   * - ``make handoff``
-     - release 1.0's hand-off set in ``build/handoff``: GDS with the lanes as child cells, LEF, Liberty at SS, TT and
-       FF, netlist, SPEF at each corner and the SDC of each mode
-   * - ``make eco-src``
-     - the patched sources of release 1.1
-   * - ``make eco``
-     - the ECO stage with its final stage, and the synthesis of the patched RTL
-   * - ``make eco-route``
-     - the ECO's timing in both modes and its GDS
-   * - ``make handoff-1.1``
-     - release 1.1's hand-off set in ``build/handoff_1.1``, the same files from the ECO's layout
-   * - ``make equiv-eco``, ``make test-equiv-eco``
-     - the ECO's netlist against the patched RTL, and against release 1.0's RTL, which must fail
-   * - ``make eco-unit``, ``make test-eco-bench``
-     - the patched ring unit bench, and the patched benches on release 1.0's RTL, which each changed check must
-       reject
-   * - ``make eco-registers``, ``make eco-drc-window``
-     - slack at the six changed registers, and the kit's DRC deck on a window around the new cells, in both releases
+   * - ``make bench-src``, ``make test-eco-bench``, ``make test-mends-bench``
+     - the patched copy of the testbench, release 1.1's bench patch on release 1.0's sleep request and ID, and the
+       link flush and configuration image tests on RTL without their mends, which each must reject
    * - ``make leakage``
-     - standard-cell leakage of the lane, the top and the block at SS and TT, by Vt and class, for release 1.1
+     - standard-cell leakage of the lane, the top and the block at SS and TT, by Vt and class, before the recovery
        (``LEAKAGE_LANE`` and ``LEAKAGE_TOP`` name other levels)
    * - ``make recovery-estimate``
-     - the estimate that release 1.2's target was derived from, on release 1.1's routed levels
+     - the estimate of the recovery, on the routed levels before it
    * - ``make exu_lane_lkg-recover``, ``make exu_cluster_lkg-recover``
-     - release 1.2's recovery of the lane, then of the top, each with its final stage, timing, GDS and views
-   * - ``make handoff-1.2``, ``make equiv-lkg``, ``make leakage-lkg``
-     - release 1.2's hand-off set in ``build/handoff_1.2``, equivalence of its netlists, and its leakage held to
+     - the recovery of the lane, then of the top, each with its final stage, timing, GDS and views
+   * - ``make handoff-1.3``, ``make equiv-lkg``, ``make leakage-lkg``
+     - release 1.3's hand-off set in ``build/handoff_1.3``, equivalence of its netlists, and its leakage held to
        the target
    * - ``make signoff``
-     - both levels to GDS, the ECO and the recovery, the whole sign-off run on all five configurations, the
-       four-lane derivative's levels to GDS and their sign-off runs, then ``make signoff-checks``
+     - both levels to GDS, the recovery, the four-lane derivative's levels to GDS, the whole sign-off run on all six
+       configurations, then ``make signoff-checks``
    * - ``make signoff SIGNOFF_FLAGS=--release``
      - the same, with each run held to the release bars (``--record`` renews ``runs/signoff.csv``)
    * - ``make signoff-checks``
-     - the project's own checks on the final layouts, the ECO's and the recovered levels' included, one PASS or
+     - the project's own checks on the final layouts, the recovered and four-lane levels' included, one PASS or
        FAIL line each
    * - ``make check-clocks``, ``make flat-timing``
      - clock figures of each final layout, and the top timed flat with both lanes
    * - ``make check-views``, ``make check-abstract``
      - each level's timing models and abstract against its final layout and GDS
-   * - ``make check-clocks-exu_cluster_eco1``, ``make flat-timing-eco``, ``make check-views-exu_cluster_eco1``
-     - the same clock, flat timing and timing model checks on the ECO's layout
    * - ``make scan-sim``, ``make xprop-sim``
      - the scan shift through every chain, and the four-state runs from reset
-   * - ``make vt-report``, ``make vt-report-eco``, ``make vt-report-lkg``
-     - the Vt mix of every netlist, stage and GDS, for release 1.0's levels, the ECO and the recovered levels
+   * - ``make vt-report``, ``make vt-report-lkg``
+     - the Vt mix of every netlist, stage and GDS, before and after the recovery
    * - ``make check-refill``, ``make check-floorplan``
      - refill pins and stages, floorplan and scan targets
    * - ``make refill-pins``
-     - the generated refill pin table in doc/, from the top's final layout
+     - the generated refill pin table in doc/, from the recovered top's final layout
    * - ``make unit``
      - the unit benches
    * - ``make test-cell-classes``
@@ -96,8 +80,7 @@ Commands
    * - ``make pictures``
      - the layout pictures below
    * - ``make synth-x4``, ``make trial-x4``
-     - release 2.0, the four-lane derivative: synthesis of both levels from release 1.1's patched sources with
-       ``EXU_LANES=4`` (the top's reads the four-lane lane's views), and the trial top with the lanes as boxes, its
+     - the four-lane derivative: synthesis of both levels with ``EXU_LANES=4`` (the top's reads the four-lane lane's views), and the trial top with the lanes as boxes, its
        trial clock tree and its worst paths (``build/exu_cluster_x4_trial/reports/trial_paths.txt``)
    * - ``make place-x4``, ``make lane-x4-route``, ``make top-x4-route``, ``make gds-x4``
      - the derivative's levels to placement, to their final stages with timing and views, and to GDS, in
@@ -105,9 +88,9 @@ Commands
        (``flow/band_seeds.tcl`` with ``scripts/band_cut.py``, which writes ``band_cut.graph`` and
        ``band_cut.out`` in the top's folder), and both placements hold the cells there
    * - ``make x4-src``, ``make test-bench-x4``
-     - the derivative's copy of release 1.1's testbench with ``tb_x4/release_2.0_bench.patch``, which computes the
-       link-up cycles from the lane count (``build/exu_cluster_x4/src``), and that bench's links run at two lanes on
-       release 1.1's RTL, which must pass, and at four lanes on a link a cycle early and a cycle late
+     - the derivative's copy of the patched testbench with ``tb_x4/release_2.0_bench.patch``, which computes the
+       link-up cycles from the lane count (``build/exu_cluster_x4/src``), and that bench's links run at two lanes,
+       which must pass, and at four lanes on a link a cycle early and a cycle late
        (``tests/cases/links_x4_bad``), which it must reject
    * - ``make bench-x4``, ``make unit-x4``, ``make links-x4``, ``make test-links-x4``, ``make test-mutants-x4``
      - the locked testbench's runs and the unit benches at four lanes, the derivative's own bench (link streams, a
@@ -117,11 +100,11 @@ Commands
    * - ``make compare-mutants-x4``, ``make test-compare-mutants-x4``
      - the port traces of the three mutants that cannot show at a port, beside the unmutated RTL's over the ten
        runs (``build/exu_cluster_x4/reports/compare_mutants_x4.txt``), and the comparison's bad cases
-   * - ``make handoff-2.0``, ``make refill-pins-x4``
-     - release 2.0's hand-off set in ``build/handoff_2.0``, and the four-lane top's refill pin order
+   * - ``make handoff-2.1``, ``make refill-pins-x4``
+     - release 2.1's hand-off set in ``build/handoff_2.1``, and the four-lane top's refill pin order
        (``doc/refill_pins_x4.rst``)
    * - ``make equiv-x4``, ``make test-equiv-x4``
-     - equivalence of the derivative's final netlists with the patched RTL at four lanes, and a lane netlist with
+     - equivalence of the derivative's final netlists with the RTL at four lanes, and a lane netlist with
        one gate changed, which must fail
    * - ``make vt-report-x4``, ``make check-refill-x4``, ``make check-floorplan-x4``, ``make flat-timing-x4``,
        ``make xprop-sim-x4``, ``make check-clocks-exu_lane_x4``, ``make check-clocks-exu_cluster_x4`` and the other
@@ -131,19 +114,15 @@ Commands
 Continuous integration
 ----------------------
 
-CI calls ``bash .ci/run``. It runs sign-off's function checks with coverage and mutants at both levels and on
-release 1.1's patched sources, the unit benches and the benches' bad cases, and both levels to GDS with sign-off's
-early checks on the placed levels. On the final layouts it runs sign-off's constraint, macro, supply, routing and
-slack checks, then the ECO on the routed top and the leakage recovery at both levels, each with its frozen and
-slack checks, the leakage reports of releases 1.1 and 1.2, the project's own checks on release 1.0's layouts with
-their bad cases, and equivalence of both levels, the ECO and the recovered levels. For the four-lane derivative it
-runs the locked testbench's ten runs at four lanes through sign-off, the unit benches at four lanes, the
-derivative's own bench with its bad cases, the synthesis of both levels (the lane laid out to its
-views, which the top's synthesis reads), the trial top, both levels placed, sign-off's early checks on them and the
-floorplan check. CI lays out the two-lane levels, the ECO and the recovery to GDS, and the derivative's lane to
-GDS and its top to placement; the derivative's routed top, its whole sign-off runs and its other checks run in
-``make signoff``. The flow is the longest path, and the sign-off runs, benches and equivalence run beside it at a
-lower priority. Its times are recorded in runs r18 (release 1.1), r19 (release 1.2) and r22 (release 2.0, part 1).
+CI calls ``bash .ci/run``. At two and at four lanes it runs sign-off's function checks with coverage and mutants at
+both levels, the unit benches and the benches' bad cases, every level to GDS with sign-off's early checks on the
+placed levels and its constraint, exception, macro, supply, routing, parasitics and slack checks on the final ones,
+and equivalence of every level's last netlist with the RTL. At two lanes it also runs the leakage recovery of both
+levels with their frozen and slack checks, the leakage reports, and the project's own checks on the layouts before
+the recovery with their bad cases. For the four-lane derivative it runs the derivative's own bench with its bad
+cases, the trial top and the floorplan check. The project's checks on the recovered and four-lane layouts and the
+whole sign-off runs are in ``make signoff``. The two-lane flow is the longest path, and the sign-off runs, benches
+and equivalence run beside it, the function chains at a lower priority. Its time is recorded in run r27.
 
 
 Layouts

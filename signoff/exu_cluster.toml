@@ -1,4 +1,4 @@
-# Creedite-EXU top level, release 1.0
+# Creedite-EXU top level, two lanes, before the leakage recovery
 include = ["signoff/exu_cluster.limits.toml", "signoff/exu_cluster_setup.toml"]
 design = "design.json"
 
@@ -7,7 +7,7 @@ synth = "build/exu_cluster/synth/netlist.v"
 def = "build/exu_cluster/10_final.def"
 gds = "build/exu_cluster/exu_cluster.gds"
 
-# The lanes as released in 1.0
+# The lanes before the recovery
 [[macro]]
 name = "exu_lane"
 lef = "build/exu_lane/views/exu_lane.lef"

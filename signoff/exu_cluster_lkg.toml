@@ -1,13 +1,13 @@
-# Creedite-EXU top level, release 1.2: leakage recovery on release 1.1's routed top, with the recovered lanes
+# Creedite-EXU top level, release 1.3: leakage recovery on the routed top, with the recovered lanes
 include = ["signoff/exu_cluster.limits.toml", "signoff/exu_cluster_setup.toml"]
-design = "designs/exu_cluster_eco1.json"
+design = "design.json"
 
 [files]
 synth = "build/exu_cluster_eco1/synth/netlist.v"
 def = "build/exu_cluster_lkg/10_final.def"
 gds = "build/exu_cluster_lkg/exu_cluster.gds"
 
-# The lanes of release 1.2
+# The recovered lanes
 [[macro]]
 name = "exu_lane"
 lef = "build/exu_lane_lkg/views/exu_lane.lef"
@@ -20,9 +20,9 @@ lib = { slow = "build/exu_lane_lkg/views/exu_lane_SS.lib", typical = "build/exu_
 [power]
 macro_mw.exu_lane = 34.6
 
-# The start is release 1.1's routed top before fill, which the final stage adds after the recovery
+# The start is the routed top before fill, which the final stage adds after the recovery
 [frozen]
-start = "build/exu_cluster_eco1/9_route.def"
+start = "build/exu_cluster/9_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
 reason = "the recovery only swaps LVT cells for their RVT twins, which have the same size and pins"
 

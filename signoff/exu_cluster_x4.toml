@@ -1,4 +1,4 @@
-# Creedite-EXU top level of the four-lane derivative, release 2.0
+# Creedite-EXU top level of the four-lane derivative, release 2.1
 include = ["signoff/exu_cluster_x4.limits.toml", "signoff/exu_cluster_setup.toml"]
 design = "designs/exu_cluster_x4.json"
 

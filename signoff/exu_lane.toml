@@ -1,4 +1,4 @@
-# Creedite-EXU lane partition, release 1.0
+# Creedite-EXU lane partition, two lanes, before the leakage recovery
 include = ["signoff/exu_lane.limits.toml", "signoff/exu_lane_setup.toml"]
 design = "designs/exu_lane.json"
 

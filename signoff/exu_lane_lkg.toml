@@ -1,4 +1,4 @@
-# Creedite-EXU lane partition, release 1.2: leakage recovery on release 1.0's routed lane
+# Creedite-EXU lane partition, release 1.3: leakage recovery on the routed lane
 include = ["signoff/exu_lane.limits.toml", "signoff/exu_lane_setup.toml"]
 design = "designs/exu_lane.json"
 
@@ -7,7 +7,7 @@ synth = "build/exu_lane/synth/netlist.v"
 def = "build/exu_lane_lkg/10_final.def"
 gds = "build/exu_lane_lkg/exu_lane.gds"
 
-# The start is release 1.0's routed lane before fill, which the final stage adds after the recovery
+# The start is the routed lane before fill, which the final stage adds after the recovery
 [frozen]
 start = "build/exu_lane/9_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]

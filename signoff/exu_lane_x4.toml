@@ -1,4 +1,4 @@
-# Creedite-EXU lane partition of the four-lane derivative, release 2.0
+# Creedite-EXU lane partition of the four-lane derivative, release 2.1
 include = ["signoff/exu_lane.limits.toml", "signoff/exu_lane_setup.toml"]
 design = "designs/exu_lane_x4.json"
 
