@@ -125,49 +125,22 @@ $(1): $$($(2)_EQUIV)/job.yaml $$($(2)_EQUIV)/in/ref.v $$($(2)_EQUIV)/in/netlist.
 endef
 $(eval $(call equiv_changed_gate_rule,test-equiv,exu_cluster))
 
-# Release 1.1: the ECO's final netlist against the patched RTL. The ECO's netlist is release 1.0's with the
-# change written in, so the hints are the stages of release 1.0's synthesis.
-$(eval $(call equiv_derived_rules,exu_cluster_eco1,exu_cluster))
-$(eval $(call equiv_job_copy,exu_cluster_eco1,exu_cluster))
-$(eval $(call equiv_rules,exu_cluster_eco1,$$(ECO_RTL),$(BUILD)/exu_cluster_eco1/synth.stamp))
-ECO_EQUIV := $(exu_cluster_eco1_EQUIV)
-
-.PHONY: equiv-eco
-equiv-eco: $(ECO_EQUIV)/pass.txt
-
-# The ECO's netlist against release 1.0's RTL must be told apart. Only exit 1 counts, since any other code is no
-# answer.
-ECO_EQUIV_OLD := $(BUILD)/exu_cluster_eco1/equiv_release_1.0
-.PHONY: test-equiv-eco
-test-equiv-eco: $(ECO_EQUIV)/in/netlist.v $(exu_cluster_EQUIV)/job.yaml $(exu_cluster_EQUIV)/in/ref.v \
-		$(exu_cluster_EQUIV)/in/st/hints.lec
-	@rm -rf $(ECO_EQUIV_OLD) && mkdir -p $(ECO_EQUIV_OLD)/in
-	cp $(exu_cluster_EQUIV)/job.yaml $(ECO_EQUIV_OLD)/
-	cp -r $(exu_cluster_EQUIV)/in/ref.v $(exu_cluster_EQUIV)/in/ref.v.boxes $(exu_cluster_EQUIV)/in/st $(ECO_EQUIV_OLD)/in/
-	cp $(ECO_EQUIV)/in/netlist.v $(ECO_EQUIV_OLD)/in/netlist.v
-	@cd "$$(realpath -e $(ECO_EQUIV_OLD))" || exit 1; \
-	$(EQUIV) --config job.yaml > run.txt 2>&1; status=$$?; \
-	tail -5 run.txt; \
-	if [ $$status -eq 1 ]; then echo "test-equiv-eco: the ECO's netlist differs from release 1.0's RTL, as it must"; \
-	else echo "test-equiv-eco: expected exit 1 (not equivalent), got $$status"; exit 1; fi
-
-# Release 1.2's recovered levels against the RTL of the release that each one recovers. The recovered lane has the
-# released lane's macros and takes its job, and the recovered top's job names the recovered lane's own Liberty.
+# The recovered levels against the RTL. The recovered lane has the lane's macros and takes its job, and the
+# recovered top's job names the recovered lane's own Liberty.
 $(eval $(call equiv_derived_rules,exu_lane_lkg,exu_lane))
 $(eval $(call equiv_job_copy,exu_lane_lkg,exu_lane))
 $(eval $(call equiv_rules,exu_lane_lkg,$$(RTL),$(BUILD)/exu_lane/synth.stamp))
-$(eval $(call equiv_derived_rules,exu_cluster_lkg,exu_cluster_eco1))
+$(eval $(call equiv_derived_rules,exu_cluster_lkg,exu_cluster))
 $(eval $(call equiv_job_rule,exu_cluster_lkg,exu_cluster,$(BUILD)/exu_lane_lkg/views/exu_lane_SS.lib))
-$(eval $(call equiv_rules,exu_cluster_lkg,$$(ECO_RTL),$(BUILD)/exu_cluster_eco1/synth.stamp))
+$(eval $(call equiv_rules,exu_cluster_lkg,$$(RTL),$(BUILD)/exu_cluster/synth.stamp))
 .PHONY: equiv-lkg
 equiv-lkg: equiv-exu_lane_lkg equiv-exu_cluster_lkg
 
-# Release 2.0, the four-lane derivative: each level against release 1.1's patched RTL built with the derivative's
-# defines, with the netlist and hints of a synthesized level. $(1) is the configuration, $(2) its design.
+# The four-lane derivative: each level against the RTL built with the derivative's defines, with the netlist and hints of a synthesized level. $(1) is the configuration, $(2) its design.
 define equiv_build_option_rules
 $$(eval $$(call equiv_level_rules,$(1),$(2)))
 $$(eval $$(call equiv_job_rule,$(1),$(2),$(BUILD)/$(1)/synth.stamp))
-$$(eval $$(call equiv_rules,$(1),$$$$(ECO_RTL),$(BUILD)/$(1)/synth.stamp))
+$$(eval $$(call equiv_rules,$(1),$$$$(RTL),$(BUILD)/$(1)/synth.stamp))
 endef
 $(eval $(call equiv_build_option_rules,exu_lane_x4,exu_lane))
 $(eval $(call equiv_build_option_rules,exu_cluster_x4,exu_cluster))
