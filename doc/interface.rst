@@ -87,8 +87,9 @@ Bits      Field        Meaning
 [17:13]   vs1          second source (replaced by the scalar in the scalar form)
 [22:18]   vs2          first source
 [27:23]   vs3          store data, multiply-add addend
-[32:28]   vl           vector length, 1 to 16. 0 writes nothing but holds the unit for its ``NB`` cycles, and
-                       values above 16 act as 16
+[32:28]   vl           vector length, 1 to 16, and values above 16 act as 16. An operation with 0 writes nothing
+                       but holds the unit for its ``NB`` cycles, still counts as a writer of ``vd`` for the
+                       read-after-write rule, and sends a lane command that counts for ``iss_idle``
 [33]      scalar       the ``vs1`` operand is the scalar in every element
 [65:34]   scalar       the scalar operand
 [69:66]   sleep hint   bit ``66 + u`` is a sleep hint for unit type ``u``
@@ -116,6 +117,7 @@ FP adder            0-1    fadd, fsub (``vs2 - vs1``)
 FP adder            2-3    fmin, fmax
 FP adder            4-6    feq, flt (``vs2 < vs1``), fle
 FP multiplier       0      fmul
+load, store         any    ``func`` is ignored
 =================== ====== ==========================================================================================
 
 Division follows the RISC-V results: division by zero gives a quotient of all ones and a remainder equal to the
@@ -142,8 +144,8 @@ Bits      Field        Meaning
 The named error is the lowest failing lane's write-back error, then a store error, then a poisoned load
 completion. ``iss_err_valid`` is high for one cycle for each cycle with an error. A write-back mismatch of bank ``k``
 appears in ``D + 11 + k``, a store element failure in ``D + 8 + k`` and a poisoned load completion in ``D + 6``. A
-store failure is reported once for each bank captured, so a 16-element store can raise up to 8 events. The store's
-beat is still sent, with ``lsu_st_err`` high.
+poisoned element below ``vl`` counts as a store element failure. A store failure is reported once for each bank
+captured, so a 16-element store can raise up to 8 events. The store's beat is still sent, with ``lsu_st_err`` high.
 
 
 Load and store links
@@ -177,9 +179,11 @@ load credits held by the load-store unit at reset   8                  16
 store credits held by the cluster at reset          8                  16
 ``lsu_ld_credit`` for beat ``b`` of a load          ``D + 5 + 2b``     ``D + 4 + b``
 beat ``b`` of a store on ``lsu_st_valid``, earliest ``D + 10 + 2b``    ``D + 9 + b``
-beats on each link, at most                         one every two      one a cycle
+beats on each link on average, at most              one every two      one a cycle
                                                     cycles
 =================================================== ================== ================
+
+Within its credits either side may send beats in consecutive cycles.
 
 The four-lane links run at one beat a cycle when the load-store unit sends the beat that a load credit buys within
 8 cycles of that credit on ``lsu_ld_credit`` (credit in C, beat by ``C + 8``), holds 16 store beats, and returns
@@ -203,9 +207,9 @@ Bits      Field     Meaning
 
 A packet is taken in a cycle with ``ring_in_valid`` high and leaves on ``ring_out`` in the next ``ring_clk`` cycle.
 A write or read with node ``0x11`` is answered in place: the packet leaves as a write acknowledge carrying the
-register's value after the write, or as a read response carrying its value. Unknown addresses read 0 and ignore
-writes, and are still answered. Every other packet, a response or acknowledge for node ``0x11`` included, is
-forwarded unchanged.
+register's value after the write, or as a read response carrying its value. The answer keeps the node and address
+fields of the request. Unknown addresses read 0 and ignore writes, and are still answered. Every other packet, a
+response or acknowledge for node ``0x11`` included, is forwarded unchanged.
 
 =========== ============== ========== ======= =================================================================
 Address     Name           Access     Reset   Meaning
@@ -226,9 +230,11 @@ ignored on writes and read as 0. A write to ID is ignored and answered with its 
 A write takes effect at the edge that ends its cycle, and its acknowledge carries the new value. Once the core side
 has loaded since its reset, the new value is in use by the sleep controller within 6 ``ring_clk`` and 5
 ``core_clk`` cycles of that edge (64.7 ns), and within 1 ``ring_clk`` and 5 ``core_clk`` cycles (14.7 ns) when no
-crossing is in flight. Until the core side has loaded after a core reset, no unit sleeps. ``ERR_COUNT`` reads 0 while
-the core side has not loaded the configuration since its reset, and for about 10 ring cycles after a ring reset. An
-error shows in ``ERR_COUNT`` within about 12 ring cycles of the ``iss_err_valid`` cycle that counted it.
+crossing is in flight (no other ring write and no ring reset in the 14 ring cycles before it, and no core reset in
+the 40 ring cycles before). Until the core side has loaded after a core reset, no unit sleeps. It loads within 15
+``ring_clk`` cycles of the release of the core reset, or of the ring reset if that is released later. ``ERR_COUNT``
+reads 0 while the core side has not loaded the configuration since its reset, and for about 10 ring cycles after a
+ring reset. An error shows in ``ERR_COUNT`` within 12 ring cycles of the ``iss_err_valid`` cycle that counted it.
 
 
 Reset timing
@@ -239,17 +245,17 @@ high (for release) as edge 1. An output event is given as the first edge at whic
 value, and an input event as the edge that samples the input. The edges are those of the RTL without
 metastability. A synchronizer flop that goes metastable can move any row by one edge.
 
-==================================================== ==============================================
-Event                                                Edge
-==================================================== ==============================================
-``iss_ready``, ``lsu_ld_credit``, ``lsu_link_up`` 0  from edge 4 of ``core_rst_n`` low
-every other ``core_clk`` output at its reset value   from edge 5 of ``core_rst_n`` low
-``iss_ready`` and ``lsu_link_up`` first high         edge 41 after release
-``ring_out_valid`` 0                                 from edge 5 of ``ring_rst_n`` low
-a packet on ``ring_in`` is lost                      from edge 4 of ``ring_rst_n`` low to edge 3
-                                                     after release
-packets handled                                      from edge 4 after release
-==================================================== ==============================================
+=========================================================== ==============================================
+Event                                                       Edge
+=========================================================== ==============================================
+``iss_ready``, ``lsu_ld_credit``, ``lsu_link_up`` 0         from edge 4 of ``core_rst_n`` low
+every other ``core_clk`` output at its reset value          from edge 5 of ``core_rst_n`` low
+``iss_ready``, ``iss_idle`` and ``lsu_link_up`` first high  edge 41 after release
+``ring_out_valid`` 0                                        from edge 5 of ``ring_rst_n`` low
+a packet on ``ring_in`` is lost                             from edge 4 of ``ring_rst_n`` low to edge 3
+                                                            after release
+packets handled                                             from edge 4 after release
+=========================================================== ==============================================
 
 The refill outputs have no reset and keep moving data through either reset.
 
@@ -332,14 +338,16 @@ Two operations for one unit
   different resources can dispatch in consecutive cycles.
 
 Divide write-back and a dispatch
-  The dispatch wins. The write-back command is sent in the first cycle from ``DIV_WB_MIN`` (276) cycles after the
-  divide in which the head is not dispatched, hints included, so the two never share a cycle. An operation that
-  waits on the divide cannot dispatch, so the write-back then gets its cycle. A stream that dispatches in every cycle
-  delays it for as long as the stream lasts, and ``iss_idle`` stays low until it is sent.
+  The dispatch wins. The write-back command is sent in the first cycle from ``DIV_WB_MIN`` (276, or 140 at 4 lanes)
+  cycles after the divide in which the head is not dispatched, hints included, so the two never share a cycle. The
+  write-back command holds no resource. An operation that waits on the divide cannot dispatch, so the write-back
+  then gets its cycle. A stream that dispatches in every cycle delays it for as long as the stream lasts, and
+  ``iss_idle`` stays low until it is sent.
 
 Multiply during a divide, and a second divide
   A multiply or multiply-add can dispatch ``NB`` cycles after a divide while the divider is still working. A second
-  divide waits until ``DIV_REISSUE_GAP`` (12) cycles after the first one's write-back command.
+  divide waits until ``DIV_REISSUE_GAP`` (``NB + 4``, 12 at 2 lanes and 8 at 4) cycles after the first one's
+  write-back command.
 
 Sleep and wake
 ~~~~~~~~~~~~~~
@@ -402,11 +410,13 @@ Link-down
 ~~~~~~~~~
 
 When the cluster sees ``lsu_peer_up`` low in cycle P on the port, after having seen it high with ``lsu_link_up``
-high, it flushes the link and ``lsu_link_up`` is low from ``P + 2``. It stays low until the flush is over, and rises in the next cycle, even if ``lsu_peer_up`` is still low. The
-flush is over when no store beat is outstanding and the read-out of every load dispatched in ``P + 1`` or earlier
-has ended, whatever the load's length, so ``lsu_link_up`` is high again from ``D + 14`` (``D + 10`` at 4 lanes) of
-the last such load, or from ``P + 3`` if no read-out was running. The load-store unit's side of the rules is given
-in :doc:`integration`.
+high, it flushes the link and ``lsu_link_up`` is low from ``P + 2``. It stays low until the flush is over, and
+rises in the next cycle, even if ``lsu_peer_up`` is still low. The flush is over when no store beat is outstanding
+and the read-out of every load dispatched in ``P + 1`` or earlier has ended, whatever the load's length, a poisoned
+load and one with ``vl = 0`` included. A load dispatched after ``P + 1`` never holds the flush. ``lsu_link_up`` is
+therefore high again from the latest of ``P + 3``, ``D + 14`` (``D + 10`` at 4 lanes) of the last load dispatched
+in ``P + 1`` or earlier, and ``D + 16`` (``D + 12`` at 4 lanes) of the last store dispatched in ``P`` or earlier,
+whatever its length. The load-store unit's side of the rules is given in :doc:`integration`.
 
 Loads at link-down
   Claimed beats are still read out, so a load dispatched in ``P + 1`` or earlier completes normally. Every other load
@@ -419,7 +429,7 @@ Loads at link-down
 Stores at link-down
   Store beats not yet sent are dropped without an error, and the store credit count returns to 8 (16 at 4 lanes)
   and stays there while the link is down. A failing element of a dropped store is still reported on
-  ``iss_err_valid``. Stores wait at the head until the flush is over.
+  ``iss_err_valid``. Stores wait at the head from ``P + 1`` until the flush is over.
 
 Credits and beats while a link-up is low
   Credits that arrive while either link-up is low are ignored. The cluster can still put a store beat on

@@ -140,8 +140,8 @@ The head is dispatched in order, in a cycle D in which all of these hold:
   lost, in which case it dispatches without beats
 - a store finds the reserved beats plus its own at most ``ST_BUF_BEATS`` (8, or 16 at 4 lanes), and the link is
   not being flushed
-- a divide finds no divide outstanding and at least ``DIV_REISSUE_GAP`` (12) cycles since the last divide
-  write-back command.
+- a divide finds no divide outstanding and at least ``DIV_REISSUE_GAP`` (``NB + 4``, 12 at 2 lanes and 8 at 4)
+  cycles since the last divide write-back command.
 
 Because every write lands in program order at the same offset, a write after write needs no rule other than the
 divide's. Hints and operations with a reserved unit or function code dispatch in the cycle they reach the head
@@ -264,15 +264,16 @@ For each unit type the controller keeps an idle counter (cycles since the last d
 4095) and predicts the idle time as that count, plus ``MISS_WEIGHT`` while ``lsu_ld_miss`` is high. A wake of the
 type restarts its idle counter at 0, as a dispatch does, so a unit woken by a hint alone stays awake for at least its
 break-even count. A sleep hint for the type sets the prediction to the break-even count until the next dispatch to
-the type or the next wake. A unit type goes to
-sleep in a cycle in which all of these hold:
+the type or the next wake. A wake hint for an awake type restarts its idle counter and drops a sleep hint in effect.
+Both hints act on sleep decisions from the second cycle after the operation carrying them is dispatched. A unit
+type goes to sleep in a cycle in which all of these hold:
 
 - sleep is enabled for it (``SLEEP_EN``) and the core has loaded the configuration since its reset
 - the prediction (registered one cycle earlier) is at least ``BREAK_EVEN[u]``
 - it is drained: nothing dispatched to it in the last ``OFS_WB + NB = 16`` cycles, and for the multiplier no
   divide pending
 - the head of the queue holds no operation for it and no wake hint for it
-- it is awake and not ramping.
+- it is awake and not ramping, and was not woken in the cycle before.
 
 The sequencer sees the decision in the same cycle. Since the head holds nothing for the unit, nothing can be
 dispatched to it in that cycle. The drain count leaves 4 cycles of margin. The final bank of an operation
@@ -392,7 +393,7 @@ Error count
 
 The error count crosses the other way on a second handshake of the same kind. The core side captures its count
 whenever that handshake is idle, so the count is sent continuously, one round about every 6 ring cycles, and an
-error shows in ``ERR_COUNT`` within about two rounds of the ``iss_err_valid`` cycle that counted it.
+error shows in ``ERR_COUNT`` within 12 ring cycles of the ``iss_err_valid`` cycle that counted it.
 
 A write to ``ERR_COUNT`` sets the ring's copy to 0 at once and sets a clear request, which makes the next image
 carry a one-shot clear bit and flip a one-bit clear epoch. The core clears its count when it loads that image,
@@ -418,8 +419,8 @@ Credits are never exchanged at reset. Each side resets its count to the agreed d
 ``lsu_link_up`` and ``lsu_peer_up`` are high, so either side can be reset alone (DR-08).
 
 At 2 lanes a beat holds two banks of each lane, so a lane takes a beat's elements over two cycles. The load and
-store paths are each held 8 cycles by a 16-element operation of 4 beats, so one beat every two cycles is the most
-that either link carries at 2 lanes.
+store paths are each held 8 cycles by a 16-element operation of 4 beats, so at 2 lanes either link carries at most
+one beat every two cycles on average. Within its credits either side may send beats in consecutive cycles.
 
 At 4 lanes a beat holds one bank of each lane, and a lane takes its element of the beat in one cycle. A 16-element
 operation holds the load or store path for 4 cycles, so both links must carry one beat every cycle. The buffers are
