@@ -26,6 +26,7 @@ STAGE_SCRIPT_6_placed := place_detail
 
 LANE := $(BUILD)/exu_lane
 TOP := $(BUILD)/exu_cluster
+SRC := $(BUILD)/src
 LANE_VIEWS := $(LANE)/views
 
 # The design that a configuration's folder holds, where the two names differ
@@ -893,10 +894,9 @@ test-flat-timing:
 
 test-signoff-scripts: test-check-clocks test-flat-timing
 
-# Sources of the testbench runs: a copy of rtl/, tb/ and model/ with the testbench patches applied, since the
-# locked testbench stays as it is. Release 1.1's patch checks the sleep request and ID that its RTL change brought,
-# and the mends patch adds the link flush and configuration image tests.
-SRC := $(BUILD)/src
+# Sources of the testbench runs (SRC, set at the top): a copy of rtl/, tb/ and model/ with the testbench patches
+# applied, since the locked testbench stays as it is. Release 1.1's patch checks the sleep request and ID that its
+# RTL change brought, and the mends patch adds the link flush and configuration image tests.
 BENCH_PATCHES := eco/release_1.1_bench.patch eco/mends_bench.patch
 SRC_RTL := $(patsubst $(RTL_DIR)/%,$(SRC)/rtl/%,$(RTL))
 SRC_SOURCES = $(RTL) $(sort $(wildcard tb/*.sv tb/*.svh tb/*/*.sv model/*.sv)) $(BENCH_PATCHES)
