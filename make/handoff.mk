@@ -3,12 +3,12 @@
 .PHONY: refill-pins refill-pins-x4 handoff-1.3 handoff-2.1
 
 # Refill pin order of each delivered top, for the integration notes
-REFILL_PINS := doc/refill_pins.rst
-REFILL_PINS_X4 := doc/refill_pins_x4.rst
+REFILL_TABLE := doc/refill_pins.rst
+REFILL_TABLE_X4 := doc/refill_pins_x4.rst
 refill-pins:
-	$(PYTHON) scripts/refill_pins.py --def $(TOP_LKG)/10_final.def --target refill-pins --out $(REFILL_PINS)
+	$(PYTHON) scripts/refill_pins.py --def $(TOP_LKG)/10_final.def --target refill-pins --out $(REFILL_TABLE)
 refill-pins-x4:
-	$(PYTHON) scripts/refill_pins.py --def $(TOP_X4)/10_final.def --target refill-pins-x4 --out $(REFILL_PINS_X4)
+	$(PYTHON) scripts/refill_pins.py --def $(TOP_X4)/10_final.def --target refill-pins-x4 --out $(REFILL_TABLE_X4)
 
 # Both levels of a release, each in a folder of its own, with each level's Vt report and the top's refill pin
 # order written from its own layout. The views, Vt reports and pin order are made and checked before the copy, in
@@ -40,5 +40,5 @@ endef
 
 # Release 1.3, two lanes, and release 2.1, four lanes. The four-lane GDS check takes the derivative's lane count,
 # since LANES is read from the package, which gives 2 without the build's define.
-$(eval $(call handoff_rule,handoff-1.3,exu_cluster_lkg,exu_lane_lkg,$(BUILD)/handoff_1.3,vt-report-lkg,refill-pins,$(REFILL_PINS),$(LANES),exu_lane_lkg-recover exu_cluster_lkg-recover))
-$(eval $(call handoff_rule,handoff-2.1,exu_cluster_x4,exu_lane_x4,$(BUILD)/handoff_2.1,vt-report-x4,refill-pins-x4,$(REFILL_PINS_X4),$(LANES_exu_cluster_x4),lane-x4-route top-x4-route gds-x4))
+$(eval $(call handoff_rule,handoff-1.3,exu_cluster_lkg,exu_lane_lkg,$(BUILD)/handoff_1.3,vt-report-lkg,refill-pins,$(REFILL_TABLE),$(LANES),exu_lane_lkg-recover exu_cluster_lkg-recover))
+$(eval $(call handoff_rule,handoff-2.1,exu_cluster_x4,exu_lane_x4,$(BUILD)/handoff_2.1,vt-report-x4,refill-pins-x4,$(REFILL_TABLE_X4),$(LANES_exu_cluster_x4),lane-x4-route top-x4-route gds-x4))
