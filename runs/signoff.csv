@@ -1,23 +1,23 @@
 name,figure,value
 exu_cluster,bench_chain_throughput_pct,97.5
-exu_cluster,bench_cycles,13778
+exu_cluster,bench_cycles,12893
 exu_cluster,bench_load_rate_pct,48.5
 exu_cluster,bench_unit_throughput_pct,98.7
 exu_cluster,bench_wake_overhead_cycles,5
-exu_cluster,cell_area_um2,3617.11
+exu_cluster,cell_area_um2,3539.75
 exu_cluster,core_area_um2,27461.7
 exu_cluster,die_area_um2,28226.9
 exu_cluster,die_aspect_ratio,2
 exu_cluster,excepted_endpoints,528
 exu_cluster,exceptions,18
-exu_cluster,hold_slack_ns,0.018292
+exu_cluster,hold_slack_ns,0.008686
 exu_cluster,max_delays_ns,10.938
 exu_cluster,period_ns,0.938
-exu_cluster,power_mw,84.5944
-exu_cluster,setup_slack_ns,0.089667
-exu_cluster,synth_cells,14756
-exu_cluster,timed_endpoints,23708
-exu_cluster,wire_length_um,246341
+exu_cluster,power_mw,84.0792
+exu_cluster,setup_slack_ns,0.060056
+exu_cluster,synth_cells,14615
+exu_cluster,timed_endpoints,23504
+exu_cluster,wire_length_um,210084
 exu_cluster_eco1,bench_chain_throughput_pct,97.5
 exu_cluster_eco1,bench_cycles,12893
 exu_cluster_eco1,bench_load_rate_pct,48.5
@@ -76,7 +76,7 @@ exu_cluster_x4,synth_cells,22949
 exu_cluster_x4,timed_endpoints,33944
 exu_cluster_x4,wire_length_um,251922
 exu_lane,bench_chain_throughput_pct,97.5
-exu_lane,bench_cycles,13778
+exu_lane,bench_cycles,12893
 exu_lane,bench_load_rate_pct,48.5
 exu_lane,bench_unit_throughput_pct,98.7
 exu_lane,bench_wake_overhead_cycles,5
@@ -87,7 +87,7 @@ exu_lane,excepted_endpoints,0
 exu_lane,exceptions,2
 exu_lane,hold_slack_ns,0.011419
 exu_lane,period_ns,0.938
-exu_lane,power_mw,151.261
+exu_lane,power_mw,151.407
 exu_lane,setup_slack_ns,0.01051
 exu_lane,synth_cells,35276
 exu_lane,timed_endpoints,21442
