@@ -93,7 +93,7 @@ exu_lane,synth_cells,35276
 exu_lane,timed_endpoints,21442
 exu_lane,wire_length_um,306259
 exu_lane_lkg,bench_chain_throughput_pct,97.5
-exu_lane_lkg,bench_cycles,13778
+exu_lane_lkg,bench_cycles,12893
 exu_lane_lkg,bench_load_rate_pct,48.5
 exu_lane_lkg,bench_unit_throughput_pct,98.7
 exu_lane_lkg,bench_wake_overhead_cycles,5
@@ -104,7 +104,7 @@ exu_lane_lkg,excepted_endpoints,0
 exu_lane_lkg,exceptions,2
 exu_lane_lkg,hold_slack_ns,0.011419
 exu_lane_lkg,period_ns,0.938
-exu_lane_lkg,power_mw,151.218
+exu_lane_lkg,power_mw,151.362
 exu_lane_lkg,setup_slack_ns,0.010933
 exu_lane_lkg,synth_cells,35276
 exu_lane_lkg,timed_endpoints,21442
