@@ -3,7 +3,7 @@ include = ["signoff/exu_cluster.limits.toml", "signoff/exu_cluster_setup.toml"]
 design = "design.json"
 
 [files]
-synth = "build/exu_cluster_eco1/synth/netlist.v"
+synth = "build/exu_cluster/synth/netlist.v"
 def = "build/exu_cluster_lkg/10_final.def"
 gds = "build/exu_cluster_lkg/exu_cluster.gds"
 
