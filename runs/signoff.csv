@@ -42,20 +42,20 @@ exu_cluster_lkg,bench_cycles,12893
 exu_cluster_lkg,bench_load_rate_pct,48.5
 exu_cluster_lkg,bench_unit_throughput_pct,98.7
 exu_cluster_lkg,bench_wake_overhead_cycles,5
-exu_cluster_lkg,cell_area_um2,3618.46
+exu_cluster_lkg,cell_area_um2,3539.75
 exu_cluster_lkg,core_area_um2,27461.7
 exu_cluster_lkg,die_area_um2,28226.9
 exu_cluster_lkg,die_aspect_ratio,2
 exu_cluster_lkg,excepted_endpoints,528
 exu_cluster_lkg,exceptions,18
-exu_cluster_lkg,hold_slack_ns,0.018788
+exu_cluster_lkg,hold_slack_ns,0.008567
 exu_cluster_lkg,max_delays_ns,10.938
 exu_cluster_lkg,period_ns,0.938
-exu_cluster_lkg,power_mw,84.6334
-exu_cluster_lkg,setup_slack_ns,0.015294
-exu_cluster_lkg,synth_cells,14641
-exu_cluster_lkg,timed_endpoints,23708
-exu_cluster_lkg,wire_length_um,246640
+exu_cluster_lkg,power_mw,84.0763
+exu_cluster_lkg,setup_slack_ns,0.017763
+exu_cluster_lkg,synth_cells,14615
+exu_cluster_lkg,timed_endpoints,23504
+exu_cluster_lkg,wire_length_um,210084
 exu_cluster_x4,bench_chain_throughput_pct,95.2
 exu_cluster_x4,bench_cycles,8192
 exu_cluster_x4,bench_load_rate_pct,94.1
