@@ -61,20 +61,20 @@ exu_cluster_x4,bench_cycles,8192
 exu_cluster_x4,bench_load_rate_pct,94.1
 exu_cluster_x4,bench_unit_throughput_pct,97.5
 exu_cluster_x4,bench_wake_overhead_cycles,5
-exu_cluster_x4,cell_area_um2,5033.07
+exu_cluster_x4,cell_area_um2,4984.97
 exu_cluster_x4,core_area_um2,38669.2
 exu_cluster_x4,die_area_um2,39576.1
 exu_cluster_x4,die_aspect_ratio,2
 exu_cluster_x4,excepted_endpoints,528
 exu_cluster_x4,exceptions,18
-exu_cluster_x4,hold_slack_ns,0.019109
+exu_cluster_x4,hold_slack_ns,0.010191
 exu_cluster_x4,max_delays_ns,10.938
 exu_cluster_x4,period_ns,0.938
-exu_cluster_x4,power_mw,98.8116
-exu_cluster_x4,setup_slack_ns,0.085499
-exu_cluster_x4,synth_cells,22949
-exu_cluster_x4,timed_endpoints,33944
-exu_cluster_x4,wire_length_um,251922
+exu_cluster_x4,power_mw,98.5206
+exu_cluster_x4,setup_slack_ns,0.087663
+exu_cluster_x4,synth_cells,23306
+exu_cluster_x4,timed_endpoints,33740
+exu_cluster_x4,wire_length_um,247820
 exu_lane,bench_chain_throughput_pct,97.5
 exu_lane,bench_cycles,12893
 exu_lane,bench_load_rate_pct,48.5
