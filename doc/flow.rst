@@ -131,16 +131,18 @@ Layouts
 .. image:: images/exu_cluster_routed.png
    :alt: exu_cluster final layout, two lanes
 
-The top as routed in run r13 (e51ea7e), on a 237.6 x 118.8 um die. The two lane macros sit between the north band
+The two-lane top as routed in run r27, on a 237.6 x 118.8 um die. The two lane macros sit between the north band
 (sequencer, sleep controller, ring node) and the south band (load and store buffers, refill stages), and the three
-darker boxes in the south band are the refill stages' regions. Release 1.1 keeps it but for 16 cells in the north
-band and their wiring, and release 1.2 keeps it with 419 of its cells in their RVT twins. The supply grid, fill and taps are not drawn, and of the routing only the clock nets are,
-because the signal wiring would cover the cells at this size. Each lane shows as its abstract.
+darker boxes in the south band are the refill stages' regions. The recovery of release 1.3 keeps it with its LVT
+cells in their RVT twins where slack allows. The supply grid, fill and taps are not drawn, and of the routing only
+the clock nets are, because the signal wiring would cover the cells at this size. Each lane shows as its
+abstract.
 
 .. image:: images/exu_lane_routed.png
    :alt: exu_lane final layout
 
-The lane as routed in the same run, with its eight columns of three SRAMs above the lane's logic.
+The lane as routed in run r27, with its eight columns of three SRAMs above the lane's logic. The picture is the
+same as that of r13.
 
 .. image:: images/exu_cluster_placed.png
    :alt: exu_cluster after placement
@@ -148,18 +150,20 @@ The lane as routed in the same run, with its eight columns of three SRAMs above 
 .. image:: images/exu_lane_placed.png
    :alt: exu_lane after placement
 
-Both levels after placement.
+Both levels after placement, the top in r27 with its load-store data pins in four groups on the south edge, each
+under the lane whose slice holds its word.
 
 .. image:: images/exu_cluster_x4_routed.png
    :alt: exu_cluster of the four-lane derivative, final layout
 
-The four-lane derivative's top as routed in run r25, on a 281.34 x 140.67 um die, with its four lanes between the
+The four-lane derivative's top as routed in run r27, on a 281.34 x 140.67 um die, with its four lanes between the
 north band (8.91 um) and the south band (19.44 um). Only the clock nets are drawn.
 
 .. image:: images/exu_lane_x4_routed.png
    :alt: exu_lane of the four-lane derivative, final layout
 
-The four-lane lane as routed in r22, 67.878 x 110.16 um, with its four columns of three SRAMs in two facing pairs.
+The four-lane lane as routed in r27 (drawn the same as in r22), 67.878 x 110.16 um, with its four columns of three
+SRAMs in two facing pairs.
 
 .. image:: images/exu_cluster_x4_placed.png
    :alt: exu_cluster of the four-lane derivative after placement
@@ -167,5 +171,5 @@ The four-lane lane as routed in r22, 67.878 x 110.16 um, with its four columns o
 .. image:: images/exu_lane_x4_placed.png
    :alt: exu_lane of the four-lane derivative after placement
 
-Both levels of the derivative after placement: the top from r25, the lane from r22 (unchanged since).
+Both levels of the derivative after placement in r27. The lane's pictures are the same as those of r22.
 

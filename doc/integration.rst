@@ -3,7 +3,7 @@ Integration
 
 ``exu_cluster`` is a hard block with two copies of the hard partition ``exu_lane`` inside it (``LANES`` = 2). It is
 a rectangle with a 2:1 outline and its long edges north and south. Its signals use M1 to M7, and M8 and M9 carry
-only power. The layout of run r13 (commit e51ea7e) is 237.60 x 118.80 um. The signals, encodings and registers are
+only power. The layout of release 1.3 (run r27) is 237.60 x 118.80 um. The signals, encodings and registers are
 specified in :doc:`interface`, and what the chip must provide around the block is given here.
 
 
@@ -16,7 +16,10 @@ Edge      Layers   Ports
 north     M5, M7   ``core_clk`` and ``ring_clk`` (near the middle), ``core_rst_n``, ``ring_rst_n``, issue port
                    (``iss_*``), ring (``ring_*``), power manager (``pm_pdn_req``), scan (``scan_en``, ``scan_in``,
                    ``scan_out``)
-south     M5, M7   load-store links (``lsu_*``)
+south     M5, M7   load-store links (``lsu_*``). Word ``w`` of ``lsu_ld_data`` and ``lsu_st_data`` (bits
+                   ``[32w+31:32w]``) lies under lane ``w mod LANES``, the lane whose buffer slice holds it: at 2
+                   lanes words 0 and 2 under lane 0 and words 1 and 3 under lane 1, at 4 lanes word ``l`` under
+                   lane ``l``. The links' single-bit pins lie near the middle
 west      M4, M6   ``refill_in_data``, ``refill_in_ctrl``
 east      M4, M6   ``refill_out_data``, ``refill_out_ctrl``
 ========= ======== ===================================================================================================
@@ -26,21 +29,21 @@ Clocks
 ------
 
 ============ ================================================ ======== ======== ===============================
-Clock        Source                                           func     shift    Insertion delay at SS, r13
+Clock        Source                                           func     shift    Insertion delay at SS, r27
 ============ ================================================ ======== ======== ===============================
-core_clk     half the LPDDR4X-4266 command clock (1,066 MHz)  938 ps   10 ns    279.1 to 325.0 ps
-ring_clk     the register ring's clock, asynchronous          10 ns    10 ns    130.7 to 139.2 ps
+core_clk     half the LPDDR4X-4266 command clock (1,066 MHz)  938 ps   10 ns    298.0 to 346.1 ps
+ring_clk     the register ring's clock, asynchronous          10 ns    10 ns    137.2 to 144.9 ps
 ============ ================================================ ======== ======== ===============================
 
 ``core_clk`` is the divided clock itself, and the block's constraints define it at the port. Both clocks must run
 while their resets are asserted, because every flop resets synchronously.
 
 The insertion delays are the rising-edge minimum and maximum clock-tree paths of the SS Liberty at a 20 ps input
-transition, from the layout of r13 (commit e51ea7e). The chip sees one tree at ``core_clk``. Inside the block each
-lane's clock pin is taken off the top's tree and driven by a buffer chain of its own, so that the lane's tree
-(211.7 ps as the top reads it from the lane's timing view, at most 280 ps by the plan) brings the lane's registers
-in line with the top's. In r13 the lanes' clock pins are driven about 208 ps ahead of the mean arrival at the top's
-registers at SS (317.2 ps), and the lanes' registers arrive within 4 ps of that mean.
+transition, from the layout of r27. The chip sees one tree at ``core_clk``. Inside the block each lane's clock pin
+is taken off the top's tree and driven by a buffer chain of its own, so that the lane's tree (211.7 ps as the top
+reads it from the lane's timing view, at most 280 ps by the plan) brings the lane's registers in line with the
+top's. In r27 the lanes' clock pins are driven about 207 ps ahead of the mean arrival at the top's registers at SS
+(327.3 ps).
 
 
 Port budgets
@@ -106,15 +109,15 @@ Scan
 
 The block has full scan with muxed scan flops and nine chains, one clock domain to a chain. Chain ``c`` (0 to 7)
 runs from ``scan_in[c]`` through a segment of the top's flops and then through chain ``c mod 4`` of lane
-``c div 4`` to ``scan_out[c]``. Chain 8 holds the ring domain's flops. The lengths below are those of the r09
+``c div 4`` to ``scan_out[c]``. Chain 8 holds the ring domain's flops. The lengths below are those of the r27
 netlists, as the scan shift simulation found them, and will change whenever the chains are stitched again.
 
 =================== ========== ============
-Chains              Clock      Flops (r09)
+Chains              Clock      Flops (r27)
 =================== ========== ============
-0, 1, 2, 4, 5, 6    core_clk   1,836 each
-3                   core_clk   1,834
-7                   core_clk   1,830
+0, 1, 2, 4, 5, 6    core_clk   1,830 each
+3                   core_clk   1,828
+7                   core_clk   1,821
 8                   ring_clk   217
 =================== ========== ============
 
@@ -147,38 +150,36 @@ Register            What the chip programs
 A wake reaches the first issue on the woken unit within 5 + ``RAMP[u]`` ``core_clk`` cycles of the request, and
 break-even figures can count on that bound.
 
-``pm_pdn_req[u]`` is high while unit type ``u`` is asleep, through the cycle of the wake request. In release 1.0
-it rises in the cycle after the sleep decision, so a bit can be high for a single cycle when a wake follows the
-decision at once. In release 1.1 it rises one cycle later, in the second cycle of the sleep, and a sleep that ends
-in its first cycle raises no request. The kit has no power switches, so the rails stay on in both releases and the
-bit only reports that the type's clock is gated. The block expects no answer, and the power manager must not remove
+``pm_pdn_req[u]`` is high while unit type ``u`` is asleep, from the second cycle of the sleep through the cycle of
+the wake request, so a sleep that ends in its first cycle raises no request. The kit has no power switches, so the
+rails stay on and the bit only reports that the type's clock is gated. The block expects no answer, and the power manager must not remove
 or lower the supply for it.
 
-Release 1.2 has release 1.1's ports, pins, behaviour and insertion delays. Its leakage is lower, since many LVT cells
-are now RVT, and its top keeps less setup slack inside the block at SS (+15.3 ps where release 1.1 keeps +89.7 ps,
-r19). The port budgets above are unchanged, so the chip's paths to and from the block are timed against the same
-figures, and its hand-off set (``make handoff-1.2``) holds the Liberty of the recovered top.
+Release 1.3 is the two-lane block after its leakage recovery, in which many LVT cells take their RVT twins. Its top
+keeps +17.8 ps of setup slack inside the block at SS, against +60.1 ps before the recovery (r27). The port budgets
+above are unchanged, so the chip's paths to and from the block are timed against the same figures, and its
+hand-off set (``make handoff-1.3``) holds the Liberty of the recovered levels.
 
 
 Power hookup
 ------------
 
-The supply pins are the top's M9 straps, 1.6 um wide, which run north to south across the block. In r13 (commit
-e51ea7e) there are 43 VDD straps and 44 VSS straps at a 5.4 um pitch for each net, VDD at x = 5.68 + 5.4 n um and
-VSS at x = 2.98 + 5.4 n um (left edges), each from about y = 1.07 to 117.73 um. The chip connects its grid to these straps. The abstract
-obstructs M1 to M9 over the whole outline apart from the pins, so the chip routes nothing over the block. Under the
-M9 straps the top has M8 straps in VDD and VSS pairs, which feed the lanes' M7 straps and the top's own grid. There
-is one supply and no switch, and every unit's rails stay on while it sleeps.
+The supply pins are the top's M9 straps, 1.6 um wide, which run north to south across the block. In r27 there are
+43 VDD straps and 44 VSS straps at a 5.4 um pitch for each net, VDD at x = 5.68 + 5.4 n um and VSS at x = 2.98 +
+5.4 n um (left edges), each from about y = 1.07 to 117.73 um. The chip connects its grid to these straps. The
+abstract obstructs M1 to M9 over the whole outline apart from the pins, so the chip routes nothing over the block.
+Under the M9 straps the top has M8 straps in VDD and VSS pairs, which feed the lanes' M7 straps and the top's own
+grid. There is one supply and no switch, and every unit's rails stay on while it sleeps.
 
 The specification allows a static IR drop of 2% per rail (12.6 mV at 0.63 V) from the chip's supply to every cell,
 with each SRAM at 1.0 mW. The block's shares are 1.4% inside a lane and 0.6% at the top, and the drops of the two
 levels add. The chip may therefore add, between its supply and the M9 straps, what is left of 2% above the block's
 measured drop on that rail, which is the top's drop plus a lane's. When both levels use their whole shares nothing
-is left, so the chip's grid must be planned with the block's measured figures. In r13 (commit e51ea7e) sign-off
-measured 0.471% (VDD) and 0.557% (VSS) at the top and 1.246% and 1.083% inside a lane, where it counts each SRAM
-at its Liberty power, about 5.9 mW, above the specification's 1.0 mW. The block's drop is therefore at most 1.717%
-on VDD and 1.640% on VSS, and the chip may add at least 0.28% (1.8 mV) on VDD and 0.36% (2.3 mV) on VSS between
-its supply and the M9 straps.
+is left, so the chip's grid must be planned with the block's measured figures. In r27 sign-off measured 0.487%
+(VDD) and 0.557% (VSS) at the recovered top and 1.252% and 1.083% inside a recovered lane, where it counts each
+SRAM at its Liberty power, about 5.9 mW, above the specification's 1.0 mW. The block's drop is therefore at most
+1.739% on VDD and 1.640% on VSS, and the chip may add at least 0.26% (1.6 mV) on VDD and 0.36% (2.3 mV) on VSS
+between its supply and the M9 straps.
 
 
 Refill pass-through
@@ -197,8 +198,9 @@ order of the final layout follows.
 Views
 -----
 
-The block is handed over as these views, all built from the final routed database by ``make handoff``, which
-collects them in ``build/handoff``.
+The block is handed over as these views, all built from the final routed database by ``make handoff-1.3``, which
+collects them in ``build/handoff_1.3/exu_cluster``, with the lane's own views and Vt report in
+``build/handoff_1.3/exu_lane`` for flat timing of the chip.
 
 =============================== ===================================================================================
 View                            Contents
@@ -256,43 +258,44 @@ Load beats that the cluster has already claimed for a dispatched load are still 
 a link-down. A load that was waiting for beats completes with poisoned zeros and raises ``iss_err_valid`` with source
 ``SRC_LOAD``. Store beats that were not yet sent are dropped without an error.
 
-At 2 lanes each link carries at most one beat every two cycles. Loads reach that rate if the load-store unit sends a
-beat within 4 cycles of receiving a credit, and stores reach it if the load-store unit returns each store credit
-within 13 cycles of the beat, as derived in :doc:`plan`.
+At 2 lanes each link carries at most one beat every two cycles on average. Within its credits either side may send
+beats in consecutive cycles. Loads reach that rate if the load-store unit sends a beat within 4 cycles of receiving a
+credit, and stores reach it if the load-store unit returns each store credit within 13 cycles of the beat, as
+derived in :doc:`plan`.
 
 
-Four lanes (release 2.0)
+Four lanes (release 2.1)
 ------------------------
 
-Release 2.0 is the same block with four lanes. It is built from release 1.1's sources with ``EXU_LANES=4``
-(``LANES`` = 4), so ``exu_cluster`` holds four copies of ``exu_lane`` side by side in R0, lane 0 at the west, on a
-wider die with the same 2:1 outline and the same layers. Each lane has 12 SRAMs where a two-lane lane has 24. The
-ports and their widths, the clocks and their constraints, the port budgets, the resets, the scan pins and the ring
-registers are those of release 1.1, and the sections above apply unless this one says otherwise. The lane field of
-``iss_err_info`` now uses all four of its bits.
+Release 2.1 is the same block with four lanes. It is built from the same RTL with ``EXU_LANES=4`` (``LANES`` =
+4), so ``exu_cluster`` holds four copies of ``exu_lane`` side by side in R0, lane 0 at the west, on a wider die with
+the same 2:1 outline and the same layers. Each lane has 12 SRAMs where a two-lane lane has 24. The ports and their
+widths, the clocks and their constraints, the port budgets, the resets, the scan pins and the ring registers are
+those of the two-lane block, and the sections above apply unless this one says otherwise. The lane field of
+``iss_err_info`` uses all four of its bits.
 
 The figures of the released layouts are collected here, each with the run that made it.
 
 =============================================== ================================================= ==========
-Figure                                          Release 2.0                                       Run
+Figure                                          Release 2.1                                       Run
 =============================================== ================================================= ==========
-die of ``exu_cluster``                          281.34 x 140.67 um                                r22
-outline of ``exu_lane``                         67.878 x 110.16 um                                r22
-``core_clk`` insertion delay at SS              289.8 to 342.2 ps                                 r25
-``ring_clk`` insertion delay at SS              137.1 to 145.5 ps                                 r25
-the lane's own clock tree at SS                 197.7 ps, against a limit of 253 ps               r22, r25
-block power at TT on the workload               98.8 mW, of which 78.4 mW are the four lanes      r25
+die of ``exu_cluster``                          281.34 x 140.67 um                                r27
+outline of ``exu_lane``                         67.878 x 110.16 um                                r27
+``core_clk`` insertion delay at SS              267.9 to 315.9 ps                                 r27
+``ring_clk`` insertion delay at SS              135.7 to 143.4 ps                                 r27
+the lane's own clock tree at SS                 197.7 ps, against a limit of 253 ps               r27
+block power at TT on the workload               98.5 mW, of which 78.4 mW are the four lanes      r27
 power of one lane in the top's sign-off         19.6 mW (7.62 mW of cells and 12 SRAMs at 1.0 mW) r22
-static IR drop at the top, VDD and VSS          0.504% and 0.535%                                 r25
-static IR drop inside a lane, VDD and VSS       1.097% and 1.270%                                 r22
-left to the chip of 2%, VDD and VSS             at least 0.40% (2.8 mV) and 0.20% (1.37 mV)       r22, r25
-M9 supply straps                                51 VDD and 52 VSS, 1.68 um wide                   r25
-scan chains 0 to 6, chain 7, chain 8            2,752, 2,750 and 217 flops                        r25
-timing models against the layout                within 0.58 ps (top) and 0.26 ps (lane)           r25
-sign-off verdict                                PASS at both levels, release bars                 r26
+static IR drop at the top, VDD and VSS          0.504% and 0.535%                                 r27
+static IR drop inside a lane, VDD and VSS       1.097% and 1.270%                                 r27
+left to the chip of 2%, VDD and VSS             at least 0.40% (2.5 mV) and 0.19% (1.2 mV)        r27
+M9 supply straps                                51 VDD and 52 VSS, 1.68 um wide                   r27
+scan chains 0 to 6, chain 7, chain 8            2,746, 2,741 and 217 flops                        r27
+timing models against the layout                within 0.95 ps (top) and 0.58 ps (lane)           r27
+sign-off verdict                                PASS at both levels, release bars                 r27
 =============================================== ================================================= ==========
 
-The insertion delays are read from the SS Liberty at a 20 ps clock transition, as at two lanes. They are longer
+The insertion delays are read from the SS Liberty at a 20 ps clock transition, as at two lanes. They are shorter
 than the two-lane ones, and the chip's registers on each interface should see the edge at these delays.
 
 Links
@@ -300,8 +303,9 @@ Links
 
 At four lanes a load or store beat is one bank of every lane, so each link can carry one beat a cycle. The
 buffers and credits are twice as deep to match, and the link-up after a link reset comes four cycles earlier,
-because a load's read-out takes one cycle a beat in place of two. The cycles count from the load's dispatch in D
-and from cycle P, in which the cluster sees ``lsu_peer_up`` low, as in :doc:`interface` ("Link-down").
+because a load's read-out takes one cycle a beat in place of two. The cycles count from the dispatch of the load
+(or the store where one is named) in D and from cycle P, in which the cluster sees ``lsu_peer_up`` low, as in
+:doc:`interface` ("Link-down").
 
 ================================================== ======================= =======================
 Link figure                                        2 lanes                 4 lanes
@@ -311,10 +315,11 @@ store credits held by the cluster at reset         8                       16
 load buffer of the cluster (``LD_BUF_BEATS``)      8 beats                 16 beats
 store buffer of the cluster (``ST_BUF_BEATS``)     8 beats                 16 beats
 store buffer of the load-store unit, at least      8 beats                 16 beats
-beats on each link, at most                        one every two cycles    one a cycle
+beats on each link on average, at most             one every two cycles    one a cycle
 last read of a load's beats                        ``D + 12``              ``D + 8``
 ``lsu_link_up`` high again after a link reset      ``D + 14``              ``D + 10``
-the same, with no read-out running                 ``P + 3``               ``P + 3``
+the same, from a store dispatched by ``P``         ``D + 16``              ``D + 12``
+the same, with no load or store running            ``P + 3``               ``P + 3``
 ================================================== ======================= =======================
 
 The load-store unit's obligations above hold with these depths. The four-lane links run at one beat a cycle if
@@ -325,20 +330,20 @@ only lower the rate. The store bound is the two-lane one, so a load-store unit b
 the four-lane store link full once its buffer holds 16 beats.
 
 A load-store unit or chip testbench that waits for ``lsu_link_up`` in ``D + 14`` will see it four cycles early.
-Release 1.1's testbench expects ``D + 14``, so the derivative runs a copy of it with a patch that computes the
+The two-lane testbench expects ``D + 14``, so the derivative runs a copy of it with a patch that computes the
 cycle from the lane count (r25). Obligation 6 is unchanged, because the link can rise in ``P + 3`` at either lane
 count.
 
 Pins
 ~~~~
 
-The top has the same 1,050 signal pins as at two lanes, on the same edges and layers and in the same order (see
-"Ports by edge"). Only their places move with the wider die, in the final layout of r25:
+The top has the same 1,050 signal pins as at two lanes, on the same edges and layers (see "Ports by edge"). Only
+their places move with the wider die, in the final layout of r27:
 
 - the issue, ring, power-manager and scan pins lie in the middle half of the north edge, with ``core_clk`` and
   ``ring_clk`` at its centre
-- on the south edge, bits ``[32l+31:32l]`` of ``lsu_ld_data`` and ``lsu_st_data`` lie under lane ``l``, and the
-  links' single-bit pins lie near the middle
+- on the south edge, word ``l`` (bits ``[32l+31:32l]``) of ``lsu_ld_data`` and ``lsu_st_data`` lies under lane
+  ``l``, by the rule of "Ports by edge", and the links' single-bit pins lie near the middle
 - the refill pins are spread over the south band on the west and east edges, on M4 and M6, every output at the
   height and on the layer of its input.
 
@@ -365,7 +370,7 @@ shift cycles of the two-lane block.
 Hand-off set
 ~~~~~~~~~~~~
 
-``make handoff-2.0`` collects release 2.0's hand-off set in ``build/handoff_2.0``, with a folder for each level.
+``make handoff-2.1`` collects release 2.1's hand-off set in ``build/handoff_2.1``, with a folder for each level.
 ``exu_cluster`` holds the views listed under "Views", with ``exu_lane`` placed four times in the GDS, the refill
 pin table above and the top's Vt report. ``exu_lane`` holds the same views of the four-lane lane (GDS, abstract,
 Liberty and SPEF at SS, TT and FF, netlist and the constraints of both modes) and its Vt report, for flat timing of
