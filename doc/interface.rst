@@ -32,7 +32,7 @@ ring_in_data         in    32      ring    north          ring packet
 ring_out_valid       out   1       ring    north   0      a packet on ``ring_out_data``
 ring_out_data        out   32      ring    north   0      ring packet, one ``ring_clk`` cycle after it arrived
 pm_pdn_req           out   4       core    north   0      bit ``u`` high while unit type ``u`` is asleep, from
-                                                          the second cycle of a sleep in release 1.1
+                                                          the second cycle of a sleep since release 1.1
 lsu_ld_valid         in    1       core    south          one load beat
 lsu_ld_data          in    128     core    south          load beat, element ``j`` in ``[32j+31:32j]``
 lsu_ld_miss          in    1       core    south          a long load stall is in progress (level)
@@ -169,7 +169,7 @@ high in the cycle before, and the load-store unit must ignore them while either 
 :doc:`integration`). The links carry no addresses, so the order of memory accesses between loads and stores is the
 load-store unit's own. What happens when a link-up falls is given below under `Link-down`_.
 
-At 4 lanes (release 2.0) the links follow the same rules with the depths and cycles below. A beat is then one bank
+At 4 lanes (releases 2.0 and 2.1) the links follow the same rules with the depths and cycles below. A beat is then one bank
 of every lane, and each link can carry one beat every cycle.
 
 =================================================== ================== ================
@@ -214,7 +214,7 @@ response or acknowledge for node ``0x11`` included, is forwarded unchanged.
 =========== ============== ========== ======= =================================================================
 Address     Name           Access     Reset   Meaning
 =========== ============== ========== ======= =================================================================
-0x00        ID             RO         0x0E12  identifies the cluster and its release: 0x0E12 in release 1.1, 0x0E11 in
+0x00        ID             RO         0x0E12  identifies the cluster and its release: 0x0E12 since release 1.1, 0x0E11 in
                                                release 1.0
 0x01        SLEEP_EN       RW [3:0]   0xF     bit ``u`` allows unit type ``u`` to sleep
 0x02        MISS_WEIGHT    RW [7:0]   16      added to the predicted idle time while ``lsu_ld_miss`` is high
@@ -355,12 +355,12 @@ Sleep and wake
 Wake request and sleep decision
   A wake request for a unit type in the cycle of its sleep decision wins, and the unit stays awake. A wake request
   in the cycle after the decision wakes it again. The lanes miss one gated clock edge, and the wake bound counts
-  from the request. In release 1.0, ``pm_pdn_req[u]`` is then high for that one cycle. In release 1.1 it stays
+  from the request. In release 1.0, ``pm_pdn_req[u]`` is then high for that one cycle. Since release 1.1 it stays
   low, because the request rises only in the second cycle of a sleep.
 
 Wake request in the second or a later cycle of a sleep
-  In both releases ``pm_pdn_req[u]`` falls in the cycle after the wake request. In release 1.1 a wake request in
-  the second cycle of a sleep gives a request that is high for that one cycle, the shortest that release 1.1 can
+  In every release ``pm_pdn_req[u]`` falls in the cycle after the wake request. Since release 1.1 a wake request in
+  the second cycle of a sleep gives a request that is high for that one cycle, the shortest that the block can
   give.
 
 Sleep hint and wake hint for one unit type

@@ -53,8 +53,9 @@ held about 132,000 cells, far above the planned 84,000. At 2 lanes (r02) the lan
 14,103, which is 84,700 in all. We therefore build 2 lanes. The price is that a 16-element operation holds its
 unit for 8 cycles instead of 4.
 
-Release 2.0 is release 1.1 built at 4 lanes for a larger zone controller, with the define ``EXU_LANES=4``. Its sizes
-are the second column of the table above, and its load and store links are derived in `Load and store links`_.
+The four-lane derivative (releases 2.0 and 2.1) is the same block built at 4 lanes for a larger zone controller,
+with the define ``EXU_LANES=4``. Its sizes are the second column of the table above, and its load and store links
+are derived in `Load and store links`_.
 
 
 Pipeline
@@ -257,8 +258,8 @@ Sleep controller
 Each lane has one clock gate (``exu_clock_gate``, an ICG with ``scan_en`` as its test enable) at the root of each
 unit type's tree: ALU, multiplier and divider, FP adder, FP multiplier. The register file, operand collection, tag
 pipeline and write-back run on the ungated clock. The rails stay on, because the kit has no power switches, and
-``pm_pdn_req[u]`` tells the chip's power manager that unit type ``u`` is asleep (from its second cycle of sleep in
-release 1.1, see the wake path below).
+``pm_pdn_req[u]`` tells the chip's power manager that unit type ``u`` is asleep (from its second cycle of sleep
+since release 1.1, see the wake path below).
 
 For each unit type the controller keeps an idle counter (cycles since the last dispatch to it, saturating at
 4095) and predicts the idle time as that count, plus ``MISS_WEIGHT`` while ``lsu_ld_miss`` is high. A wake of the
@@ -313,9 +314,9 @@ request in S+1 opens it again, so the unit misses one clock edge and the bound s
 
 In release 1.0, ``pm_pdn_req[u]`` rises in S+1, so a wake request in S+1 gives a request that is high for that one
 cycle. A power manager that starts a power-down sequence on the request would then start one for a sleep that has
-already ended. In release 1.1 the request rises in S+2, the second cycle of the sleep, and a sleep that ends with
-a wake request in S+1 raises none. In both releases the request falls in W+1, the cycle after the wake request, and
-sleep, wake, clock gating and the wake bound are the same.
+already ended. Since release 1.1 the request rises in S+2, the second cycle of the sleep, and a sleep that ends
+with a wake request in S+1 raises none. In every release the request falls in W+1, the cycle after the wake
+request, and sleep, wake, clock gating and the wake bound are the same.
 
 
 Ring node
@@ -349,7 +350,7 @@ instead of one. The logic in front of those flops is an address compare and a 16
 =========== ============== ========== ======= =================================================================
 Address     Name           Access     Reset   Meaning
 =========== ============== ========== ======= =================================================================
-0x00        ID             RO         0x0E12  identifies the cluster and its release: 0x0E12 in release 1.1, 0x0E11 in
+0x00        ID             RO         0x0E12  identifies the cluster and its release: 0x0E12 since release 1.1, 0x0E11 in
                                                release 1.0
 0x01        SLEEP_EN       RW [3:0]   0xF     bit ``u`` allows unit type ``u`` to sleep
 0x02        MISS_WEIGHT    RW [7:0]   16      added to the predicted idle time while ``lsu_ld_miss`` is high
@@ -715,9 +716,9 @@ track grid, so that their pins are on tracks.
 Floorplan for four lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 builds the same RTL with ``EXU_LANES=4`` (``LANES`` = 4) into a top of its own. The outline follows the
-same rule as at two lanes: a 2:1 rectangle, long edges north and south, holding the synthesized cells and SRAMs of
-all four lanes and the top at 62% starting utilization. The floorplan script makes the same sum from the
+The four-lane derivative builds the same RTL with ``EXU_LANES=4`` (``LANES`` = 4) into a top of its own. The
+outline follows the same rule as at two lanes: a 2:1 rectangle, long edges north and south, holding the
+synthesized cells and SRAMs of all four lanes and the top at 62% starting utilization. The floorplan script makes the same sum from the
 synthesized netlists of the four-lane build (r22).
 
 ================================================= ==================
