@@ -96,7 +96,8 @@ reset.
      - Returns the ring registers to their reset values and loses any packet that arrives while the node is in
        reset. The node then sends the reset values to the sleep controller, so its settings return to reset too.
        The core's error count is kept, and ``ERR_COUNT`` reads 0 for about 10 ring cycles before it shows that
-       count again.
+       count again. That first count was captured at most 3 ring cycles before the reset if ``ring_rst_n`` was
+       high for at least 3 ring cycles before it, and can be older after a shorter gap between two resets.
 
 Either reset may be asserted alone, before the other, or overlapping it, at any time and in any order of release.
 A shorter pulse, a glitch included, is not allowed, because it can leave a crossing between the clocks half done.

@@ -405,7 +405,9 @@ again.
 Resets affect the count as follows:
 
 - a ring reset does not clear the core's count. ``ERR_COUNT`` reads 0 right after it and shows the core's count
-  again about 10 ring cycles later. A clear written but not yet sent when the ring reset arrives is dropped
+  again about 10 ring cycles later. A clear written but not yet sent when the ring reset arrives is dropped. The
+  first count shown was captured at most 3 ring cycles before the reset if ``ring_rst_n`` was high for at least 3
+  ring cycles before it, and can be older after a shorter gap between two resets
 - a core reset clears the core's count. ``ERR_COUNT`` reads 0 from the time the ring side sees the core reset
   until the core side has loaded the configuration again.
 
