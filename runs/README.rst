@@ -341,3 +341,15 @@ run has a short record beside this table.
      - 0
      - 0
      - 281.34 x 140.67 die
+   * - `r27 <r27_mends.rst>`__
+     - 0ae44d5
+     - all six configurations (releases 1.3 and 2.1)
+     - link flush and sleep image mends, two-lane data pins under their slices, hand-off sets with Vt reports and
+       pin order; every level laid out again, make signoff at the release bars from a clean checkout, SIGNOFF PASS
+       on all six
+     - +17.8 (top, 2 lanes), +87.7 (top, 4 lanes)
+     - 0
+     - +8.6, +10.2 (FF)
+     - 0
+     - 0
+     - 237.6 x 118.8, 281.34 x 140.67 die
