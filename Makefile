@@ -551,6 +551,9 @@ define expect_failure
 	else echo "$(2): expected exit 1 and 'FAIL $(3)', got exit $$status"; exit 1; fi
 endef
 
+# A bench run for expect_failure: $(1) runs the bench into the log $(2), whose failures are then printed as FAIL lines
+bench_failures = ($(1); status=$$?; sed -n 's/^BENCH FAIL: /FAIL /p' $(2); exit $$status)
+
 VT_BAD = $(KLAYOUT_PYTHON) scripts/vt_report.py --level exu_lane --sdc constraints/exu_lane/func.sdc $(KIT_LEFS) \
 	--out $(TEST_CHECKS)/$(1).txt --def $(BAD_VT)/$(2)
 
@@ -830,7 +833,8 @@ signoff-checks:
 	done; exit $$failed
 
 # Both levels to GDS and their leakage recovery, the four-lane derivative's two levels, the whole sign-off run on
-# each of the six configurations, each top after the lane whose verdict it reads, and the project's own checks. Each step runs even when one before it fails,
+# each of the six configurations, each top after the lane whose verdict it reads, and the project's own checks.
+# Each step runs even when one before it fails,
 # and any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release holds each run to
 # the release bars.
 SIGNOFF_FLAGS ?=
@@ -850,9 +854,8 @@ signoff: bench-src gds route top-route lkg-signoff-inputs x4-signoff-inputs
 BAD_BENCH := tests/cases/bench_bad
 BENCH_BAD_RTL := $(TEST_CHECKS)/bench_bad
 BENCH_FILES := model/exu_fault_pkg.sv model/fakeregfile_32x46.sv model/ICGx1_ASAP7_75t_R.sv model/exu_ref_pkg.sv tb/exu_tb.sv
-BENCH_BAD = ($(call sim_bench,exu_tb,$(SRC)/tb,,$(subst $(RTL_DIR)/$(2).sv,$(BENCH_BAD_RTL)/$(2).sv,$(RTL)) $(SRC_BENCH_FILES) \
-	+test=$(1),$(TEST_CHECKS)/bench_$(2).log); status=$$?; sed -n 's/^BENCH FAIL: /FAIL /p' $(TEST_CHECKS)/bench_$(2).log; \
-	exit $$status)
+BENCH_BAD = $(call bench_failures,$(call sim_bench,exu_tb,$(SRC)/tb,,$(subst $(RTL_DIR)/$(2).sv,$(BENCH_BAD_RTL)/$(2).sv,$(RTL)) \
+	$(SRC_BENCH_FILES) +test=$(1),$(TEST_CHECKS)/bench_$(2).log),$(TEST_CHECKS)/bench_$(2).log)
 .PHONY: test-bench
 test-bench: $(SRC)/patched.txt
 	@rm -rf $(BENCH_BAD_RTL) && mkdir -p $(BENCH_BAD_RTL)
@@ -922,8 +925,8 @@ bench-src: $(SRC)/patched.txt
 RELEASE_1_0_RTL := $(TEST_CHECKS)/release_1.0/rtl
 RELEASE_1_0_FILES = $(patsubst $(RTL_DIR)/%,$(RELEASE_1_0_RTL)/%,$(RTL))
 SRC_BENCH_FILES := $(addprefix $(SRC)/,$(BENCH_FILES))
-ECO_BENCH_OLD = ($(call sim_bench,exu_tb,$(SRC)/tb,,$(RELEASE_1_0_FILES) $(SRC_BENCH_FILES) +test=$(1),$(TEST_CHECKS)/$(2).log); \
-	status=$$?; sed -n 's/^BENCH FAIL: /FAIL /p' $(TEST_CHECKS)/$(2).log; exit $$status)
+ECO_BENCH_OLD = $(call bench_failures,$(call sim_bench,exu_tb,$(SRC)/tb,,$(RELEASE_1_0_FILES) $(SRC_BENCH_FILES) \
+	+test=$(1),$(TEST_CHECKS)/$(2).log),$(TEST_CHECKS)/$(2).log)
 ECO_RING_OLD = ($(call sim_unit,exu_ring_tb,$(RELEASE_1_0_RTL)/exu_pkg.sv $(subst $(RTL_DIR)/,$(RELEASE_1_0_RTL)/,$(UNIT_FILES_exu_ring_tb)) \
 	$(SRC)/tb/unit/exu_ring_tb.sv,$(TEST_CHECKS)/$(1).log); \
 	status=$$?; sed -n 's/^FAIL at [0-9]* ps: /FAIL /p' $(TEST_CHECKS)/$(1).log; exit $$status)

@@ -10,9 +10,9 @@ MENDS_FAIL_link_flush := link flush behind 40 waiting loads: lsu_link_up rise af
 MENDS_FAIL_sleep_image := sleep image with break-even 4095: a unit type slept. pm_pdn_req 0101
 
 # $(1) case, $(2) lane count, $(3) bench folder, $(4) defines
-MENDS_BENCH_RUN = ($(call sim_bench,exu_tb,$(3),$(4),$(patsubst $(RTL_DIR)/%,$(MENDS_BAD_RTL)/$(1)/rtl/%,$(RTL)) \
-	$(addprefix $(SRC)/,$(filter-out tb/%,$(BENCH_FILES))) $(3)/exu_tb.sv +test=$(1),$(TEST_CHECKS)/mends_$(1)_$(2)_run.log); \
-	status=$$?; sed -n 's/^BENCH FAIL: /FAIL /p' $(TEST_CHECKS)/mends_$(1)_$(2)_run.log; exit $$status)
+MENDS_BENCH_RUN = $(call bench_failures,$(call sim_bench,exu_tb,$(3),$(4),$(patsubst $(RTL_DIR)/%,$(MENDS_BAD_RTL)/$(1)/rtl/%,$(RTL)) \
+	$(addprefix $(SRC)/,$(filter-out tb/%,$(BENCH_FILES))) $(3)/exu_tb.sv +test=$(1),$(TEST_CHECKS)/mends_$(1)_$(2)_run.log), \
+	$(TEST_CHECKS)/mends_$(1)_$(2)_run.log)
 
 test-mends-bench: $(SRC)/patched.txt $(X4_SRC)/patched.txt
 	@for case in $(MENDS_CASES); do \

@@ -88,8 +88,7 @@ links-x4: $(SRC)/patched.txt
 # The link bench must reject the patched RTL with the two-lane buffer and credit depths, once in each part
 X4_SHALLOW := $(TEST_CHECKS)/links_x4_shallow
 X4_SHALLOW_RTL := $(subst $(SRC)/rtl/exu_pkg.sv,$(X4_SHALLOW)/exu_pkg.sv,$(SRC_RTL))
-X4_SHALLOW_RUN = ($(call X4_LINKS,$(X4_SHALLOW_RTL),+test=$(1),$(TEST_CHECKS)/$(2).log); status=$$?; \
-	sed -n 's/^BENCH FAIL: /FAIL /p' $(TEST_CHECKS)/$(2).log; exit $$status)
+X4_SHALLOW_RUN = $(call bench_failures,$(call X4_LINKS,$(X4_SHALLOW_RTL),+test=$(1),$(TEST_CHECKS)/$(2).log),$(TEST_CHECKS)/$(2).log)
 
 test-links-x4: links-x4
 	@rm -rf $(X4_SHALLOW) && mkdir -p $(X4_SHALLOW) $(TEST_CHECKS)
@@ -118,8 +117,8 @@ define x4_mutant_case
 	@sed -e '$(3)' $(SRC)/rtl/$(1).sv > $(X4_MUTANT)_$(2)/$(1).sv
 	@test "$$(diff $(SRC)/rtl/$(1).sv $(X4_MUTANT)_$(2)/$(1).sv | grep -c '^>')" = 1 \
 		|| { echo "test-mutants-x4: the edit $(2) did not change exactly one line of $(1).sv"; exit 1; }
-	$(call expect_failure,($(call X4_LINKS,$(call x4_mutant_rtl,$(1),$(2)),+test=$(4),$(TEST_CHECKS)/links_x4_$(2)_run.log); \
-		status=$$?; sed -n 's/^BENCH FAIL: /FAIL /p' $(TEST_CHECKS)/links_x4_$(2)_run.log; exit $$status),links_x4_$(2),$(5))
+	$(call expect_failure,$(call bench_failures,$(call X4_LINKS,$(call x4_mutant_rtl,$(1),$(2)),+test=$(4),$(TEST_CHECKS)/links_x4_$(2)_run.log), \
+		$(TEST_CHECKS)/links_x4_$(2)_run.log),links_x4_$(2),$(5))
 endef
 
 .PHONY: test-mutants-x4
@@ -146,8 +145,8 @@ test-mutants-x4: $(SRC)/patched.txt
 # late (the link held down a cycle after the flush), each a one-line edit in tests/cases/links_x4_bad
 X4_BAD := tests/cases/links_x4_bad
 X4_BAD_RTL := $(TEST_CHECKS)/links_x4_bad
-X4_BENCH_RUN = ($(call sim_bench,exu_tb,$(X4_SRC)/tb,$(1),$(2) $(X4_BENCH_FILES) +test=links,$(TEST_CHECKS)/$(3).log); \
-	status=$$?; sed -n 's/^BENCH FAIL: /FAIL /p' $(TEST_CHECKS)/$(3).log; exit $$status)
+X4_BENCH_RUN = $(call bench_failures,$(call sim_bench,exu_tb,$(X4_SRC)/tb,$(1),$(2) $(X4_BENCH_FILES) +test=links,$(TEST_CHECKS)/$(3).log), \
+	$(TEST_CHECKS)/$(3).log)
 # $(1) RTL file, $(2) case name
 define x4_bad_rtl
 	@rm -rf $(X4_BAD_RTL)_$(2) && mkdir -p $(X4_BAD_RTL)_$(2)
