@@ -129,7 +129,8 @@ run, which was in its sign-off runs then. An earlier run at 2a0932e, beside the 
 unit`` and ``make test-bench`` named the copy's folder before it was set, and the hand-off's table variable took the
 name of the refill check's macro), which 1453d55 and 1de5515 mend. At ac3e3c5, which differs from fbe5781 only in
 documents, CI passed 60 of 60 in 1,506 s (25 minutes) with nothing beside it. Its longest steps were the four-lane
-top's function checks with coverage and mutants (851 s) and the two-lane top's layout checks (841 s).
+top's function checks with coverage and mutants (851 s) and the two-lane top's layout checks (841 s). At 6432b76,
+which gathers the bench bad cases' run into one macro, CI passed 60 of 60 in 1,701 s (28 minutes), again alone.
 
 Not done
 --------

@@ -104,7 +104,7 @@ and the full list of make targets is in [Building and checking](doc/flow.rst).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command that CI calls (60 of 60 steps at ac3e3c5 in 25 minutes, r27) |
+| `bash .ci/run` | the test command that CI calls (60 of 60 steps at 6432b76 in 28 minutes, r27) |
 | `make gds`, `make gds-x4` | both levels to GDS, at two and at four lanes |
 | `make signoff` | every configuration to GDS with its sign-off run, then `make signoff-checks` |
 | `make signoff SIGNOFF_FLAGS=--release` | the same, held to the release bars |
